@@ -1,0 +1,215 @@
+=================
+Integration notes
+=================
+
+Bayreuth-JD is delivered to chip integration as one flat hard block (``jd_top``) on IHP SG13G2.
+It has a 3:2 outline with its long edge to the south, ten SRAM macros inside, and two revisions,
+``base`` (QPSK and 16QAM) and ``qam64`` (64QAM added). Both revisions have the same outline, the
+same pin shapes and the same macro placement, so the chip can swap one for the other without
+touching its floorplan.
+
+The outline is fixed at RTL freeze from the first synthesis. The plan's estimate is
+2.030 × 1.354 mm, and the chip floorplan should reserve that area until the final figure is
+given here.
+
+
+Views
+=====
+
+The Makefile's hand-off target builds the views below for each revision. None of them has been
+built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - view
+     - file
+     - note
+   * - layout
+     - ``build/<revision>/final/jd_top.gds``
+     -
+   * - abstract
+     - ``build/<revision>/final/jd_top.lef``
+     - pins, supply pins and obstructions
+   * - timing model
+     - ``build/<revision>/final/jd_top_<corner>.lib``
+     - one file per corner, each written with only its own corner loaded
+   * - netlist
+     - ``build/<revision>/final/jd_top.v``
+     - final netlist with scan
+   * - parasitics
+     - ``build/<revision>/final/jd_top_<corner>.spef``
+     - maximum RC at slow, nominal at typical, minimum RC at fast
+   * - constraints
+     - ``flow/jd_func.sdc``, ``flow/jd_shift.sdc``
+     - the block's own constraints for the functional and shift modes
+
+``<revision>`` is ``base`` or ``qam64``, and ``<corner>`` is slow_1p08V_125C, typ_1p20V_25C or
+fast_1p32V_m40C.
+
+
+Pins and routing
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+   * - south
+     - ``ce_`` link (51 pins) in the west part, ``llr_`` link (34 pins) in the east part, all
+       in front of the macro-free corridor in the middle of the edge
+     - Metal2
+     - 4.8 µm
+   * - west
+     - ring (34), ``clk_jd`` and ``clk_ring``, ``rst_jd_n`` and ``rst_ring_n``, scan and test
+       (18)
+     - Metal3
+     - 4.2 µm
+   * - north, east
+     - none
+     -
+     -
+
+The pin order on each edge is the port order of the neighbours, bit 0 westmost on the south
+edge and southmost on the west edge. It is given as a table in the interface specification,
+and the flow places the pins from that table. The exact pin positions are in the LEF once the
+floorplan is built.
+
+Signals are routed on Metal1 to Metal5, and the supply grid uses Metal5 and TopMetal1. The chip
+must route nothing over the block on Metal1 to TopMetal1. TopMetal2 over the block belongs to
+the chip.
+
+
+Power
+=====
+
+The block has one supply, VDD and VSS. Its supply pins are vertical TopMetal1 straps across the
+whole core, 2.2 µm wide, with a VDD and VSS pair every 75.6 µm. The chip connects them from its
+TopMetal2 grid with TopVia2 at the crossings.
+
+* The chip's TopMetal2 grid must cross the block with horizontal straps of both nets, at most
+  75.6 µm apart. The block's IR-drop analysis places its sources at those crossings.
+* The block keeps its static IR drop within 3% of the supply on each net, counted from its
+  TopMetal1 pins. The chip's own drop down to those pins adds to this, so the chip's budget
+  must allow for the block's 3%.
+* Feeding the block from one side only is not allowed. A strap fed from one end would drop
+  about 1.7% by itself at the plan's power estimate.
+
+The power of the workload is given here once the final netlist has been simulated. Until then,
+the plan's estimate of 100 mW is the figure to use.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - clock
+     - functional mode
+     - relation
+   * - ``clk_jd``
+     - 122.88 MHz (8.138 ns)
+     - 96 times the chip rate
+   * - ``clk_ring``
+     - 20 MHz (50 ns)
+     - asynchronous to ``clk_jd``, with no phase relation needed
+
+In the shift mode both clocks run at 25 MHz (40 ns). The two clocks are never timed against
+each other, so the chip needs no skew balancing between them. The clock insertion delay inside
+the block is in the timing models.
+
+
+Resets
+======
+
+``rst_jd_n`` and ``rst_ring_n`` are active low and may be asserted at any time, together or
+alone. Release may also come at any time, because each reset is synchronised to its own clock
+inside the block.
+
+* Each reset must stay low for at least 200 ns, with both clocks running.
+* While ``rst_jd_n`` is low, ``ce_ready`` and ``llr_valid`` are low.
+* While ``rst_ring_n`` is low, the ring node forwards every ring word unchanged and answers
+  none, so the rest of the ring keeps working.
+* In ``test_mode`` the reset pins drive the block's resets directly, without the synchronisers.
+
+What a reset of one domain alone does to the other is specified in the interface specification.
+
+
+Port budgets
+============
+
+The budgets count from the mean clock arrival at the block's registers. The chip must balance
+the clock of each neighbour's port registers to that arrival, using the latency in the timing
+models, and meet the budgets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - ports
+     - the neighbour's part of the period
+   * - ``ce_valid``, ``ce_first``, ``ce_data[47:0]`` in, ``ce_ready`` out
+     - 3.3 ns for channel estimation's launch and wire, or wire and setup. The minimum is
+       0 ns.
+   * - ``llr_valid``, ``llr_data[31:0]`` out, ``llr_ready`` in
+     - 3.7 ns for the HARQ soft buffer. The minimum is 0 ns.
+   * - ``ring_`` ports
+     - 20 ns on ``clk_ring``
+   * - ``scan_in``, ``scan_out`` in the shift mode
+     - 20 ns at 40 ns
+
+The block is timed with an sg13g2_buf_2 driving each input and 10 fF on each output. A larger
+load must be buffered by the chip.
+
+
+Scan and test
+=============
+
+The block has eight scan chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - length
+   * - 0 to 6
+     - ``clk_jd``
+     - equal, about 620 flip-flops each by the plan's estimate
+   * - 7
+     - ``clk_ring``
+     - the ring node's flip-flops
+
+The final chain lengths come from scan insertion and are not known yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - pin
+     - functional mode
+     - test
+   * - ``scan_en``
+     - 0
+     - 1 while shifting, 0 for capture. It also forces every clock gate open.
+   * - ``test_mode``
+     - 0
+     - 1 in every test mode. It bypasses the reset synchronisers.
+
+During shift both clocks must run, since chain 7 is on ``clk_ring``.
+
+
+Register ring
+=============
+
+The block is one node of the register ring, with node address 0x0A (header bits 13 to 8). The
+address is fixed in the hard block. The node delays every ring word by one ``clk_ring`` cycle.
+The frame format and the registers are in the interface specification.
