@@ -1,0 +1,350 @@
+// MAC lanes, adder tree, vector buffer and write-back scaling of the detector.
+module jd_mac_array #(
+    parameter LANES = 4
+) (
+    input  wire               clk,
+    input  wire               rst_n,
+
+    input  wire [127:0]       bank_read_data,
+    input  wire [31:0]        inv_read_data,
+    input  wire [31:0]        piv_read_data,
+    input  wire [31:0]        mf0_read_data,
+    input  wire [31:0]        mf1_read_data,
+
+    input  wire [15:0]        sigma2,
+    input  wire [4:0]         round_shift,
+    input  wire [4:0]         wb_shift,
+    input  wire [3:0]         scale_shift,
+
+    input  wire [LANES-1:0]   lane_valid,
+    input  wire [LANES-1:0]   lane_first,
+    input  wire [LANES-1:0]   lane_use_init,
+    input  wire [LANES-1:0]   lane_round,
+    input  wire               conj_a,
+    input  wire               conj_b,
+    input  wire               negate,
+    input  wire               operand_a_from_buffer,
+    input  wire [1:0]         bank_rotation,
+    input  wire               buffer_tree,
+    input  wire               buffer_half,
+    input  wire [3:0]         buffer_lane_base,
+    input  wire [3:0]         buffer_broadcast,
+    input  wire [LANES-1:0]   init_load,
+    input  wire [2:0]         init_source,
+    input  wire               init_conj,
+    input  wire               init_diagonal,
+    input  wire               scale_capture,
+
+    input  wire               load_valid,
+    input  wire [4:0]         load_entry,
+    input  wire [2:0]         load_source,
+
+    input  wire               tree_load,
+    input  wire [LANES-1:0]   wb_enable,
+    input  wire               wb_tree,
+    input  wire [LANES-1:0]   tree_to_init,
+
+    input  wire               direct_write,
+    input  wire [4:0]         direct_entry,
+    input  wire [LANES-1:0]   direct_lanes,
+    input  wire               hold_load,
+    input  wire               pivot_hold_load,
+
+    input  wire               scale_start,
+    input  wire               scale_from_pivot,
+    input  wire               scale_negate,
+    input  wire               scale_hold_start,
+    input  wire               scale_diagonal_start,
+    input  wire               rsqrt_result_valid,
+    input  wire [15:0]        rsqrt_result,
+    input  wire               scale_buffer_write,
+    input  wire [4:0]         scale_buffer_entry,
+
+    output wire [LANES*32-1:0] lane_result,
+    output wire [LANES-1:0]   lane_saturated,
+    output reg  [31:0]        scale_result,
+    output reg                scale_saturated,
+    output wire [15:0]        pivot,
+    output wire               pivot_clamped
+);
+
+    localparam [2:0] INIT_INV = 3'd0;
+    localparam [2:0] INIT_MF0 = 3'd1;
+    localparam [2:0] INIT_MF1 = 3'd2;
+    localparam [2:0] INIT_BANK = 3'd3;
+    localparam [2:0] INIT_BUFFER = 3'd4;
+
+    localparam [2:0] LOAD_BANK0 = 3'd0;
+    localparam [2:0] LOAD_BANK1 = 3'd1;
+    localparam [2:0] LOAD_BANK2 = 3'd2;
+    localparam [2:0] LOAD_BANK3 = 3'd3;
+    localparam [2:0] LOAD_INV = 3'd4;
+    localparam [2:0] LOAD_PIV = 3'd5;
+    localparam [2:0] LOAD_MF0 = 3'd6;
+
+    genvar l;
+    genvar e;
+    integer n;
+
+    // VECTOR BUFFER
+    wire [1023:0] buffer;
+    reg  [31:0]   load_data;
+    wire [31:0]   direct_data;
+    reg  [31:0]   direct_lane_data;
+    wire [31:0]   scale_value;
+
+    always @(*) begin
+        case (load_source)
+            LOAD_BANK0: load_data = bank_read_data[31:0];
+            LOAD_BANK1: load_data = bank_read_data[63:32];
+            LOAD_BANK2: load_data = bank_read_data[95:64];
+            LOAD_BANK3: load_data = bank_read_data[127:96];
+            LOAD_INV: load_data = inv_read_data;
+            LOAD_PIV: load_data = piv_read_data;
+            LOAD_MF0: load_data = mf0_read_data;
+            default: load_data = mf1_read_data;
+        endcase
+    end
+
+    // One lane result, or the scaled result, goes into the buffer per cycle.
+    always @(*) begin
+        direct_lane_data = lane_result[31:0];
+        for (n = 1; n < LANES; n = n + 1) begin
+            if (direct_lanes[n])
+                direct_lane_data = lane_result[n*32 +: 32];
+        end
+    end
+
+    assign direct_data = scale_buffer_write ? scale_value : direct_lane_data;
+
+    wire [4:0] direct_target = scale_buffer_write ? scale_buffer_entry : direct_entry;
+    wire       direct_valid = scale_buffer_write | direct_write;
+
+    generate
+        for (e = 0; e < 32; e = e + 1) begin : entry
+            reg  [31:0] word;
+            wire        load_hit = load_valid & (load_entry == e);
+            wire        direct_hit = direct_valid & (direct_target == e);
+
+            always @(posedge clk) begin
+                if (load_hit)
+                    word <= load_data;
+                else if (direct_hit)
+                    word <= direct_data;
+            end
+
+            assign buffer[e*32 +: 32] = word;
+        end
+    endgenerate
+
+    // BUFFER READ
+    wire [4:0]  broadcast_entry = {buffer_half, buffer_broadcast};
+    wire [31:0] broadcast_data = buffer[broadcast_entry*32 +: 32];
+
+    // OPERAND SELECTION
+    // Lane l works on column or term LANES*g + l, which sits in bank (LANES*g + l) mod 4.
+    wire [31:0] bank_word [0:3];
+
+    assign bank_word[0] = bank_read_data[31:0];
+    assign bank_word[1] = bank_read_data[63:32];
+    assign bank_word[2] = bank_read_data[95:64];
+    assign bank_word[3] = bank_read_data[127:96];
+
+    reg [31:0] common_init;
+
+    always @(*) begin
+        case (init_source)
+            INIT_MF0: common_init = mf0_read_data;
+            INIT_MF1: common_init = mf1_read_data;
+            INIT_BUFFER: common_init = broadcast_data;
+            default: common_init = inv_read_data;
+        endcase
+    end
+
+    wire [15:0] init_add = init_diagonal ? sigma2 : 16'd0;
+
+    // ADDER TREE
+    wire [39:0] accumulator_re [0:LANES-1];
+    wire [39:0] accumulator_im [0:LANES-1];
+    reg  [39:0] tree_sum_re;
+    reg  [39:0] tree_sum_im;
+    reg  [39:0] tree_re;
+    reg  [39:0] tree_im;
+
+    always @(*) begin
+        tree_sum_re = 40'd0;
+        tree_sum_im = 40'd0;
+        for (n = 0; n < LANES; n = n + 1) begin
+            tree_sum_re = tree_sum_re + accumulator_re[n];
+            tree_sum_im = tree_sum_im + accumulator_im[n];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tree_load) begin
+            tree_re <= tree_sum_re;
+            tree_im <= tree_sum_im;
+        end
+    end
+
+    // LANES
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : lane
+            localparam [1:0] LANE_BANK = l[1:0];
+            localparam [3:0] LANE_ENTRY = l;
+            wire [1:0]  bank_index = bank_rotation + LANE_BANK;
+            wire [4:0]  entry_index = {buffer_half, buffer_lane_base + LANE_ENTRY};
+            wire [31:0] lane_buffer_data = buffer[entry_index*32 +: 32];
+            wire [31:0] operand_b = buffer_tree ? lane_buffer_data : broadcast_data;
+            wire [31:0] operand_a = operand_a_from_buffer ? lane_buffer_data : bank_word[bank_index];
+            wire [31:0] init_value = (init_source == INIT_BANK) ? bank_word[bank_index] : common_init;
+
+            jd_mac_lane u_lane (
+                .clk              (clk),
+                .rst_n            (rst_n),
+                .product_valid    (lane_valid[l]),
+                .first            (lane_first[l]),
+                .use_init         (lane_use_init[l]),
+                .round            (lane_round[l]),
+                .conj_a           (conj_a),
+                .conj_b           (conj_b),
+                .negate           (negate),
+                .operand_a        (operand_a),
+                .operand_b        (operand_b),
+                .init_load        (init_load[l]),
+                .init_value       (init_value),
+                .init_conj        (init_conj),
+                .init_add         (init_add),
+                .round_shift      (round_shift),
+                .init_load_wide   (tree_to_init[l]),
+                .init_wide_re     (tree_re),
+                .init_wide_im     (tree_im),
+                .accumulator_re   (accumulator_re[l]),
+                .accumulator_im   (accumulator_im[l]),
+                .wb_enable        (wb_enable[l]),
+                .wb_tree          (wb_tree),
+                .tree_re          (tree_re),
+                .tree_im          (tree_im),
+                .wb_shift         (wb_shift),
+                .result           (lane_result[l*32 +: 32]),
+                .result_saturated (lane_saturated[l])
+            );
+        end
+    endgenerate
+
+    // PIVOT
+    // The pivot is the real part of the lane 0 result, clamped to at least 1.
+    wire signed [15:0] pivot_raw = lane_result[15:0];
+
+    assign pivot_clamped = (pivot_raw < 16'sd1);
+    assign pivot = pivot_clamped ? 16'd1 : pivot_raw;
+
+    // SCALING OPERANDS
+    reg [15:0] scale_pipe [1:5];
+    reg [31:0] hold;
+    reg [15:0] pivot_hold;
+    reg [15:0] reciprocal;
+
+    always @(posedge clk) begin
+        if (scale_capture)
+            scale_pipe[1] <= piv_read_data[15:0];
+        scale_pipe[2] <= scale_pipe[1];
+        scale_pipe[3] <= scale_pipe[2];
+        scale_pipe[4] <= scale_pipe[3];
+        scale_pipe[5] <= scale_pipe[4];
+    end
+
+    always @(posedge clk) begin
+        if (hold_load)
+            hold <= lane_result[31:0];
+        if (pivot_hold_load)
+            pivot_hold <= pivot;
+        if (rsqrt_result_valid)
+            reciprocal <= rsqrt_result;
+    end
+
+    // SCALING MULTIPLY
+    reg  [31:0] scale_operand;
+    reg  [15:0] scale_factor;
+
+    always @(*) begin
+        if (scale_hold_start) begin
+            scale_operand = hold;
+            scale_factor = rsqrt_result_valid ? rsqrt_result : reciprocal;
+        end else if (scale_diagonal_start) begin
+            scale_operand = {16'd0, pivot_hold};
+            scale_factor = reciprocal;
+        end else begin
+            scale_operand = lane_result[31:0];
+            scale_factor = scale_from_pivot ? reciprocal : scale_pipe[5];
+        end
+    end
+
+    // The operands are registered first, so that the selection and the negation stay
+    // out of the multiplier stage.
+    wire               scale_any = scale_start | scale_hold_start | scale_diagonal_start;
+    wire               scale_minus = scale_negate & scale_start;
+    wire signed [16:0] operand_re_wide = {scale_operand[15], scale_operand[15:0]};
+    wire signed [16:0] operand_im_wide = {scale_operand[31], scale_operand[31:16]};
+    reg  signed [16:0] scale_operand_re;
+    reg  signed [16:0] scale_operand_im;
+    reg  signed [15:0] scale_factor_signed;
+    reg                scale_active_1;
+
+    always @(posedge clk) begin
+        if (scale_any) begin
+            scale_operand_re <= scale_minus ? -operand_re_wide : operand_re_wide;
+            scale_operand_im <= scale_minus ? -operand_im_wide : operand_im_wide;
+            scale_factor_signed <= {1'b0, scale_factor[14:0]};
+        end
+    end
+
+    reg signed [32:0]  scaled_re;
+    reg signed [32:0]  scaled_im;
+
+    always @(posedge clk) begin
+        if (scale_active_1) begin
+            scaled_re <= scale_operand_re * scale_factor_signed;
+            scaled_im <= scale_operand_im * scale_factor_signed;
+        end
+    end
+
+    reg scale_active;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scale_active_1 <= 1'b0;
+            scale_active <= 1'b0;
+        end else begin
+            scale_active_1 <= scale_any;
+            scale_active <= scale_active_1;
+        end
+    end
+
+    // SCALING WRITE-BACK
+    wire [3:0]         scale_pre_shift = scale_shift - 4'd1;
+    wire signed [32:0] scale_pre_re = scaled_re >>> scale_pre_shift;
+    wire signed [32:0] scale_pre_im = scaled_im >>> scale_pre_shift;
+    wire signed [32:0] scale_round_re = scale_pre_re + 33'sd1;
+    wire signed [32:0] scale_round_im = scale_pre_im + 33'sd1;
+    wire signed [31:0] scale_rounded_re = scale_round_re[32:1];
+    wire signed [31:0] scale_rounded_im = scale_round_im[32:1];
+    wire               scale_overflow_re = (scale_rounded_re[31:15] != {17{scale_rounded_re[31]}});
+    wire               scale_overflow_im = (scale_rounded_im[31:15] != {17{scale_rounded_im[31]}});
+    wire [15:0]        scale_value_re = scale_overflow_re ? {scale_rounded_re[31], {15{~scale_rounded_re[31]}}} : scale_rounded_re[15:0];
+    wire [15:0]        scale_value_im = scale_overflow_im ? {scale_rounded_im[31], {15{~scale_rounded_im[31]}}} : scale_rounded_im[15:0];
+    assign scale_value = {scale_value_im, scale_value_re};
+
+    always @(posedge clk) begin
+        if (scale_active)
+            scale_result <= scale_value;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            scale_saturated <= 1'b0;
+        else
+            scale_saturated <= scale_active & (scale_overflow_re | scale_overflow_im);
+    end
+
+endmodule

@@ -1,0 +1,224 @@
+// One complex multiply-accumulate lane with its initial value and write-back rounding.
+module jd_mac_lane (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        product_valid,
+    input  wire        first,
+    input  wire        use_init,
+    input  wire        round,
+    input  wire        conj_a,
+    input  wire        conj_b,
+    input  wire        negate,
+    input  wire [31:0] operand_a,
+    input  wire [31:0] operand_b,
+
+    input  wire        init_load,
+    input  wire [31:0] init_value,
+    input  wire        init_conj,
+    input  wire [15:0] init_add,
+    input  wire [4:0]  round_shift,
+    input  wire        init_load_wide,
+    input  wire [39:0] init_wide_re,
+    input  wire [39:0] init_wide_im,
+
+    output wire [39:0] accumulator_re,
+    output wire [39:0] accumulator_im,
+
+    input  wire        wb_enable,
+    input  wire        wb_tree,
+    input  wire [39:0] tree_re,
+    input  wire [39:0] tree_im,
+    input  wire [4:0]  wb_shift,
+    output reg  [31:0] result,
+    output reg         result_saturated
+);
+
+    // OPERAND REGISTERS
+    // The product uses three multipliers: with s = -1 for one conjugate,
+    // re = ar*br - s*ai*bi and im = (ar+ai)(br+s*bi) - ar*br - s*ai*bi.
+    // A conjugate on operand a is taken as the conjugate of the whole product.
+    wire               swap_sign = conj_a ^ conj_b;
+    wire signed [16:0] sum_a = {operand_a[15], operand_a[15:0]} + {operand_a[31], operand_a[31:16]};
+    wire signed [16:0] sum_b = swap_sign ? {operand_b[15], operand_b[15:0]} - {operand_b[31], operand_b[31:16]} : {operand_b[15], operand_b[15:0]} + {operand_b[31], operand_b[31:16]};
+
+    reg signed [15:0] a_re;
+    reg signed [15:0] a_im;
+    reg signed [15:0] b_re;
+    reg signed [15:0] b_im;
+    reg signed [16:0] a_sum;
+    reg signed [16:0] b_sum;
+    reg               valid_1;
+    reg               first_1;
+    reg               use_init_1;
+    reg               round_1;
+    reg  [4:0]        shift_1;
+    reg               swap_1;
+    reg               sign_re_1;
+    reg               sign_im_1;
+
+    // An op without a product enters zero operands, so its terms are zero.
+    always @(posedge clk) begin
+        if (product_valid | valid_1) begin
+            a_re <= product_valid ? operand_a[15:0] : 16'sd0;
+            a_im <= product_valid ? operand_a[31:16] : 16'sd0;
+            b_re <= product_valid ? operand_b[15:0] : 16'sd0;
+            b_im <= product_valid ? operand_b[31:16] : 16'sd0;
+            a_sum <= product_valid ? sum_a : 17'sd0;
+            b_sum <= product_valid ? sum_b : 17'sd0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_1 <= 1'b0;
+            first_1 <= 1'b0;
+            use_init_1 <= 1'b0;
+            round_1 <= 1'b0;
+            shift_1 <= 5'd1;
+            swap_1 <= 1'b0;
+            sign_re_1 <= 1'b0;
+            sign_im_1 <= 1'b0;
+        end else begin
+            valid_1 <= product_valid;
+            first_1 <= first;
+            use_init_1 <= use_init;
+            round_1 <= round;
+            shift_1 <= round_shift;
+            swap_1 <= swap_sign;
+            sign_re_1 <= negate;
+            sign_im_1 <= negate ^ conj_a;
+        end
+    end
+
+    // PARTIAL PRODUCTS
+    reg signed [31:0] p_rr;
+    reg signed [31:0] p_ii;
+    reg signed [33:0] p_sum;
+    reg               valid_2;
+    reg               first_2;
+    reg               use_init_2;
+    reg               round_2;
+    reg  [4:0]        shift_2;
+    reg               swap_2;
+    reg               sign_re_2;
+    reg               sign_im_2;
+
+    always @(posedge clk) begin
+        if (valid_1 | valid_2) begin
+            p_rr <= a_re * b_re;
+            p_ii <= a_im * b_im;
+            p_sum <= a_sum * b_sum;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_2 <= 1'b0;
+            first_2 <= 1'b0;
+            use_init_2 <= 1'b0;
+            round_2 <= 1'b0;
+            shift_2 <= 5'd1;
+            swap_2 <= 1'b0;
+            sign_re_2 <= 1'b0;
+            sign_im_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+            first_2 <= first_1;
+            use_init_2 <= use_init_1;
+            round_2 <= round_1;
+            shift_2 <= shift_1;
+            swap_2 <= swap_1;
+            sign_re_2 <= sign_re_1;
+            sign_im_2 <= sign_im_1;
+        end
+    end
+
+    // Terms of the accumulation. A subtracted term enters inverted with a carry of one.
+    wire        minus_rr_re = sign_re_2;
+    wire        minus_ii_re = ~(sign_re_2 ^ swap_2);
+    wire        minus_sum_im = sign_im_2;
+    wire        minus_rr_im = ~sign_im_2;
+    wire        minus_ii_im = ~(sign_im_2 ^ swap_2);
+
+    wire [39:0] rr_wide = {{8{p_rr[31]}}, p_rr};
+    wire [39:0] ii_wide = {{8{p_ii[31]}}, p_ii};
+    wire [39:0] sum_wide = {{6{p_sum[33]}}, p_sum};
+    wire [39:0] term_rr_re = rr_wide ^ {40{minus_rr_re}};
+    wire [39:0] term_ii_re = ii_wide ^ {40{minus_ii_re}};
+    wire [39:0] term_sum_im = sum_wide ^ {40{minus_sum_im}};
+    wire [39:0] term_rr_im = rr_wide ^ {40{minus_rr_im}};
+    wire [39:0] term_ii_im = ii_wide ^ {40{minus_ii_im}};
+    wire [1:0]  carry_re = {1'b0, minus_rr_re} + {1'b0, minus_ii_re};
+    wire [1:0]  carry_im = {1'b0, minus_sum_im} + {1'b0, minus_rr_im} + {1'b0, minus_ii_im};
+
+    // INITIAL VALUE
+    // Every sum starts with the rounding constant 2^(n-1) of its write-back, in the
+    // initial value or in one lane's accumulator. The initial value is shifted by n
+    // too, so the constant fills a bit that is zero.
+    wire signed [39:0] round_constant = 40'sd1 <<< (round_shift - 5'd1);
+    wire signed [39:0] round_constant_2 = 40'sd1 <<< (shift_2 - 5'd1);
+    wire signed [16:0] init_re_narrow = {init_value[15], init_value[15:0]} + {1'b0, init_add};
+    wire signed [16:0] init_im_value = {init_value[31], init_value[31:16]};
+    wire signed [16:0] init_im_narrow = init_conj ? -init_im_value : init_im_value;
+    wire signed [39:0] init_re_wide = {{23{init_re_narrow[16]}}, init_re_narrow};
+    wire signed [39:0] init_im_wide = {{23{init_im_narrow[16]}}, init_im_narrow};
+
+    reg signed [39:0] init_re;
+    reg signed [39:0] init_im;
+
+    always @(posedge clk) begin
+        if (init_load_wide) begin
+            init_re <= init_wide_re;
+            init_im <= init_wide_im;
+        end else if (init_load) begin
+            init_re <= (init_re_wide <<< round_shift) | round_constant;
+            init_im <= (init_im_wide <<< round_shift) | round_constant;
+        end
+    end
+
+    // ACCUMULATOR
+    reg signed [39:0] acc_re;
+    reg signed [39:0] acc_im;
+
+    wire signed [39:0] start_value = round_2 ? round_constant_2 : 40'sd0;
+    wire signed [39:0] base_re = first_2 ? (use_init_2 ? init_re : start_value) : acc_re;
+    wire signed [39:0] base_im = first_2 ? (use_init_2 ? init_im : start_value) : acc_im;
+
+    always @(posedge clk) begin
+        if (valid_2 | first_2) begin
+            acc_re <= base_re + term_rr_re + term_ii_re + {38'd0, carry_re};
+            acc_im <= base_im + term_sum_im + term_rr_im + term_ii_im + {38'd0, carry_im};
+        end
+    end
+
+    assign accumulator_re = acc_re;
+    assign accumulator_im = acc_im;
+
+    // WRITE-BACK
+    // The sum already holds its rounding constant, so rounding is a shift. The result
+    // saturates when any bit above the 16 kept ones differs from the sign.
+    wire signed [39:0] wb_source_re = wb_tree ? tree_re : acc_re;
+    wire signed [39:0] wb_source_im = wb_tree ? tree_im : acc_im;
+    wire signed [39:0] shifted_re = wb_source_re >>> wb_shift;
+    wire signed [39:0] shifted_im = wb_source_im >>> wb_shift;
+    wire [5:0]         high_start = {1'b0, wb_shift} + 6'd15;
+    wire [39:0]        high_mask = {40{1'b1}} << high_start;
+    wire               overflow_re = (((wb_source_re ^ {40{wb_source_re[39]}}) & high_mask) != 40'd0);
+    wire               overflow_im = (((wb_source_im ^ {40{wb_source_im[39]}}) & high_mask) != 40'd0);
+    wire [15:0]        saturated_re = overflow_re ? {wb_source_re[39], {15{~wb_source_re[39]}}} : shifted_re[15:0];
+    wire [15:0]        saturated_im = overflow_im ? {wb_source_im[39], {15{~wb_source_im[39]}}} : shifted_im[15:0];
+
+    always @(posedge clk) begin
+        if (wb_enable)
+            result <= {saturated_im, saturated_re};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            result_saturated <= 1'b0;
+        else
+            result_saturated <= wb_enable & (overflow_re | overflow_im);
+    end
+
+endmodule
