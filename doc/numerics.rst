@@ -126,7 +126,7 @@ formed exactly (17 bits).
    * - F5 (full)
      - ``G = wb(R1 Dinv, 17+H-E)``
      - 
-     - 17 + H - E (17 or 18)
+     - 17 + H - E (12 to 17)
 
 The pivot is clamped to 1 when the rounded value is below 1, and the clamp sets the
 saturation flag. The diagonal ``C[j][j]`` is never read by a later step, and the engine
