@@ -1,0 +1,97 @@
+# KIT
+set root [file normalize [file join [file dirname [info script]] ..]]
+set variant [expr {[info exists ::env(JD_VARIANT)] ? $::env(JD_VARIANT) : "base"}]
+set build [expr {[info exists ::env(JD_BUILD)] ? [file normalize $::env(JD_BUILD)] : [file join $root build $variant]}]
+set threads [expr {[info exists ::env(JD_THREADS)] ? $::env(JD_THREADS) : 8}]
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set rc_script $platform/setRC.tcl
+
+set macro_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_lefs [lmap master $macro_masters { string cat $sram_kit/lef/$master.lef }]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    {*}[lmap master $macro_masters { string cat $sram_kit/lib/${master}_slow_1p08V_125C.lib }]]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    {*}[lmap master $macro_masters { string cat $sram_kit/lib/${master}_fast_1p32V_m55C.lib }]]
+
+# SYNTHESIS
+set design_json [expr {[info exists ::env(JD_DESIGN)] ? [file normalize $::env(JD_DESIGN)] : "$root/design.json"}]
+set top jd_top
+set synth_netlist $build/synth/$top.v
+set synth_period_ps 8138
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*
+    sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+set synth_tie_high {sg13g2_tiehi L_HI}
+set synth_tie_low {sg13g2_tielo L_LO}
+set synth_pass_buffer {sg13g2_buf_1 A X}
+
+# CONSTRAINTS
+set sdc_func $root/flow/jd_func.sdc
+set bounded_inputs {rst_jd_n rst_ring_n}      ;# asynchronous, held by set_max_delay instead of an input delay
+
+# FLOORPLAN
+set aspect_ratio 1.5                          ;# die width over height, long edge south
+set target_utilization 0.53                   ;# of the final revision's logic
+set final_logic_factor 1.08                   ;# 64QAM logic over base logic until the final netlist exists
+set core_margin {10.08 11.34}                 ;# die edge to core edge in x and y, on the site and row grid
+set planned_cell_area 590000.0                ;# base with scan flip-flops, used while the netlist is under half of it
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set halo 40.0
+set pin_channel 100.0                         ;# between two macro edges whose pins face each other
+set macro_gap 40.0                            ;# between neighbouring macros whose pins do not face
+set corridor_min 500.0                        ;# macro-free width in the south centre
+set mac_band_min 250.0                        ;# between the halos of the north row and of u_inv and u_piv
+set corridor_whitespace 20                    ;# percent kept free there for the 64QAM logic
+set track_pitch {0.48 0.42}                   ;# x and y, Metal1 to Metal5
+set pin_layers {south Metal2 west Metal3}
+set pin_pitch_tracks 10
+set pin_size {0.20 0.80}
+set pin_clearance 40.0                        ;# from a pin group to the nearest macro
+
+# Macro roles, matched on instance names: group, place in the group, orientation (R0 pins south, MX pins north)
+set macro_roles {
+    u_fb0.* {north 0 R0}
+    u_fb1.* {north 1 R0}
+    u_fb2.* {north 2 R0}
+    u_fb3.* {north 3 R0}
+    u_mf0.* {west 0 MX}
+    u_mf1.* {west 1 R0}
+    u_inv.* {west 2 MX}
+    u_llr1.* {east 0 MX}
+    u_llr0.* {east 1 R0}
+    u_piv.* {east 2 MX}
+}
+
+# Pin order by edge, used until the interface specification has its pin order table
+set pin_order_document $root/doc/interface.rst
+set pin_order_default {
+    south {ce_valid ce_first ce_data ce_ready llr_valid llr_data llr_ready}
+    west {ring_in_valid ring_in_data ring_out_valid ring_out_data clk_jd clk_ring rst_jd_n rst_ring_n
+          scan_en test_mode scan_in scan_out}
+}
+set south_groups {ce_* west llr_* east}      ;# which end of the corridor each south group keeps to
+
+# SCAN
+set scan_flop_pattern sg13g2_sdfrbp*
+set scan_chains {clk_jd 7 clk_ring 1}         ;# chains by clock, scan_in and scan_out bits in this order
+set sync_first_stage *first_stage_reg         ;# first stages of jd_sync and jd_reset_sync, second_stage_reg beside them
+
+# POWER
+set supply_pins {VDD {^VDD$ ^VDD!$ ^VDDARRAY!$} VSS {^VSS$ ^VSS!$}}
+set rail_width 0.44
+set top_strap {TopMetal1 2.20 75.60}          ;# layer, width, pitch of a VDD and VSS pair
+set macro_strap {Metal5 2.20 37.80}
+set macro_strap_max_share 0.5                 ;# of the Metal5 tracks over a macro
+
+# PLACEMENT
+set place_density 0.60
+set place_timing_driven [expr {[info exists ::env(JD_TIMING_DRIVEN)] ? $::env(JD_TIMING_DRIVEN) : 1}]
+set timing_reweights {60 30}                  ;# overflow percentages at which timing-driven placement reweights nets
+set routing_layers Metal2-Metal5
+set top_routing_layer Metal5
+set layer_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

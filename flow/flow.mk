@@ -1,0 +1,86 @@
+VARIANT ?= base
+THREADS ?= 8
+BUILD ?= build/$(VARIANT)
+DESIGN_JSON ?= design.json
+TIMING_DRIVEN ?= 1
+
+export JD_VARIANT := $(VARIANT)
+export JD_THREADS := $(THREADS)
+export JD_BUILD := $(BUILD)
+export JD_DESIGN := $(DESIGN_JSON)
+export JD_TIMING_DRIVEN := $(TIMING_DRIVEN)
+export TMPDIR ?= /tmp
+
+SHELL := /bin/bash
+OPENROAD := openroad -no_init -exit
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_COMMON := flow/config.tcl flow/setup.tcl
+PIN_ORDER := $(wildcard doc/interface.rst)
+
+.PHONY: synth floorplan pdn place trial-route check-floorplan flow-times FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth/jd_top.v
+floorplan: $(BUILD)/floorplan/jd_top.odb
+pdn: $(BUILD)/pdn/jd_top.odb
+place: $(BUILD)/place/jd_top.odb
+trial-route: $(BUILD)/trial_route/route.txt
+
+# HASH STAMPS
+# A stage reruns when the content of its inputs or settings changes, not their dates: each stamp is rewritten only
+# when the checksums of its inputs differ from the ones it holds.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "settings $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage logs to its folder and records its wall-clock time.
+define run
+	@mkdir -p $(BUILD)/$(1)
+	@start=$$(date +%s); \
+	set -o pipefail; $(2) 2>&1 | tee $(BUILD)/$(1)/$(1).log; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/time.txt; \
+	cat $(BUILD)/$(1)/time.txt; exit $$status
+endef
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL) flow/config.tcl flow/synth.tcl)
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/jd_top.v FORCE
+	$(call stamp,$(BUILD)/synth/jd_top.v $(FLOW_COMMON) flow/floorplan.tcl flow/jd_func.sdc $(PIN_ORDER))
+
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/jd_top.odb FORCE
+	$(call stamp,$(BUILD)/floorplan/jd_top.odb $(FLOW_COMMON) flow/pdn.tcl flow/jd_func.sdc)
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/jd_top.odb FORCE
+	$(call stamp,$(BUILD)/pdn/jd_top.odb $(FLOW_COMMON) flow/place.tcl flow/jd_func.sdc,timing_driven=$(TIMING_DRIVEN))
+
+$(BUILD)/trial_route/inputs.sha256: $(BUILD)/place/jd_top.odb FORCE
+	$(call stamp,$(BUILD)/place/jd_top.odb $(FLOW_COMMON) flow/trial_route.tcl)
+
+# STAGES
+$(BUILD)/synth/jd_top.v: $(BUILD)/synth/inputs.sha256
+	$(call run,synth,yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl)
+
+$(BUILD)/floorplan/jd_top.odb: $(BUILD)/floorplan/inputs.sha256
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/pdn/jd_top.odb: $(BUILD)/pdn/inputs.sha256
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/place/jd_top.odb: $(BUILD)/place/inputs.sha256
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+# The trial global route and the pictures stay out of CI's path.
+$(BUILD)/trial_route/route.txt: $(BUILD)/trial_route/inputs.sha256
+	$(call run,trial_route,$(OPENROAD) flow/trial_route.tcl)
+
+# CHECKS
+check-floorplan: $(BUILD)/place/jd_top.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/place/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+flow-times:
+	@cat $(wildcard $(BUILD)/*/time.txt)
+
+FORCE:
