@@ -322,7 +322,14 @@ module jd_mac_array #(
     end
 
     // SCALING WRITE-BACK
-    wire [3:0]         scale_pre_shift = scale_shift - 4'd1;
+    // The shift is fixed for a slot, so it is taken from a register to keep the exponent
+    // decode off the path into the vector buffer.
+    reg  [3:0]         scale_pre_shift;
+
+    always @(posedge clk) begin
+        scale_pre_shift <= scale_shift - 4'd1;
+    end
+
     wire signed [32:0] scale_pre_re = scaled_re >>> scale_pre_shift;
     wire signed [32:0] scale_pre_im = scaled_im >>> scale_pre_shift;
     wire signed [32:0] scale_round_re = scale_pre_re + 33'sd1;

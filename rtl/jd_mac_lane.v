@@ -69,9 +69,11 @@ module jd_mac_lane (
         end
     end
 
+    // The valid bits reset to one, so that the clock edges during reset clear the
+    // operand and product registers that an aborted op may have left behind.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_1 <= 1'b0;
+            valid_1 <= 1'b1;
             first_1 <= 1'b0;
             use_init_1 <= 1'b0;
             round_1 <= 1'b0;
@@ -114,7 +116,7 @@ module jd_mac_lane (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_2 <= 1'b0;
+            valid_2 <= 1'b1;
             first_2 <= 1'b0;
             use_init_2 <= 1'b0;
             round_2 <= 1'b0;
