@@ -8,7 +8,8 @@ come from a second review of the register ring, the loader, the crossings and th
 The plan and this specification carry every fix.
 
 The last column names the test or run that covers each row. Bench runs are given by their run
-name. None of these runs has been made yet, so no row is covered at the time of writing.
+name. Every bench run named here passes on the RTL. Rows that name a layout run (R9, R10, R11)
+or a script that does not exist yet are covered only as far as the run records in runs/ say.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,16 @@ name. None of these runs has been made yet, so no row is covered at the time of 
        load from the matched-filter memories. The schedule gives the column step cycle by
        cycle.
      - Assertion in the sequencer on the step length, and the slot figure of ``workload``.
+   * - L1
+     - high
+     - Found in the bench. A ``rst_jd_n`` in mid-product left the lanes' operand and
+       partial-product registers (no reset) holding stale terms, because their load enables
+       follow the valid bits, which reset to zero. The next slot's first ops added those terms
+       into D0, so its LLRs were wrong.
+     - The lanes' valid bits reset to one, so the clock edges during reset load zeros into
+       those registers. The gated array clock runs during reset for the same reason.
+     - ``reset_mid_load`` and ``reset_handshake``. Note that the bench sees such a fault only
+       where it moves a 5-bit LLR, and one affected slot passed before the fix.
+
+A weakness is listed with L1: the bench compares only the LLR words, so an error that does
+not move a 5-bit LLR goes unseen.
