@@ -10,7 +10,7 @@ if {[info exists ::jd_test_pins_free] && $::jd_test_pins_free} {
     set_input_delay -clock clk_jd -max 0.0 [get_ports {scan_en test_mode}]
     set_input_delay -clock clk_jd -min 0.0 [get_ports {scan_en test_mode}]
 } else {
-    # Functional mode never shifts, and the reset synchronisers are in use.
+    # Functional mode never shifts, so the scan enable stays low.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode never bypasses the reset synchronisers.
     set_case_analysis 0 [get_ports test_mode]

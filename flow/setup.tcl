@@ -21,7 +21,7 @@ proc read_constraints {} {
 }
 
 # An unconstrained endpoint, an input or output without a delay, or an unclocked register stops the stage.
-# The asynchronous inputs have a set_max_delay in place of an input delay, which check_setup does not count.
+# The asynchronous inputs have a set_max_delay in place of an input delay, which check_setup reports as missing.
 proc check_constraints {stage} {
     set findings {}
     foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
