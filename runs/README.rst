@@ -38,3 +38,13 @@ clocks and placement parasitics.
      - not run
      - die 3.853 mm², 49.0% netlist utilization
      - s02_place.rst
+   * - s03
+     - 67f353b
+     - placement (clean-checkout CI run)
+     - -2.22
+     - -1,620
+     - -0.53 slow, -0.22 fast
+     -
+     - not run
+     - die 3.853 mm²
+     - s02_place.rst (last section)

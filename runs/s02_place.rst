@@ -77,3 +77,29 @@ The first cause is taken out at its root by holding the scaling shift in a regis
 is fixed for a slot). The others need pipeline stages in the lanes and the sequencer and
 are open. No hold repair or clock tree has been run, so the hold figures are before any
 repair.
+
+After the fix (run s03)
+-----------------------
+
+Run s03 is the clean-checkout CI run of commit 67f353b (``bash .ci/run``, 23 min 53 s in all,
+placement 598 s). With the scaling shift held in a register, the worst endpoint moved to the
+lanes' initial-value registers behind ``array_buffer_broadcast``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s02
+     - s03
+   * - WNS, slow (ns)
+     - -2.146
+     - -2.224
+   * - TNS, slow (ns)
+     - -2,691
+     - -1,620
+   * - hold, slow / fast (ns)
+     - -0.552 / -0.223
+     - -0.527 / -0.216
+
+The worst slack is no better, because the next group of paths was already near -2 ns.
+The lane and sequencer paths still need pipeline stages.

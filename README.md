@@ -17,14 +17,14 @@ south-east, and the macro-free corridor between them.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`). The bench and
-mutant figures are from the RTL of commit b83afea; the synthesis and placement figures are from
-the RTL of commit 33aa29c with the flow of commit 0c4fff4.
+mutant figures are from the RTL of commit b83afea; the synthesis figures are from the RTL of commit
+33aa29c, and the placement figures from the clean-checkout CI run of commit 67f353b (s03).
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16 | at most 82,944 cycles | 62,560 cycles | bench `test=workload` |
-| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | placed WNS -2.15 ns, TNS -2,691 ns (no timing repair yet) | s02 |
-| hold, slow and fast corners | >= 0 | placed -0.55 ns slow, -0.22 ns fast (before any hold repair) | s02 |
+| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | placed WNS -2.22 ns, TNS -1,620 ns (no timing repair yet) | s03 |
+| hold, slow and fast corners | >= 0 | placed -0.53 ns slow, -0.22 ns fast (before any hold repair) | s03 |
 | utilization of the final netlist | 53% at the start | base netlist 49.0% (55.9% with placement buffers) | s02 |
 | outline | 3:2, long edge south | die 2,404.08 x 1,602.72 um, core inset 10.08 um | s02 |
 | trial global route | no overflow | 0 overflow | s02 |
@@ -50,9 +50,12 @@ Closed:
   placement with a trial global route; `signoff run --early` passes on the placed database.
 
 Open:
-- Placed timing misses the 5% target (WNS -2.15 ns against -0.41 ns). The worst paths are
-  the scaling write-back into the vector buffer, the lanes' initial-value and operand
-  selection, and the sequencer's phase decode (run s02 lists them).
+- Placed timing misses the 5% target (WNS -2.22 ns against -0.41 ns). The worst paths are
+  the lanes' initial-value and operand selection and the sequencer's phase decode (runs s02
+  and s03 list them).
+- Gate-level simulation has not been run. Yosys warns of conflicting drivers on function
+  locals in the sequencer and the array during synthesis; the mapped netlist passes
+  `check -assert`, but only gatesim can show that it behaves as the RTL.
 - The cell count is 2.5 times the plan's figure. The floorplan was grown to keep 53% for the
   final netlist.
 - Clock tree, routing, GDS and the whole sign-off run, coverage, the scan shift and
@@ -60,8 +63,11 @@ Open:
 - The 64QAM revision is not started.
 - Eight mutants survive (sequencer resets and state bits, bias stage). The check passes, but
   each survivor still needs a test that reaches it.
-- `make ci` takes about 25 minutes on 8 threads, most of it placement (12 minutes) and the
-  mutant runs (6 minutes), against an aim of 20.
+- `make ci` took 23 min 53 s on a clean checkout (run s03), most of it placement (10 minutes)
+  and the mutant runs (6 minutes), against an aim of 20.
+- The floorplan figures in the specification are still the planning estimate; the real
+  outline (die 2,404.08 x 1,602.72 um from the first synthesis) is in runs/s02_place.rst and
+  enters the specification at RTL freeze.
 - Items that fail and are known stand in `signoff/pending` with their reason.
 
 ## Use
