@@ -448,7 +448,9 @@ After the reset pin rises the domain leaves reset after the second rising edge o
 Reset of ``clk_jd`` alone
 -------------------------
 
-Every ``clk_jd`` register is reset. The macros keep their contents but nothing uses them.
+The control registers of ``clk_jd`` (valid bits, states, counters and flags) are reset. Data
+registers and the macros keep their contents, and nothing reads them until new data has been
+written. The scan outputs therefore show unknown values after reset in functional mode.
 
 * ``ce_ready`` and ``llr_valid`` are low at once. A slot that is loading or computing is lost,
   and LLR words not yet taken are lost, so the HARQ buffer sees a slot without a last word. The

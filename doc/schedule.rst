@@ -32,10 +32,11 @@ is registered at the macro outputs, so the operands reach the lanes in cycle G+3
    * - G+2
      - macro output captured in the read register at the macro
    * - G+3
-     - bank-to-lane selection, vector-buffer read, pre-adders; lane operand registers; initial value
-       loaded; preload data written into the buffer
+     - bank-to-lane selection and vector-buffer read (their one-hot selects are decoded in G+2);
+       lane operand registers; initial value captured; preload data written into the buffer
    * - G+4
-     - three 16 x 16 (17 x 17) multipliers per lane
+     - four 16 x 16 multipliers per lane; initial value shifted by the rounding
+       shift and combined with its rounding constant
    * - G+5
      - accumulate, one-cycle feedback
    * - G+6
@@ -51,8 +52,8 @@ is registered at the macro outputs, so the operands reach the lanes in cycle G+3
    * - G+11
      - scaled result into a bank and into ``u_piv``
 
-A lane forms the complex product with three real multipliers,
-``re = ar br - s ai bi`` and ``im = (ar + ai)(br + s bi) - ar br - s ai bi`` with s = -1 when
+A lane forms the complex product with four real multipliers,
+``re = ar br - s ai bi`` and ``im = s ar bi + ai br`` with s = -1 when
 exactly one operand is conjugated; a conjugate on the first operand conjugates the product.
 Every sum starts with its rounding constant 2^(n-1), either inside the shifted initial value or
 in one lane's first accumulation, so the write-back ``wb(acc, n)`` of the Numerics section is a

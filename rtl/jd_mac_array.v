@@ -24,11 +24,10 @@ module jd_mac_array #(
     input  wire               conj_b,
     input  wire               negate,
     input  wire               operand_a_from_buffer,
-    input  wire [1:0]         bank_rotation,
+    input  wire [3:0]         bank_select,
     input  wire               buffer_tree,
-    input  wire               buffer_half,
-    input  wire [3:0]         buffer_lane_base,
-    input  wire [3:0]         buffer_broadcast,
+    input  wire [31:0]        lane_select,
+    input  wire [31:0]        broadcast_select,
     input  wire [LANES-1:0]   init_load,
     input  wire [2:0]         init_source,
     input  wire               init_conj,
@@ -84,7 +83,6 @@ module jd_mac_array #(
 
     genvar l;
     genvar e;
-    integer n;
 
     // VECTOR BUFFER
     wire [1023:0] buffer;
@@ -107,11 +105,12 @@ module jd_mac_array #(
     end
 
     // One lane result, or the scaled result, goes into the buffer per cycle.
-    always @(*) begin
+    always @(*) begin : direct_select
+        integer lane_index;
         direct_lane_data = lane_result[31:0];
-        for (n = 1; n < LANES; n = n + 1) begin
-            if (direct_lanes[n])
-                direct_lane_data = lane_result[n*32 +: 32];
+        for (lane_index = 1; lane_index < LANES; lane_index = lane_index + 1) begin
+            if (direct_lanes[lane_index])
+                direct_lane_data = lane_result[lane_index*32 +: 32];
         end
     end
 
@@ -138,8 +137,16 @@ module jd_mac_array #(
     endgenerate
 
     // BUFFER READ
-    wire [4:0]  broadcast_entry = {buffer_half, buffer_broadcast};
-    wire [31:0] broadcast_data = buffer[broadcast_entry*32 +: 32];
+    // AND-OR selects with one-hot registered controls
+    reg [31:0] broadcast_data;
+
+    always @(*) begin : broadcast_read
+        integer entry_index;
+        broadcast_data = 32'd0;
+        for (entry_index = 0; entry_index < 32; entry_index = entry_index + 1) begin
+            broadcast_data = broadcast_data | (buffer[entry_index*32 +: 32] & {32{broadcast_select[entry_index]}});
+        end
+    end
 
     // OPERAND SELECTION
     // Lane l works on column or term LANES*g + l, which sits in bank (LANES*g + l) mod 4.
@@ -171,12 +178,13 @@ module jd_mac_array #(
     reg  [39:0] tree_re;
     reg  [39:0] tree_im;
 
-    always @(*) begin
+    always @(*) begin : tree_add
+        integer lane_index;
         tree_sum_re = 40'd0;
         tree_sum_im = 40'd0;
-        for (n = 0; n < LANES; n = n + 1) begin
-            tree_sum_re = tree_sum_re + accumulator_re[n];
-            tree_sum_im = tree_sum_im + accumulator_im[n];
+        for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
+            tree_sum_re = tree_sum_re + accumulator_re[lane_index];
+            tree_sum_im = tree_sum_im + accumulator_im[lane_index];
         end
     end
 
@@ -190,14 +198,24 @@ module jd_mac_array #(
     // LANES
     generate
         for (l = 0; l < LANES; l = l + 1) begin : lane
-            localparam [1:0] LANE_BANK = l[1:0];
-            localparam [3:0] LANE_ENTRY = l;
-            wire [1:0]  bank_index = bank_rotation + LANE_BANK;
-            wire [4:0]  entry_index = {buffer_half, buffer_lane_base + LANE_ENTRY};
-            wire [31:0] lane_buffer_data = buffer[entry_index*32 +: 32];
+            reg [31:0] bank_operand;
+            reg [31:0] lane_buffer_data;
+
+            always @(*) begin : lane_read
+                integer index;
+                bank_operand = 32'd0;
+                for (index = 0; index < 4; index = index + 1) begin
+                    bank_operand = bank_operand | (bank_word[index] & {32{bank_select[(index - l) & 3]}});
+                end
+                lane_buffer_data = 32'd0;
+                for (index = 0; index < 32; index = index + 1) begin
+                    lane_buffer_data = lane_buffer_data | (buffer[index*32 +: 32] & {32{lane_select[(index & 16) | ((index - l) & 15)]}});
+                end
+            end
+
             wire [31:0] operand_b = buffer_tree ? lane_buffer_data : broadcast_data;
-            wire [31:0] operand_a = operand_a_from_buffer ? lane_buffer_data : bank_word[bank_index];
-            wire [31:0] init_value = (init_source == INIT_BANK) ? bank_word[bank_index] : common_init;
+            wire [31:0] operand_a = operand_a_from_buffer ? lane_buffer_data : bank_operand;
+            wire [31:0] init_value = (init_source == INIT_BANK) ? bank_operand : common_init;
 
             jd_mac_lane u_lane (
                 .clk              (clk),

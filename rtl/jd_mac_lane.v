@@ -35,19 +35,16 @@ module jd_mac_lane (
 );
 
     // OPERAND REGISTERS
-    // The product uses three multipliers: with s = -1 for one conjugate,
-    // re = ar*br - s*ai*bi and im = (ar+ai)(br+s*bi) - ar*br - s*ai*bi.
+    // The product uses four multipliers: with s = -1 for one conjugate,
+    // re = ar*br - s*ai*bi and im = s*ar*bi + ai*br.
     // A conjugate on operand a is taken as the conjugate of the whole product.
+    // There is no pre-adder, so the operand stage holds only the bank and buffer selects.
     wire               swap_sign = conj_a ^ conj_b;
-    wire signed [16:0] sum_a = {operand_a[15], operand_a[15:0]} + {operand_a[31], operand_a[31:16]};
-    wire signed [16:0] sum_b = swap_sign ? {operand_b[15], operand_b[15:0]} - {operand_b[31], operand_b[31:16]} : {operand_b[15], operand_b[15:0]} + {operand_b[31], operand_b[31:16]};
 
     reg signed [15:0] a_re;
     reg signed [15:0] a_im;
     reg signed [15:0] b_re;
     reg signed [15:0] b_im;
-    reg signed [16:0] a_sum;
-    reg signed [16:0] b_sum;
     reg               valid_1;
     reg               first_1;
     reg               use_init_1;
@@ -64,8 +61,6 @@ module jd_mac_lane (
             a_im <= product_valid ? operand_a[31:16] : 16'sd0;
             b_re <= product_valid ? operand_b[15:0] : 16'sd0;
             b_im <= product_valid ? operand_b[31:16] : 16'sd0;
-            a_sum <= product_valid ? sum_a : 17'sd0;
-            b_sum <= product_valid ? sum_b : 17'sd0;
         end
     end
 
@@ -96,7 +91,8 @@ module jd_mac_lane (
     // PARTIAL PRODUCTS
     reg signed [31:0] p_rr;
     reg signed [31:0] p_ii;
-    reg signed [33:0] p_sum;
+    reg signed [31:0] p_ri;
+    reg signed [31:0] p_ir;
     reg               valid_2;
     reg               first_2;
     reg               use_init_2;
@@ -110,7 +106,8 @@ module jd_mac_lane (
         if (valid_1 | valid_2) begin
             p_rr <= a_re * b_re;
             p_ii <= a_im * b_im;
-            p_sum <= a_sum * b_sum;
+            p_ri <= a_re * b_im;
+            p_ir <= a_im * b_re;
         end
     end
 
@@ -139,30 +136,54 @@ module jd_mac_lane (
     // Terms of the accumulation. A subtracted term enters inverted with a carry of one.
     wire        minus_rr_re = sign_re_2;
     wire        minus_ii_re = ~(sign_re_2 ^ swap_2);
-    wire        minus_sum_im = sign_im_2;
-    wire        minus_rr_im = ~sign_im_2;
-    wire        minus_ii_im = ~(sign_im_2 ^ swap_2);
+    wire        minus_ri_im = sign_im_2 ^ swap_2;
+    wire        minus_ir_im = sign_im_2;
 
     wire [39:0] rr_wide = {{8{p_rr[31]}}, p_rr};
     wire [39:0] ii_wide = {{8{p_ii[31]}}, p_ii};
-    wire [39:0] sum_wide = {{6{p_sum[33]}}, p_sum};
+    wire [39:0] ri_wide = {{8{p_ri[31]}}, p_ri};
+    wire [39:0] ir_wide = {{8{p_ir[31]}}, p_ir};
     wire [39:0] term_rr_re = rr_wide ^ {40{minus_rr_re}};
     wire [39:0] term_ii_re = ii_wide ^ {40{minus_ii_re}};
-    wire [39:0] term_sum_im = sum_wide ^ {40{minus_sum_im}};
-    wire [39:0] term_rr_im = rr_wide ^ {40{minus_rr_im}};
-    wire [39:0] term_ii_im = ii_wide ^ {40{minus_ii_im}};
+    wire [39:0] term_ri_im = ri_wide ^ {40{minus_ri_im}};
+    wire [39:0] term_ir_im = ir_wide ^ {40{minus_ir_im}};
     wire [1:0]  carry_re = {1'b0, minus_rr_re} + {1'b0, minus_ii_re};
-    wire [1:0]  carry_im = {1'b0, minus_sum_im} + {1'b0, minus_rr_im} + {1'b0, minus_ii_im};
+    wire [1:0]  carry_im = {1'b0, minus_ri_im} + {1'b0, minus_ir_im};
 
     // INITIAL VALUE
     // Every sum starts with the rounding constant 2^(n-1) of its write-back, in the
     // initial value or in one lane's accumulator. The initial value is shifted by n
     // too, so the constant fills a bit that is zero.
-    wire signed [39:0] round_constant = 40'sd1 <<< (round_shift - 5'd1);
+    // The selected value is held first and aligned in the next cycle, which the two
+    // cycles from the operand stage to the first accumulation allow. A tree value in
+    // the same cycle wins, as it did when both went straight into the register.
+    reg  [31:0] init_held;
+    reg         init_held_conj;
+    reg  [15:0] init_held_add;
+    reg  [4:0]  init_held_shift;
+    reg         init_held_valid;
+
+    always @(posedge clk) begin
+        if (init_load) begin
+            init_held <= init_value;
+            init_held_conj <= init_conj;
+            init_held_add <= init_add;
+            init_held_shift <= round_shift;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            init_held_valid <= 1'b0;
+        else
+            init_held_valid <= init_load;
+    end
+
+    wire signed [39:0] round_constant = 40'sd1 <<< (init_held_shift - 5'd1);
     wire signed [39:0] round_constant_2 = 40'sd1 <<< (shift_2 - 5'd1);
-    wire signed [16:0] init_re_narrow = {init_value[15], init_value[15:0]} + {1'b0, init_add};
-    wire signed [16:0] init_im_value = {init_value[31], init_value[31:16]};
-    wire signed [16:0] init_im_narrow = init_conj ? -init_im_value : init_im_value;
+    wire signed [16:0] init_re_narrow = {init_held[15], init_held[15:0]} + {1'b0, init_held_add};
+    wire signed [16:0] init_im_value = {init_held[31], init_held[31:16]};
+    wire signed [16:0] init_im_narrow = init_held_conj ? -init_im_value : init_im_value;
     wire signed [39:0] init_re_wide = {{23{init_re_narrow[16]}}, init_re_narrow};
     wire signed [39:0] init_im_wide = {{23{init_im_narrow[16]}}, init_im_narrow};
 
@@ -173,10 +194,15 @@ module jd_mac_lane (
         if (init_load_wide) begin
             init_re <= init_wide_re;
             init_im <= init_wide_im;
-        end else if (init_load) begin
-            init_re <= (init_re_wide <<< round_shift) | round_constant;
-            init_im <= (init_im_wide <<< round_shift) | round_constant;
+        end else if (init_held_valid) begin
+            init_re <= (init_re_wide <<< init_held_shift) | round_constant;
+            init_im <= (init_im_wide <<< init_held_shift) | round_constant;
         end
+    end
+
+    // One initial value a cycle
+    always @(posedge clk) begin
+        assert (!(init_load && init_load_wide));
     end
 
     // ACCUMULATOR
@@ -190,7 +216,7 @@ module jd_mac_lane (
     always @(posedge clk) begin
         if (valid_2 | first_2) begin
             acc_re <= base_re + term_rr_re + term_ii_re + {38'd0, carry_re};
-            acc_im <= base_im + term_sum_im + term_rr_im + term_ii_im + {38'd0, carry_im};
+            acc_im <= base_im + term_ri_im + term_ir_im + {38'd0, carry_im};
         end
     end
 

@@ -300,12 +300,16 @@ module jd_rsqrt (
     wire signed [28:0] correction;
     reg                stage3_valid;
     reg signed [28:0]  stage3_correction;
-    reg [11:0]         stage3_seed;
     reg                stage3_right;
     reg [3:0]          stage3_amount;
-    reg [33:0]         stage3_round;
+    reg [35:0]         stage3_base;
 
     assign correction = $signed({1'b0, stage2_seed}) * stage2_error;
+
+    // The rounding constant of a right shift by k is added as 2^(k+16) before the shift
+    // by k + 17, which equals rounding after the shift by 17. It joins the seed here, so
+    // that the last stage adds only two terms.
+    wire [33:0] round_constant = stage2_right ? (34'd1 << (6'd17 + {2'b00, stage2_amount})) : 34'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -316,22 +320,19 @@ module jd_rsqrt (
 
     always @(posedge clk) begin
         stage3_correction <= correction;
-        stage3_seed <= stage2_seed;
         stage3_right <= stage2_right;
         stage3_amount <= stage2_amount;
-        stage3_round <= stage2_right ? (34'd1 << (6'd17 + {2'b00, stage2_amount})) : 34'd0;
+        stage3_base <= {2'b00, stage2_seed, 22'd65536} + {2'b00, round_constant};
     end
 
     // STAGE 4
-    // The rounding constant of a right shift by k is added here as 2^(k+16) before the
-    // shift by k + 17, which equals rounding after the shift by 17.
     wire signed [35:0] refined_sum;
     wire [16:0]        refined;
     wire [17:0]        right_shifted;
     wire [22:0]        left_shifted;
     wire [15:0]        result;
 
-    assign refined_sum = $signed({2'b00, stage3_seed, 22'd65536}) + $signed({2'b00, stage3_round}) + stage3_correction;
+    assign refined_sum = $signed(stage3_base) + stage3_correction;
     assign refined = refined_sum[33:17];
     assign right_shifted = refined_sum[34:17] >> ({1'b0, stage3_amount} + 5'd1);
     assign left_shifted = {6'd0, refined} << stage3_amount[2:0];

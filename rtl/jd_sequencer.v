@@ -85,11 +85,10 @@ module jd_sequencer #(
     output wire               array_conj_b,
     output wire               array_negate,
     output wire               array_operand_a_from_buffer,
-    output wire [1:0]         array_bank_rotation,
+    output reg  [3:0]         array_bank_select,
     output wire               array_buffer_tree,
-    output wire               array_buffer_half,
-    output wire [3:0]         array_buffer_lane_base,
-    output wire [3:0]         array_buffer_broadcast,
+    output reg  [31:0]        array_lane_select,
+    output reg  [31:0]        array_broadcast_select,
     output wire [LANES-1:0]   array_init_load,
     output wire [2:0]         array_init_source,
     output wire               array_init_conj,
@@ -204,11 +203,9 @@ module jd_sequencer #(
     localparam [LANES-1:0] ALL_LANES = {LANES{1'b1}};
     localparam [4:0] LANE_COUNT = LANES;
 
-    integer b;
-    integer l;
 
     // ADDRESS HELPERS
-    function [8:0] full_address;
+    function automatic [8:0] full_address;
         input [8:0] base;
         input [3:0] column;
         input [3:0] row;
@@ -218,7 +215,7 @@ module jd_sequencer #(
     endfunction
 
     // Column c of a lower triangle starts at 0, 16, 28 or 36 by c / 4 in bank c mod 4.
-    function [8:0] lower_address;
+    function automatic [8:0] lower_address;
         input [8:0] base;
         input [3:0] column;
         input [3:0] row;
@@ -236,21 +233,21 @@ module jd_sequencer #(
         end
     endfunction
 
-    function [1:0] factor_row;
+    function automatic [1:0] factor_row;
         input [4:0] block_row;
         begin
             factor_row = (block_row >= 5'd3) ? 2'd3 : block_row[1:0];
         end
     endfunction
 
-    function [8:0] dinv_base;
+    function automatic [8:0] dinv_base;
         input [1:0] row;
         begin
             dinv_base = BASE_DINV + {2'd0, row, 5'd0} + {4'd0, row, 3'd0};
         end
     endfunction
 
-    function [8:0] g_base;
+    function automatic [8:0] g_base;
         input [1:0] row;
         begin
             g_base = BASE_G + {1'b0, row, 6'd0};
@@ -258,7 +255,7 @@ module jd_sequencer #(
     endfunction
 
     // Largest multiple of LANES not above the argument
-    function [4:0] group_floor;
+    function automatic [4:0] group_floor;
         input [4:0] value;
         integer     candidate;
         begin
@@ -277,7 +274,8 @@ module jd_sequencer #(
     wire [2:0] half_exponent = exponent[3:1] + {2'd0, exponent[0]};
     reg  [3:0] sigma_position;
 
-    always @(*) begin
+    always @(*) begin : sigma_search
+        integer b;
         sigma_position = 4'd0;
         for (b = 0; b < 16; b = b + 1) begin
             if (slot_sigma2[b])
@@ -406,7 +404,9 @@ module jd_sequencer #(
         endcase
     end
 
-    always @(*) begin
+    always @(*) begin : group_positions
+        integer b;
+        integer l;
         for (l = 0; l < LANES; l = l + 1) begin
             lane_index[l] = op_group + l[4:0];
         end
@@ -435,7 +435,8 @@ module jd_sequencer #(
     reg  [1:0]  part_next_lane;
     reg         part_next_exists;
 
-    always @(*) begin
+    always @(*) begin : next_part_lane
+        integer l;
         part_next_exists = 1'b0;
         part_next_lane = part_lane;
         for (l = LANES - 1; l >= 0; l = l - 1) begin
@@ -450,7 +451,9 @@ module jd_sequencer #(
     wire [4:0] separate_first = two_mode_s2 ? ((outer + 5'd1 > {1'b0, last}) ? {1'b0, last} : outer + 5'd1) : outer;
 
     // OP GENERATION
-    always @(*) begin
+    always @(*) begin : op_generation
+        integer b;
+        integer l;
         op_want = 1'b0;
         op_bank_read = 4'd0;
         op_address_base = BASE_G;
@@ -1123,7 +1126,8 @@ module jd_sequencer #(
     assign op_lane_round = op_tree ? ((op_lane_use_init != NO_LANES) ? NO_LANES : {{(LANES-1){1'b0}}, 1'b1}) : op_lane_first;
 
     // Every op reads column bank_index[b] of one matrix in bank b, all at the same row.
-    always @(*) begin
+    always @(*) begin : bank_addresses
+        integer b;
         for (b = 0; b < 4; b = b + 1) begin
             if (op_address_lower)
                 op_bank_address[b] = lower_address(op_address_base, bank_index[b][3:0], op_address_row);
@@ -1217,7 +1221,7 @@ module jd_sequencer #(
     end
 
     // Entries a preload will fill
-    function [31:0] load_mask;
+    function automatic [31:0] load_mask;
         input [2:0] pattern;
         input [3:0] unit;
         input       half;
@@ -1268,7 +1272,8 @@ module jd_sequencer #(
     reg         write_conflict;
     reg         buffer_conflict;
 
-    always @(*) begin
+    always @(*) begin : conflicts
+        integer l;
         write_conflict = ((op_bank_read & write_bank) != 4'd0) |
                          (op_inv_read & write_inv) |
                          (op_piv_read & write_piv) |
@@ -1291,7 +1296,8 @@ module jd_sequencer #(
     reg  [1:0] init_guard [0:LANES-1];
     reg        init_blocked;
 
-    always @(*) begin
+    always @(*) begin : init_block
+        integer l;
         init_blocked = 1'b0;
         for (l = 0; l < LANES; l = l + 1) begin
             if (op_init_load[l] && (init_guard[l] != 2'd0))
@@ -1299,7 +1305,8 @@ module jd_sequencer #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : init_guards
+        integer l;
         if (!rst_n) begin
             for (l = 0; l < LANES; l = l + 1) begin
                 init_guard[l] <= 2'd0;
@@ -1360,9 +1367,8 @@ module jd_sequencer #(
     reg                  record_field [1:RECORD_STAGES];
     reg  [1:0]           record_row_factor [1:RECORD_STAGES];
     reg  [4:0]           record_shift [1:RECORD_STAGES];
-    integer s;
-
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : record_control
+        integer s;
         if (!rst_n) begin
             for (s = 1; s <= RECORD_STAGES; s = s + 1) begin
                 record_valid[s] <= 1'b0;
@@ -1375,7 +1381,8 @@ module jd_sequencer #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : record_fields
+        integer s;
         record_tree[1] <= op_tree;
         record_dest[1] <= op_dest;
         record_lanes[1] <= op_dest_lanes;
@@ -1406,7 +1413,8 @@ module jd_sequencer #(
     // entry may still be on its way.
     reg cholesky_row_busy;
 
-    always @(*) begin
+    always @(*) begin : cholesky_busy
+        integer s;
         cholesky_row_busy = 1'b0;
         for (s = 1; s <= RECORD_STAGES; s = s + 1) begin
             if (record_valid[s] && (record_dest[s] == DS_CHOLESKY) && (record_row[s] == outer[3:0]))
@@ -1566,7 +1574,8 @@ module jd_sequencer #(
     // WRITE REQUESTS
     reg [31:0] lane_word [0:LANES-1];
 
-    always @(*) begin
+    always @(*) begin : lane_words
+        integer l;
         for (l = 0; l < LANES; l = l + 1) begin
             lane_word[l] = array_lane_result[l*32 +: 32];
         end
@@ -1575,7 +1584,8 @@ module jd_sequencer #(
     reg [31:0] serial_word;
     reg [31:0] diagonal_word;
 
-    always @(*) begin
+    always @(*) begin : serial_select
+        integer l;
         serial_word = lane_word[0];
         diagonal_word = lane_word[0];
         for (l = 0; l < LANES; l = l + 1) begin
@@ -1586,7 +1596,9 @@ module jd_sequencer #(
         end
     end
 
-    always @(*) begin
+    always @(*) begin : bank_writes
+        integer b;
+        integer l;
         write_bank = 4'd0;
         write_clash = 1'b0;
         for (b = 0; b < 4; b = b + 1) begin
@@ -1730,7 +1742,8 @@ module jd_sequencer #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : bank_ports
+        integer b;
         for (b = 0; b < 4; b = b + 1) begin
             if (write_bank[b]) begin
                 bank_address[b*9 +: 9] <= write_bank_address[b];
@@ -1782,7 +1795,8 @@ module jd_sequencer #(
     end
 
     // One access per single-port macro and cycle
-    always @(posedge clk) begin
+    always @(posedge clk) begin : access_checks
+        integer b;
         assert (!write_clash);
         for (b = 0; b < 4; b = b + 1) begin
             assert (!(write_bank[b] && op_issue && op_bank_read[b]));
@@ -1817,7 +1831,7 @@ module jd_sequencer #(
     assign array_mf1_data = mf1_data;
 
     // OPERAND-STAGE PIPELINE
-    localparam OPERAND_BITS = 5 * LANES + 36;
+    localparam OPERAND_BITS = 5 * LANES + 25;
 
     wire [OPERAND_BITS-1:0] operand_word = {
         op_issue ? op_lane_valid : NO_LANES,
@@ -1828,11 +1842,7 @@ module jd_sequencer #(
         op_conj_b,
         op_negate,
         op_a_from_buffer,
-        op_group[1:0],
         op_tree,
-        op_half,
-        op_group[3:0],
-        op_broadcast,
         op_issue ? op_init_load : NO_LANES,
         op_init_source,
         op_init_conj,
@@ -1869,11 +1879,7 @@ module jd_sequencer #(
         array_conj_b,
         array_negate,
         array_operand_a_from_buffer,
-        array_bank_rotation,
         array_buffer_tree,
-        array_buffer_half,
-        array_buffer_lane_base,
-        array_buffer_broadcast,
         array_init_load,
         array_init_source,
         array_init_conj,
@@ -1884,6 +1890,29 @@ module jd_sequencer #(
         array_load_entry,
         array_load_source
     } = operand_now;
+
+    // OPERAND SELECTS
+    // The bank and buffer selects reach the array decoded one-hot from registers, so that
+    // no decode or wide select fanout sits in front of the lanes' operand registers.
+    // Lane l rotates them by l: bank (rotation + l) mod 4 and entry {half, (base + l) mod 16}.
+    wire [8:0] select_word = {op_half, op_group[3:0], op_broadcast};
+    reg  [8:0] select_stage [1:2];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_stage[1] <= 9'd0;
+            select_stage[2] <= 9'd0;
+            array_bank_select <= 4'd0;
+            array_lane_select <= 32'd0;
+            array_broadcast_select <= 32'd0;
+        end else begin
+            select_stage[1] <= select_word;
+            select_stage[2] <= select_stage[1];
+            array_bank_select <= 4'd1 << select_stage[2][5:4];
+            array_lane_select <= 32'd1 << select_stage[2][8:4];
+            array_broadcast_select <= 32'd1 << {select_stage[2][8], select_stage[2][3:0]};
+        end
+    end
 
     // WRITE-BACK CONTROLS
 
@@ -1930,7 +1959,8 @@ module jd_sequencer #(
     reg [31:0] pending_set;
     reg [31:0] pending_clear;
 
-    always @(*) begin
+    always @(*) begin : pending_marks
+        integer l;
         pending_set = 32'd0;
         pending_clear = 32'd0;
         if (op_issue & op_single_mark)

@@ -209,11 +209,10 @@ module jd_top #(
     wire                 array_conj_b;
     wire                 array_negate;
     wire                 array_operand_a_from_buffer;
-    wire [1:0]           array_bank_rotation;
+    wire [3:0]           array_bank_select;
     wire                 array_buffer_tree;
-    wire                 array_buffer_half;
-    wire [3:0]           array_buffer_lane_base;
-    wire [3:0]           array_buffer_broadcast;
+    wire [31:0]          array_lane_select;
+    wire [31:0]          array_broadcast_select;
     wire [LANES-1:0]     array_init_load;
     wire [2:0]           array_init_source;
     wire                 array_init_conj;
@@ -315,11 +314,10 @@ module jd_top #(
         .array_conj_b                (array_conj_b),
         .array_negate                (array_negate),
         .array_operand_a_from_buffer (array_operand_a_from_buffer),
-        .array_bank_rotation         (array_bank_rotation),
+        .array_bank_select           (array_bank_select),
         .array_buffer_tree           (array_buffer_tree),
-        .array_buffer_half           (array_buffer_half),
-        .array_buffer_lane_base      (array_buffer_lane_base),
-        .array_buffer_broadcast      (array_buffer_broadcast),
+        .array_lane_select           (array_lane_select),
+        .array_broadcast_select      (array_broadcast_select),
         .array_init_load             (array_init_load),
         .array_init_source           (array_init_source),
         .array_init_conj             (array_init_conj),
@@ -386,11 +384,10 @@ module jd_top #(
         .conj_b                (array_conj_b),
         .negate                (array_negate),
         .operand_a_from_buffer (array_operand_a_from_buffer),
-        .bank_rotation         (array_bank_rotation),
+        .bank_select           (array_bank_select),
         .buffer_tree           (array_buffer_tree),
-        .buffer_half           (array_buffer_half),
-        .buffer_lane_base      (array_buffer_lane_base),
-        .buffer_broadcast      (array_buffer_broadcast),
+        .lane_select           (array_lane_select),
+        .broadcast_select      (array_broadcast_select),
         .init_load             (array_init_load),
         .init_source           (array_init_source),
         .init_conj             (array_init_conj),
