@@ -43,7 +43,42 @@ def wide(rng):
     return [(16, 16, 1.0, [0] * 16, 0x40)]
 
 
-CASES = [("workload", 11, workload), ("small", 12, small), ("pair", 13, pair), ("wide", 14, wide)]
+def random_slot(rng, k_codes, sigma2_field):
+    r0 = (np.triu(rng.integers(-20000, 20000, (k_codes, k_codes))),
+          np.triu(rng.integers(-20000, 20000, (k_codes, k_codes)), 1))
+    r1 = (rng.integers(-32768, 32768, (k_codes, k_codes)), rng.integers(-32768, 32768, (k_codes, k_codes)))
+    y = [(2 * rng.integers(-2048, 2048, (model.BLOCK_ROWS, k_codes)),
+          2 * rng.integers(-2048, 2048, (model.BLOCK_ROWS, k_codes))) for _ in range(2)]
+    return dict(K=k_codes, sigma2_field=sigma2_field, sigma2=model.clamp_sigma2(sigma2_field), R0=r0, R1=r1, y=y)
+
+
+# Diagonal R0 that makes the pivots of row 0 exactly the given values, and a weak R1.
+def pivot_slot(rng, sigma2_field, pivots, coupling):
+    k_codes = len(pivots)
+    sigma2 = model.clamp_sigma2(sigma2_field)
+    r0 = (np.diag(np.array(pivots, dtype=np.int64) - sigma2), np.zeros((k_codes, k_codes), dtype=np.int64))
+    r1 = (rng.integers(-coupling, coupling + 1, (k_codes, k_codes)),
+          rng.integers(-coupling, coupling + 1, (k_codes, k_codes)))
+    y = [(2 * rng.integers(-1500, 1500, (model.BLOCK_ROWS, k_codes)),
+          2 * rng.integers(-1500, 1500, (model.BLOCK_ROWS, k_codes))) for _ in range(2)]
+    return dict(K=k_codes, sigma2_field=sigma2_field, sigma2=sigma2, R0=r0, R1=r1, y=y)
+
+
+# Inputs that no channel gives: sigma^2 fields outside 32 .. 32767, a ladder of pivots down to the
+# clamp, random matrices, and an LLR gain of zero. The last element holds the overrides, and a slot marked "saturates"
+# must saturate. Seed 1032 gives a random slot in which sigma^2 s rounds to 2 .. 7 for one symbol.
+def edge(rng):
+    mixed = [0, 1, 2, 0, 3, 1, 0, 0, 1, 3, 2, 0, 1, 0, 2, 1]
+    return [(3, 0, 0.0, [1, 2, 1] + [0] * 13, 0x07, dict(random_seed=1032, sigma2_field=100, saturates=True)),
+            (7, 0, 0.0, [1, 0, 0, 0, 1, 0, 0] + [0] * 9, 0x06,
+             dict(pivots=[1500, 300, 60, 20, 5, 3000, 12000], coupling=20, sigma2_field=1000, saturates=True)),
+            (13, 10, 10.0, mixed, 0xE0, dict(sigma2_field=0xA3C1, saturates=True)),
+            (7, 6, 40.0, mixed[::-1], 0x01, dict(sigma2_field=0x0005)),
+            (2, 5, 12.0, [1, 0] + [0] * 14, 0x00)]
+
+
+CASES = [("workload", 11, workload), ("small", 12, small), ("pair", 13, pair), ("wide", 14, wide),
+         ("edge", 15, edge)]
 
 
 def write(path, lines, comment):
@@ -59,9 +94,18 @@ def generate(name, seed, builder):
     llr_lines = []
     cfg_lines = []
     len_lines = []
-    for number, (k_codes, taps, snr_db, codes, llr_scale) in enumerate(builder(rng)):
+    any_saturated = False
+    for number, entry in enumerate(builder(rng)):
+        k_codes, taps, snr_db, codes, llr_scale = entry[:5]
+        special = entry[5] if len(entry) > 5 else {}
         modulations = [model.modulation_of(modulation_field(codes), k) for k in range(k_codes)]
-        slot, _ = channel.make_slot(rng, k_codes, taps, snr_db, modulations)
+        if "random_seed" in special:
+            slot = random_slot(np.random.default_rng(special["random_seed"]), k_codes, special["sigma2_field"])
+        elif "pivots" in special:
+            slot = pivot_slot(rng, special["sigma2_field"], special["pivots"], special["coupling"])
+        else:
+            slot, _ = channel.make_slot(rng, k_codes, taps, snr_db, modulations)
+            slot["sigma2_field"] = special.get("sigma2_field", slot["sigma2_field"])
         tag = (seed * 16 + number) & 255
         words = model.slot_words(slot, tag)
         slot = model.slot_from_words(words)
@@ -72,19 +116,23 @@ def generate(name, seed, builder):
         ce_lines += [f"{(first << 48) | data:013x}" for first, data in words]
         llr_lines += [f"{word:08x}" for word in llr_words]
         cfg_lines.append(f"{(config['modulation'] << 9) | (llr_scale << 1):011x}")
-        len_lines.append(f"{(len(words) << 16) | len(llr_words):08x}")
+        len_lines.append(f"{(int(result['saturated']) << 32) | (len(words) << 16) | len(llr_words):08x}")
 
         values = np.array([x for f in range(2) for v in result["llrs"][f].values() for x in v])
         print(f"{name} slot {number}: K={k_codes} E={result['factors']['E']} tag={tag:02x}"
               f" clamped={np.mean(np.abs(values) == 15):.2f} small={np.mean(np.abs(values) <= 4):.2f}"
               f" saturated={result['saturated']}")
-        if result["saturated"]:
-            raise SystemExit(f"{name} slot {number} saturates a write-back")
+        if result["saturated"] != special.get("saturates", False):
+            raise SystemExit(f"{name} slot {number}: saturation is {result['saturated']}, not as intended")
+        any_saturated = any_saturated or result["saturated"]
 
     write(os.path.join(OUTPUT, f"{name}.ce.hex"), ce_lines, "{ce_first, ce_data[47:0]}")
     write(os.path.join(OUTPUT, f"{name}.llr.hex"), llr_lines, "llr_data")
     write(os.path.join(OUTPUT, f"{name}.cfg.hex"), cfg_lines, "{modulation[31:0], llr_scale[7:0], qam64} per slot")
-    write(os.path.join(OUTPUT, f"{name}.len.hex"), len_lines, "{ce_words[15:0], llr_words[15:0]} per slot")
+    length_fields = "{ce_words[15:0], llr_words[15:0]}"
+    if any_saturated:
+        length_fields = "{saturated[3:0], ce_words[15:0], llr_words[15:0]}"
+    write(os.path.join(OUTPUT, f"{name}.len.hex"), len_lines, f"{length_fields} per slot")
 
 
 def main():
