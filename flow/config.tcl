@@ -95,3 +95,8 @@ set timing_reweights {60 30}                  ;# overflow percentages at which t
 set routing_layers Metal2-Metal5
 set top_routing_layer Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set place_setup_repair [expr {[info exists ::env(JD_SETUP_REPAIR)] ? $::env(JD_SETUP_REPAIR) : 1}]
+set place_slew_margin 60                      ;# percent below the Liberty's 2.5 ns, so that no weak gate drives a long wire
+set place_cap_margin 20
+set place_repair_passes 6                     ;# setup repair passes after legalisation, each bounded to the worst paths
+set place_repair_margin 0.05                  ;# ns of setup margin that repair aims for

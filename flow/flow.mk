@@ -3,12 +3,14 @@ THREADS ?= 8
 BUILD ?= build/$(VARIANT)
 DESIGN_JSON ?= design.json
 TIMING_DRIVEN ?= 1
+SETUP_REPAIR ?= 1
 
 export JD_VARIANT := $(VARIANT)
 export JD_THREADS := $(THREADS)
 export JD_BUILD := $(BUILD)
 export JD_DESIGN := $(DESIGN_JSON)
 export JD_TIMING_DRIVEN := $(TIMING_DRIVEN)
+export JD_SETUP_REPAIR := $(SETUP_REPAIR)
 export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
@@ -54,7 +56,7 @@ $(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/floorplan/jd_top.odb $(FLOW_COMMON) flow/pdn.tcl flow/jd_func.sdc)
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/jd_top.odb FORCE
-	$(call stamp,$(BUILD)/pdn/jd_top.odb $(FLOW_COMMON) flow/place.tcl flow/jd_func.sdc,timing_driven=$(TIMING_DRIVEN))
+	$(call stamp,$(BUILD)/pdn/jd_top.odb $(FLOW_COMMON) flow/place.tcl flow/jd_func.sdc,timing_driven=$(TIMING_DRIVEN) setup_repair=$(SETUP_REPAIR))
 
 $(BUILD)/trial_route/inputs.sha256: $(BUILD)/place/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/place/jd_top.odb $(FLOW_COMMON) flow/trial_route.tcl)

@@ -13,8 +13,7 @@ proc lap {step} {
 set started [clock seconds]
 
 # GLOBAL PLACEMENT
-# Each timing reweight runs a virtual repair_design over the whole netlist, about three minutes apiece at full size,
-# so CI places without them.
+# Each timing reweight runs a virtual repair_design over the whole netlist, about three minutes apiece at full size.
 if {$place_timing_driven} {
     global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_reweights -density $place_density
 } else {
@@ -128,7 +127,7 @@ lap "scan stitching"
 # REPAIR
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 lap "repair_design"
 
 # DETAILED PLACEMENT
@@ -137,6 +136,37 @@ foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
 }
 detailed_placement
+lap "legalisation"
+
+# SETUP REPAIR
+# Sizing and buffering on the legal placement, then legalised again. CI leaves it out with the
+# timing reweights, since it judges constraints and floorplan there and not slack.
+if {$place_setup_repair} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $place_repair_margin -max_passes $place_repair_passes
+
+    # Repair strings single-load rebuffers along some side paths (more than 30 in series was seen),
+    # which then cost more than they gain. Such chains are removed and their nets repaired again,
+    # this time by sizing, pin swaps and cloning only.
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "setup repair: [llength $chained] chained rebuffers removed"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        estimate_parasitics -placement
+        repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+        repair_timing -setup -setup_margin $place_repair_margin -max_passes $place_repair_passes -skip_buffering
+    }
+    detailed_placement
+    lap "setup repair"
+}
+
 optimize_mirroring
 check_placement -verbose
 global_connect

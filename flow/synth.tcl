@@ -33,7 +33,7 @@ close $constraints
 # ABC maps for delay here, with area recovery, because its stock area script met the clock where the speed script missed it.
 setundef -zero
 abc -liberty $cell_lib {*}$dont_use -constr $build/synth/abc.constr -D $synth_period_ps \
-    -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+    -script "+strash;dch;map {D} -B 0.9;topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
 splitnets
 opt_clean -purge
 
