@@ -165,7 +165,7 @@ holds while the phase runs.
      - none
      - s(i)[k] from ``u_piv``, x(i)[k] of both fields from ``u_mf0``, ``u_mf1``
      - not used
-     - one symbol every second cycle to ``jd_bias_sinr``
+     - one symbol every fourth cycle to ``jd_bias_sinr``
 
 D and C share one scratch triangle: column j of D is copied into the buffer before column j
 of C overwrites it. S(21) = Dinv(3) is copied into ``u_inv`` by the R2 loop without products.
@@ -359,8 +359,15 @@ The main terms follow from the map. R1 takes K * ceil(K/LANES) * K cycles a bloc
 groups (680 and 867) plus the hand-over, S1 takes K * ceil(K/LANES) and S3
 ceil(K/LANES) * (K + LANES) cycles a block row.
 
-With the load (745 words at one a cycle) and the LLR drain (704 words after ``slot_done``), and
-about 20 cycles through the bias stage and the output, a K = 16 slot takes about 61,850 cycles
-at LANES = 4, 25% under the 82,944 of a slot and 17% under the 10% margin line of 74,650. At
-LANES = 3 it takes about 82,340 cycles: inside the slot by 0.7%, without the margin. The
-schedule does not depend on the data, so these figures hold for every K = 16 slot.
+With channel estimation always valid and the HARQ buffer always ready, a K = 16 slot at
+LANES = 4 takes exactly 62,560 cycles from its first accepted input word to its last accepted
+LLR word when it is the first slot after ``rst_jd_n``, and exactly 62,559 cycles otherwise. The
+one cycle comes from the bias stage, which takes a symbol every fourth cycle and is not
+realigned between slots, so its cadence starts from the reset state only in the first slot.
+The schedule does not depend on the data, so these counts hold for every K = 16 slot, and the
+testbench fails any slot sent under these conditions that takes another number of cycles. The
+longer count is 25% under the 82,944 of a slot and 16% under the 10% margin line of 74,650.
+The sum of the engine total, the load (745 words at one a cycle), the LLR drain (704 words
+after ``slot_done``) and about 20 cycles through the bias stage and the output gives 61,852, so
+708 cycles of the slot are not in the table. At LANES = 3 the same sum gives 82,340 cycles, and
+with the same difference about 83,050, over the slot.

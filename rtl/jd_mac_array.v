@@ -350,14 +350,24 @@ module jd_mac_array #(
 
     wire signed [32:0] scale_pre_re = scaled_re >>> scale_pre_shift;
     wire signed [32:0] scale_pre_im = scaled_im >>> scale_pre_shift;
-    wire signed [32:0] scale_round_re = scale_pre_re + 33'sd1;
-    wire signed [32:0] scale_round_im = scale_pre_im + 33'sd1;
-    wire signed [31:0] scale_rounded_re = scale_round_re[32:1];
-    wire signed [31:0] scale_rounded_im = scale_round_im[32:1];
-    wire               scale_overflow_re = (scale_rounded_re[31:15] != {17{scale_rounded_re[31]}});
-    wire               scale_overflow_im = (scale_rounded_im[31:15] != {17{scale_rounded_im[31]}});
-    wire [15:0]        scale_value_re = scale_overflow_re ? {scale_rounded_re[31], {15{~scale_rounded_re[31]}}} : scale_rounded_re[15:0];
-    wire [15:0]        scale_value_im = scale_overflow_im ? {scale_rounded_im[31], {15{~scale_rounded_im[31]}}} : scale_rounded_im[15:0];
+
+    // Rounding adds the last bit shifted out to the quotient. The range is judged on the
+    // quotient and that bit, so the increment covers only the 16 kept bits and stays off
+    // the saturation decision.
+    wire signed [31:0] scale_quotient_re = scale_pre_re[32:1];
+    wire signed [31:0] scale_quotient_im = scale_pre_im[32:1];
+    wire               scale_half_re = scale_pre_re[0];
+    wire               scale_half_im = scale_pre_im[0];
+    wire               scale_high_re = ~scale_quotient_re[31] & ((scale_quotient_re[30:15] != 16'd0) | (scale_half_re & (scale_quotient_re[14:0] == 15'h7fff)));
+    wire               scale_high_im = ~scale_quotient_im[31] & ((scale_quotient_im[30:15] != 16'd0) | (scale_half_im & (scale_quotient_im[14:0] == 15'h7fff)));
+    wire               scale_low_re = scale_quotient_re[31] & (scale_quotient_re[30:15] != 16'hffff) & ~(scale_half_re & (scale_quotient_re[30:0] == 31'h7fff7fff));
+    wire               scale_low_im = scale_quotient_im[31] & (scale_quotient_im[30:15] != 16'hffff) & ~(scale_half_im & (scale_quotient_im[30:0] == 31'h7fff7fff));
+    wire [15:0]        scale_sum_re = scale_quotient_re[15:0] + {15'd0, scale_half_re};
+    wire [15:0]        scale_sum_im = scale_quotient_im[15:0] + {15'd0, scale_half_im};
+    wire               scale_overflow_re = scale_high_re | scale_low_re;
+    wire               scale_overflow_im = scale_high_im | scale_low_im;
+    wire [15:0]        scale_value_re = scale_high_re ? 16'h7fff : (scale_low_re ? 16'h8000 : scale_sum_re);
+    wire [15:0]        scale_value_im = scale_high_im ? 16'h7fff : (scale_low_im ? 16'h8000 : scale_sum_im);
     assign scale_value = {scale_value_im, scale_value_re};
 
     always @(posedge clk) begin
