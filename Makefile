@@ -6,7 +6,8 @@ MUTANT_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)
 
-.PHONY: all ci ci-parallel model-test cases bench mutants early check-floorplan views clean
+.PHONY: all ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
+	check-utilization check-pins views clean
 
 all: place
 
@@ -22,7 +23,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FLOW
 include flow/flow.mk
@@ -37,6 +38,32 @@ ci: model-test
 	$(MAKE) -j 2 ci-parallel THREADS=8 MUTANT_JOBS=6 TIMING_DRIVEN=0 SETUP_REPAIR=0
 
 ci-parallel: mutants early check-floorplan
+
+# OWN CHECKS
+# What the sign-off command does not measure: scan shift through every chain, a four-state run,
+# utilization by the specification's definition, and the pin order of the interface specification.
+CHECK_DB ?= $(BUILD)/route/final.odb
+PIN_REFERENCE ?= $(if $(filter-out base,$(VARIANT)),build/base/route/final.odb)
+
+four-state: $(CHECK_DB)
+	scripts/four_state.sh -o build/checks/$(VARIANT)/four_state $(CHECK_DB)
+
+scan-shift: $(CHECK_DB)
+	scripts/scan_shift.sh -o build/checks/$(VARIANT)/scan_shift $(CHECK_DB) $(BUILD)/place/chains.txt
+
+check-utilization: $(CHECK_DB)
+	JD_CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_utilization.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+check-pins: $(CHECK_DB)
+	JD_CHECK_DB=$(CHECK_DB) JD_CHECK_OTHER=$(PIN_REFERENCE) $(OPENROAD) scripts/check_pins.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+own-checks: four-state scan-shift check-utilization check-pins
+
+# SIGN-OFF
+# The whole flow from a clean checkout to GDS, the sign-off command on it, and the own checks.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(VARIANT); status=$$?; \
+	$(MAKE) own-checks; exit $$(( status | $$? ))
 
 clean:
 	rm -rf build/*

@@ -100,3 +100,34 @@ set place_slew_margin 60                      ;# percent below the Liberty's 2.5
 set place_cap_margin 20
 set place_repair_passes 6                     ;# setup repair passes after legalisation, each bounded to the worst paths
 set place_repair_margin 0.05                  ;# ns of setup margin that repair aims for
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8                        ;# the kit's Liberty fanout limit
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 300.0
+set macro_clock_advance 0.5                   ;# ns, SRAM clock pins ahead of the register leaves
+set macro_clock_tolerance 0.15                ;# ns, allowed error of that advance at the slow corner
+set macro_clock_buffer sg13g2_buf_8
+set macro_tap_radius 300.0                    ;# um, from the macro clock root to the tree nets that may feed it
+set macro_delay_step 0.08                     ;# ns, first guess for one buffer of the delay chain
+set macro_tap_rounds 4
+set hold_margin 0.05
+set setup_repair_passes 3
+set setup_repair_tns 10                       ;# percent of the violating endpoints
+set hold_buffer_percent 10                    ;# of the instances, at most
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# FINISH
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [lmap master $macro_masters { string cat $sram_kit/gds/$master.gds }]
+set klayout_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

@@ -86,3 +86,27 @@ flow-times:
 	@cat $(wildcard $(BUILD)/*/time.txt)
 
 FORCE:
+
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: cts route final
+cts: $(BUILD)/cts/jd_top.odb
+route: $(BUILD)/route/final.odb
+final: $(BUILD)/final/jd_top.gds
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/jd_top.odb FORCE
+	$(call stamp,$(BUILD)/place/jd_top.odb $(FLOW_COMMON) flow/cts.tcl flow/jd_func.sdc)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/jd_top.odb FORCE
+	$(call stamp,$(BUILD)/cts/jd_top.odb $(FLOW_COMMON) flow/route.tcl flow/jd_func.sdc)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/final.odb FORCE
+	$(call stamp,$(BUILD)/route/final.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py)
+
+$(BUILD)/cts/jd_top.odb: $(BUILD)/cts/inputs.sha256
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/route/final.odb: $(BUILD)/route/inputs.sha256
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/final/jd_top.gds: $(BUILD)/final/inputs.sha256
+	$(call run,final,$(OPENROAD) flow/final.tcl)

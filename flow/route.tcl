@@ -1,0 +1,103 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/cts/$top.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $routing_layers
+file mkdir $build/route
+
+proc lap {step} {
+    puts "$step: [expr {[clock seconds] - $::started}] s"
+    set ::started [clock seconds]
+}
+set started [clock seconds]
+
+proc report_timing_figures {path corners} {
+    set report [open $path w]
+    foreach corner $corners {
+        puts $report "setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
+        puts $report "setup_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -max]]"
+        puts $report "hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
+        puts $report "hold_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -min]]"
+    }
+    close $report
+    puts [read [open $path]]
+}
+
+# GLOBAL ROUTE
+# The tracks are the floorplan's, on the cells' grid. Without -allow_congestion any overflow stops the stage.
+foreach {layer adjustment} $layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+pin_access
+lap "pin access"
+utl::teeStringBegin
+global_route -verbose -congestion_report_file $build/route/congestion.rpt
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow]} {
+    utl::error FLW 50 "the global router printed no congestion report"
+}
+if {$overflow > 0} { utl::error FLW 51 "global route left $overflow overflow" }
+set figures [open $build/route/route.txt w]
+puts $figures "overflow $overflow"
+lap "global route"
+
+estimate_parasitics -global_routing
+report_timing_figures $build/route/timing_global.txt {slow fast}
+
+# ANTENNAS
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement
+set diodes [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] $antenna_cell]]
+puts $figures "antenna_diodes_global $diodes"
+lap "antenna repair"
+
+# FILL
+# Plain fill only, because the kit's decap cells break M1.b.
+filler_placement $fill_cells
+check_placement
+lap "fill"
+
+# DETAILED ROUTE
+set route_args [list -output_drc $build/route/drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args
+lap "detailed route"
+
+# A diode that the detailed route still needs goes in after the fill is lifted, and the changed nets are routed again.
+for {set round 0} {[check_antennas -report_file $build/route/antennas.txt] && $round < $antenna_iterations} {incr round} {
+    remove_fillers
+    repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+    filler_placement $fill_cells
+    check_placement
+    detailed_route {*}$route_args
+    lap "antenna round [expr {$round + 1}]"
+}
+set antenna_nets [check_antennas -report_file $build/route/antennas.txt]
+set diodes [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] $antenna_cell]]
+puts $figures "antenna_diodes $diodes"
+puts $figures "antenna_violating_nets $antenna_nets"
+
+# The router's last pass leaves its markers in the report, one 'violation type' line each.
+if {![file exists $build/route/drc.rpt]} { utl::error FLW 52 "the detailed router wrote no DRC report" }
+set markers [regexp -all -line {^\s*violation type:} [read [open $build/route/drc.rpt]]]
+puts $figures "router_drc $markers"
+close $figures
+puts [read [open $build/route/route.txt]]
+
+# SUPPLIES
+global_connect
+foreach net [dict keys $supply_pins] {
+    if {![check_power_grid -net $net]} { utl::error FLW 53 "the $net grid leaves instances unconnected" }
+}
+write_db $build/route/final.odb
+lap "write"
+
+# ROUTED TIMING
+# Extraction drops the router's patches from the database, so it runs after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/route/$top.spef
+read_spef $build/route/$top.spef
+report_timing_figures $build/route/timing.txt {slow fast}
+report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} > $build/route/paths_slow.txt
+report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack > $build/route/paths_fast_hold.txt
+lap "extraction and timing"
