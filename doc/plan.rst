@@ -431,33 +431,40 @@ The core area that gives a utilization U is::
 
 and the outline is a 3:2 rectangle with the core inset by 10 µm on every side, so
 (W + 20 µm) = 1.5·(H + 20 µm) for a core of W × H. The requirement is 53% for the
-synthesised ``qam64`` netlist with its scan flip-flops. The outline is computed from its first
-synthesis and fixed at RTL freeze. Until then we plan with the estimate below (0.59 mm² of
-standard cells for ``base``, 31,500 cells of which 4,500 scan flip-flops, and 0.64 mm² for
-``qam64``).
+synthesised ``qam64`` netlist with its scan flip-flops.
+
+The outline was fixed at RTL freeze. The 64QAM patch did not exist then, so the final netlist's
+cell area is the frozen ``base`` netlist's with its scan flip-flops (the floorplan stage of
+run s05), scaled by the planned 8% growth. The halo area is that of the real arrangement.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - planning estimate
+   * - outline at RTL freeze
      - value
-   * - A_cells / 0.53 for ``qam64``
-     - 0.64 / 0.53 = 1.208 mm²
-   * - A_core = 1.208 + 1.081 + 0.393
-     - 2.681 mm²
+   * - ``base`` cell area with scan flip-flops (79,547 cells before scan)
+     - 1.150 mm²
+   * - final netlist, 1.08 × base
+     - 1.242 mm²
+   * - macros, halos
+     - 1.081 mm², 0.397 mm²
    * - core W × H
-     - 2.010 × 1.334 mm
-   * - outline
-     - 2.030 × 1.354 mm
-   * - utilization of ``base`` in the same core
-     - 0.59 / 1.208 = 48.9%
-   * - corridor between ``u_mf0`` and ``u_llr1`` (between halos)
-     - 639 µm (559 µm)
+     - 2,406.24 × 1,595.16 µm
+   * - die W × H (core inset 10.08 µm in x and 11.34 µm in y)
+     - 2,426.76 × 1,617.84 µm
+   * - free area (core less macros and halos)
+     - 2.361 mm²
+   * - utilization of the final netlist / of ``base``
+     - 52.6% / 48.7%
+   * - corridor between ``u_mf0`` and ``u_llr1``
+     - 1,035 µm
    * - MAC band height, between the halos of ``u_inv`` and the north row
-     - 291 µm
-   * - corridor area up to the MAC band
-     - about 0.45 mm²
+     - 549 µm
+
+The planning estimate was 0.59 mm² of standard cells for ``base`` (31,500 cells), which gave a
+core of 2.010 × 1.334 mm. The synthesised design is 2.5 times that count, so the core grew to
+the figures above.
 
 The flow snaps the core to the row (3.78 µm) and site (0.48 µm) grid. The 64QAM logic adds
 about 0.05 mm², and 20% whitespace over the corridor keeps about 0.09 mm² for it.
@@ -486,20 +493,20 @@ the corridor, and west pins only above ``u_mf1``.
    * - south
      - 85: ``ce_`` 51 (48 data, ``ce_valid``, ``ce_first``, ``ce_ready``) in the west part,
        ``llr_`` 34 (32 data, ``llr_valid``, ``llr_ready``) in the east part
-     - 639 µm of the 2,030 µm edge
-     - 7.5 µm (23.9 µm over the whole edge)
+     - 1,035 µm of the 2,427 µm edge
+     - 12.2 µm (28.6 µm over the whole edge)
      - Metal2
      - 4.8 µm
    * - west
      - 56: ring 34, clocks 2, resets 2, scan 18
-     - 794 µm of the 1,354 µm edge
-     - 14.2 µm (24.2 µm over the whole edge)
+     - 781 µm of the 1,618 µm edge
+     - 13.9 µm (28.9 µm over the whole edge)
      - Metal3
      - 4.2 µm
 
 At a pitch of ten routing tracks, the ``ce_`` group is 245 µm long and starts 40 µm east of
 ``u_mf0``, and the ``llr_`` group is 163 µm long and ends 40 µm west of ``u_llr1``. Together they
-take 64% of the corridor's width. The west group is 235 µm long and starts 40 µm above
+take 39% of the corridor's width. The west group is 235 µm long and starts 40 µm above
 ``u_mf1``, beside the ring node.
 
 

@@ -135,7 +135,13 @@ set halos 0.0
 set macro_area 0.0
 set width 2000.0
 set height 1333.0
-for {set round 0} {$round < 4} {incr round} {
+if {[llength $frozen_core]} {
+    # The outline was fixed at RTL freeze, so later netlists keep it.
+    lassign $frozen_core width height
+    set die_height [expr {$height + 2 * $margin_y}]
+    set die_width [expr {$aspect_ratio * $die_height}]
+}
+for {set round 0} {$round < 4 && ![llength $frozen_core]} {incr round} {
     set core_area [expr {$final_area / $target_utilization + $macro_area + $halos}]
     set margin_term [expr {2 * ($aspect_ratio * $margin_y - $margin_x)}]
     set height [expr {(-$margin_term + sqrt($margin_term ** 2 + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
@@ -146,6 +152,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [halo_area [arrange $width $height] $width $height] halos macro_area
 }
 set at [arrange $width $height]
+lassign [halo_area $at $width $height] halos macro_area
 set free_area [expr {$width * $height - $macro_area - $halos}]
 
 # ARRANGEMENT LIMITS
