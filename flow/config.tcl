@@ -37,6 +37,7 @@ set aspect_ratio 1.5                          ;# die width over height, long edg
 set target_utilization 0.53                   ;# of the final revision's logic
 set final_logic_factor 1.08                   ;# 64QAM logic over base logic until the final netlist exists
 set core_margin {10.08 11.34}                 ;# die edge to core edge in x and y, on the site and row grid
+set frozen_core {2406.24 1595.16}             ;# core width and height in um, fixed at RTL freeze (empty: computed)
 set planned_cell_area 590000.0                ;# base with scan flip-flops, used while the netlist is under half of it
 set site CoreSite
 set site_width 0.48
@@ -121,7 +122,8 @@ set hold_buffer_percent 10                    ;# of the instances, at most
 # ROUTING
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
-set antenna_ratio_margin 10
+set antenna_ratio_margin 30                   ;# percent, at global route, so that few nets need a diode after detailed routing
+set antenna_route_rounds 2                    ;# detailed routes for diodes after the first, about half an hour each
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
