@@ -95,10 +95,10 @@ or a script that does not exist yet are covered only as far as the run records i
      - The 1.95 × 1.30 mm core assumed 0.25 mm² of halos. The 40 µm halos of the real
        arrangement take about 0.40 mm², so ``qam64`` would start at 61% and ``base`` at 56%.
      - The outline follows from the formula in the plan, with the halo area of the real
-       arrangement (0.393 mm²), and is fixed from the first synthesis of ``qam64`` at RTL
-       freeze. The planning estimate is a core of 2.010 × 1.334 mm.
-     - Floorplan check on the placed ``base`` and ``qam64`` databases, with utilization as the
-       plan defines it.
+       arrangement (0.397 mm²). It was fixed at RTL freeze from the ``base`` netlist scaled by
+       the planned 8%, because no ``qam64`` netlist existed: core 2,406.24 × 1,595.16 µm.
+     - ``scripts/check_utilization.tcl`` on the placed ``base`` database of run s05: 48.7% of
+       the free area (52.6% with the 8% scaling). The ``qam64`` database is not built yet.
    * - R10
      - high
      - With ``u_inv`` and ``u_piv`` centred between the pairs, the strip south of them is all
@@ -106,8 +106,8 @@ or a script that does not exist yet are covered only as far as the run records i
        tracks. The MAC band is left about 250 µm high.
      - ``u_inv`` sits above the matched-filter pair and ``u_piv`` above the LLR pair, which
        leaves a corridor free of macros from the south edge to the MAC band.
-     - Global-route overflow and congestion map of the first placed run, kept with its run
-       record.
+     - Global-route overflow and congestion map of the first placed run (s02, no overflow),
+       kept with its run record, and the global route of run s05 (no overflow).
    * - R11
      - medium
      - The kit's SRAM input hold reaches 1.0 ns at ordinary transitions (1.38 ns at the edge
@@ -115,7 +115,8 @@ or a script that does not exist yet are covered only as far as the run records i
        remove hold padding on every input.
      - None in the architecture. Hold repair runs at the slow and fast corners, and the macro
        clock advance is set from the read-path slack of the first routed run.
-     - Hold slack at both corners in the first routed run.
+     - Hold slack at both corners in the first routed run (s05, see its record). The macro
+       clocks of s05 lead the register mean by 0.42 to 0.60 ns at the slow corner.
    * - S1
      - high
      - The configuration is several ring registers written one frame at a time. A slot whose

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. Times are wall-clock on 8 threads. WNS and TNS
-are at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty, ideal
-clocks and placement parasitics.
+One row for each run that decided something. WNS and TNS are at the slow corner (1.08 V,
+125 C) with 5% derate and 0.25 ns setup uncertainty, with ideal clocks and placement
+parasitics up to placement and propagated clocks after the clock tree. Each record gives its
+thread count and stage times.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +49,23 @@ clocks and placement parasitics.
      - not run
      - die 3.853 mm²
      - s02_place.rst (last section)
+   * - s04
+     - 920d75e / 3e2ef80
+     - placement with setup repair
+     - -0.42
+     - -73.7
+     - -0.54 slow, -0.22 fast
+     -
+     - not run
+     - die 3.926 mm², 48.9% netlist utilization
+     - s04_place.rst
+   * - s05
+     - bc1b682 / 3e2ef80, 09dadf4
+     - placement; clock tree
+     - -0.054; -0.384
+     - -0.06; -4.7
+     - -0.55 / -0.22 placed; +0.174 / +0.048 after the tree
+     - 0 (global route)
+     - see record
+     - die 3.926 mm², 48.7% netlist utilization
+     - s05_freeze.rst

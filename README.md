@@ -12,62 +12,73 @@ SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 
 The picture is the placed database of run s02: factor banks in the north row, the
 matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the
-south-east, and the macro-free corridor between them.
+south-east, and the macro-free corridor between them. The frozen outline of run s05 keeps
+this arrangement in a slightly larger core.
+
+The RTL is frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`). The bench and
-mutant figures are from the RTL of commit b83afea; the synthesis figures are from the RTL of commit
-33aa29c, and the placement figures from the clean-checkout CI run of commit 67f353b (s03).
+Figures come from the runs named in the last column (records in `runs/`). Run s05 is the
+frozen RTL (commit bc1b682) placed with the flow of commit 3e2ef80; its clock tree comes from
+the flow of commit 09dadf4. Bench, coverage and mutant figures are from the RTL of commit
+bc1b682.
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles | bench `test=workload` |
-| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | placed WNS -2.22 ns, TNS -1,620 ns (no timing repair yet) | s03 |
-| hold, slow and fast corners | >= 0 | placed -0.53 ns slow, -0.22 ns fast (before any hold repair) | s03 |
-| utilization of the final netlist | 53% at the start | base netlist 49.0% (55.9% with placement buffers) | s02 |
-| outline | 3:2, long edge south | die 2,404.08 x 1,602.72 um, core inset 10.08 um | s02 |
-| trial global route | no overflow | 0 overflow | s02 |
-| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required (check_floorplan) | s02 |
-| scan | full scan, 8 chains, none mixing clocks | 6,147 scan flops, 7 chains on clk_jd, 1 on clk_ring | s02 |
-| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 77,923 without buffers at LANES = 4 | s01 |
+| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
+| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | placed WNS -0.054 ns, TNS -0.06 ns; after the clock tree -0.384 ns, TNS -4.7 ns | s05 |
+| placed WNS within 5% of the period | >= -0.41 ns | -0.054 ns | s05 |
+| hold, slow and fast corners | >= 0 | after the clock tree +0.174 ns slow, +0.048 ns fast | s05 |
+| utilization of the final netlist | 53% at the start | 52.6% (base 48.7% scaled by the planned 8%) | s05 |
+| outline | 3:2, long edge south | die 2,426.76 x 1,617.84 um, core 2,406.24 x 1,595.16 um, frozen | s05 |
+| global route | no overflow | 0 overflow | s05 |
+| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required (check_floorplan) | s05 |
+| scan | full scan, 8 chains, none mixing clocks | 6,412 scan flops, 7 chains on clk_jd, 1 on clk_ring | s05 |
+| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 79,547 without buffers at LANES = 4 | s05 |
 | static IR drop | within 3% per rail | not measured yet | |
-| ring clock, scan shift, port budgets | 20 MHz, 25 MHz, 3.3/3.7/20 ns | constrained; early sign-off check passes | early check on s02 |
-| mutants | 26 of 30, 14 of 20 in control | check passes; 8 survivors listed in signoff/pending | signoff --only mutants |
+| ring clock, scan shift, port budgets | 20 MHz, 25 MHz, 3.3/3.7/20 ns | constrained; early sign-off check passes | CI |
+| coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | signoff --only coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20; 7 survivors listed in signoff/pending | signoff --only mutants |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/plan.rst` with `doc/numerics.rst` and `doc/schedule.rst`), interface
   specification (`doc/interface.rst`), review table (`doc/design_review.rst`), integration
-  notes (`doc/integration.rst`).
+  notes (`doc/integration.rst`). The outline is frozen in the specification.
 - Bit-exact reference model (`model/`) with its own floating-point test and the case
   generator for `tests/cases/`.
-- Full RTL in `rtl/`, LANES = 4 (three lanes meet the slot budget by only 600 cycles, see
-  run s01).
-- Top-level bench (`tb/jd_tb.sv`, eleven runs), passing on the RTL.
-- Constraints by mode (`flow/jd_func.sdc`, `flow/jd_shift.sdc`) and the flow through
-  placement with a trial global route; `signoff run --early` passes on the placed database.
+- Full RTL in `rtl/`, LANES = 4, frozen. Three lanes would take about 83,050 cycles a slot,
+  over the budget (schedule, slot budget).
+- Top-level bench (`tb/jd_tb.sv`, eleven runs, about 20 s together), passing on the RTL, with
+  the slot time checked exactly. Coverage and mutants run in CI.
+- Placed timing within 5% of the period (run s05).
+- Constraints by mode (`flow/jd_func.sdc`, `flow/jd_shift.sdc`) and the flow from synthesis
+  to GDS: floorplan, power grid, placement with setup repair, clock tree with the SRAM clocks
+  taken ahead of the registers, routing with antenna repair and fill, GDS through KLayout with
+  a check of the stream against the database.
+- Own checks (`make own-checks`): scan shift through every chain, a four-state Icarus run in
+  which no control output is unknown after reset, utilization by the specification's
+  definition, and the pin order against the interface specification. Each was seen to fail
+  once on a bad input.
 
 Open:
-- Placed timing misses the 5% target (WNS -2.22 ns against -0.41 ns). The worst paths are
-  the lanes' initial-value and operand selection and the sequencer's phase decode (runs s02
-  and s03 list them).
-- Gate-level simulation has not been run. Yosys warns of conflicting drivers on function
-  locals in the sequencer and the array during synthesis; the mapped netlist passes
-  `check -assert`, but only gatesim can show that it behaves as the RTL.
-- The cell count is 2.5 times the plan's figure. The floorplan was grown to keep 53% for the
+- The routed run of the frozen RTL (s05) and the whole `signoff run` on its GDS in both modes
+  have not completed; DRC, LVS, IR drop, power and the routed timing are not measured yet.
+  `make signoff` is written but has not been run end to end.
+- The clock tree has 2.6 ns of insertion delay and 0.6 ns of register skew at the slow
+  corner, and setup after the tree misses by 0.38 ns.
+- The hand-off views (LEF, Liberty per corner, SPEF) are not built yet; the flow writes the
+  GDS, DEF and netlist.
+- The cell count is 2.5 times the plan's figure. The outline was grown to keep 53% for the
   final netlist.
-- Clock tree, routing, GDS and the whole sign-off run, coverage, the scan shift and
-  four-state simulations as project scripts, IR drop and the hand-off views are not built yet.
 - The 64QAM revision is not started.
-- Eight mutants survive (sequencer resets and state bits, bias stage). The check passes, but
-  each survivor still needs a test that reaches it.
-- `make ci` took 23 min 53 s on a clean checkout (run s03), most of it placement (10 minutes)
-  and the mutant runs (6 minutes), against an aim of 20.
-- The floorplan figures in the specification are still the planning estimate; the real
-  outline (die 2,404.08 x 1,602.72 um from the first synthesis) is in runs/s02_place.rst and
-  enters the specification at RTL freeze.
+- Seven mutants survive; five are redundant terms or registers loaded before use, one is not
+  analysed (signoff/pending).
+- The bench did not tell apart a faulty saturation flag of the scaling write-back at one
+  quotient (run s04 record); a comparison against the former expressions found it.
 - Items that fail and are known stand in `signoff/pending` with their reason.
 
 ## Use
@@ -80,10 +91,14 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's own test, `signoff run signoff/jd.toml --only lock,design,bench,mutants`,
-the flow through placement (synthesis, floorplan, power grid, placement; each stage stops on
-an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl`. Other targets: `make synth floorplan pdn place trial-route`,
-`make bench`, `make cases`. Results go to `build/`, which should be a link to a folder
-outside the checkout.
+It runs the model's own test, then side by side `signoff run signoff/jd.toml --only
+lock,design,bench,coverage,mutants` and the flow through placement (synthesis, floorplan,
+power grid, placement without the timing reweights and setup repair; each stage stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply), `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`. A
+clean checkout took 23.5 minutes on a loaded machine (commit bc1b682).
+
+Other targets: `make synth floorplan pdn place trial-route cts route final`, `make own-checks`,
+`make signoff` (the flow to GDS, the whole sign-off command and the own checks; hours),
+`make bench`, `make cases`. Results go to `build/`, which should be a link to a folder outside
+the checkout.
