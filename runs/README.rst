@@ -61,11 +61,11 @@ thread count and stage times.
      - s04_place.rst
    * - s05
      - bc1b682 / 3e2ef80, 09dadf4
-     - placement; clock tree
-     - -0.054; -0.384
-     - -0.06; -4.7
-     - -0.55 / -0.22 placed; +0.174 / +0.048 after the tree
-     - 0 (global route)
-     - see record
+     - placement; clock tree; routing and GDS
+     - -0.054; -0.384; -0.673
+     - -0.06; -4.7; -66.8
+     - placed -0.55 / -0.22; after the tree +0.174 / +0.048; routed -0.077 / -0.089 (slow / fast)
+     - 0
+     - 0 router violations, 0 antenna nets
      - die 3.926 mm², 48.7% netlist utilization
      - s05_freeze.rst

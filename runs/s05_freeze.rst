@@ -64,3 +64,51 @@ The SRAM clock pins lead the register mean by 0.42 to 0.60 ns at the slow corner
 macro branch and the register tree scale differently with the corner. The insertion delay of
 2.6 ns and the register skew of 0.6 ns are large: the tree has leaf clusters of eight sinks
 (the kit's fanout limit) behind the clock gates, and the skew is not worked on yet.
+
+Routing and GDS
+---------------
+
+Stage times on 8 threads: clock tree 363 s; routing 5,859 s (pin access 495 s, global route
+245 s, antenna repair 99 s, detailed route 2,890 s, two antenna rounds of 866 s and 954 s,
+writing and extraction 263 s); GDS 65 s.
+
+.. code-block:: text
+
+   overflow 0
+   antenna_diodes_global 136
+   antenna_diodes 209
+   antenna_violating_nets 0
+   router_drc 0
+
+Global routing had no overflow. Detailed routing ended with no violation. After it 36 nets
+broke the antenna rule; two rounds of diodes and rerouting left none. The GDS stream holds the
+same vias and cells as the database (``final.tcl``'s stream check).
+
+Timing with the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - routed
+   * - setup WNS / TNS, slow (ns)
+     - -0.926 / -253.2
+     - -0.673 / -66.8
+   * - hold WNS / TNS, slow (ns)
+     - -0.016 / -0.016
+     - -0.077 / -0.097
+   * - hold WNS / TNS, fast (ns)
+     - -0.094 / -0.332
+     - -0.089 / -0.427
+
+The worst setup paths run from ``array_broadcast_select`` to the lanes' ``init_held``
+registers (-0.61 to -0.66 ns), the broadcast read across the vector buffer to all four
+lanes. The worst hold paths are ``ce_data`` inputs into the ``u_mf1`` write-data registers
+(-0.09 ns at the fast corner). No repair ran after the clock tree, so the routed wires undo
+part of what the tree stage repaired. The setup and hold misses are open; the next flow change
+repairs at global route (slew, capacitance and hold) and saves the database before the
+antenna rounds.
+
+Own checks on the routed database: ``check_pins.tcl`` and ``check_utilization.tcl`` pass
+(netlist 48.8% of the free area, 56.2% with the inserted buffers).

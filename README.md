@@ -8,12 +8,12 @@ diagonal of the inverse for the MMSE bias and SINR, and sends 5-bit max-log LLRs
 16QAM in this revision) to the HARQ soft buffer. It is one flat block (`jd_top`) on IHP
 SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 
-![Placed base revision (run s02)](runs/pictures/s02_placed.png)
+![Routed base revision (run s05)](runs/pictures/s05_layout.png)
 
-The picture is the placed database of run s02: factor banks in the north row, the
-matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the
-south-east, and the macro-free corridor between them. The frozen outline of run s05 keeps
-this arrangement in a slightly larger core.
+The picture is the routed database of run s05 with wires hidden: factor banks in the north
+row, the matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the
+south-east, and the macro-free corridor between them with the `ce_` and `llr_` pins on the
+south edge. `runs/pictures/s05_routed.png` shows the wiring.
 
 The RTL is frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -21,19 +21,20 @@ or a failing test.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`). Run s05 is the
-frozen RTL (commit bc1b682) placed with the flow of commit 3e2ef80; its clock tree comes from
-the flow of commit 09dadf4. Bench, coverage and mutant figures are from the RTL of commit
+frozen RTL (commit bc1b682) placed with the flow of commit 3e2ef80; its clock tree, routing
+and GDS come from the flow of commit 09dadf4. Routed timing is the flow's own extraction, not
+yet the sign-off command's. Bench, coverage and mutant figures are from the RTL of commit
 bc1b682.
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
-| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | placed WNS -0.054 ns, TNS -0.06 ns; after the clock tree -0.384 ns, TNS -4.7 ns | s05 |
+| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | placed WNS -0.054 ns; after the clock tree -0.384 ns; routed -0.673 ns, TNS -66.8 ns | s05 |
 | placed WNS within 5% of the period | >= -0.41 ns | -0.054 ns | s05 |
-| hold, slow and fast corners | >= 0 | after the clock tree +0.174 ns slow, +0.048 ns fast | s05 |
+| hold, slow and fast corners | >= 0 | after the clock tree +0.174 / +0.048 ns; routed -0.077 ns slow, -0.089 ns fast | s05 |
 | utilization of the final netlist | 53% at the start | 52.6% (base 48.7% scaled by the planned 8%) | s05 |
 | outline | 3:2, long edge south | die 2,426.76 x 1,617.84 um, core 2,406.24 x 1,595.16 um, frozen | s05 |
-| global route | no overflow | 0 overflow | s05 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets (209 diodes) | s05 |
 | signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required (check_floorplan) | s05 |
 | scan | full scan, 8 chains, none mixing clocks | 6,412 scan flops, 7 chains on clk_jd, 1 on clk_ring | s05 |
 | cells | planned 31,500 (locked size limit 63,000 x 1.5) | 79,547 without buffers at LANES = 4 | s05 |
@@ -65,13 +66,16 @@ Closed:
   once on a bad input.
 
 Open:
-- The routed run of the frozen RTL (s05) and the whole `signoff run` on its GDS in both modes
-  have not completed; DRC, LVS, IR drop, power and the routed timing are not measured yet.
-  `make signoff` is written but has not been run end to end.
+- The whole `signoff run` on the routed GDS of s05 in both modes has not completed; DRC, LVS,
+  IR drop and power are not measured yet. `make signoff` is written but has not been run end
+  to end.
+- Routed timing misses: setup -0.673 ns at the slow corner (the vector buffer's broadcast read
+  into the lanes' initial values), hold -0.077 ns slow and -0.089 ns fast (`ce_data` into the
+  `u_mf1` write data). No repair runs after the clock tree yet.
 - The clock tree has 2.6 ns of insertion delay and 0.6 ns of register skew at the slow
-  corner, and setup after the tree misses by 0.38 ns.
-- The hand-off views (LEF, Liberty per corner, SPEF) are not built yet; the flow writes the
-  GDS, DEF and netlist.
+  corner.
+- The hand-off views (`make views`: LEF, Liberty for each corner written one corner a session,
+  netlist, SPEF, SDC, GDS) are written by `flow/views.tcl` but not checked yet.
 - The cell count is 2.5 times the plan's figure. The outline was grown to keep 53% for the
   final netlist.
 - The 64QAM revision is not started.
