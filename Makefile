@@ -59,6 +59,13 @@ check-pins: $(CHECK_DB)
 
 own-checks: four-state scan-shift check-utilization check-pins
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF and SDC, and a Liberty model for each corner, written one corner a session.
+views: final
+	set -o pipefail; for corner in slow typical fast; do \
+	    JD_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/final/views_$$corner.log || exit 1; \
+	done
+
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS, the sign-off command on it, and the own checks.
 signoff: final

@@ -16,6 +16,8 @@ set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     {*}[lmap master $macro_masters { string cat $sram_kit/lib/${master}_slow_1p08V_125C.lib }]]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     {*}[lmap master $macro_masters { string cat $sram_kit/lib/${master}_fast_1p32V_m55C.lib }]]
+set typical_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    {*}[lmap master $macro_masters { string cat $sram_kit/lib/${master}_typ_1p20V_25C.lib }]]
 
 # SYNTHESIS
 set design_json [expr {[info exists ::env(JD_DESIGN)] ? [file normalize $::env(JD_DESIGN)] : "$root/design.json"}]

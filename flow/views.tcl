@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+set corner [expr {[info exists ::env(JD_VIEW_CORNER)] ? $::env(JD_VIEW_CORNER) : "slow"}]
+file mkdir $build/views
+
+# LIBRARIES
+# One corner a session: with several loaded, the fast model takes the slow clock-to-output.
+set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+foreach lib $libs { read_liberty $lib }
+read_db $build/route/final.odb
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+# The model is for the chip's timing, which drives the ports with its own cells, so the
+# block's assumed driver is taken out of every arc.
+set_drive 0 [all_inputs]
+read_spef $build/route/$top.spef
+
+# VIEWS
+write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
+    write_verilog -remove_cells $fill_cells $build/views/$top.v
+    file copy -force $build/route/$top.spef $build/views/$top.spef
+    file copy -force $sdc_func $build/views/${top}_func.sdc
+    file copy -force $root/flow/jd_shift.sdc $build/views/${top}_shift.sdc
+    file copy -force $build/final/$top.gds $build/views/$top.gds
+}
+puts "views: [lsort [glob -tails -directory $build/views *]]"
