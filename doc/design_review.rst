@@ -115,8 +115,9 @@ or a script that does not exist yet are covered only as far as the run records i
        remove hold padding on every input.
      - None in the architecture. Hold repair runs at the slow and fast corners, and the macro
        clock advance is set from the read-path slack of the first routed run.
-     - Hold slack at both corners in the first routed run (s05, see its record). The macro
-       clocks of s05 lead the register mean by 0.42 to 0.60 ns at the slow corner.
+     - Hold slack at both corners in the first routed run (s05): the sign-off command's timing
+       group reads +0.177 ns slow and +0.007 ns fast in both modes. The macro clocks of s05
+       lead the register mean by 0.42 to 0.60 ns at the slow corner.
    * - S1
      - high
      - The configuration is several ring registers written one frame at a time. A slot whose

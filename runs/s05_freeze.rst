@@ -110,5 +110,64 @@ part of what the tree stage repaired. The setup and hold misses are open; the ne
 repairs at global route (slew, capacitance and hold) and saves the database before the
 antenna rounds.
 
-Own checks on the routed database: ``check_pins.tcl`` and ``check_utilization.tcl`` pass
-(netlist 48.8% of the free area, 56.2% with the inserted buffers).
+Own checks on the routed database, all passing:
+
+.. code-block:: text
+
+   check_pins: PASS, 0 failed (141 pins, 85 south, 56 west)
+   check_utilization: PASS, netlist 48.82% against at most 53.00% (56.17% with inserted buffers)
+   four_state: 2020 clk_jd cycles checked, 44 LLR words, 0 unknown samples (RTL and routed netlist)
+   scan_shift: PASS, 8 chains (Verilator, 132 s; chain 7 on clk_ring, 205 registers)
+
+``flow/views.tcl`` wrote the slow-corner model, the abstract LEF, the netlist, the SPEF, the
+SDC files and the GDS from this database. The typical and fast models were not written.
+
+Sign-off command on the routed GDS
+----------------------------------
+
+``signoff run signoff/jd.toml -D variant=s05 --only timing`` (546 s) and ``--only layout``
+ran on this database and GDS. The timing group fails on two checks:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -1.2568 ns (at least 0), u_sequencer.record_column[3][5]_reg/Q
+         to bank_write_data[22]_reg/D; 1142 of 13318 endpoints miss, by 354.1 ns in all
+   FAIL  electrical   7 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 31 pins over; worst u_mf1.u_macro/B_DIN[0] 3.41 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 22 pins over; worst u_mf1.u_macro/B_DOUT[0] 321.7 fF (at most 64)
+   PASS  parasitics, corners, constrained, clocks, exceptions, sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup func (ns)
+     - hold func (ns)
+     - setup shift (ns)
+     - hold shift (ns)
+   * - slow
+     - -1.257
+     - +0.177
+     - +1.634
+     - +0.177
+   * - typical
+     - +1.926
+     - +0.083
+     - +4.278
+     - +0.083
+   * - fast
+     - +2.760
+     - +0.007
+     - +5.761
+     - +0.007
+
+Clock figures: latency 2.46 ns, skew 0.63 ns, clock slew 115 ps, port skew 0.33 ns. Sign-off's
+extraction puts setup 0.58 ns below the flow's own (-0.673 ns), so the flow's routed figures
+are optimistic by about that much. Hold passes at every corner in both modes.
+
+Both misses stand in ``signoff/pending``. The SRAM pins' slews come from long routes between
+the matched-filter macros and the logic that placement estimated short; the setup paths are
+the sequencer's write-back into the bank write registers and the buffer broadcast into the
+lanes. The whole run (function, logic, DRC, LVS, power and IR drop) has not been made on this
+GDS.

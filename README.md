@@ -22,16 +22,16 @@ or a failing test.
 
 Figures come from the runs named in the last column (records in `runs/`). Run s05 is the
 frozen RTL (commit bc1b682) placed with the flow of commit 3e2ef80; its clock tree, routing
-and GDS come from the flow of commit 09dadf4. Routed timing is the flow's own extraction, not
-yet the sign-off command's. Bench, coverage and mutant figures are from the RTL of commit
+and GDS come from the flow of commit 09dadf4. Routed timing is the sign-off command's timing
+group on that GDS (`--only timing`); the whole run has not been made. Bench, coverage and mutant figures are from the RTL of commit
 bc1b682.
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
-| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | placed WNS -0.054 ns; after the clock tree -0.384 ns; routed -0.673 ns, TNS -66.8 ns | s05 |
+| clk_jd period, slow corner 1.08 V 125 C, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off command on the routed GDS: setup -1.257 ns (func, slow), +1.634 ns (shift); placed -0.054 ns | s05 |
 | placed WNS within 5% of the period | >= -0.41 ns | -0.054 ns | s05 |
-| hold, slow and fast corners | >= 0 | after the clock tree +0.174 / +0.048 ns; routed -0.077 ns slow, -0.089 ns fast | s05 |
+| hold, slow and fast corners | >= 0 | sign-off command: +0.177 ns slow, +0.007 ns fast, both modes | s05 |
 | utilization of the final netlist | 53% at the start | 52.6% (base 48.7% scaled by the planned 8%) | s05 |
 | outline | 3:2, long edge south | die 2,426.76 x 1,617.84 um, core 2,406.24 x 1,595.16 um, frozen | s05 |
 | routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets (209 diodes) | s05 |
@@ -63,15 +63,17 @@ Closed:
 - Own checks (`make own-checks`): scan shift through every chain, a four-state Icarus run in
   which no control output is unknown after reset, utilization by the specification's
   definition, and the pin order against the interface specification. Each was seen to fail
-  once on a bad input.
+  once on a bad input, and all four pass on the routed database of run s05.
 
 Open:
-- The whole `signoff run` on the routed GDS of s05 in both modes has not completed; DRC, LVS,
-  IR drop and power are not measured yet. `make signoff` is written but has not been run end
-  to end.
-- Routed timing misses: setup -0.673 ns at the slow corner (the vector buffer's broadcast read
-  into the lanes' initial values), hold -0.077 ns slow and -0.089 ns fast (`ce_data` into the
-  `u_mf1` write data). No repair runs after the clock tree yet.
+- The whole `signoff run` on the routed GDS of s05 has not been made. Its timing group ran
+  (both modes, three corners) and fails on setup (-1.257 ns, func, slow corner) and on slew
+  and capacitance at the matched-filter SRAM pins; both stand in `signoff/pending`. Of the
+  layout group, placement, antenna and grid passed; DRC, LVS, IR drop, power, gate-level
+  simulation of the final netlist and equivalence are not measured yet. `make signoff` is
+  written but has not been run end to end.
+- No timing repair runs after the clock tree yet; the flow's own extraction reads setup
+  0.58 ns better than the sign-off command's.
 - The clock tree has 2.6 ns of insertion delay and 0.6 ns of register skew at the slow
   corner.
 - The hand-off views (`make views`: LEF, Liberty for each corner written one corner a session,
