@@ -166,8 +166,22 @@ Clock figures: latency 2.46 ns, skew 0.63 ns, clock slew 115 ps, port skew 0.33 
 extraction puts setup 0.58 ns below the flow's own (-0.673 ns), so the flow's routed figures
 are optimistic by about that much. Hold passes at every corner in both modes.
 
+The layout group (``--only layout``, 1,078 s) passed every check it ran: placement, antenna,
+grid, routing (0 router violations, 702,647 vias, 5.77 m of wire on Metal2 to Metal5, none on
+TopMetal1 or TopMetal2), macros, power and IR drop.
+
+.. code-block:: text
+
+   power_mw 94.78   (internal 65.05, switching 29.71, leakage 0.02; clock 26.11, macros 12.45)
+   ir_drop_mv 1.701 ir_drop_pct 0.142
+   note: static, with ideal supplies: VSS over its 32 pin shapes on TopMetal1; VDD over its 32 pin shapes on TopMetal1
+
+The IR figure feeds the grid over every TopMetal1 pin, which shows little. The sources where
+the chip's TopMetal2 grid will land on the TopMetal1 pins are not set yet, so the 3% target is
+not judged by this figure. Power comes from the workload run without cell delays.
+
 Both misses stand in ``signoff/pending``. The SRAM pins' slews come from long routes between
 the matched-filter macros and the logic that placement estimated short; the setup paths are
 the sequencer's write-back into the bank write registers and the buffer broadcast into the
-lanes. The whole run (function, logic, DRC, LVS, power and IR drop) has not been made on this
-GDS.
+lanes. The whole run (function and gate-level simulation of the final netlist, logic, DRC and LVS)
+has not been made on this GDS.

@@ -38,7 +38,8 @@ bc1b682.
 | signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required (check_floorplan) | s05 |
 | scan | full scan, 8 chains, none mixing clocks | 6,412 scan flops, 7 chains on clk_jd, 1 on clk_ring | s05 |
 | cells | planned 31,500 (locked size limit 63,000 x 1.5) | 79,547 without buffers at LANES = 4 | s05 |
-| static IR drop | within 3% per rail | not measured yet | |
+| static IR drop | within 3% per rail | 0.14% (1.7 mV) fed over every TopMetal1 pin; the chip's landing points are not set as sources yet | s05 |
+| power (workload) | none stated | 94.8 mW (clock 26.1 mW, macros 12.4 mW) | s05 |
 | ring clock, scan shift, port budgets | 20 MHz, 25 MHz, 3.3/3.7/20 ns | constrained; early sign-off check passes | CI |
 | coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | signoff --only coverage |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20; 7 survivors listed in signoff/pending | signoff --only mutants |
@@ -68,9 +69,11 @@ Closed:
 Open:
 - The whole `signoff run` on the routed GDS of s05 has not been made. Its timing group ran
   (both modes, three corners) and fails on setup (-1.257 ns, func, slow corner) and on slew
-  and capacitance at the matched-filter SRAM pins; both stand in `signoff/pending`. Of the
-  layout group, placement, antenna and grid passed; DRC, LVS, IR drop, power, gate-level
-  simulation of the final netlist and equivalence are not measured yet. `make signoff` is
+  and capacitance at the matched-filter SRAM pins; both stand in `signoff/pending`. The layout
+  group passes (placement, antenna, grid, routing, macros, power, IR drop), but IR drop is fed
+  over every TopMetal1 pin rather than where the chip's TopMetal2 grid lands, which the
+  specification does not state yet. DRC, LVS, gate-level simulation of the final netlist and
+  equivalence are not run yet. `make signoff` is
   written but has not been run end to end.
 - No timing repair runs after the clock tree yet; the flow's own extraction reads setup
   0.58 ns better than the sign-off command's.
