@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)
 
 .PHONY: all ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
-	check-utilization check-pins views clean
+	check-utilization check-pins power-sources views clean
 
 all: place
 
@@ -37,7 +37,7 @@ early: place
 ci: model-test
 	$(MAKE) -j 2 ci-parallel THREADS=8 MUTANT_JOBS=6 TIMING_DRIVEN=0 SETUP_REPAIR=0
 
-ci-parallel: mutants early check-floorplan
+ci-parallel: mutants early check-floorplan power-sources
 
 # OWN CHECKS
 # What the sign-off command does not measure: scan shift through every chain, a four-state run,
@@ -59,6 +59,15 @@ check-pins: $(CHECK_DB)
 
 own-checks: four-state scan-shift check-utilization check-pins
 
+# IR FEED POINTS
+# signoff/jd.sources.toml holds the points where the chip's TopMetal2 straps cross the block's TopMetal1 pins. It is
+# written from the power grid and committed; this target fails when the grid no longer gives the committed points.
+power-sources: $(BUILD)/pdn/jd_top.odb
+	JD_CHECK_DB=$< JD_SOURCES_OUT=$(BUILD)/pdn/sources.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+	@cmp -s $(BUILD)/pdn/sources.toml signoff/jd.sources.toml || \
+	    { echo "power-sources: FAIL, signoff/jd.sources.toml differs from the points of $(BUILD)/pdn/sources.toml"; exit 1; }
+	@echo "power-sources: PASS, signoff/jd.sources.toml matches the grid of $(BUILD)"
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, SPEF and SDC, and a Liberty model for each corner, written one corner a session.
 views: final
@@ -68,8 +77,8 @@ views: final
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS, the sign-off command on it, and the own checks.
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(VARIANT); status=$$?; \
+signoff: final power-sources
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --out build/signoff/$(VARIANT); status=$$?; \
 	$(MAKE) own-checks; exit $$(( status | $$? ))
 
 clean:

@@ -9,6 +9,7 @@ set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set rc_script $platform/setRC.tcl
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohms a cut, technology LEF
 
 set macro_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_lefs [lmap master $macro_masters { string cat $sram_kit/lef/$master.lef }]
@@ -90,6 +91,8 @@ set rail_width 0.44
 set top_strap {TopMetal1 2.20 75.60}          ;# layer, width, pitch of a VDD and VSS pair
 set macro_strap {Metal5 2.20 37.80}
 set macro_strap_max_share 0.5                 ;# of the Metal5 tracks over a macro
+set chip_top_grid {TopMetal2 75.6 18.9}       ;# the chip's straps over the block: layer, pitch of a VDD and VSS pair,
+                                              ;# VDD centre above the core's lower edge (VSS half a pitch above)
 
 # PLACEMENT
 set place_density 0.60
@@ -117,8 +120,9 @@ set macro_tap_radius 300.0                    ;# um, from the macro clock root t
 set macro_delay_step 0.08                     ;# ns, first guess for one buffer of the delay chain
 set macro_tap_rounds 4
 set hold_margin 0.05
-set setup_repair_passes 3
-set setup_repair_tns 10                       ;# percent of the violating endpoints
+set setup_repair_passes 10
+set cts_setup_margin 0.1                      ;# ns of setup margin that repair after the tree aims for
+set setup_repair_tns 100                      ;# percent of the violating endpoints
 set hold_buffer_percent 10                    ;# of the instances, at most
 
 # ROUTING
@@ -128,6 +132,7 @@ set antenna_ratio_margin 30                   ;# percent, at global route, so th
 set antenna_route_rounds 2                    ;# detailed routes for diodes after the first, about half an hour each
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
+set route_setup_repair_passes 10               ;# setup repair passes on the global routes
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # FINISH

@@ -223,8 +223,9 @@ foreach corner {slow fast} {
 }
 
 # REPAIR
-# Setup repair is cut short because the RTL does not meet the clock yet, and hold repair keeps the setup slack it finds.
-repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+# Setup repair aims a little above zero, since routing adds the vias' resistance and longer wires; hold repair keeps
+# the setup slack it finds.
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
 lap "setup repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 lap "hold repair"

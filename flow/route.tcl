@@ -25,6 +25,43 @@ proc report_timing_figures {path corners} {
     puts [read [open $path]]
 }
 
+# MACRO ANTENNAS
+# The SRAM abstracts carry no antenna values, so the router's antenna check cannot see a long wire that ends on an
+# SRAM input, or one that an SRAM output drives to a gate. Each such gate pin gets a diode of its own beside it: the
+# SRAM inputs and every cell input on an SRAM output net. Clock nets and nets from tie cells are short and left out.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set protected {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+        if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        if {[$iterm isInputSignal]} {
+            lappend protected $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} { lappend protected $sink }
+            }
+        }
+    }
+}
+set index 0
+foreach iterm $protected {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[[$iterm getInst] getBBox] ll] x y }
+    set diode [odb::dbInst_create $block $diode_master macro_antenna_[incr index]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+}
+detailed_placement
+check_placement
+global_connect
+puts "macro antennas: [llength $protected] diodes"
+lap "macro antennas"
+
 # GLOBAL ROUTE
 # The tracks are the floorplan's, on the cells' grid. Without -allow_congestion any overflow stops the stage.
 foreach {layer adjustment} $layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
@@ -41,8 +78,27 @@ set figures [open $build/route/route.txt w]
 puts $figures "overflow $overflow"
 lap "global route"
 
+# REPAIR AT GLOBAL ROUTE
+# Routed wires are longer than placement guessed, which broke slew and capacitance limits at the SRAM data pins, and
+# the vias add resistance that placement does not see. Slew, capacitance, setup and hold are repaired on the global
+# routes, and the moved or added cells are routed again after each step.
+estimate_parasitics -global_routing
+report_timing_figures $build/route/timing_global_before.txt {slow fast}
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair_design.rpt
+lap "repair_design at global route"
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes $route_setup_repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_timing_figures $build/route/timing_global.txt {slow fast}
+write_db $build/route/global.odb
+lap "repair_timing at global route"
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -58,12 +114,14 @@ check_placement
 lap "fill"
 
 # DETAILED ROUTE
+# The first detailed route is saved, because each antenna round after it costs about as much again.
 set route_args [list -output_drc $build/route/drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_args
+write_db $build/route/detailed.odb
 lap "detailed route"
 
 # A diode that the detailed route still needs goes in after the fill is lifted, and the changed nets are routed again.
-for {set round 0} {[check_antennas -report_file $build/route/antennas.txt] && $round < $antenna_iterations} {incr round} {
+for {set round 0} {[check_antennas -report_file $build/route/antennas.txt] && $round < $antenna_route_rounds} {incr round} {
     remove_fillers
     repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
     filler_placement $fill_cells

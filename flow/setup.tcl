@@ -18,6 +18,9 @@ proc read_constraints {} {
         utl::error FLW 1 "reading $::sdc_func gave [llength $warnings] warnings:\n[join $warnings \n]"
     }
     source $::rc_script
+    # The platform's RC script gives the cuts a tenth of the technology LEF's resistance, which sign-off's extraction
+    # uses; the LEF's values are set back, so that estimates and the flow's own extraction see the same vias.
+    foreach {layer ohms} $::via_resistance { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
 }
 
 # An unconstrained endpoint, an input or output without a delay, or an unclocked register stops the stage.

@@ -1,4 +1,4 @@
-include = "signoff/jd.limits.toml"
+include = ["signoff/jd.limits.toml", "signoff/jd.sources.toml"]
 name = "jd-$variant"
 design = "design.json"
 
