@@ -10,6 +10,7 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set rc_script $platform/setRC.tcl
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}   ;# ohms a cut, technology LEF
+set corner_cap_scale {slow 1.12 typical 1.0 fast 0.88}   ;# wire capacitance at maximum, nominal and minimum RC
 
 set macro_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_lefs [lmap master $macro_masters { string cat $sram_kit/lef/$master.lef }]
@@ -129,6 +130,9 @@ set hold_buffer_percent 10                    ;# of the instances, at most
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30                   ;# percent, at global route, so that few nets need a diode after detailed routing
+set macro_antenna_span 150.0                  ;# um, least half-perimeter of an SRAM net that gets diodes at its gates
+set macro_antenna_displacement {2000 200}     ;# um in x and y that legalisation may move those diodes
+set macro_antenna_reach 60.0                  ;# um, farthest that a kept diode may stand from its place
 set antenna_route_rounds 2                    ;# detailed routes for diodes after the first, about half an hour each
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64

@@ -28,7 +28,19 @@ proc report_timing_figures {path corners} {
 # MACRO ANTENNAS
 # The SRAM abstracts carry no antenna values, so the router's antenna check cannot see a long wire that ends on an
 # SRAM input, or one that an SRAM output drives to a gate. Each such gate pin gets a diode of its own beside it: the
-# SRAM inputs and every cell input on an SRAM output net. Clock nets and nets from tie cells are short and left out.
+# SRAM inputs and every cell input on an SRAM output net, where the net spans at least macro_antenna_span. Clock nets
+# and nets from tie cells are short and left out.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {![llength $xs]} { return 0 }
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+        / double([$::block getDbUnitsPerMicron])}
+}
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set protected {}
 foreach inst [$block getInsts] {
@@ -38,6 +50,7 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
         if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        if {[net_span $net] < $macro_antenna_span} continue
         if {[$iterm isInputSignal]} {
             lappend protected $iterm
         } elseif {[$iterm isOutputSignal]} {
@@ -48,18 +61,34 @@ foreach inst [$block getInsts] {
     }
 }
 set index 0
+set away [ord::microns_to_dbu [expr {$halo + $row_height}]]
 foreach iterm $protected {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { lassign [[[$iterm getInst] getBBox] ll] x y }
+    # A macro pin's diode starts outside the halo, off the edge that the pin lies on.
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [[$iterm getInst] getBBox]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $away : [$box yMax] + $away}]
+    }
     set diode [odb::dbInst_create $block $diode_master macro_antenna_[incr index]]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$iterm getNet]
+    dict set wanted $diode [list $x $y]
 }
-detailed_placement
+# A full channel between two macros can push a diode far along it, where it only lengthens the net: such diodes go.
+detailed_placement -max_displacement $macro_antenna_displacement
+set dropped 0
+dict for {diode place} $wanted {
+    lassign [$diode getLocation] x y
+    if {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) > [ord::microns_to_dbu $macro_antenna_reach]} {
+        odb::dbInst_destroy $diode
+        incr dropped
+    }
+}
 check_placement
 global_connect
-puts "macro antennas: [llength $protected] diodes"
+puts "macro antennas: [expr {[dict size $wanted] - $dropped}] diodes, $dropped left out that legalisation moved over $macro_antenna_reach um"
 lap "macro antennas"
 
 # GLOBAL ROUTE
@@ -154,7 +183,7 @@ lap "write"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/route/$top.spef
-read_spef $build/route/$top.spef
+read_corner_spefs $build/route/$top.spef
 report_timing_figures $build/route/timing.txt {slow fast}
 report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} > $build/route/paths_slow.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack > $build/route/paths_fast_hold.txt

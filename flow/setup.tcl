@@ -17,10 +17,50 @@ proc read_constraints {} {
     if {[llength $warnings]} {
         utl::error FLW 1 "reading $::sdc_func gave [llength $warnings] warnings:\n[join $warnings \n]"
     }
+    set_corner_rc
+}
+
+# PARASITICS
+# Sign-off extracts the slow corner with maximum and the fast corner with minimum RC: its SPEFs scale capacitance by
+# the factors of corner_cap_scale. The platform's RC script gives one value for all corners, so its lines are set
+# again for each corner with the capacitance scaled. The script also gives the cuts a tenth of the technology LEF's
+# resistance, which sign-off uses; the LEF's values are set back.
+proc set_corner_rc {} {
     source $::rc_script
-    # The platform's RC script gives the cuts a tenth of the technology LEF's resistance, which sign-off's extraction
-    # uses; the LEF's values are set back, so that estimates and the flow's own extraction see the same vias.
     foreach {layer ohms} $::via_resistance { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+    set lines [split [read [set file [open $::rc_script]]] \n]
+    close $file
+    foreach {corner scale} $::corner_cap_scale {
+        if {[sta::find_scene $corner] eq "NULL"} continue
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+            if {[string match *-via* $arguments]} continue
+            if {![regexp -- {-capacitance\s+(\S+)} $arguments -> capacitance]} {
+                utl::error FLW 4 "no capacitance in the RC script's line: $line"
+            }
+            set arguments [regsub -- {-capacitance\s+\S+} $arguments "-capacitance [expr {$capacitance * $scale}]"]
+            $command {*}$arguments -corner $corner
+        }
+    }
+}
+
+# The flow's own extraction at nominal capacitance, read for each loaded corner with sign-off's scaling, from copies
+# whose capacitance unit carries the factor.
+proc read_corner_spefs {spef} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $::corner_cap_scale {
+        if {[sta::find_scene $corner] eq "NULL"} continue
+        set scaled [file rootname $spef]_$corner.spef
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" copy]} {
+            utl::error FLW 5 "$spef has no line '*C_UNIT 1 PF'"
+        }
+        set file [open $scaled w]
+        puts -nonewline $file $copy
+        close $file
+        read_spef -corner $corner $scaled
+    }
 }
 
 # An unconstrained endpoint, an input or output without a delay, or an unclocked register stops the stage.

@@ -16,14 +16,23 @@ set_propagated_clock [all_clocks]
 # The model is for the chip's timing, which drives the ports with its own cells, so the
 # block's assumed driver is taken out of every arc.
 set_drive 0 [all_inputs]
-read_spef $build/route/$top.spef
+# The extraction is at nominal capacitance; the corner's copy carries sign-off's factor for it.
+set file [open $build/route/$top.spef]
+set text [read $file]
+close $file
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $corner_cap_scale $corner] PF" text]} {
+    utl::error FLW 90 "$build/route/$top.spef has no line '*C_UNIT 1 PF'"
+}
+set file [open $build/views/${top}_$corner.spef w]
+puts -nonewline $file $text
+close $file
+read_spef $build/views/${top}_$corner.spef
 
 # VIEWS
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
     write_verilog -remove_cells $fill_cells $build/views/$top.v
-    file copy -force $build/route/$top.spef $build/views/$top.spef
     file copy -force $sdc_func $build/views/${top}_func.sdc
     file copy -force $root/flow/jd_shift.sdc $build/views/${top}_shift.sdc
     file copy -force $build/final/$top.gds $build/views/$top.gds
