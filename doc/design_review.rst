@@ -2,10 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the
-plan. Rows R1 to R11 are the faults that they showed, each with a failing case. Rows S1 to S4
-come from a second review of the register ring, the loader, the crossings and the Cholesky step.
-The plan and this specification carry every fix.
+Rows R1 to R11 are faults found in the plan before design work, each with a failing case. Rows
+S1 to S4 are faults found later in the register ring, the loader, the crossings and the Cholesky
+step, and row L1 one found by the bench. The plan and this specification carry every fix.
 
 The last column names the test or run that covers each row. Bench runs are given by their run
 name. Every bench run named here passes on the RTL. Rows that name a layout run (R9, R10, R11)

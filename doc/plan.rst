@@ -545,9 +545,15 @@ about 14 of every 90 tracks (16%), so well over half of its tracks stay free.
 
 Static IR drop stays within 3% of the supply on each of VDD and VSS, measured from the block's
 TopMetal1 pins. The analysis feeds the grid where the chip's TopMetal2 grid will land on those
-pins. We assume horizontal TopMetal2 straps of each net every 75.6 µm across the block. The
-chip's own drop to the TopMetal1 pins adds to the block's, so the chip's budget must leave
-room for these 3%.
+pins. The chip's TopMetal2 grid over the block is specified as horizontal straps, one VDD and one
+VSS strap every 75.6 µm: the VDD straps centred 18.9 µm above the core's lower edge and every
+75.6 µm above that, the VSS straps 37.8 µm above each VDD strap. Each crossing of such a strap
+with a TopMetal1 pin of the same net is one feed point, in the middle of the pin's width: 21
+straps of each net cross the 32 pins of each net, which gives 672 feed points a net. The
+sign-off configuration lists them (``signoff/jd.sources.toml``, written from the power grid by
+``scripts/power_sources.tcl``; ``make power-sources`` fails when the grid no longer gives the
+listed points). The chip's own drop to the TopMetal1 pins adds to the block's, so the chip's
+budget must leave room for these 3%.
 
 Until the workload run gives the power, we plan with 100 mW (about 83 mA at 1.2 V). The ten
 macros take at most 59 mW if every one is accessed in every cycle (47.6 µW/MHz each by the kit's
