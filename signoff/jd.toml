@@ -18,6 +18,14 @@ sdc = ["flow/jd_func.sdc"]
 name = "shift"
 sdc = ["flow/jd_shift.sdc"]
 
+# Scan flip-flops and their chains are stitched at placement (flow/place.tcl); the RTL ties scan_out low and
+# leaves scan_in unread. Functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "eight scan chains stitched by placement after synthesis"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
