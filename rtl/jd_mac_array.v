@@ -137,16 +137,25 @@ module jd_mac_array #(
     endgenerate
 
     // BUFFER READ
-    // AND-OR selects with one-hot registered controls
-    reg [31:0] broadcast_data;
+    // AND-OR selects with one-hot registered controls, built as eight groups of four entries whose outputs are kept
+    // through synthesis. Mapped freely, each select became a chain of about 16 gates, which gave the worst setup
+    // paths of the routed runs s05 and s06 (select registers to the lanes' operand and initial-value registers).
+    genvar g;
+    wire [31:0] broadcast_group [0:7];
 
-    always @(*) begin : broadcast_read
-        integer entry_index;
-        broadcast_data = 32'd0;
-        for (entry_index = 0; entry_index < 32; entry_index = entry_index + 1) begin
-            broadcast_data = broadcast_data | (buffer[entry_index*32 +: 32] & {32{broadcast_select[entry_index]}});
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : broadcast_read
+            (* keep *) wire [31:0] group_data =
+                  (buffer[(4*g)*32 +: 32]     & {32{broadcast_select[4*g]}})
+                | (buffer[(4*g + 1)*32 +: 32] & {32{broadcast_select[4*g + 1]}})
+                | (buffer[(4*g + 2)*32 +: 32] & {32{broadcast_select[4*g + 2]}})
+                | (buffer[(4*g + 3)*32 +: 32] & {32{broadcast_select[4*g + 3]}});
+            assign broadcast_group[g] = group_data;
         end
-    end
+    endgenerate
+
+    wire [31:0] broadcast_data = broadcast_group[0] | broadcast_group[1] | broadcast_group[2] | broadcast_group[3]
+                               | broadcast_group[4] | broadcast_group[5] | broadcast_group[6] | broadcast_group[7];
 
     // OPERAND SELECTION
     // Lane l works on column or term LANES*g + l, which sits in bank (LANES*g + l) mod 4.
@@ -199,7 +208,6 @@ module jd_mac_array #(
     generate
         for (l = 0; l < LANES; l = l + 1) begin : lane
             reg [31:0] bank_operand;
-            reg [31:0] lane_buffer_data;
 
             always @(*) begin : lane_read
                 integer index;
@@ -207,11 +215,22 @@ module jd_mac_array #(
                 for (index = 0; index < 4; index = index + 1) begin
                     bank_operand = bank_operand | (bank_word[index] & {32{bank_select[(index - l) & 3]}});
                 end
-                lane_buffer_data = 32'd0;
-                for (index = 0; index < 32; index = index + 1) begin
-                    lane_buffer_data = lane_buffer_data | (buffer[index*32 +: 32] & {32{lane_select[(index & 16) | ((index - l) & 15)]}});
-                end
             end
+
+            // Entry i is selected by lane_select[(i & 16) | ((i - l) & 15)], in kept groups of four as above.
+            wire [31:0] lane_group [0:7];
+
+            for (g = 0; g < 8; g = g + 1) begin : lane_buffer_read
+                (* keep *) wire [31:0] group_data =
+                      (buffer[(4*g)*32 +: 32]     & {32{lane_select[((4*g) & 16)     | ((4*g - l) & 15)]}})
+                    | (buffer[(4*g + 1)*32 +: 32] & {32{lane_select[((4*g + 1) & 16) | ((4*g + 1 - l) & 15)]}})
+                    | (buffer[(4*g + 2)*32 +: 32] & {32{lane_select[((4*g + 2) & 16) | ((4*g + 2 - l) & 15)]}})
+                    | (buffer[(4*g + 3)*32 +: 32] & {32{lane_select[((4*g + 3) & 16) | ((4*g + 3 - l) & 15)]}});
+                assign lane_group[g] = group_data;
+            end
+
+            wire [31:0] lane_buffer_data = lane_group[0] | lane_group[1] | lane_group[2] | lane_group[3]
+                                         | lane_group[4] | lane_group[5] | lane_group[6] | lane_group[7];
 
             wire [31:0] operand_b = buffer_tree ? lane_buffer_data : broadcast_data;
             wire [31:0] operand_a = operand_a_from_buffer ? lane_buffer_data : bank_operand;
