@@ -137,6 +137,7 @@ set antenna_route_rounds 2                    ;# detailed routes for diodes afte
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set route_setup_repair_passes 10               ;# setup repair passes on the global routes
+set eco_setup_repair_passes 10                 ;# setup repair passes on the extracted routed database
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # FINISH

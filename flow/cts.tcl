@@ -226,6 +226,14 @@ foreach corner {slow fast} {
 # Setup repair aims a little above zero, since routing adds the vias' resistance and longer wires; hold repair keeps
 # the setup slack it finds.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+set chained [remove_rebuffer_chains]
+puts "setup repair: $chained chained rebuffers removed"
+if {$chained} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
+        -skip_buffering
+}
 lap "setup repair"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 lap "hold repair"

@@ -150,20 +150,10 @@ if {$place_setup_repair} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $place_repair_margin -max_passes $place_repair_passes
 
-    # Repair strings single-load rebuffers along some side paths (more than 30 in series was seen),
-    # which then cost more than they gain. Such chains are removed and their nets repaired again,
-    # this time by sizing, pin swaps and cloning only.
-    set chained {}
-    foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
-            lappend chained [$inst getName]
-        }
-    }
-    puts "setup repair: [llength $chained] chained rebuffers removed"
-    if {[llength $chained]} {
-        remove_buffers {*}$chained
+    # Chained rebuffers are removed and their nets repaired again by sizing, pin swaps and cloning only.
+    set chained [remove_rebuffer_chains]
+    puts "setup repair: $chained chained rebuffers removed"
+    if {$chained} {
         estimate_parasitics -placement
         repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
         repair_timing -setup -setup_margin $place_repair_margin -max_passes $place_repair_passes -skip_buffering

@@ -96,38 +96,52 @@ lap "macro antennas"
 foreach {layer adjustment} $layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
 pin_access
 lap "pin access"
-utl::teeStringBegin
-global_route -verbose -congestion_report_file $build/route/congestion.rpt
-set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow]} {
-    utl::error FLW 50 "the global router printed no congestion report"
+proc route_globally {report} {
+    utl::teeStringBegin
+    global_route -verbose -congestion_report_file $report
+    set log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow]} {
+        utl::error FLW 50 "the global router printed no congestion report"
+    }
+    if {$overflow > 0} { utl::error FLW 51 "global route left $overflow overflow" }
+    return $overflow
 }
-if {$overflow > 0} { utl::error FLW 51 "global route left $overflow overflow" }
 set figures [open $build/route/route.txt w]
-puts $figures "overflow $overflow"
+puts $figures "overflow_first [route_globally $build/route/congestion_first.rpt]"
 lap "global route"
 
 # REPAIR AT GLOBAL ROUTE
 # Routed wires are longer than placement guessed, which broke slew and capacitance limits at the SRAM data pins, and
 # the vias add resistance that placement does not see. Slew, capacitance, setup and hold are repaired on the global
-# routes, and the moved or added cells are routed again after each step.
+# routes, and the moved or added cells are routed again after each step. The incremental router may leave local
+# overflow where repair crowded a channel (GRT-0232 stopped run s07), so after the repairs every net is routed
+# globally once more, and that route must be free of overflow.
 estimate_parasitics -global_routing
 report_timing_figures $build/route/timing_global_before.txt {slow fast}
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/route/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/route/congestion_repair_design.rpt
 lap "repair_design at global route"
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes $route_setup_repair_passes
+set chained [remove_rebuffer_chains]
+puts "setup repair at global route: $chained chained rebuffers removed"
+if {$chained} {
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_passes $route_setup_repair_passes -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/route/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/route/congestion_repair_timing.rpt
+lap "repair_timing at global route"
+puts $figures "overflow [route_globally $build/route/congestion.rpt]"
 estimate_parasitics -global_routing
 report_timing_figures $build/route/timing_global.txt {slow fast}
 write_db $build/route/global.odb
-lap "repair_timing at global route"
+lap "global route after repair"
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin

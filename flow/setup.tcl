@@ -192,3 +192,21 @@ proc write_stage {stage} {
     file mkdir $::build/$stage
     write_db $::build/$stage/$::top.odb
 }
+
+# REBUFFER CHAINS
+# repair_timing strings single-load rebuffers along some side paths (more than 30 in series were seen), which then cost
+# more than they gain. Every rebuffer whose only load is another rebuffer is removed; the caller repairs the nets
+# again without buffering. Returns the number removed.
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    # remove_buffers without names would strip every buffer, the clock tree too.
+    if {[llength $chained]} { remove_buffers {*}$chained }
+    llength $chained
+}
