@@ -97,7 +97,8 @@ or a script that does not exist yet are covered only as far as the run records i
        arrangement (0.397 mm²). It was fixed at RTL freeze from the ``base`` netlist scaled by
        the planned 8%, because no ``qam64`` netlist existed: core 2,406.24 × 1,595.16 µm.
      - ``scripts/check_utilization.tcl`` on the placed ``base`` database of run s05: 48.7% of
-       the free area (52.6% with the 8% scaling). The ``qam64`` database is not built yet.
+       the free area (52.6% with the 8% scaling), and of run s08b (RTL eeaca08): 48.88%
+       (52.8%). The ``qam64`` database is not built yet.
    * - R10
      - high
      - With ``u_inv`` and ``u_piv`` centred between the pairs, the strip south of them is all
@@ -114,8 +115,8 @@ or a script that does not exist yet are covered only as far as the run records i
        remove hold padding on every input.
      - None in the architecture. Hold repair runs at the slow and fast corners, and the macro
        clock advance is set from the read-path slack of the first routed run.
-     - Hold slack at both corners in the first routed run (s05): the sign-off command's timing
-       group reads +0.177 ns slow and +0.007 ns fast in both modes. The macro clocks of s05
+     - Hold slack at both corners in the first routed run (s05): the whole sign-off run reads
+       +0.177 ns slow, +0.083 ns typical and +0.007 ns fast in both modes. The macro clocks of s05
        lead the register mean by 0.42 to 0.60 ns at the slow corner.
    * - S1
      - high

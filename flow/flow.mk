@@ -88,16 +88,21 @@ flow-times:
 FORCE:
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts route final
+.PHONY: cts route final eco
 cts: $(BUILD)/cts/jd_top.odb
 route: $(BUILD)/route/final.odb
 final: $(BUILD)/final/jd_top.gds
+# The ECO on the routed database is not in the chain to GDS yet: it writes $(BUILD)/eco/final.odb beside it.
+eco: $(BUILD)/eco/final.odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/place/jd_top.odb $(FLOW_COMMON) flow/cts.tcl flow/jd_func.sdc)
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/cts/jd_top.odb $(FLOW_COMMON) flow/route.tcl flow/jd_func.sdc)
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/final.odb FORCE
+	$(call stamp,$(BUILD)/route/final.odb $(FLOW_COMMON) flow/eco.tcl flow/jd_func.sdc)
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/route/final.odb FORCE
 	$(call stamp,$(BUILD)/route/final.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py)
@@ -110,3 +115,6 @@ $(BUILD)/route/final.odb: $(BUILD)/route/inputs.sha256
 
 $(BUILD)/final/jd_top.gds: $(BUILD)/final/inputs.sha256
 	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+$(BUILD)/eco/final.odb: $(BUILD)/eco/inputs.sha256
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)

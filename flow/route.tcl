@@ -124,14 +124,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/route/congestion_repair_design.rpt
 lap "repair_design at global route"
 estimate_parasitics -global_routing
+# Chained rebuffers are not removed here: remove_buffers after global routing stopped the run with a crash in
+# GlobalRouter::removeNet (run s08b).
 repair_timing -setup -repair_tns 100 -max_passes $route_setup_repair_passes
-set chained [remove_rebuffer_chains]
-puts "setup repair at global route: $chained chained rebuffers removed"
-if {$chained} {
-    estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -repair_tns 100 -max_passes $route_setup_repair_passes -skip_buffering
-}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

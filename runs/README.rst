@@ -69,3 +69,43 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets
      - die 3.926 mm², 48.7% netlist utilization
      - s05_freeze.rst
+   * - s05 sign-off
+     - bc1b682 / 09dadf4, configuration 88afc7b
+     - whole sign-off run on the routed GDS, both modes, three corners
+     - -1.257 (sign-off)
+     - -354.1
+     - +0.177 slow, +0.083 typ, +0.007 fast
+     - 0
+     - 0 DRC markers, LVS clean
+     - 94.78 mW, IR 0.14%
+     - s05_signoff.rst
+   * - s06
+     - bc1b682 / 806fd45
+     - clock tree; global route with repair (stopped in detailed routing)
+     - -0.857; -0.923 before and -0.695 after repair at global route
+     - -21.7; -402.3 / -48.6
+     - +0.171 / +0.050 after the tree
+     - 0
+     - not run
+     - die 3.926 mm²
+     - s06_correlation.rst
+   * - s07
+     - 806fd45 (clean checkout, ``make signoff``)
+     - placement, clock tree; routing stopped (GRT-0232 in the incremental route after repair)
+     - -0.743 after the tree; -1.489 before and -0.517 after repair at global route
+     - -22.0; -372.8 / -72.7
+     - +0.179 / +0.011 after the tree
+     - 0 at the first global route
+     - not run
+     - die 3.926 mm²
+     - s08_rebuild.rst
+   * - s08, s08b
+     - eeaca08 (clean checkout) / b6ab09e for the clock tree of s08b
+     - placement; clock tree (s08: -1.03 with a 40-rebuffer chain; s08b: chains removed)
+     - -0.275 placed; -0.395 after the tree (s08b)
+     - -8.2; -18.5
+     - +0.168 / +0.048 after the tree
+     -
+     - not run
+     - 48.88% netlist utilization
+     - s08_rebuild.rst
