@@ -76,4 +76,7 @@ Configuration fixes after this run
   registers have no partner (among them lane ``shift_1``/``shift_2`` bits, ``record_column``
   bits and ``p_stream_pattern``). The cause is not analysed yet; it stands in
   ``signoff/pending``.
-- ir: the chip's TopMetal2 landing points are now the sources (``signoff/jd.sources.toml``).
+- ir: the chip's TopMetal2 landing points are now the sources (``signoff/jd.sources.toml``,
+  672 points a net). ``--only power,ir`` on s05 then read 0.143% on VSS (1.72 mV at
+  ``clkbuf_6_40__f_clk_jd_regs``) and 0.137% on VDD (1.65 mV), within the 3% of the
+  specification (1,420 s).

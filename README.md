@@ -41,7 +41,7 @@ b6ab09e). Bench, coverage and mutant figures are from the RTL of commit eeaca08.
 | signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required (routing check: nothing above Metal5 on signals, TopMetal1 on supplies) | s05 |
 | scan | full scan, 8 chains, none mixing clocks | 6,412 scan flops, 7 chains on clk_jd, 1 on clk_ring; shift simulation through all 8 | s05 |
 | cells | planned 31,500 (locked size limit 63,000 x 1.5) | 80,063 without buffers at LANES = 4 | s08b |
-| static IR drop | within 3% per rail | 0.142% VSS, 0.135% VDD fed over every TopMetal1 pin; with the chip's landing points as sources: not measured yet | s05 |
+| static IR drop | within 3% per rail | 0.143% VSS (1.72 mV), 0.137% VDD (1.65 mV), fed at the 672 points a net where the chip's TopMetal2 straps land (`--only power,ir`) | s05 |
 | power (workload) | none stated | 94.78 mW at typical (clock 26.1 mW, macros 12.4 mW) | s05 |
 | gate-level simulation | every bench run | passes on the synthesised and final netlists | s05 |
 | crossings, equivalence | pass | pass on s05 with the configuration of this revision (`--only`); rtl fails | s05 |
@@ -92,8 +92,6 @@ Open:
   every net globally again after the repairs; a clean end-to-end run has not completed.
 - The `rtl` check fails on s05 (2,349 of 6,339 register next states unmatched, 154 RTL
   registers without partner); not analysed yet (signoff/pending).
-- IR drop with the chip's landing points as sources has not been measured by the sign-off
-  command yet.
 - The clock tree has about 2.8 ns of insertion delay and 0.4 to 0.8 ns of register skew at
   the slow corner.
 - The hand-off views (`make views`) are written by `flow/views.tcl`; only the slow corner was
@@ -124,7 +122,7 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 13.3 minutes (commit 28c96c1).
+`make power-sources`. A clean checkout took 13.8 minutes (commit c51e287).
 
 Other targets: `make synth floorplan pdn place trial-route cts route final`, `make eco` (not in
 the chain to GDS yet), `make views`, `make own-checks`, `make power-sources`,
