@@ -118,6 +118,20 @@ OpenROAD stopped there with signal 11 in ``grt::GlobalRouter::removeNet`` called
 (TNS -284.9 to -97.2). Chains are no longer removed once the global router holds the nets,
 and routing of s08b was started again from its clock-tree database.
 
+The second attempt (8 threads) completed: pin access 370 s, global route 161 s, repair_design
+88 s, repair_timing 1,587 s, global route of all nets after repair 200 s (0 overflow), detailed
+route 2,412 s, two antenna rounds 1,049 and 1,032 s, write 145 s. The flow's own extraction,
+capacitance per corner as sign-off reads it:
+
+.. code-block:: text
+
+   overflow_first 0            overflow 0
+   antenna_diodes 444          antenna_violating_nets 0      router_drc 0
+   setup_worst_slack_slow -0.771     setup_tns_slow -125.466
+   hold_worst_slack_slow 0.116       hold_worst_slack_fast 0.009
+
+The sign-off command has not run on s08b yet.
+
 ECO stage on the routed s05
 ---------------------------
 

@@ -81,8 +81,9 @@ Closed:
 Open:
 - Setup at the slow corner: -1.257 ns on the routed s05. The flow changes since then (repair
   at global route with sign-off's parasitics, the kept buffer selects, removal of rebuffer
-  chains) took the present RTL to -0.395 ns after the clock tree (s08b); its routing was
-  started but is not part of these figures. `flow/eco.tcl` (`make eco`, repair on the
+  chains) took the present RTL to -0.395 ns after the clock tree and -0.771 ns (TNS -125.5 ns) routed
+  by the flow's own extraction, with 0 overflow, 0 router violations and 0 antenna nets (s08b);
+  the sign-off command has not run on s08b yet. `flow/eco.tcl` (`make eco`, repair on the
   extracted routed database and rerouting of the touched nets) is written and under test, and
   is not in the chain to GDS.
 - Slew and capacitance at the matched-filter SRAM pins on s05 (signoff/pending); the repair at
