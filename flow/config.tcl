@@ -160,8 +160,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set route_setup_repair_passes 10               ;# setup repair passes on the global routes
 set eco_setup_repair_passes 10                 ;# setup repair passes on the extracted routed database
-set eco_rounds 1                              ;# repair, reroute and extraction rounds on the routed database, at most
-set eco_antenna_passes 1                      ;# detailed routes for diodes after a round's reroute, at most
+set eco_rounds 2                              ;# repair, reroute and extraction rounds on the routed database, at most
+set eco_antenna_passes 3                      ;# detailed routes for diodes after a round's reroute, at most
+set eco_cap_margin 15                         ;# percent, room for the diodes that the antenna passes add after repair
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # FINISH

@@ -186,7 +186,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     estimate_parasitics -global_routing
     read_corner_spefs $build/eco/round[expr {$round - 1}].spef
-    repair_design
+    repair_design -cap_margin $eco_cap_margin
     repair_timing -setup -repair_tns 100 -max_passes $eco_setup_repair_passes
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
