@@ -25,6 +25,8 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+include eco/qam64.mk
+
 # FLOW
 include flow/flow.mk
 
