@@ -1,9 +1,201 @@
 64QAM revision patches
 ======================
 
+The ``qam64`` revision is the frozen ``base`` tree with two patches, as planned in
+``doc/qam64.rst``. ``make qam64-src`` copies the committed tree (``git archive HEAD``) to
+``build/qam64/src`` and applies ``qam64_model.patch`` and then ``qam64_rtl.patch`` with
+``git apply``. It stops with an error when a patch does not apply exactly, so the copy is
+either the whole revision or nothing. ``rtl/``, ``tb/``, ``tests/`` and ``model/`` of the
+checkout stay as they are. ``make qam64-bench`` builds the copy and runs its testbench there with
+``signoff run eco/jd_qam64_bench.toml --only lock,design,bench``, writing to
+``build/signoff/qam64_bench``. ``eco/jd_qam64_bench.toml`` holds only what the function checks
+need, and is meant to be merged into the revision's layout configuration.
+
+
+Model patch
+-----------
+
 ``qam64_model.patch`` adds 64QAM to the reference model (``model/``) and the case ``qam64`` to
-``tests/cases/``, as planned in ``doc/qam64.rst``. It applies to this tree with ``git apply``.
-With the slot's 64QAM enable bit clear the patched model reproduces every committed base case
-byte for byte. Its own test still misses the numerics limits on three random 16-code slots at
-26 to 28 dB (review row M8), so the patch stays out of the base tree, whose model test must
-pass. The RTL and bench patch of the revision is not written yet.
+``tests/cases/``. With the slot's 64QAM enable bit clear the patched model reproduces every
+committed base case byte for byte. Its own test still misses the numerics limits on three random
+16-code slots at 26 to 28 dB (review row M8), so the patch stays out of the base tree, whose
+model test must pass. In the copy of commit 89426e2, ``python3 model/test_model.py`` gives
+236 checks passed and 7 failed, all in seeds 301, 303 and 305, and exits with 1.
+
+
+RTL and testbench patch
+-----------------------
+
+``qam64_rtl.patch`` changes four units and the wiring between them. The port list of ``jd_top``
+is that of ``base``, and no unit gains a pipeline stage, so the slot schedule and the latency of
+the demapper (23 cycles) are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - change
+   * - ``jd_demapper``
+     - Sign, amplitude and middle metrics of 64QAM (Q2) and fields 4 and 5 of the LLR word (Q5).
+       The product stage also registers 3T and 5T, and the metric stage selects among the
+       sums by the sign of X and by its region against T, 2T and 3T.
+   * - ``jd_bias_sinr``
+     - Gain and threshold constant 20,225 and h one larger for 64QAM (Q3). Codes 10 and 11 are
+       64QAM only while the slot's enable is set, and 16QAM otherwise.
+   * - ``jd_sequencer``
+     - A slot whose snapshot has the enable set and a code 10 or 11 among its K codes uses the
+       write-back shifts of Q10 (F and J) in F1, F4, F5, S1, S2, S3, R1 and R2, and passes F to
+       the bias stage. The decision is taken with the slot's codes at ``slot_start``.
+   * - ``jd_ring``
+     - CONTROL[1] staged and committed, carried in bit 41 of the snapshot word. REVISION reads
+       0x0002.
+   * - ``jd_top``
+     - The snapshot's enable and modulation codes also go to the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ``base``
+     - ``qam64``
+   * - REVISION (0x01)
+     - 0x0001
+     - 0x0002
+   * - CONTROL[1] (0x02)
+     - reads 0, writes ignored
+     - qam64_enable, staged, reset 0, read back from the staged set
+
+The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
+
+* REVISION is expected as 0x0002 and CONTROL[1] reads back as written. The register model keeps
+  CONTROL[1], and a slot's configuration matches only if the committed enable equals the one in
+  the slot's configuration line, wherever one of the slot's codes is 10 or 11.
+* ``workload`` sends the three ``base`` slots with the enable clear, as before, then resets
+  ``rst_jd_n`` alone and sends slot 0 of the case ``qam64`` twice (K = 16, every code 64QAM). Every
+  unstalled K = 16 slot must take exactly 62,560 cycles as the first slot after a reset and
+  62,559 later. ``FIGURE slot_cycles`` is the most of the two 64QAM slots, and the ``base`` slots'
+  figure is printed on a line of its own.
+* The new run ``qam64`` sends the five slots of the case ``qam64`` (enable set, set, set, clear,
+  set in consecutive slots), the ``small`` and ``pair`` slots without a code 10 or 11 with the
+  enable set, a COMMIT that clears the enable while a 64QAM slot computes, three headers around a
+  COMMIT of the enable (one 400 ns after the header, which must keep the old enable, one before
+  the header, which must take the new one, and one at a random distance), ``rst_jd_n`` alone
+  during a 64QAM slot, and ``rst_ring_n`` alone, after which CONTROL must read 0x0001 and a slot
+  with codes 10 and 11 must give 16QAM LLRs.
+
+With the ``qam64`` run the bench has twelve runs, the most that the sign-off command accepts.
+
+
+Results
+-------
+
+``make qam64-bench THREADS=4`` on commit 89426e2 (the copy holds ``base`` 85b568d with both
+patches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - slots checked
+   * - ``test=workload``
+     - pass
+     - 5 (3 at 16QAM, 2 at 64QAM)
+   * - ``test=traffic``, seeds 1 and 2
+     - pass
+     - 16, 17
+   * - ``test=slot_length``
+     - pass
+     - 18
+   * - ``test=reset_mid_load``
+     - pass
+     - 20
+   * - ``test=reset_handshake``, seeds 1, 2 and 3
+     - pass
+     - 112, 184, 112
+   * - ``test=ring_write_mid_slot``
+     - pass
+     - 15
+   * - ``test=reset_ring_alone``
+     - pass
+     - 3
+   * - ``test=registers``
+     - pass
+     - 8
+   * - ``test=qam64``
+     - pass
+     - 14
+
+The sign-off command reports ``design`` and ``bench`` as passed and ``lock`` as not applicable,
+because the copy has no reference folder beside it. ``make qam64-bench`` therefore runs
+``signoff lock`` on the checkout first, which passed. The K = 16 slot with every code 64QAM took
+62,560 cycles as the first slot after ``rst_jd_n`` and 62,559 as the next one, the same as
+``base``, so the figure ``bench_slot_cycles`` is 62,560 against the limit of 82,944. The ``goals``
+check itself was not run. The eleven ``base`` runs checked the same numbers of slots and LLR words
+as on ``base`` (``make bench`` on 85b568d), except ``workload``, which adds the two 64QAM slots.
+The runs took 23.4 s of simulation together, against 40 s.
+
+Each new part of the bench was seen to fail on a faulty copy of the revision's RTL (one fault per
+copy, the runs named in the last column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that failed
+   * - middle metric of the negative side taken from the positive side (``jd_demapper``)
+     - ``workload``, ``qam64``
+   * - region 3 of the sign metric unreachable (``jd_demapper``)
+     - ``workload``, ``qam64``
+   * - codes 10 and 11 always 64QAM in ``jd_bias_sinr``, enable ignored
+     - ``traffic`` seed 1, ``qam64``
+   * - ``base`` write-back formats in every slot (``jd_sequencer``)
+     - ``workload``, ``qam64``
+   * - snapshot takes the staged enable in place of the committed one (``jd_ring``)
+     - ``qam64`` (the header 400 ns before the COMMIT)
+   * - ``rst_ring_n`` does not clear the staged enable (``jd_ring``)
+     - ``qam64`` (CONTROL read after the reset)
+
+A copy in which ``rst_ring_n`` does not clear the committed enable passed every run. No port can
+show that fault, because the same reset returns every modulation code to QPSK, and a slot then
+reads the enable only after a COMMIT, which copies the staged bit.
+
+
+Logic and timing estimate
+-------------------------
+
+``jd_demapper`` alone, synthesized with the flow's yosys and ABC commands on the slow library and
+timed without wires, has the following figures. They are estimates for the first ``qam64``
+synthesis, which the layout runs replace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - demapper
+     - cells
+     - area
+     - latest arrival at the metric registers
+   * - ``base``
+     - 4,784
+     - 51,214 µm²
+     - 4.47 ns
+   * - ``qam64``
+     - 10,580
+     - 110,140 µm²
+     - 4.93 ns
+
+The demapper adds 5,796 cells, about 400 more than the sketch of Q9, and its metric path is
+0.46 ns longer, close to the 0.48 ns of Q4.
+
+
+Open points
+-----------
+
+* The three random 64QAM slots of row M8 still miss the numerics limits in the model test.
+* The word file of Q7 is not written. The sign-off command does not accept a testbench that
+  writes files, so the ``llr_`` words of the two revisions would have to be compared from lines
+  printed to the run logs.
+* The revision's register ``config_qam64`` on ``clk_jd`` now loads from the snapshot word, so the
+  layout configuration must list it among the targets of the snapshot crossing.
+* Coverage, mutants and gate-level simulation were not run on the revision.
