@@ -77,7 +77,7 @@ The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
   62,559 later. ``FIGURE slot_cycles`` is the most of the two 64QAM slots, and the ``base`` slots'
   figure is printed on a line of its own.
 * The new run ``qam64`` sends the five slots of the case ``qam64`` (enable set, set, set, clear,
-  set in consecutive slots), the ``small`` and ``pair`` slots without a code 10 or 11 with the
+  set in consecutive slots) and the three of ``qam64_low``, the ``small`` and ``pair`` slots without a code 10 or 11 with the
   enable set, a COMMIT that clears the enable while a 64QAM slot computes, three headers around a
   COMMIT of the enable (one 400 ns after the header, which must keep the old enable, one before
   the header, which must take the new one, and one at a random distance), ``rst_jd_n`` alone
@@ -85,6 +85,12 @@ The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
   with codes 10 and 11 must give 16QAM LLRs.
 
 With the ``qam64`` run the bench has twelve runs, the most that the sign-off command accepts.
+
+Every 64QAM slot of the case ``qam64`` is above 20 dB, so it runs at E = 9 or 10 and uses both
+formats of Q10. The case ``qam64_low`` (in the RTL patch) adds 64QAM slots at E = 8, 6 and 2,
+where F = E and only G keeps two more bits, and reaches J = -1 at E = 2. It is written by
+``eco/gen_qam64_cases.py`` with the functions of ``model/gen_cases.py``, so it runs in a tree
+with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``).
 
 
 Results
