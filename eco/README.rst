@@ -96,7 +96,7 @@ with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``)
 Results
 -------
 
-``make qam64-bench THREADS=4`` on commit 89426e2 (the copy holds ``base`` 85b568d with both
+``make qam64-bench THREADS=4`` on commit 5cacbfa (the copy holds ``base`` 85b568d with both
 patches):
 
 .. list-table::
@@ -131,7 +131,7 @@ patches):
      - 8
    * - ``test=qam64``
      - pass
-     - 14
+     - 17
 
 The sign-off command reports ``design`` and ``bench`` as passed and ``lock`` as not applicable,
 because the copy has no reference folder beside it. ``make qam64-bench`` therefore runs
@@ -140,10 +140,11 @@ because the copy has no reference folder beside it. ``make qam64-bench`` therefo
 ``base``, so the figure ``bench_slot_cycles`` is 62,560 against the limit of 82,944. The ``goals``
 check itself was not run. The eleven ``base`` runs checked the same numbers of slots and LLR words
 as on ``base`` (``make bench`` on 85b568d), except ``workload``, which adds the two 64QAM slots.
-The runs took 23.4 s of simulation together, against 40 s.
+The runs took 27.0 s of simulation together, against 40 s.
 
-Each new part of the bench was seen to fail on a faulty copy of the revision's RTL (one fault per
-copy, the runs named in the last column):
+Each new part of the bench was seen to fail on a faulty copy of the revision's RTL, one fault per
+copy, in the runs named in the last column. The copies were made from commit 89426e2, whose
+``qam64`` run had no ``qam64_low`` slots, except the last one, made from 5cacbfa.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,8 @@ copy, the runs named in the last column):
      - ``qam64`` (the header 400 ns before the COMMIT)
    * - ``rst_ring_n`` does not clear the staged enable (``jd_ring``)
      - ``qam64`` (CONTROL read after the reset)
+   * - ``base`` shifts of G in 64QAM slots at E <= 8 (``jd_sequencer``)
+     - ``qam64`` (slot 5 of ``qam64_low``, E = 2); ``workload`` passed
 
 A copy in which ``rst_ring_n`` does not clear the committed enable passed every run. No port can
 show that fault, because the same reset returns every modulation code to QPSK, and a slot then
@@ -193,6 +196,45 @@ synthesis, which the layout runs replace.
 
 The demapper adds 5,796 cells, about 400 more than the sketch of Q9, and its metric path is
 0.46 ns longer, close to the 0.48 ns of Q4.
+
+``scripts/unit_cells.tcl`` (the script of ``make unit-cells``) gives these counts without buffers
+for the units that the patch changes, on 85b568d and on the copy of 89426e2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``base`` cells
+     - ``qam64`` cells
+     - added cells
+     - added flip-flops
+   * - ``jd_demapper``
+     - 4,369
+     - 9,616
+     - 5,247
+     - 112
+   * - ``jd_bias_sinr``
+     - 5,732
+     - 6,184
+     - 452
+     - 21
+   * - ``jd_ring``
+     - 1,099
+     - 1,131
+     - 32
+     - 4
+   * - ``jd_sequencer``
+     - 10,540
+     - 10,539
+     - -1
+     - 1
+
+The four units add 5,730 cells, against the 8% allowance of about 6,400. The units that the
+patch does not touch came out 2,127 cells larger in the same run (each lane 10,558 against
+11,028, and the array and the reciprocal unit), so the sum is 95,674 against 87,817. Two runs of
+the script on ``base`` gave the same counts, so the spread follows the rest of the netlist and
+not the run. It is larger than the margin that Q9 leaves, and only the flat synthesis of the
+revision can tell whether the count fits.
 
 
 Open points
