@@ -4,12 +4,12 @@
 The ``qam64`` revision is the frozen ``base`` tree with two patches, as planned in
 ``doc/qam64.rst``. ``make qam64-src`` copies the committed tree (``git archive HEAD``) to
 ``build/qam64/src`` and applies ``qam64_model.patch`` and then ``qam64_rtl.patch`` with
-``git apply``. It stops with an error when a patch does not apply exactly, so the copy is
-either the whole revision or nothing. ``rtl/``, ``tb/``, ``tests/`` and ``model/`` of the
-checkout stay as they are. ``make qam64-bench`` builds the copy and runs its testbench there with
-``signoff run eco/jd_qam64_bench.toml --only lock,design,bench``, writing to
-``build/signoff/qam64_bench``. ``eco/jd_qam64_bench.toml`` holds only what the function checks
-need, and is meant to be merged into the revision's layout configuration.
+``git apply``. It stops with an error when a patch does not apply exactly. ``rtl/``, ``tb/``,
+``tests/`` and ``model/`` of the checkout stay as they are. ``make qam64-bench`` builds the copy
+and runs its testbench there with ``signoff run eco/jd_qam64_bench.toml --only
+lock,design,bench``, writing to ``build/signoff/qam64_bench``. ``eco/jd_qam64_bench.toml`` holds
+only what the function checks need, and is meant to be merged into the revision's layout
+configuration.
 
 
 Model patch
@@ -77,12 +77,12 @@ The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
   62,559 later. ``FIGURE slot_cycles`` is the most of the two 64QAM slots, and the ``base`` slots'
   figure is printed on a line of its own.
 * The new run ``qam64`` sends the five slots of the case ``qam64`` (enable set, set, set, clear,
-  set in consecutive slots) and the three of ``qam64_low``, the ``small`` and ``pair`` slots without a code 10 or 11 with the
-  enable set, a COMMIT that clears the enable while a 64QAM slot computes, three headers around a
-  COMMIT of the enable (one 400 ns after the header, which must keep the old enable, one before
-  the header, which must take the new one, and one at a random distance), ``rst_jd_n`` alone
-  during a 64QAM slot, and ``rst_ring_n`` alone, after which CONTROL must read 0x0001 and a slot
-  with codes 10 and 11 must give 16QAM LLRs.
+  set in consecutive slots) and the three of ``qam64_low``, the ``small`` and ``pair`` slots
+  without a code 10 or 11 with the enable set, a COMMIT that clears the enable while a 64QAM
+  slot computes, three headers around a COMMIT of the enable (one 400 ns after the header, which
+  must keep the old enable, one before the header, which must take the new one, and one at a
+  random distance), ``rst_jd_n`` alone during a 64QAM slot, and ``rst_ring_n`` alone, after
+  which CONTROL must read 0x0001 and a slot with codes 10 and 11 must give 16QAM LLRs.
 
 With the ``qam64`` run the bench has twelve runs, the most that the sign-off command accepts.
 
