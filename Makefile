@@ -26,6 +26,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FLOW
+include eco/flow_qam64.mk
 include flow/flow.mk
 
 early: place

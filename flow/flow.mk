@@ -23,7 +23,9 @@ PIN_ORDER := $(wildcard doc/interface.rst)
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/jd_top.v
+ifneq ($(VARIANT),qam64)
 floorplan: $(BUILD)/floorplan/jd_top.odb
+endif
 pdn: $(BUILD)/pdn/jd_top.odb
 place: $(BUILD)/place/jd_top.odb
 trial-route: $(BUILD)/trial_route/route.txt
@@ -49,11 +51,14 @@ endef
 $(BUILD)/synth/inputs.sha256: FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL) flow/config.tcl flow/synth.tcl)
 
+# The 64QAM revision takes its floorplan and power grid from the base's database (eco/flow_qam64.mk).
+ifneq ($(VARIANT),qam64)
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/jd_top.v FORCE
 	$(call stamp,$(BUILD)/synth/jd_top.v $(FLOW_COMMON) flow/floorplan.tcl flow/jd_func.sdc $(PIN_ORDER))
 
 $(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/floorplan/jd_top.odb $(FLOW_COMMON) flow/pdn.tcl flow/jd_func.sdc)
+endif
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/pdn/jd_top.odb $(FLOW_COMMON) flow/place.tcl flow/jd_func.sdc,timing_driven=$(TIMING_DRIVEN) setup_repair=$(SETUP_REPAIR))
@@ -65,11 +70,13 @@ $(BUILD)/trial_route/inputs.sha256: $(BUILD)/place/jd_top.odb FORCE
 $(BUILD)/synth/jd_top.v: $(BUILD)/synth/inputs.sha256
 	$(call run,synth,yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl)
 
+ifneq ($(VARIANT),qam64)
 $(BUILD)/floorplan/jd_top.odb: $(BUILD)/floorplan/inputs.sha256
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 $(BUILD)/pdn/jd_top.odb: $(BUILD)/pdn/inputs.sha256
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+endif
 
 $(BUILD)/place/jd_top.odb: $(BUILD)/place/inputs.sha256
 	$(call run,place,$(OPENROAD) flow/place.tcl)

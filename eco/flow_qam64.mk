@@ -1,0 +1,28 @@
+# 64QAM REVISION
+# The revision is synthesised from the sources that make qam64-src writes. Its start is the base's grid database
+# (outline, pins, macros and grid), and from placement on it runs the base's own stage scripts.
+QAM64_DESIGN := build/qam64/src/design.json
+BASE_START := build/base/pdn/jd_top.odb
+
+ifeq ($(VARIANT),qam64)
+DESIGN_JSON := $(QAM64_DESIGN)
+SIGNOFF_CONFIG := signoff/jd_qam64.toml
+
+floorplan: $(BUILD)/pdn/jd_top.odb
+
+$(QAM64_DESIGN):
+	@echo "$@ is missing: make qam64-src writes the revision's sources"; exit 1
+
+$(BUILD)/synth/inputs.sha256: $(QAM64_DESIGN)
+
+# The base's start database is made by the base's own rules, so that it always follows the base's scripts.
+$(BASE_START): FORCE
+	$(MAKE) pdn VARIANT=base
+
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/synth/jd_top.v $(BASE_START) FORCE
+	$(call stamp,$(BUILD)/synth/jd_top.v $(BASE_START) $(FLOW_COMMON) eco/qam64_start.tcl flow/jd_func.sdc)
+
+$(BUILD)/pdn/jd_top.odb: $(BUILD)/pdn/inputs.sha256
+	$(call run,pdn,JD_START=$(BASE_START) $(OPENROAD) eco/qam64_start.tcl)
+
+endif
