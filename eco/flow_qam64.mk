@@ -3,6 +3,10 @@
 # (outline, pins, macros and grid), and from placement on it runs the base's own stage scripts.
 QAM64_DESIGN := build/qam64/src/design.json
 BASE_START := build/base/pdn/jd_top.odb
+CHECK_DB ?= $(BUILD)/eco/final.odb
+MACRO_REFERENCE ?= $(if $(filter-out base,$(VARIANT)),build/base/eco/final.odb)
+
+.PHONY: check-macros check-utilization-start
 
 ifeq ($(VARIANT),qam64)
 DESIGN_JSON := $(QAM64_DESIGN)
@@ -25,4 +29,13 @@ $(BUILD)/pdn/inputs.sha256: $(BUILD)/synth/jd_top.v $(BASE_START) FORCE
 $(BUILD)/pdn/jd_top.odb: $(BUILD)/pdn/inputs.sha256
 	$(call run,pdn,JD_START=$(BASE_START) $(OPENROAD) eco/qam64_start.tcl)
 
+own-checks: check-macros check-utilization-start
 endif
+
+# CHECKS
+check-macros: $(CHECK_DB)
+	JD_CHECK_DB=$(CHECK_DB) JD_CHECK_OTHER=$(MACRO_REFERENCE) $(OPENROAD) scripts/check_macros_frozen.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
+
+# Utilization of the netlist as the flow starts, before placement adds buffers.
+check-utilization-start: $(BUILD)/pdn/jd_top.odb
+	JD_CHECK_DB=$< $(OPENROAD) scripts/check_utilization.tcl 2>&1 | grep -v '^\[INFO'; exit $${PIPESTATUS[0]}
