@@ -1,6 +1,10 @@
 # 64QAM REVISION
 # The revision is synthesised from the sources that make qam64-src writes. Its start is the base's grid database
 # (outline, pins, macros and grid), and from placement on it runs the base's own stage scripts.
+# It does not start from the base's routed database. The added demapper logic, about 8% of the cells, lands by the
+# llr_ pins in the most crowded part of the corridor, and after a new flat synthesis only the register names match
+# the base's netlist, not the gate names. Patching the routed database would mean copying cones by hand and rerouting
+# most of that region, so the revision is placed, clocked and routed afresh instead.
 QAM64_DESIGN := build/qam64/src/design.json
 BASE_START := build/base/pdn/jd_top.odb
 CHECK_DB ?= $(BUILD)/eco/final.odb
