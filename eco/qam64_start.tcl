@@ -87,19 +87,40 @@ foreach inst [$base getInsts] {
 if {[llength $moved]} { utl::error FLW 101 "macros not on the base's places:\n  [join $moved "\n  "]" }
 check_macros start
 
-# OUTLINE, ROWS AND GRID
-proc boxes_of {block} {
-    set counts [list die [[$block getDieArea] ll] [[$block getDieArea] ur] core [[$block getCoreArea] ll] [[$block getCoreArea] ur] \
+# OUTLINE, ROWS, PINS AND GRID
+# Die, core, row count, supply shape counts, and every pin's shapes. A port of the netlist that the base lacks, or
+# the reverse, is left unplaced by the DEF with no more than a warning, so it stops the stage here.
+proc floorplan_of {block} {
+    set summary [list die [[$block getDieArea] ll] [[$block getDieArea] ur] core [[$block getCoreArea] ll] [[$block getCoreArea] ur] \
         rows [llength [$block getRows]]]
     foreach net [lsort [lmap net [$block getNets] { expr {[$net isSpecial] ? [$net getName] : [continue]} }]] {
         set shapes 0
         foreach wire [[$block findNet $net] getSWires] { incr shapes [llength [$wire getWires]] }
-        lappend counts $net $shapes
+        lappend summary "shapes of $net" $shapes
     }
-    return $counts
+    foreach bterm [lsort [lmap bterm [$block getBTerms] { $bterm getName }]] {
+        set boxes {}
+        foreach bpin [[$block findBTerm $bterm] getBPins] {
+            foreach box [$bpin getBoxes] { lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+        lappend summary "pin $bterm" [lsort $boxes]
+    }
+    return $summary
 }
-if {[boxes_of $block] ne [boxes_of $base]} {
-    utl::error FLW 102 "the floorplan differs from the base's:\n  ours [boxes_of $block]\n  base [boxes_of $base]"
+set ours [floorplan_of $block]
+set theirs [floorplan_of $base]
+set differences {}
+foreach key [lsort -unique [concat [dict keys $ours] [dict keys $theirs]]] {
+    if {![dict exists $ours $key]} {
+        lappend differences "$key only in the base"
+    } elseif {![dict exists $theirs $key]} {
+        lappend differences "$key only in the netlist"
+    } elseif {[dict get $ours $key] ne [dict get $theirs $key]} {
+        lappend differences "$key [dict get $ours $key], base [dict get $theirs $key]"
+    }
+}
+if {[llength $differences]} {
+    utl::error FLW 102 "the floorplan differs from the base's:\n  [join [lrange $differences 0 9] "\n  "]"
 }
 puts "start: outline, [llength [$block getRows]] rows, [llength [$block getBTerms]] pins, macros and grid of $start"
 
