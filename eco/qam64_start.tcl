@@ -39,6 +39,7 @@ set block [ord::get_db_block]
 foreach inst [$base getInsts] {
     if {![[$inst getMaster] isBlock]} { odb::dbInst_destroy $inst }
 }
+
 # Port nets stay for their pins, but lose the base's connections, so that the DEF changes no connection here.
 foreach net [$base getNets] {
     if {[$net isSpecial]} continue
@@ -76,13 +77,13 @@ read_def -floorplan_initialize $floorplan_def
 # place stops the stage.
 set moved {}
 foreach inst [$base getInsts] {
-    set ours [$block findInst [$inst getName]]
-    if {$ours eq "NULL"} {
+    set macro [$block findInst [$inst getName]]
+    if {$macro eq "NULL"} {
         lappend moved "[$inst getName] is not in the netlist"
         continue
     }
-    $ours setPlacementStatus [$inst getPlacementStatus]
-    if {[$ours getOrigin] ne [$inst getOrigin] || [$ours getOrient] ne [$inst getOrient]} { lappend moved [$inst getName] }
+    $macro setPlacementStatus [$inst getPlacementStatus]
+    if {[$macro getOrigin] ne [$inst getOrigin] || [$macro getOrient] ne [$inst getOrient]} { lappend moved [$inst getName] }
 }
 if {[llength $moved]} { utl::error FLW 101 "macros not on the base's places:\n  [join $moved "\n  "]" }
 check_macros start
