@@ -28,6 +28,7 @@ mutants:
 include eco/qam64.mk
 
 # FLOW
+include eco/flow_qam64.mk
 include flow/flow.mk
 
 early: place
