@@ -5,7 +5,7 @@
 # llr_ pins in the most crowded part of the corridor, and after a new flat synthesis only the register names match
 # the base's netlist, not the gate names. Patching the routed database would mean copying cones by hand and rerouting
 # most of that region, so the revision is placed, clocked and routed afresh instead.
-QAM64_DESIGN := build/qam64/src/design.json
+QAM64_DESIGN := build/qam64/design.json
 BASE_START := build/base/pdn/jd_top.odb
 CHECK_DB ?= $(BUILD)/eco/final.odb
 MACRO_REFERENCE ?= $(if $(filter-out base,$(VARIANT)),build/base/eco/final.odb)
@@ -18,8 +18,8 @@ SIGNOFF_CONFIG := signoff/jd_qam64.toml
 
 floorplan: $(BUILD)/pdn/jd_top.odb
 
-$(QAM64_DESIGN):
-	@echo "$@ is missing: make qam64-src writes the revision's sources"; exit 1
+$(QAM64_DESIGN): eco/qam64_model.patch eco/qam64_rtl.patch
+	$(MAKE) qam64-src
 
 $(BUILD)/synth/inputs.sha256: $(QAM64_DESIGN)
 
