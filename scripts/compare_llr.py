@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 
@@ -32,8 +33,8 @@ class WordFile:
                     if not self.slots or self.slots[-1][0] != slot or self.slots[-1][1] != case:
                         self.slots.append((slot, case, []))
                     self.slots[-1][2].append((word, data, state, match, cycle))
-                elif fields[0] == "H" and len(fields) == 5:
-                    self.headers.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
+                elif fields[0] == "H" and len(fields) == 6:
+                    self.headers.append((int(fields[1]), int(fields[2]), int(fields[3], 16), fields[4]))
                 else:
                     raise ValueError
             except ValueError:
@@ -55,9 +56,21 @@ def slot_choice(words):
     return None
 
 
-def compare(reference, revision, enable_bit, limit):
+def case_name(source):
+    return source.split(":")[0]
+
+
+def compare(reference, revision, enable_bit, limit, cases):
     failures = list(reference.problems) + list(revision.problems)
     notes = []
+
+    # Slots of cases that the reference does not have (the revision's own 64QAM slots) are left out.
+    left_out = 0
+    if cases is not None:
+        for words in (reference, revision):
+            kept = [slot for slot in words.slots if case_name(slot[1]) in cases]
+            left_out += len(words.slots) - len(kept)
+            words.slots = kept
     compared = 0
     differing = 0
     free = []
@@ -99,14 +112,16 @@ def compare(reference, revision, enable_bit, limit):
 
     # the enable bit as the revision's bench held it when each slot's header was taken
     if enable_bit is not None:
-        for slot, header, control in revision.headers:
+        for slot, header, control, source in revision.headers:
+            if cases is not None and source != "-" and case_name(source) not in cases:
+                continue
             if control >> enable_bit & 1:
                 failures.append(f"header {header} (slot {slot}) taken with CONTROL[{enable_bit}] set "
                                 f"in the revision's bench ({control:04x})")
 
     if compared == 0 and not failures:
         failures.append("no word to compare")
-    return failures, notes, free, compared, differing, cycles_equal
+    return failures, notes, free, compared, differing, cycles_equal, left_out
 
 
 def main():
@@ -116,13 +131,20 @@ def main():
     parser.add_argument("--name", default="")
     parser.add_argument("--enable-bit", type=int, default=None,
                         help="CONTROL bit that must be clear at every header of the revision's run")
+    parser.add_argument("--cases", help="folder of the reference's case files; slots of other cases are left out")
     parser.add_argument("--limit", type=int, default=5)
     options = parser.parse_args()
 
     reference = WordFile(options.reference)
     revision = WordFile(options.revision)
-    failures, notes, free, compared, differing, cycles_equal = compare(reference, revision, options.enable_bit,
-                                                                         options.limit)
+    cases = None
+    if options.cases:
+        cases = {name.split(".")[0] for name in os.listdir(options.cases) if name.endswith(".hex")}
+        if not cases:
+            print(f"compare_llr: FAIL {options.name}: no case file in {options.cases}")
+            sys.exit(1)
+    failures, notes, free, compared, differing, cycles_equal, left_out = compare(
+        reference, revision, options.enable_bit, options.limit, cases)
     for line in failures:
         print(f"  differs: {line}")
     for line in free:
@@ -132,8 +154,9 @@ def main():
     slots = len(reference.slots)
     timing = "cycle for cycle" if cycles_equal else "at other cycles"
     verdict = "FAIL" if failures else "PASS"
+    other = f", {left_out} slots of other cases left out" if left_out else ""
     print(f"compare_llr: {verdict} {options.name}: {compared} words compared in {slots} slots, "
-          f"{differing} differ, {len(free)} free slots, words taken {timing}")
+          f"{differing} differ, {len(free)} free slots, words taken {timing}{other}")
     sys.exit(1 if failures else 0)
 
 

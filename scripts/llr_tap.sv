@@ -28,7 +28,7 @@ module jd_llr_tap;
       $finish;
     end
     $fdisplay(file, "# W slot case word data state match cycle");
-    $fdisplay(file, "# H slot header control cycle");
+    $fdisplay(file, "# H slot header control case cycle");
   end
 
   // The bench changes its expectation only at the rising edge (and on a reset, while no word can be taken),
@@ -45,8 +45,13 @@ module jd_llr_tap;
 
     // CONTROL as the bench's register model holds it when a header is taken
     if (jd_tb.headers_taken != headers_seen) begin
+      string source;
       headers_seen = jd_tb.headers_taken;
-      $fdisplay(file, "H %0d %0d %04h %0d", jd_tb.slots_started, headers_seen, jd_tb.committed_control, edges);
+      source = "-";
+      if (jd_tb.load_state == jd_tb.LOADING && jd_tb.load_slot != NO_SLOT)
+        source = $sformatf("%s:%0d", jd_tb.slot_case[jd_tb.load_slot], jd_tb.load_slot);
+      $fdisplay(file, "H %0d %0d %04h %s %0d", jd_tb.slots_started, headers_seen, jd_tb.committed_control, source,
+                edges);
     end
   end
 

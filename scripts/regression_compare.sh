@@ -134,7 +134,8 @@ while IFS=$'\t' read -r name plusargs; do
     runs=$((runs + 1))
     reference_bench=$(sed -n "s/^reference $name //p" "$out/benches.txt")
     revision_bench=$(sed -n "s/^revision $name //p" "$out/benches.txt")
-    python3 scripts/compare_llr.py --name "$name" ${enable_bit:+--enable-bit "$enable_bit"} \
+    python3 scripts/compare_llr.py --name "$name" --cases "$reference/tests/cases" \
+        ${enable_bit:+--enable-bit "$enable_bit"} \
         "$out/reference/$name.words" "$out/revision/$name.words" > "$out/compare/$name.txt"
     result=$?
     count=$(sed -n 's/^compare_llr: [A-Z]* [^:]*: \([0-9]*\) words compared.*/\1/p' "$out/compare/$name.txt")
