@@ -26,6 +26,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include eco/qam64.mk
+include eco/compare.mk
 
 # FLOW
 include flow/flow.mk
