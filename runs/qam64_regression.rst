@@ -1,0 +1,265 @@
+Regression comparison of base and qam64
+=======================================
+
+With CONTROL[1] (the 64QAM enable) clear, the ``qam64`` revision must give exactly the LLR words
+of ``base`` over the whole ``base`` regression. We check this three ways: the eleven runs of the
+``base`` bench on both RTLs with every LLR word compared, the same on the final netlists, and a
+sequential equivalence proof of the two RTLs with the enable tied low.
+
+The revision is the tree that ``make qam64-src`` writes (the committed tree with
+``eco/qam64_model.patch`` and ``eco/qam64_rtl.patch``), here of commit 8b25114. Yosys 0.69,
+Verilator 5.046.
+
+Word comparison
+---------------
+
+The bench checks LLR words against the case files but writes no file, and the sign-off command
+forbids a bench that does. ``scripts/llr_tap.sv`` is therefore bound into ``jd_tb`` with
+``bind`` when the comparison builds its own simulator, and the bench itself is unchanged. The
+tap writes one line for every ``llr_`` word that the bench accepts, with the bench's slot
+number, case and slot, word index, the 32-bit word (flags included), what the bench expected
+of that slot (known, unknown after a ring reset near its header, or either of two
+configurations around a COMMIT) and the clock edge. It also writes CONTROL as the bench's
+register model held it whenever a header was taken.
+
+``scripts/regression_compare.sh`` builds one Verilator simulator for each side with that
+side's RTL and bench, the kit's SRAM models and the tap, and runs every ``plusargs`` entry of
+the ``base`` ``design.json`` on both, with the ``base`` clock period, from the side's own root.
+It first checks that the case files of ``base`` are byte for byte those of the revision.
+``scripts/compare_llr.py`` then compares the two word files slot by slot and word by word:
+
+* Every word must be equal, including bits 31 and 30, and both files must hold the same slots
+  with the same number of words. A file without its end line fails, as does an unparsed line.
+* A slot whose configuration is free (the bench's ``either``) may differ only if each side
+  matches one whole configuration. It is then listed with the choice of each side. No such
+  slot occurred.
+* The enable must be clear in the revision's bench at every header of a ``base`` case
+  (``-e 1``).
+* Slots of a case that ``base`` does not have are left out and counted. The revision's bench
+  adds two slots of the case ``qam64`` to the end of the workload run, after a reset.
+* A run passes when the words agree and both benches print BENCH PASS.
+
+``make regression-compare`` (``eco/compare.mk``) runs it. The revision's bench is its own
+(REVISION reads 0x0002, CONTROL[1] reads back), since the ``base`` bench fails the register
+checks of the revision by design.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+``make regression-compare COMPARE_JOBS=2`` at commit 8b25114 gave
+``regression-compare: PASS, 11 of 11 runs, 71418 words compared``. Every word was taken at the
+same clock edge on both sides. Both benches passed every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slots
+     - words compared
+     - differ
+     - left out
+   * - ``test=workload``
+     - 3
+     - 2,112
+     - 0
+     - 2 slots of ``qam64``
+   * - ``test=traffic,seed=1``
+     - 16
+     - 2,112
+     - 0
+     -
+   * - ``test=traffic,seed=2``
+     - 17
+     - 2,816
+     - 0
+     -
+   * - ``test=slot_length,seed=1``
+     - 18
+     - 2,904
+     - 0
+     -
+   * - ``test=reset_mid_load,seed=1``
+     - 21
+     - 2,382
+     - 0
+     -
+   * - ``test=reset_handshake,seed=1``
+     - 112
+     - 14,168
+     - 0
+     -
+   * - ``test=reset_handshake,seed=2``
+     - 193
+     - 26,664
+     - 0
+     -
+   * - ``test=reset_handshake,seed=3``
+     - 112
+     - 14,916
+     - 0
+     -
+   * - ``test=ring_write_mid_slot,seed=1``
+     - 15
+     - 1,980
+     - 0
+     -
+   * - ``test=reset_ring_alone,seed=1``
+     - 3
+     - 396
+     - 0
+     -
+   * - ``test=registers,seed=1``
+     - 8
+     - 968
+     - 0
+     -
+
+The revision's bench took 729 headers over the eleven runs. CONTROL held 0x0001 in its register model at
+725 of them and 0x0000 at two (the slots sent with CONTROL[0] clear in ``slot_length``), and the enable was
+set only at the two ``qam64`` slots of the workload run, which are left out. Of the compared
+words, 1,276 belong to slots that the bench does not check (``unknown``, a ring reset close to
+the header in ``reset_handshake``). They agree as well. The runs contain no slot with a free
+configuration around a COMMIT, because the two slots of ``pair`` differ in their channel data.
+
+The same script with ``base`` on both sides (``-s .``) passed with the same counts before the
+revision landed.
+
+Failing on purpose
+~~~~~~~~~~~~~~~~~~
+
+``make regression-compare-selftest`` runs ``scripts/regression_compare_selftest.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - a copy of the tree whose demapper writes -16 (``5'b10000``) in place of -15 for a
+       negative saturated field, one bit of one field, run as the revision
+     - FAIL in all 11 runs. The bench of the bad copy stops after five failures, so each run
+       compared only the words up to that point (6 to 71) and found 5 of them different.
+   * - bit 7 of the 1,000th word flipped in a copy of the word file of ``test=traffic,seed=1``
+     - FAIL, ``2112 words compared in 16 slots, 1 differ``
+   * - that word file against itself
+     - PASS, 2,112 words
+   * - that word file cut to 200 lines, without its end line
+     - FAIL, ``no end line, the run stopped early``
+
+``regression-compare-selftest: PASS`` (make exit 0), about 12 minutes with three threads.
+
+Gate level
+----------
+
+``make regression-compare-gates`` runs the same comparison with ``-R`` and ``-S``, a final
+netlist in place of each side's RTL. It needs ``build/base/final/jd_top.v`` and
+``build/qam64/final/jd_top.v`` from layout runs of both revisions (the target does not build
+them), the revision's tree from ``make qam64-src`` for its bench, and the kit's typical
+Liberty file. The kit's Verilog cell models read the delayed nets of their timing checks,
+which Verilator leaves undriven, so ``scripts/regression_cells.py`` writes zero-delay models
+from the Liberty functions (flip-flops with their clear, latches, and the clock gate as a
+latch open while the clock is low). The scan inputs are held low by the bench.
+
+Neither final netlist exists yet in this build folder. We tried the harness on the final
+netlist of the ``base`` layout run s10, which has the present ``base`` RTL, against the
+``base`` RTL (``regression_compare.sh -j 3 -e 1 -s . -S`` that netlist):
+
+.. code-block:: text
+
+   test=workload                2112 words compared in 3 slots, 0 differ
+   test=traffic,seed=1          2112 words compared in 16 slots, 0 differ
+   test=traffic,seed=2          2816 words compared in 17 slots, 0 differ
+   test=slot_length,seed=1      2904 words compared in 18 slots, 0 differ
+   test=reset_mid_load,seed=1   2382 words compared in 21 slots, 0 differ
+   test=reset_handshake,seed=1  14168 words compared in 112 slots, 0 differ
+   test=reset_handshake,seed=2  26664 words compared in 193 slots, 0 differ
+   test=reset_handshake,seed=3  14916 words compared in 112 slots, 0 differ
+   test=ring_write_mid_slot,seed=1 1980 words compared in 15 slots, 0 differ
+   test=reset_ring_alone,seed=1 396 words compared in 3 slots, 0 differ
+   test=registers,seed=1        968 words compared in 8 slots, 0 differ
+
+The bench passed every run on the netlist, and every word was taken at the same clock edge as
+on the RTL.
+
+The netlist took 19 minutes to build and 6,300 s of simulation over the eleven runs (the three
+``reset_handshake`` runs 1,124 s, 2,206 s and 1,479 s), about 250 times the RTL. The word files
+of this trial were written by an earlier version of the tap whose header lines lacked the case
+field. The comparison was run again by hand on copies with that field added as ``-``; the
+words were not touched.
+
+Sequential equivalence
+----------------------
+
+``make seq-equiv`` runs ``scripts/seq_equiv.sh`` with ``scripts/seq_equiv.ys``. We follow the
+register-correspondence method (State Machines and Equivalence Checking, sections Register
+Correspondence and Sequential Equivalence Checking) on the product machine of the two
+designs (Verification of FSM Equivalence, section FSM Equivalence of the Product Machine):
+
+* Both RTLs are read, flattened and optimised. In the revision the staged enable
+  ``u_ring.staged_qam64`` is tied to 0, so the committed bit, bit 41 of the snapshot,
+  ``config_qam64`` and the sequencer's ``qam64_slot`` become constants and the 64QAM logic
+  folds away (5,720 cells against 5,715 in ``base`` after optimisation).
+* The ten SRAM macros and the four clock-gate cells are cut out (``expose -evert``). Their
+  outputs become inputs shared by both designs and their input pins become compared outputs.
+  Equal pins at every edge keep equal macro contents, so this cut loses nothing, and a pass on
+  the cut designs holds for the whole (Digitale Hardware/Software-Systeme, section 4.3,
+  Sequentielle Äquivalenzprüfung, on cuts and their false negatives).
+* Signals of equal name are matched (``equiv_make``). ``equiv_simple -seq 2`` and
+  ``equiv_induct -seq 1`` prove every match one clock edge after all matches held, for any
+  inputs, so they hold in every state reachable from a pair of states in which the matched
+  registers agree. Registers of the revision without a match are free.
+* The ring's read data (``ring_out_data``, ``u_ring.ring_out_data``, ``u_ring.read_value``) is
+  neither matched nor compared, because REVISION reads 0x0002 in the revision. Every other
+  port is compared, ``llr_valid`` and ``llr_data`` among them.
+
+Each proof obligation covers one edge, so it also holds when only some registers take an edge,
+as with the two asynchronous clocks, a closed clock gate or an asynchronous reset that returns
+equal values. ``async2sync`` and ``dffunmap`` only change how the step is written. The
+design's immediate assertions are removed (``chformal -remove``). The proof is limited by its
+hypothesis: it starts from a state in which every matched register holds the same value in
+both designs, as after both resets, with the macros' contents equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - command
+     - result
+   * - ``base`` against ``qam64``, enable tied low
+     - ``make seq-equiv`` (``-t 1800``)
+     - PASS, 13,849 of 13,849 ``$equiv`` cells proven (12,843 by ``equiv_simple``, 500 by
+       ``equiv_induct`` and 506 already by ``equiv_make`` and ``equiv_struct``), 736 s, 1.48 GB
+   * - the same without the tie (``-n``)
+     - ``seq_equiv.sh -n``
+     - UNDECIDED, 30 cells unproven after 461 s: bit 41 of the snapshot, ``input_modulation`` of
+       the bias stage, the exponent passed to it, ``shift_f5`` of the sequencer and the middle
+       fields of the demapper
+   * - ``base`` against the one-bit demapper change of the self-test
+     - ``seq_equiv.sh -n -s`` the bad copy
+     - UNDECIDED, 2 cells unproven after 608 s: bit 0 of ``sign_field`` and of
+       ``amplitude_field`` in the demapper
+
+The second and third cases show that the proof does not pass on designs that differ. An
+unproven cell only says that the correspondence is not inductive there. It is not a
+counterexample from reset, so such a result is reported as undecided and never as a pass or a
+proven difference.
+
+An earlier attempt on ``base`` against itself, before ``dffunmap`` was added, left 4,664 of
+13,343 cells to ``equiv_induct`` (every register with an enable, whose hold value was the
+unmatched copy), and we stopped it after 12 minutes.
+
+What was not run
+----------------
+
+* The gate-level comparison of the two revisions. Neither ``build/base/final/jd_top.v`` nor
+  ``build/qam64/final/jd_top.v`` exists in this build folder, and no ``qam64`` layout run has
+  finished. Only the trial of the harness on the s10 netlist of ``base`` was run.
+* No proof on netlists was attempted.
+* The simulations start the registers without reset at zero (Verilator's default), not at
+  random values, and the proof assumes equal start values in both designs.
+* No run has a free slot around a COMMIT (the bench's ``either``), so that path of
+  ``compare_llr.py`` has not been exercised.
+* The enable check reads the revision's bench model of CONTROL, not the register. That the
+  register follows it is checked by the bench's own reads of CONTROL and by the proof.
+* The ``base`` bench itself was not run on the revision. Its register checks expect REVISION
+  0x0001 and CONTROL[1] reading 0, which the revision does not give, so the revision's own
+  bench runs there with the ``base`` run list.
