@@ -3,11 +3,12 @@ Regression comparison of base and qam64
 
 With CONTROL[1] (the 64QAM enable) clear, the ``qam64`` revision must give exactly the LLR words
 of ``base`` over the whole ``base`` regression. We check this three ways: the eleven runs of the
-``base`` bench on both RTLs with every LLR word compared, the same on the final netlists, and a
+``base`` regression on both RTLs with every LLR word compared, the same on the final netlists, and a
 sequential equivalence proof of the two RTLs with the enable tied low.
 
 The revision is the tree that ``make qam64-src`` writes (the committed tree with
-``eco/qam64_model.patch`` and ``eco/qam64_rtl.patch``), here of commit 8b25114. Yosys 0.69,
+``eco/qam64_model.patch`` and ``eco/qam64_rtl.patch``), here made at commit 8b25114 of this
+branch, whose patches are those of commit 89426e2. Yosys 0.69,
 Verilator 5.046.
 
 Word comparison
@@ -39,9 +40,9 @@ It first checks that the case files of ``base`` are byte for byte those of the r
   adds two slots of the case ``qam64`` to the end of the workload run, after a reset.
 * A run passes when the words agree and both benches print BENCH PASS.
 
-``make regression-compare`` (``eco/compare.mk``) runs it. The revision's bench is its own
-(REVISION reads 0x0002, CONTROL[1] reads back), since the ``base`` bench fails the register
-checks of the revision by design.
+``make regression-compare`` (``eco/compare.mk``) runs it. Each side runs its own bench,
+because the revision's registers differ by design (REVISION reads 0x0002, CONTROL[1] reads
+back) and the ``base`` bench expects the ``base`` values.
 
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
@@ -114,12 +115,15 @@ same clock edge on both sides. Both benches passed every run.
      - 0
      -
 
-The revision's bench took 729 headers over the eleven runs. CONTROL held 0x0001 in its register model at
-725 of them and 0x0000 at two (the slots sent with CONTROL[0] clear in ``slot_length``), and the enable was
-set only at the two ``qam64`` slots of the workload run, which are left out. Of the compared
-words, 1,276 belong to slots that the bench does not check (``unknown``, a ring reset close to
-the header in ``reset_handshake``). They agree as well. The runs contain no slot with a free
-configuration around a COMMIT, because the two slots of ``pair`` differ in their channel data.
+The revision's bench took 729 headers over the eleven runs. Its register model held CONTROL at
+0x0001 for 725 of them and at 0x0000 for two (the slots sent with CONTROL[0] clear in
+``slot_length``). The enable was set only for the two ``qam64`` slots of the workload run,
+which are left out. Of the compared words, 1,276 belong to slots that the bench does not check
+(``unknown``, a ring reset close to the header in ``reset_handshake``), and they agree as well.
+
+No run has a slot with a free configuration around a COMMIT. The bench runs that test only when
+the two slots of ``pair`` carry the same channel data, and they differ in all 81 words after
+the header, so the last part of ``ring_write_mid_slot`` is skipped in both revisions.
 
 The same script with ``base`` on both sides (``-s .``) passed with the same counts before the
 revision landed.
@@ -145,7 +149,7 @@ Failing on purpose
    * - that word file cut to 200 lines, without its end line
      - FAIL, ``no end line, the run stopped early``
 
-``regression-compare-selftest: PASS`` (make exit 0), about 12 minutes with three threads.
+``regression-compare-selftest: PASS`` (make exit 0), about 15 minutes with three threads.
 
 Gate level
 ----------
@@ -180,11 +184,11 @@ netlist of the ``base`` layout run s10, which has the present ``base`` RTL, agai
 The bench passed every run on the netlist, and every word was taken at the same clock edge as
 on the RTL.
 
-The netlist took 19 minutes to build and 6,300 s of simulation over the eleven runs (the three
-``reset_handshake`` runs 1,124 s, 2,206 s and 1,479 s), about 250 times the RTL. The word files
-of this trial were written by an earlier version of the tap whose header lines lacked the case
-field. The comparison was run again by hand on copies with that field added as ``-``; the
-words were not touched.
+The netlist took 14 minutes to build and 6,307 s of simulation over the eleven runs (the three
+``reset_handshake`` runs 1,124 s, 2,206 s and 1,479 s), about 370 times the 17 s of the RTL
+runs. The word files of this trial were written by an earlier version of the tap whose header
+lines lacked the case field. The comparison was run again by hand on copies with that field
+added as ``-``, and the word lines were left as they were.
 
 Sequential equivalence
 ----------------------
@@ -195,9 +199,8 @@ Correspondence and Sequential Equivalence Checking) on the product machine of th
 designs (Verification of FSM Equivalence, section FSM Equivalence of the Product Machine):
 
 * Both RTLs are read, flattened and optimised. In the revision the staged enable
-  ``u_ring.staged_qam64`` is tied to 0, so the committed bit, bit 41 of the snapshot,
-  ``config_qam64`` and the sequencer's ``qam64_slot`` become constants and the 64QAM logic
-  folds away (5,720 cells against 5,715 in ``base`` after optimisation).
+  ``u_ring.staged_qam64`` is tied to 0 before the optimisation, which leaves the revision with
+  5,720 cells against 5,715 in ``base``.
 * The ten SRAM macros and the four clock-gate cells are cut out (``expose -evert``). Their
   outputs become inputs shared by both designs and their input pins become compared outputs.
   Equal pins at every edge keep equal macro contents, so this cut loses nothing, and a pass on
@@ -244,8 +247,8 @@ counterexample from reset, so such a result is reported as undecided and never a
 proven difference.
 
 An earlier attempt on ``base`` against itself, before ``dffunmap`` was added, left 4,664 of
-13,343 cells to ``equiv_induct`` (every register with an enable, whose hold value was the
-unmatched copy), and we stopped it after 12 minutes.
+13,343 cells to ``equiv_induct``, registers with an enable among them, and we stopped it in
+``equiv_induct`` after about 20 minutes in all.
 
 What was not run
 ----------------
