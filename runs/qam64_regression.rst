@@ -7,8 +7,10 @@ of ``base`` over the whole ``base`` regression. We check this three ways: the el
 sequential equivalence proof of the two RTLs with the enable tied low.
 
 The revision is the tree that ``make qam64-src`` writes (the committed tree with
-``eco/qam64_model.patch`` and ``eco/qam64_rtl.patch``), here made at commit 8b25114 of this
-branch, whose patches are those of commit 89426e2. Yosys 0.69,
+``eco/qam64_model.patch`` and ``eco/qam64_rtl.patch``). The proof and the first word
+comparison took the patches of commit 89426e2. The word comparison was repeated with those of
+commit 251d0f6, whose RTL hunks are the same and whose bench adds the case ``qam64_low`` to its
+own run ``qam64`` only. Yosys 0.69,
 Verilator 5.046.
 
 Word comparison
@@ -47,8 +49,9 @@ back) and the ``base`` bench expects the ``base`` values.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-``make regression-compare COMPARE_JOBS=2`` at commit 8b25114 gave
-``regression-compare: PASS, 11 of 11 runs, 71418 words compared``. Every word was taken at the
+``make regression-compare COMPARE_JOBS=2`` at commit 8b25114 (patches of 89426e2) and
+``make regression-compare`` at commit ec41ea1 (patches of 251d0f6) each gave
+``regression-compare: PASS, 11 of 11 runs, 71418 words compared``, with the counts below. Every word was taken at the
 same clock edge on both sides. Both benches passed every run.
 
 .. list-table::
