@@ -174,7 +174,8 @@ not move a 5-bit LLR goes unseen.
 ==============
 
 Rows M1 to M7 are faults found in the 64QAM note (``qam64.rst``) and its model before the patch
-was written, each with its failing case. Row M8 was found by the model test while M1 was fixed.
+was written, each with its failing case. Row M8 was found by the model test while M1 was fixed,
+and rows M9 to M11 while the RTL patch and its bench were written.
 The note carries every fix, and Q1 to Q10 below are its decisions. Rows that name a planned run
 are not covered yet.
 
@@ -265,3 +266,26 @@ are not covered yet.
      - None yet. The misses come from the reuse of row 3, and factoring more rows would change
        the schedule. They stay in the test as misses.
      - ``python3 model/test_model.py``, random 64QAM slots (13 pass, 3 fail).
+   * - M9
+     - medium
+     - Q7 has the bench write every accepted ``llr_`` word to a file for the regression
+       comparison, but a sign-off bench may not write files.
+     - The bench stays as it is. A tap (``scripts/llr_tap.sv``) is bound to the bench from
+       outside by the comparison's own build and writes the words there.
+     - ``make regression-compare`` and its self-test (``runs/qam64_regression.rst``).
+   * - M10
+     - low
+     - The base bench has 11 runs and the sign-off command allows 12, so the base runs and a
+       separate ``qam64`` run (Q7, row M2) do not all fit.
+     - The 64QAM slots follow the base slots and a reset in ``workload``, and the twelfth run
+       sets and clears the enable bit across slots. The revision's ``workload`` run therefore
+       differs from the base's after its base slots.
+     - ``make qam64-bench`` (12 of 12 runs pass on the RTL patch).
+   * - M11
+     - low
+     - Q9 leaves about 600 cells of margin, but the unchanged units of the revision came out
+       2,127 cells larger than in the base's synthesis (each lane 11,028 against 10,558), so
+       the margin is smaller than the spread of synthesis.
+     - None in the plan. Only the flat synthesis of the revision decides: 84,306 cells without
+       buffers against 77,331 for the base (``make synth VARIANT=qam64``).
+     - The size check of the revision's sign-off run, not run yet.
