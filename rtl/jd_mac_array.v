@@ -277,7 +277,7 @@ module jd_mac_array #(
     assign pivot = pivot_clamped ? 16'd1 : pivot_raw;
 
     // SCALING OPERANDS
-    reg [15:0] scale_pipe [1:5];
+    reg [5:1][15:0] scale_pipe;
     reg [31:0] hold;
     reg [15:0] pivot_hold;
     reg [15:0] reciprocal;

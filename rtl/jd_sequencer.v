@@ -336,7 +336,7 @@ module jd_sequencer #(
     reg  [8:0]  op_address_base;
     reg         op_address_lower;
     reg  [3:0]  op_address_row;
-    reg  [8:0]  op_bank_address [0:3];
+    reg  [3:0][8:0] op_bank_address;
     reg         op_inv_read;
     reg  [8:0]  op_inv_address;
     reg         op_piv_read;
@@ -392,7 +392,7 @@ module jd_sequencer #(
     reg  [3:0]  post_last;
 
     // Per-lane and per-bank group positions
-    reg  [4:0]  bank_index [0:3];
+    reg [3:0][4:0] bank_index;
 
     always @(*) begin
         case (phase)
@@ -411,10 +411,10 @@ module jd_sequencer #(
 
     // The same positions from inner and from outer. Each task groups by a fixed counter,
     // so the op generation takes these and does not wait for the phase decode of op_group.
-    reg  [4:0]  inner_lane [0:LANES-1];
-    reg  [4:0]  outer_lane [0:LANES-1];
-    reg  [4:0]  inner_bank [0:3];
-    reg  [4:0]  outer_bank [0:3];
+    reg  [LANES-1:0][4:0] inner_lane;
+    reg  [LANES-1:0][4:0] outer_lane;
+    reg  [3:0][4:0]       inner_bank;
+    reg  [3:0][4:0]       outer_bank;
     reg  [3:0]  inner_bank_ok;
     reg  [3:0]  outer_bank_ok;
 
@@ -1263,8 +1263,8 @@ module jd_sequencer #(
     // Writes have fixed timing and take the port; reads that meet them wait.
     reg  [3:0]  write_bank;
     reg         write_clash;
-    reg  [8:0]  write_bank_address [0:3];
-    reg  [31:0] write_bank_data [0:3];
+    reg  [3:0][8:0]  write_bank_address;
+    reg  [3:0][31:0] write_bank_data;
     reg         write_inv;
     reg  [8:0]  write_inv_address;
     reg  [31:0] write_inv_data;
@@ -1319,7 +1319,7 @@ module jd_sequencer #(
 
     // A lane's initial value is loaded at the operand stage and read two cycles later
     // at the first accumulation, so a new load waits until the last use has passed.
-    reg  [1:0] init_guard [0:LANES-1];
+    reg [LANES-1:0][1:0] init_guard;
     reg        init_blocked;
 
     always @(*) begin : init_block
@@ -1381,18 +1381,18 @@ module jd_sequencer #(
     // than separate ops because of the adder tree register.
     localparam RECORD_STAGES = 11;
 
-    reg                  record_valid [1:RECORD_STAGES];
-    reg                  record_tree [1:RECORD_STAGES];
-    reg  [3:0]           record_dest [1:RECORD_STAGES];
-    reg  [LANES-1:0]     record_lanes [1:RECORD_STAGES];
-    reg  [3:0]           record_row [1:RECORD_STAGES];
-    reg  [3:0]           record_column [1:RECORD_STAGES];
-    reg  [4:0]           record_block [1:RECORD_STAGES];
-    reg                  record_half [1:RECORD_STAGES];
-    reg                  record_buffer [1:RECORD_STAGES];
-    reg                  record_field [1:RECORD_STAGES];
-    reg  [1:0]           record_row_factor [1:RECORD_STAGES];
-    reg  [4:0]           record_shift [1:RECORD_STAGES];
+    reg  [RECORD_STAGES:1]            record_valid;
+    reg  [RECORD_STAGES:1]            record_tree;
+    reg  [RECORD_STAGES:1][3:0]       record_dest;
+    reg  [RECORD_STAGES:1][LANES-1:0] record_lanes;
+    reg  [RECORD_STAGES:1][3:0]       record_row;
+    reg  [RECORD_STAGES:1][3:0]       record_column;
+    reg  [RECORD_STAGES:1][4:0]       record_block;
+    reg  [RECORD_STAGES:1]            record_half;
+    reg  [RECORD_STAGES:1]            record_buffer;
+    reg  [RECORD_STAGES:1]            record_field;
+    reg  [RECORD_STAGES:1][1:0]       record_row_factor;
+    reg  [RECORD_STAGES:1][4:0]       record_shift;
     always @(posedge clk or negedge rst_n) begin : record_control
         integer s;
         if (!rst_n) begin
@@ -1598,7 +1598,7 @@ module jd_sequencer #(
     end
 
     // WRITE REQUESTS
-    reg [31:0] lane_word [0:LANES-1];
+    reg [LANES-1:0][31:0] lane_word;
 
     always @(*) begin : lane_words
         integer l;
@@ -1625,6 +1625,8 @@ module jd_sequencer #(
     always @(*) begin : bank_writes
         integer b;
         integer l;
+        reg [1:0] lane_bank;
+        lane_bank = 2'd0;
         write_bank = 4'd0;
         write_clash = 1'b0;
         for (b = 0; b < 4; b = b + 1) begin
@@ -1650,15 +1652,18 @@ module jd_sequencer #(
             write_bank_data[record_column[8][1:0]] = lane_word[0];
         end
         if (w_separate && ((record_dest[7] == DS_BANK_DINV) || (record_dest[7] == DS_BANK_G))) begin
+            // The bank is summed into a two-bit variable first, because Yosys's read_verilog does not wrap a
+            // sum used as the index of a packed array.
             for (l = 0; l < LANES; l = l + 1) begin
+                lane_bank = record_column[7][1:0] + l[1:0];
                 if (record_lanes[7][l]) begin
-                    write_clash = write_clash | write_bank[record_column[7][1:0] + l[1:0]];
-                    write_bank[record_column[7][1:0] + l[1:0]] = 1'b1;
-                    write_bank_data[record_column[7][1:0] + l[1:0]] = lane_word[l];
+                    write_clash = write_clash | write_bank[lane_bank];
+                    write_bank[lane_bank] = 1'b1;
+                    write_bank_data[lane_bank] = lane_word[l];
                     if (record_dest[7] == DS_BANK_DINV)
-                        write_bank_address[record_column[7][1:0] + l[1:0]] = lower_address(dinv_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
+                        write_bank_address[lane_bank] = lower_address(dinv_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
                     else
-                        write_bank_address[record_column[7][1:0] + l[1:0]] = full_address(g_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
+                        write_bank_address[lane_bank] = full_address(g_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
                 end
             end
         end
@@ -1745,8 +1750,8 @@ module jd_sequencer #(
     // op_issue, which selects between them in front of the registers.
     reg  [3:0]  bank_enable_op;
     reg  [3:0]  bank_enable_alone;
-    reg  [8:0]  bank_address_op [0:3];
-    reg  [8:0]  bank_address_alone [0:3];
+    reg  [3:0][8:0] bank_address_op;
+    reg  [3:0][8:0] bank_address_alone;
     reg         inv_enable_op;
     reg         inv_enable_alone;
     reg  [8:0]  inv_address_op;
@@ -1978,7 +1983,7 @@ module jd_sequencer #(
         p_source
     };
 
-    reg [OPERAND_BITS-1:0] operand_stage [1:3];
+    reg [3:1][OPERAND_BITS-1:0] operand_stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -2020,7 +2025,7 @@ module jd_sequencer #(
     // no decode or wide select fanout sits in front of the lanes' operand registers.
     // Lane l rotates them by l: bank (rotation + l) mod 4 and entry {half, (base + l) mod 16}.
     wire [8:0] select_word = {op_half, op_group[3:0], op_broadcast};
-    reg  [8:0] select_stage [1:2];
+    reg [2:1][8:0] select_stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -2470,7 +2475,7 @@ module jd_sequencer #(
     reg       demap_issuing;
     reg       ready_previous;
     reg [2:0] demap_flight;
-    reg [8:0] demap_index_stage [1:3];
+    reg [3:1][8:0] demap_index_stage;
     reg [1:0] demap_settle;
 
     always @(*) begin
