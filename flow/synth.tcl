@@ -11,14 +11,21 @@ read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$sources
 hierarchy -check -top $top
 
 # GENERIC
+# Flip-flops are marked keep as soon as the processes become registers, so that registers with the same next state
+# are not merged and every RTL register keeps a flip-flop of its own.
+yosys proc
+setattr -set keep 1 {t:$*dff*}
 synth -top $top -flatten -booth -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -flatten -booth -noabc -run fine:check
-opt -purge
+opt
 
 # REGISTER NAMES
 # Registers are named after the RTL signal bit they hold, so that equivalence and scan reports can find them.
+# Nothing before this step purges wires, and the outputs are then marked keep: a purge otherwise names each
+# flip-flop output after the alphabetically first wire joined to it (u_mac_array.buffer for entry[0].word).
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
+setattr -set keep 1 {t:*DFF*} {%co:+[Q]} {w:*} %i
 
 # MAPPING
 set dont_use [concat {*}[lmap cell $synth_dont_use { list -dont_use $cell }]]
