@@ -51,7 +51,7 @@ reason = "request and acknowledge levels of the configuration snapshot and of th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.snapshot_word[*]_reg"]
-to = ["config_enable_reg", "config_llr_scale[*]_reg", "config_modulation[*]_reg", "config_qam64_reg", "u_ring.applied_commit[*]_reg"]
+to = ["u_ring.config_enable_reg", "u_ring.config_llr_scale[*]_reg", "u_ring.config_modulation[*]_reg", "u_ring.config_qam64_reg", "u_ring.applied_commit[*]_reg"]
 reason = "snapshot word, held on the ring side from the request until the acknowledge returns; the clk_jd side loads it only when the synchronised acknowledge arrives"
 
 [[crossing]]
