@@ -89,5 +89,20 @@ Synthesis with all changes gave 6,537 flip-flops (6,428 before) and 991,562 um²
 without buffers (992,047 on s10). With merging allowed it gave 997,221 um², so the
 difference lies within the spread of ABC between runs.
 
-Not checked: timing, the crossings check with the new names, structure and the equivalence of
-the final layout against the new netlist. The check on a placed and routed layout was not run.
+On a placed layout
+------------------
+
+A clean clone of commit 2d467e0 was placed with CI's settings (``make place
+TIMING_DRIVEN=0 SETUP_REPAIR=0``, 4 threads; scan chains stitched, port buffers and
+repair_design's buffers in place), and the logic checks were run on that database with a copy of
+``signoff/jd.toml`` whose ``odb`` names the placed database:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 49 s
+   PASS  equiv        6 of 6 items passed, 69 s
+   PASS  crossings    7 of 7 items passed, 106 s
+   PASS  rtl          7 of 7 items passed, 1186 s
+
+Synthesis of that clone: 76,564 cells without buffers, 6,537 flip-flops. Not checked: timing,
+and the logic checks on a routed layout after the clock tree and the ECO.
