@@ -374,12 +374,10 @@ in the south centre.
 Pins facing south means the macro's own orientation (R0), since the kit's macros have all their
 signal pins on one long edge. Pins facing north is the mirror about the x axis (MX).
 
-In the two pin channels, rows come back to within 10 µm of both pin edges, so that the drivers
-and capture registers of the SRAM pins stand next to them. Each channel is closed at the core
-edge, and a net from deep inside it to logic beyond its macros must be routed round a macro
-through the mouth. Placement therefore keeps in a channel only the cells with a pin on its two
-macros: after global placement every other cell found there is placed again, with the channel
-blocked (``flow/place.tcl``, pin channels).
+In the pin channel of the matched-filter pair, rows come back to within 10 µm of both pin
+edges, so that the drivers and capture registers of the SRAM pins stand next to them. The LLR
+pair's channel has no rows. It is closed at the east edge, and with rows there placement put
+unrelated logic deep inside it, whose nets were then routed round ``u_llr0``.
 
 ::
 

@@ -53,6 +53,7 @@ set row_height 3.78
 set halo 40.0
 set pin_channel 100.0                         ;# between two macro edges whose pins face each other
 set pin_halo 10.0                             ;# rows kept from the macros in such a channel
+set pin_channel_groups {west}                 ;# stacks whose pin channel gets rows: the matched-filter pair
 set macro_gap 40.0                            ;# between neighbouring macros whose pins do not face
 set corridor_min 500.0                        ;# macro-free width in the south centre
 set mac_band_min 250.0                        ;# between the halos of the north row and of u_inv and u_piv

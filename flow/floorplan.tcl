@@ -202,13 +202,15 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # PIN CHANNELS
 # Where the pin edges of two macros face each other, rows come back to within pin_halo of both edges. With the full
 # halo only 20 um of rows were left, and the drivers and capture registers of the matched-filter pins were placed up
-# to 685 um along the channel from them (slew and capacitance misses at sign-off, run s05).
+# to 685 um along the channel from them (slew and capacitance misses at sign-off, run s05). Only the matched-filter
+# pair gets them. In the LLR pair's channel, which is closed at the east edge, placement put u_rsqrt logic whose net
+# was routed round u_llr0 (run s10), and the LLR pins had no electrical miss without rows (s05, s08b).
 set channel_dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
 set site_master [[lindex [$block getRows] 0] getSite]
 set site_dbu [$site_master getWidth]
 set channel_rows 0
-foreach group {west east} {
+foreach group $pin_channel_groups {
     set stack [lsort -real -index 1 [lmap name [dict keys $at] {
         expr {[lindex [dict get $placed $name] 0] eq $group ? [list $name [lindex [spot $name] 1]] : [continue]}
     }]]

@@ -19,80 +19,8 @@ if {$place_timing_driven} {
 } else {
     global_placement -density $place_density
 }
-lap "global placement"
-
-# PIN CHANNELS
-# A pin channel is closed at the core edge, so a net from a cell deep inside it to logic beyond its two macros is
-# routed round a macro (run s10: 330 fF and 3.3 ns of slew on one such net). The cells on the macros' pins keep
-# their places. The others are unplaced, and incremental global placement puts them back with the channel blocked.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set channels {}
-foreach row [$block getRows] {
-    if {![string match *_channel_* [$row getName]]} continue
-    set box [$row getBBox]
-    set key [$box xMin]
-    if {[dict exists $channels $key]} {
-        lassign [dict get $channels $key] x0 y0 x1 y1
-        dict set channels $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    } else {
-        dict set channels $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
-set reach [expr {round(($pin_halo + $row_height) * $dbu)}]
-set kept {}
-set moved 0
-set blockages {}
-foreach {x0 y0 x1 y1} [concat {*}[dict values $channels]] {
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-        if {($y0 - [$box yMax] >= 0 && $y0 - [$box yMax] <= $reach) || ([$box yMin] - $y1 >= 0 && [$box yMin] - $y1 <= $reach)} {
-            lappend macros $inst
-        }
-    }
-    if {$x0 > [$core xMin] && $x1 < [$core xMax]} continue
-    set members 0
-    set others 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-        set member 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                if {[$other getInst] in $macros} { set member 1; break }
-            }
-            if {$member} break
-        }
-        if {$member} {
-            $inst setPlacementStatus FIRM
-            lappend kept $inst
-            incr members
-        } else {
-            $inst setPlacementStatus NONE
-            incr others
-        }
-    }
-    lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    puts "pin channel [format %.1f [expr {$x0 / double($dbu)}]]-[format %.1f [expr {$x1 / double($dbu)}]] um: [llength $macros] macros, $members cells on their pins kept, $others placed again"
-    incr moved $others
-}
-if {$moved} {
-    global_placement -incremental -density $place_density
-}
-foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
-foreach inst $kept { $inst setPlacementStatus PLACED }
 write_db $build/place/global.odb
-lap "pin channels"
+lap "global placement"
 
 # SCAN CHAINS
 # Chains are stitched by location, one clock to a chain, in the order of the flow's settings (chain 7 on clk_ring).
