@@ -149,3 +149,23 @@ thread count and stage times.
      - not run
      -
      - s11_clock_tree.rst
+   * - s12
+     - 4e398b6 / 322bf0b
+     - ``make signoff`` from a clean checkout, stopped in the first global route
+     - -0.750 placed; -1.020 after the tree
+     - -154.3; -384.6
+     - +0.113 / +0.050 after the tree
+     - not reached
+     - not run
+     - as s10
+     - s12_channels.rst
+   * - rtl names
+     - 4347e90 / 0938260
+     - synthesis and CI placement of the renamed RTL; logic checks on the placed database
+     -
+     -
+     -
+     -
+     - not run
+     - 6,537 flip-flops
+     - rtl_names.rst
