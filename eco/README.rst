@@ -66,6 +66,13 @@ the demapper (23 cycles) are unchanged.
      - reads 0, writes ignored
      - qam64_enable, staged, reset 0, read back from the staged set
 
+The patch declares no array in ``jd_sequencer`` and leaves ``jd_mac_array`` as it is, so the
+packed register arrays of ``base`` (``runs/rtl_names.rst``) stay as they are. Its two new arrays in
+``jd_demapper`` (``field0_middle``, ``field1_middle``) have two entries each, like the demapper's
+other four. Read alone by read_verilog with ``-mem2reg`` and by read_slang followed by ``memory``,
+the patched demapper has the same 348 register bits under the same names in both, as the ``base``
+demapper does with its 234.
+
 The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
 
 * REVISION is expected as 0x0002 and CONTROL[1] reads back as written. The register model keeps
@@ -96,8 +103,8 @@ with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``)
 Results
 -------
 
-``make qam64-bench THREADS=4`` on commit 5cacbfa (the copy holds ``base`` 85b568d with both
-patches):
+``make qam64-bench THREADS=4`` on commit 05ebd9a, whose ``base`` has the packed register arrays of
+4347e90 (the copy holds 05ebd9a with both patches):
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +146,9 @@ because the copy has no reference folder beside it. ``make qam64-bench`` therefo
 62,560 cycles as the first slot after ``rst_jd_n`` and 62,559 as the next one, the same as
 ``base``, so the figure ``bench_slot_cycles`` is 62,560 against the limit of 82,944. The ``goals``
 check itself was not run. The eleven ``base`` runs checked the same numbers of slots and LLR words
-as on ``base`` (``make bench`` on 85b568d), except ``workload``, which adds the two 64QAM slots.
-The runs took 27.0 s of simulation together, against 40 s.
+as the ``base`` bench of the regression comparison on 05ebd9a (``runs/qam64_regression.rst``), except
+``workload``, which adds the two 64QAM slots. The runs took 22.0 s of simulation together. The
+table is the same as that of the run on 5cacbfa, before the packed arrays.
 
 Each new part of the bench was seen to fail on a faulty copy of the revision's RTL, one fault per
 copy, in the runs named in the last column. The copies were made from commit 89426e2, whose
@@ -247,3 +255,5 @@ Open points
 * The revision's register ``config_qam64`` on ``clk_jd`` now loads from the snapshot word, so the
   layout configuration must list it among the targets of the snapshot crossing.
 * Coverage, mutants and gate-level simulation were not run on the revision.
+* The faulty copies and the unit cell counts above predate the packed arrays of 4347e90 and were
+  not made again on them.
