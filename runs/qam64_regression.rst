@@ -10,8 +10,10 @@ The revision is the tree that ``make qam64-src`` writes (the committed tree with
 ``eco/qam64_model.patch`` and ``eco/qam64_rtl.patch``). The proof and the first word
 comparison took the patches of commit 89426e2. The word comparison was repeated with those of
 commit 251d0f6, whose RTL hunks are the same and whose bench adds the case ``qam64_low`` to its
-own run ``qam64`` only. Yosys 0.69,
-Verilator 5.046.
+own run ``qam64`` only. Both were run again at commit 05ebd9a, after ``base`` took packed register
+arrays in the sequencer and the MAC array (4347e90). The patches of 05ebd9a give the revision of
+251d0f6 on that base, and the RTL patch differs only in the line numbers and blob names of its
+sequencer hunks. Yosys 0.69, Verilator 5.046.
 
 Word comparison
 ---------------
@@ -49,10 +51,11 @@ back) and the ``base`` bench expects the ``base`` values.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-``make regression-compare COMPARE_JOBS=2`` at commit 8b25114 (patches of 89426e2) and
-``make regression-compare`` at commit ec41ea1 (patches of 251d0f6) each gave
-``regression-compare: PASS, 11 of 11 runs, 71418 words compared``, with the counts below. Every word was taken at the
-same clock edge on both sides. Both benches passed every run.
+``make regression-compare COMPARE_JOBS=2`` at commit 8b25114 (patches of 89426e2), and
+``make regression-compare`` at commit ec41ea1 (patches of 251d0f6) and at commit 05ebd9a (packed
+arrays in ``base``), each gave ``regression-compare: PASS, 11 of 11 runs, 71418 words compared``,
+with the counts below. Every word was taken at the same clock edge on both sides. Both benches
+passed every run. The run at 05ebd9a took 6 min 19 s with four jobs.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +121,9 @@ same clock edge on both sides. Both benches passed every run.
      - 0
      -
 
-The revision's bench took 729 headers over the eleven runs. Its register model held CONTROL at
-0x0001 for 725 of them and at 0x0000 for two (the slots sent with CONTROL[0] clear in
-``slot_length``). The enable was set only for the two ``qam64`` slots of the workload run,
+The revision's bench took 729 headers over the eleven runs, at 05ebd9a as before. Its register
+model held CONTROL at 0x0001 for 725 of them and at 0x0000 for two (the slots sent with CONTROL[0]
+clear in ``slot_length``). The enable was set only for the two ``qam64`` slots of the workload run,
 which are left out. Of the compared words, 1,276 belong to slots that the bench does not check
 (``unknown``, a ring reset close to the header in ``reset_handshake``), and they agree as well.
 
@@ -203,7 +206,8 @@ designs (Verification of FSM Equivalence, section FSM Equivalence of the Product
 
 * Both RTLs are read, flattened and optimised. In the revision the staged enable
   ``u_ring.staged_qam64`` is tied to 0 before the optimisation, which leaves the revision with
-  5,720 cells against 5,715 in ``base``.
+  5,518 cells against 5,517 in ``base`` at 05ebd9a (5,720 against 5,715 with the unpacked
+  arrays of 89426e2).
 * The ten SRAM macros and the four clock-gate cells are cut out (``expose -evert``). Their
   outputs become inputs shared by both designs and their input pins become compared outputs.
   Equal pins at every edge keep equal macro contents, so this cut loses nothing, and a pass on
@@ -230,24 +234,28 @@ both designs, as after both resets, with the macros' contents equal.
    * - case
      - command
      - result
-   * - ``base`` against ``qam64``, enable tied low
+   * - ``base`` against ``qam64``, enable tied low, at 05ebd9a
+     - ``make seq-equiv`` (``-t 1800``)
+     - PASS, 13,918 of 13,918 ``$equiv`` cells proven (12,912 by ``equiv_simple``, 500 by
+       ``equiv_induct`` and 506 already by ``equiv_make`` and ``equiv_struct``), 597 s, 1.49 GB
+   * - the same with the patches of 89426e2, before the packed arrays
      - ``make seq-equiv`` (``-t 1800``)
      - PASS, 13,849 of 13,849 ``$equiv`` cells proven (12,843 by ``equiv_simple``, 500 by
        ``equiv_induct`` and 506 already by ``equiv_make`` and ``equiv_struct``), 736 s, 1.48 GB
-   * - the same without the tie (``-n``)
+   * - ``base`` against ``qam64`` without the tie (``-n``), at 05ebd9a
      - ``seq_equiv.sh -n``
-     - UNDECIDED, 30 cells unproven after 461 s: bit 41 of the snapshot, ``input_modulation`` of
-       the bias stage, the exponent passed to it, ``shift_f5`` of the sequencer and the middle
-       fields of the demapper
-   * - ``base`` against the one-bit demapper change of the self-test
+     - UNDECIDED, 30 cells unproven after 454 s (461 s at 89426e2): bit 41 of the snapshot,
+       ``input_modulation`` of the bias stage, the exponent passed to it, ``shift_f5`` of the
+       sequencer and the middle fields of the demapper
+   * - ``base`` against the one-bit demapper change of the self-test, at 05ebd9a
      - ``seq_equiv.sh -n -s`` the bad copy
-     - UNDECIDED, 2 cells unproven after 608 s: bit 0 of ``sign_field`` and of
+     - UNDECIDED, 2 cells unproven after 407 s (608 s at 89426e2): bit 0 of ``sign_field`` and of
        ``amplitude_field`` in the demapper
 
-The second and third cases show that the proof does not pass on designs that differ. An
-unproven cell only says that the correspondence is not inductive there. It is not a
-counterexample from reset, so such a result is reported as undecided and never as a pass or a
-proven difference.
+The last two cases left the same number of cells unproven in the same signals on both bases. They
+show that the proof does not pass on designs that differ. An unproven cell only says that the
+correspondence is not inductive there. It is not a counterexample from reset, so such a result is
+reported as undecided and never as a pass or a proven difference.
 
 An earlier attempt on ``base`` against itself, before ``dffunmap`` was added, left 4,664 of
 13,343 cells to ``equiv_induct``, registers with an enable among them, and we stopped it in
@@ -260,6 +268,8 @@ What was not run
   ``build/qam64/final/jd_top.v`` exists in this build folder, and no ``qam64`` layout run has
   finished. Only the trial of the harness on the s10 netlist of ``base`` was run.
 * No proof on netlists was attempted.
+* ``make regression-compare-selftest`` and the trial on the s10 netlist were not repeated after the
+  packed arrays of 4347e90.
 * The simulations start the registers without reset at zero (Verilator's default), not at
   random values, and the proof assumes equal start values in both designs.
 * No run has a free slot around a COMMIT (the bench's ``either``), so that path of
