@@ -8,13 +8,13 @@ It has a 3:2 outline with its long edge to the south, ten SRAM macros inside, an
 same pin shapes and the same macro placement, so the chip can swap one for the other without
 touching its floorplan.
 
-The outline is frozen at 2,426.76 × 1,617.84 µm (3,926,109 µm²). The core is 2,406.24 × 1,595.16 µm with its lower left corner at
-(10.08, 11.34) µm. The ``qam64`` revision starts from the ``base`` grid database
-(outline, rows, pins, macros and supply grid) and is placed and routed again on it;
-``make check-pins`` and ``make check-macros`` compare its pins and macros with the ``base``
-database and fail on any difference. The 64QAM enable is CONTROL[1] of the register ring, and
-the ``qam64`` block reads REVISION 0x0002. With the enable clear it gives the same LLR words as
-``base`` on every run of the base's testbench (``runs/qam64_regression.rst``).
+The outline is frozen at 2,426.76 × 1,617.84 µm (3,926,109 µm²). The core is 2,406.24 × 1,595.16
+µm with its lower left corner at (10.08, 11.34) µm. The ``qam64`` revision starts from the
+``base`` grid database (outline, rows, pins, macros and supply grid) and is placed and routed
+again on it; ``make check-pins`` and ``make check-macros`` compare its pins and macros with the
+``base`` database and fail on any difference. The 64QAM enable is CONTROL[1] of the register
+ring, and the ``qam64`` block reads REVISION 0x0002. With the enable clear it gives the same LLR
+words as ``base`` on every run of the base's testbench (``runs/qam64_regression.rst``).
 
 
 Views
