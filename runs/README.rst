@@ -169,3 +169,13 @@ thread count and stage times.
      - not run
      - 6,537 flip-flops
      - rtl_names.rst
+   * - q01
+     - 4e398b6 + patch of 251d0f6 / cda5a0b
+     - 64QAM revision: synthesis, start on the base's grid, placement, clock tree
+     - -1.281 placed; -1.095 after the tree
+     - -30.3; -52.3
+     - +0.148 / +0.051 after the tree
+     - not reached
+     - not run
+     - 51.5% netlist utilization at the start
+     - q01_qam64_layout.rst

@@ -5,7 +5,7 @@ downlink timeslot it takes the matched-filter outputs of both data fields, the b
 correlation blocks of the system matrix and the noise estimate from channel estimation,
 factors the noise-regularized matrix once by block LDLᴴ, solves both fields, computes the
 diagonal of the inverse for the MMSE bias and SINR, and sends 5-bit max-log LLRs (QPSK and
-16QAM in this revision) to the HARQ soft buffer. It is one flat block (`jd_top`) on IHP
+16QAM in the `base` revision, 64QAM added in `qam64`) to the HARQ soft buffer. It is one flat block (`jd_top`) on IHP
 SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 
 ![Routed base revision (run s05)](runs/pictures/s05_layout.png)
@@ -19,26 +19,31 @@ the routed run s10 of the present RTL after its ECO, with rows in the two facing
 
 The RTL was frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
 or a failing test. Since the freeze, commit eeaca08 rebuilt the vector buffer's selects as kept
-groups of four, and commits dcc2620, 95e7640, 3b2aa61 and 4e398b6 shortened the routed worst
-paths of s08b (the sequencer's select of `op_issue` moved to the last level, the reciprocal's
-residual product and the lane's accumulator base). None of them changes the schedule: the slot
-figure and every output of the bench are unchanged, cycle for cycle.
+groups of four, commits dcc2620, 95e7640, 3b2aa61 and 4e398b6 shortened the routed worst paths of
+s08b, and commit 4347e90 packed the 28 register arrays of the sequencer and the MAC array, so
+that every Verilog reader names their registers alike (the sign-off check against the RTL failed
+on the names, `runs/rtl_names.rst`). None of them changes the schedule: the slot figure and every
+output of the testbench are unchanged, cycle for cycle.
+
+The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
+copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`, table in
-`runs/README.rst`), as recorded up to commit 8acc993. The latest whole sign-off run was made on the routed GDS of run s08b (RTL
-eeaca08, flow b6ab09e; record `runs/s08b_signoff.rst`). Run s10 took the present RTL (4e398b6)
-through `make signoff` from a clean checkout up to routing (flow of 1c0b29c to 9aa9cc1), and
-its ECO, GDS and sign-off stages by their stage commands (record `runs/s10_signoff.rst`).
-Bench, coverage and mutant figures are from the RTL of 4e398b6 in the clean-checkout CI run of
-commit 9aa9cc1.
+`runs/README.rst`), as recorded up to commit 2d467e0 and later commits named below. No run has
+reached SIGNOFF PASS, and neither revision is signed off. The latest whole sign-off run was
+made on the routed GDS of run s08b (RTL eeaca08, flow b6ab09e; `runs/s08b_signoff.rst`). Run
+s10 took the RTL of 4e398b6 through `make signoff` from a clean checkout up to routing and its
+ECO and sign-off checks by stage (`runs/s10_signoff.rst`). Run s12 (flow 322bf0b) was stopped
+in global routing (`runs/s12_channels.rst`). Bench, coverage and mutant figures are from the
+present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
 | clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | present RTL, sign-off timing check after the ECO: setup -1.293 ns, TNS -4.79 ns (10 of 13,350 endpoints, all `u_rsqrt` behind one detour net); s08b whole run: -0.744 ns, TNS -54.5 ns; +1.943 typ, +2.765 fast; shift +3.316 / +5.251 / +6.335 | s10, s08b |
-| placed WNS within 5% of the period | >= -0.41 ns | -0.326 ns with wire estimates fitted to the routed extraction; after the clock tree -0.410 ns | s10 |
+| placed WNS within 5% of the period | >= -0.41 ns | -0.326 ns with wire estimates fitted to the routed extraction; after the clock tree -0.410 ns (s12, with logic taken out of the pin channels: -0.750 and -1.020) | s10, s12 |
 | hold, slow and fast corners | >= 0 | sign-off: passes at every corner in both modes on s10 (flow's extraction +0.141 slow, +0.043 fast); s08b +0.184 slow, +0.100 typ, +0.021 fast | s10, s08b |
 | slew, capacitance, fanout limits | none over | s10: 0 over slew, 11 drivers over 300 fF at slow (worst 368.9 fF); s08b: 1 pin over slew (u_mf0 B_WEN 0.677 ns) and 4 drivers over 300 fF | s10, s08b |
 | utilization of the final netlist | 53% at the start | placed netlist 48.2% of the free area (52.0% with the planned 8% for 64QAM) | s10 |
@@ -53,9 +58,21 @@ commit 9aa9cc1.
 | clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | routed s08b: 2.73 ns, 0.54 ns, 0.66 to 0.77 ns (fails); new tree on the s10 placement, before routing: 2.07 ns, 0.43 ns, 0.49 to 0.53 ns | s08b, s11 |
 | SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass: 2 gates at 200.8, none on an SRAM net | s08b |
 | gate-level simulation | every bench run | passes on the synthesised and final netlists | s08b |
-| crossings, equivalence, structure | pass | pass on s10 (after renaming three clock nets that clashed with cell names) and on s08b | s10, s08b |
-| coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | CI 9aa9cc1 |
-| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20; 7 survivors, 6 proved equivalent (`make mutant-proofs`) | CI 9aa9cc1 |
+| crossings, equivalence, structure | pass | pass on s10 (after renaming three clock nets that clashed with cell names) and on s08b; pass on a placed layout of the present RTL | s10, s08b, rtl names |
+| check against the RTL (`rtl`) | pass | fails on s10 (1,705 of 6,400 next states, register names); passes on a placed layout of the present RTL (772 multiplier points on random runs) | s10, rtl names |
+| coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | CI f2a9f2b |
+| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20; 7 survivors, 6 proved equivalent on the RTL of 4e398b6 (`make mutant-proofs`) | CI f2a9f2b |
+
+### 64QAM revision
+
+| target | required | measured | run |
+|---|---|---|---|
+| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles | `make qam64-bench` (commit 05ebd9a) |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points) | `runs/qam64_regression.rst` (05ebd9a) |
+| pins, macros and outline | as `base` | `check_pins` and `check_macros_frozen` pass against the base's grid database (143 pins, 10 macros) | q01 |
+| cells | about 8% over `base` | 84,306 without buffers (77,331 base of the same RTL and flow) | q01 |
+| utilization at the start | 53% | 51.5% of the free area | q01 |
+| setup at slow corner | WNS >= 0 | placed -1.281 ns, after the tree -1.095 ns, every worst path inside `u_demapper` (`low` to `metric_amplitude`) | q01 |
 
 ## What is closed and what is open
 
