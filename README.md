@@ -89,7 +89,7 @@ Closed:
   checked exactly. Coverage and mutants run in CI. Six of the seven surviving mutants are
   proved equivalent by `make mutant-proofs` (`runs/mutant_proofs.rst`).
 - Constraints by mode (`flow/jd_func.sdc`, `flow/jd_shift.sdc`) and the flow from synthesis
-  to GDS: floorplan with rows brought to 10 um of facing SRAM pin edges, power grid,
+  to GDS: floorplan with rows brought to 10 um of the matched-filter pair's facing pin edges, power grid,
   placement with setup repair on wire estimates fitted to the routed extraction, clock tree
   with the SRAM clocks taken ahead of the registers, cloned array gates and balanced branches,
   global routing with repair of slew, capacitance, setup and hold, detailed routing, an ECO
@@ -103,38 +103,43 @@ Closed:
   budget (`make clock-budget`). Each was seen to fail once on a bad input.
   `make power-sources` fails when the power grid no longer gives the IR feed points that the
   sign-off configuration lists.
+- The 64QAM revision as a patch (`eco/`): RTL and testbench (`make qam64-bench`, 12 runs
+  with a K = 16 all-64QAM workload at 62,560 cycles), the LLR comparison against the base with
+  the enable clear (`make regression-compare`, seen to fail on one changed bit) and its
+  sequential equivalence proof (`make seq-equiv`), the revision's flow start on the base's grid
+  database with pin and macro comparisons (`make check-pins`, `make check-macros`) and its
+  sign-off configuration (`signoff/jd_qam64.toml`). Review rows M1 to M11.
+- Register names kept through synthesis, so that the check against the RTL proves every
+  register (`runs/rtl_names.rst`).
 
 Open:
-- Setup at the slow corner. Sign-off reads -0.744 ns on s08b, every worst group from
-  `u_sequencer.phase` to the SRAM address and enable registers. The RTL since shortens those
-  paths, and the present RTL placed at -0.326 ns and reached -0.410 ns after the tree (s10).
-  Routed, s10 missed by 3.26 ns on one net of `u_rsqrt` that placement put in the east pin
-  channel and the router took round `u_llr0`; after the ECO the sign-off timing check reads
-  -1.293 ns on the same paths (10 endpoints). The pin channels need a fence that admits only
-  the SRAM pins' cells (a first one made global placement diverge).
+- No run has reached SIGNOFF PASS, and no clean `make signoff` has run to its end. Neither
+  revision is signed off, and release 1.0 is not tagged.
+- Setup at the slow corner. Sign-off reads -0.744 ns on s08b. The RTL since shortens its
+  sequencer paths, and s10 placed at -0.326 ns and reached -0.410 ns after the tree. Routed,
+  s10 missed by 3.26 ns on one net of `u_rsqrt` that placement put in the east pin channel and
+  the router took round `u_llr0`, and -1.293 ns after the ECO. Run s12 took logic out of the
+  closed channels by incremental placement and lost 0.42 ns at placement
+  (`runs/s12_channels.rst`). The flow now leaves the LLR pair's channel without rows; no run
+  of it has finished.
 - The ECO of s10 left 4 antenna nets after its one antenna pass, and 11 drivers over 300 fF.
-  Its detailed route had stopped with DRT-1231 while diodes were placed before the reroute;
-  they now wait for the antenna pass (`runs/s10_signoff.rst`).
-- The final netlist of s10 named three nets like cells, which stopped the logic checks; the
-  tree stage now names them apart, and no run has checked the fix.
-- The clock tree misses the specification's budget (routed s08b: insertion 2.73 ns, skew
-  0.54 ns). The tree stage now in the flow (s11) gives 2.07 ns and 0.43 ns before routing and
-  has not been routed.
+  The ECO now keeps 15% capacitance margin, allows two rounds and three antenna passes; no run
+  has checked it.
+- The `rtl` check passes on a placed layout of the present RTL, not yet on a routed one. The
+  tree stage's new net names have not reached a final netlist.
+- The clock tree misses the specification's budget: routed s08b 2.73 ns insertion and 0.54 ns
+  skew; the present tree stage gave 2.085 ns and 0.372 ns after the tree in s12, against 2.2
+  and 0.25.
 - Slew and capacitance at the write enable of `u_mf0` port B (s08b, `signoff/pending`).
-- The `rtl` check fails on s10 against its own RTL (1,705 of 6,400 register next states and
-  six `u_mf1` data inputs), while `equiv` against the synthesised netlist passes; the cause is
-  not analysed.
-- A clean `make signoff` has run from a clean checkout up to routing (s10); its ECO stopped on
-  DRT-1231 and was mended over four runs, and the later stages ran by their stage commands.
-  DRC, LVS, power, IR and gate-level simulation were not run on s10. No run has reached
-  SIGNOFF PASS.
 - The ECO's reroute and its antenna pass each cost a full router pass (806 s and 773 s on s10
   with 12 threads).
 - The hand-off views (`make views`) are written by `flow/views.tcl`; only the slow corner was
-  written (s05).
-- The 64QAM revision: the planned change (`doc/qam64.rst`), its review rows M1 to M8 and the
-  model patch (`eco/`) exist; the patched model still misses the numerics limits on three
-  random high-SNR slots, and the RTL patch is not written.
+  written (s05), and none for `qam64`.
+- The 64QAM revision: its RTL, testbench, regression comparison and proof pass, but its
+  demapper misses setup by 1.1 to 1.3 ns at placement and after the tree (q01), and its layout
+  has not been routed. The patched model still misses the numerics limits on three random
+  high-SNR slots (review row M8). Coverage, mutants and gate-level simulation were not run on
+  the revision, and the regression comparison has not run on final netlists of both.
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
   undecided.
 - The bench did not tell apart a faulty saturation flag of the scaling write-back at one
@@ -156,11 +161,13 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 16 minutes (commit 9aa9cc1, beside other runs).
+`make power-sources`. A clean checkout took 15 minutes (commit f2a9f2b, beside other runs).
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
 `make signoff` (the flow to GDS, the whole sign-off command and the own checks beside it;
 hours; `SIGNOFF_ARGS=--record` adds the run's row to `runs/signoff.csv`),
-`make bench`, `make cases`. Results go to `build/`, which should be a link to a folder outside
+`make bench`, `make cases`. For the 64QAM revision: `make qam64-src`, `make qam64-bench`,
+`make regression-compare`, `make seq-equiv`, and the flow targets with `VARIANT=qam64`
+(`make signoff VARIANT=qam64`), which build the base's grid database first. Results go to `build/`, which should be a link to a folder outside
 the checkout.
