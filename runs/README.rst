@@ -179,3 +179,13 @@ thread count and stage times.
      - not run
      - 51.5% netlist utilization at the start
      - q01_qam64_layout.rst
+   * - s13
+     - 4347e90 / aa632b7
+     - ``make signoff`` from a clean checkout; figures up to the clock tree so far
+     - -0.519 placed; -0.679 after the tree
+     - -1.6; -2.4
+     - +0.067 / +0.051 after the tree
+     -
+     -
+     - 6,537 flip-flops
+     - s13_signoff.rst

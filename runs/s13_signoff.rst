@@ -1,0 +1,47 @@
+Run s13: register names kept, one pin channel
+=============================================
+
+Run s13 is ``make signoff VARIANT=base THREADS=10 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit aa632b7: the RTL with packed register arrays (4347e90), synthesis that keeps
+register names and merges no registers (0938260), rows only in the matched-filter pair's pin
+channel, no channel step at placement, the clock tree stage of s11, and the ECO with two
+rounds, three antenna passes and 15% capacitance margin. Ten threads a stage, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - WNS (ns)
+     - TNS (ns)
+     - hold slow / fast (ns)
+   * - synthesis (76,564 cells without buffers, 6,537 flip-flops)
+     - 207
+     -
+     -
+     -
+   * - floorplan (16 channel rows), power grid
+     - 27, 7
+     -
+     -
+     -
+   * - placement: global 501, repair_design 543, setup repair 315
+     - 1,520
+     - -0.519
+     - -1.6
+     - -0.636 / -0.264
+   * - clock tree and repair
+     - 648
+     - -0.679
+     - -2.4
+     - +0.067 / +0.051
+
+Placed, the run reads -0.519 ns over a handful of endpoints (s10: -0.326, TNS -1.0; s12:
+-0.750, TNS -154). The worst paths are one multiplier of lane 3, from
+``u_mac_array.lane[3].u_lane.b_re`` to ``p_ir[28:31]``, then ``u_sequencer.record_dest`` to
+``u_rsqrt.stage1_seed`` (-0.10 ns placed, -0.21 ns after the tree).
+
+The tree met its insertion budget for the first time in a whole run: at the slow corner the
+latest register arrival is 1.946 ns (budget 2.2) and the SRAM clocks lead the register mean by
+0.460 to 0.507 ns (0.35 to 0.65); the register skew is 0.301 ns against 0.25. At the fast
+corner: 0.854 ns, skew 0.138 ns (0.15), advance 0.201 to 0.239 ns (0.10 to 0.40).
