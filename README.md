@@ -36,14 +36,15 @@ reached SIGNOFF PASS, and neither revision is signed off. The latest whole sign-
 made on the routed GDS of run s08b (RTL eeaca08, flow b6ab09e; `runs/s08b_signoff.rst`). Run
 s10 took the RTL of 4e398b6 through `make signoff` from a clean checkout up to routing and its
 ECO and sign-off checks by stage (`runs/s10_signoff.rst`). Run s12 (flow 322bf0b) was stopped
-in global routing (`runs/s12_channels.rst`). Bench, coverage and mutant figures are from the
+in global routing (`runs/s12_channels.rst`). Run s13 (commit aa632b7) is the present RTL and
+flow; its figures go up to the clock tree (`runs/s13_signoff.rst`). Bench, coverage and mutant figures are from the
 present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
 | clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | present RTL, sign-off timing check after the ECO: setup -1.293 ns, TNS -4.79 ns (10 of 13,350 endpoints, all `u_rsqrt` behind one detour net); s08b whole run: -0.744 ns, TNS -54.5 ns; +1.943 typ, +2.765 fast; shift +3.316 / +5.251 / +6.335 | s10, s08b |
-| placed WNS within 5% of the period | >= -0.41 ns | -0.326 ns with wire estimates fitted to the routed extraction; after the clock tree -0.410 ns (s12, with logic taken out of the pin channels: -0.750 and -1.020) | s10, s12 |
+| placed WNS within 5% of the period | >= -0.41 ns | present RTL and flow: -0.519 ns placed, -0.679 ns after the tree (s13); s10: -0.326 and -0.410; s12 with logic taken out of the pin channels: -0.750 and -1.020 | s13, s10, s12 |
 | hold, slow and fast corners | >= 0 | sign-off: passes at every corner in both modes on s10 (flow's extraction +0.141 slow, +0.043 fast); s08b +0.184 slow, +0.100 typ, +0.021 fast | s10, s08b |
 | slew, capacitance, fanout limits | none over | s10: 0 over slew, 11 drivers over 300 fF at slow (worst 368.9 fF); s08b: 1 pin over slew (u_mf0 B_WEN 0.677 ns) and 4 drivers over 300 fF | s10, s08b |
 | utilization of the final netlist | 53% at the start | placed netlist 48.2% of the free area (52.0% with the planned 8% for 64QAM) | s10 |
@@ -55,7 +56,7 @@ present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
 | cells | planned 31,500 (locked size limit 63,000 x 1.5) | 77,331 without buffers at LANES = 4; by unit in the specification | s10 |
 | static IR drop | within 3% per rail | 0.117% VSS (1.41 mV), 0.124% VDD (1.49 mV), fed at the 672 points a net where the chip's TopMetal2 straps land | s08b |
 | power (workload) | none stated | 94.85 mW at typical | s08b |
-| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | routed s08b: 2.73 ns, 0.54 ns, 0.66 to 0.77 ns (fails); new tree on the s10 placement, before routing: 2.07 ns, 0.43 ns, 0.49 to 0.53 ns | s08b, s11 |
+| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | after the tree in s13: 1.946 ns, 0.301 ns, 0.460 to 0.507 ns (fast: 0.854 ns, 0.138 ns, 0.201 to 0.239 ns); routed s08b: 2.73 ns, 0.54 ns, 0.66 to 0.77 ns | s13, s08b |
 | SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass: 2 gates at 200.8, none on an SRAM net | s08b |
 | gate-level simulation | every bench run | passes on the synthesised and final netlists | s08b |
 | crossings, equivalence, structure | pass | pass on s10 (after renaming three clock nets that clashed with cell names) and on s08b; pass on a placed layout of the present RTL | s10, s08b, rtl names |
@@ -127,9 +128,9 @@ Open:
   has checked it.
 - The `rtl` check passes on a placed layout of the present RTL, not yet on a routed one. The
   tree stage's new net names have not reached a final netlist.
-- The clock tree misses the specification's budget: routed s08b 2.73 ns insertion and 0.54 ns
-  skew; the present tree stage gave 2.085 ns and 0.372 ns after the tree in s12, against 2.2
-  and 0.25.
+- The clock tree misses the skew budget: after the tree in s13 the register skew is 0.301 ns
+  against 0.25 at the slow corner, with insertion 1.946 ns within its 2.2 ns. No routed tree of
+  the present stage has been measured (routed s08b: 2.73 ns and 0.54 ns).
 - Slew and capacitance at the write enable of `u_mf0` port B (s08b, `signoff/pending`).
 - The ECO's reroute and its antenna pass each cost a full router pass (806 s and 773 s on s10
   with 12 threads).
