@@ -35,6 +35,11 @@ rounds, three antenna passes and 15% capacitance margin. Ten threads a stage, be
      - -0.679
      - -2.4
      - +0.067 / +0.051
+   * - global route (pin access 207, route 128, repair 559, route again 214), before / after repair
+     - 1,162
+     - -0.850 / -0.625
+     - -111.0 / -10.9
+     - -0.255 / -0.380 before, +0.069 / -0.030 after
 
 Placed, the run reads -0.519 ns over a handful of endpoints (s10: -0.326, TNS -1.0; s12:
 -0.750, TNS -154). The worst paths are one multiplier of lane 3, from
@@ -45,3 +50,7 @@ The tree met its insertion budget for the first time in a whole run: at the slow
 latest register arrival is 1.946 ns (budget 2.2) and the SRAM clocks lead the register mean by
 0.460 to 0.507 ns (0.35 to 0.65); the register skew is 0.301 ns against 0.25. At the fast
 corner: 0.854 ns, skew 0.138 ns (0.15), advance 0.201 to 0.239 ns (0.10 to 0.40).
+
+The first global route needed no overflow iterations beyond its usual ones and took 128 s (s12
+had not converged after 45 extra iterations). Hold at the fast corner after repair at global
+route is -0.030 ns on two endpoints; the ECO repairs hold on the extracted wires.
