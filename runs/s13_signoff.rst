@@ -51,6 +51,6 @@ latest register arrival is 1.946 ns (budget 2.2) and the SRAM clocks lead the re
 0.460 to 0.507 ns (0.35 to 0.65); the register skew is 0.301 ns against 0.25. At the fast
 corner: 0.854 ns, skew 0.138 ns (0.15), advance 0.201 to 0.239 ns (0.10 to 0.40).
 
-The first global route needed no overflow iterations beyond its usual ones and took 128 s (s12
+The first global route took 128 s with 10 extra iterations against overflow (s12
 had not converged after 45 extra iterations). Hold at the fast corner after repair at global
 route is -0.030 ns on two endpoints; the ECO repairs hold on the extracted wires.
