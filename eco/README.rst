@@ -245,6 +245,55 @@ not the run. It is larger than the margin that Q9 leaves, and only the flat synt
 revision can tell whether the count fits.
 
 
+Metric path
+-----------
+
+The placed and clock-tree databases of the first ``qam64`` layout run missed setup at the slow
+corner by 1.10 to 1.28 ns, and every worst path ran from the low partial product to
+``metric_amplitude`` of the demapper, about 45 gate levels. The sign of the sum ``low + high``
+selected every pair of 64QAM sums there, and so drove about 300 select bits. The product stage of
+the same database has 0.14 ns of slack, so the change stays in the metric stage.
+
+Commit 013857b forms the 64QAM sums on the sign of X taken from bit 23 of the high partial
+product. That bit is a register, and it has the sign of X because the low partial product is
+below 256 times the gain. It inverts the partial products ahead of the adders, so each 64QAM sum
+is formed once on \|X\| and not once for each sign, and the regions against 2T and 3T take one
+comparison each. The 64QAM sign metric adds the threshold multiples with the same inversion. The
+sign of the sum now selects only the QPSK and 16QAM sums, which are those of ``base``, about 70
+bits. The metric stage has 14 adders in place of 19, and the latency and register names are
+unchanged.
+
+We synthesized ``jd_demapper`` alone with the flow's yosys and ABC commands on the slow library
+and timed it with OpenSTA without wires (ideal clock, 0.25 ns uncertainty, 5% late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - demapper
+     - ``metric_sign``
+     - ``metric_amplitude``
+     - ``metric_middle``
+     - area
+   * - before 013857b
+     - 5.01 ns
+     - 4.97 ns
+     - 4.96 ns
+     - 108,386 µm²
+   * - 013857b
+     - 4.91 ns
+     - 4.82 ns
+     - 5.19 ns
+     - 98,855 µm²
+
+The latest arrival without wires is therefore not shorter. The middle metric is 0.23 ns later,
+because its sum m - T now has the folded operands and a carry term. What the change is meant to
+remove, the buffered select of about 300 bits behind the comparison, shows only with wires, and
+no layout run has placed 013857b yet.
+
+``make qam64-bench THREADS=2`` on 013857b passed ``design`` and ``bench`` with the twelve runs and
+the slot and word counts of the table under Results, and ``bench_slot_cycles`` 62,560.
+
+
 Open points
 -----------
 
