@@ -251,22 +251,36 @@ Metric path
 The placed and clock-tree databases of the first ``qam64`` layout run missed setup at the slow
 corner by 1.10 to 1.28 ns, and every worst path ran from the low partial product to
 ``metric_amplitude`` of the demapper, about 45 gate levels. The sign of the sum ``low + high``
-selected every pair of 64QAM sums there, and so drove about 300 select bits. The product stage of
-the same database has 0.14 ns of slack, so the change stays in the metric stage.
+selected every pair of 64QAM sums there and drove about 300 select bits, and the selects by
+region were a chain of three multiplexers behind it. The product stage of the same database has
+0.14 ns of slack, so the change stays in the metric stage.
 
 Commit 013857b forms the 64QAM sums on the sign of X taken from bit 23 of the high partial
 product. That bit is a register, and it has the sign of X because the low partial product is
 below 256 times the gain. It inverts the partial products ahead of the adders, so each 64QAM sum
 is formed once on \|X\| and not once for each sign, and the regions against 2T and 3T take one
 comparison each. The 64QAM sign metric adds the threshold multiples with the same inversion. The
-sign of the sum now selects only the QPSK and 16QAM sums, which are those of ``base``, about 70
-bits. The metric stage has 14 adders in place of 19, and the latency and register names are
-unchanged.
+sign of the sum now selects only the QPSK and 16QAM sums, which are those of ``base``. The metric
+stage has 14 adders in place of 19.
 
-We synthesized ``jd_demapper`` alone with the flow's yosys and ABC commands on the slow library
-and timed it with OpenSTA without wires (ideal clock, 0.25 ns uncertainty, 5% late derate):
+Commit 3ad220b decodes each select of a metric once from the region flags, the sign of the sum
+and the modulation, and applies it to its sum in one AND-OR level, so that a late flag passes one
+buffer tree on the way to the 34 metric bits. It also forms \|X\| - T on operands inverted the
+other way, which takes out a dense operand that 013857b had added. Neither commit adds a register
+or changes a register name, and the latency is unchanged.
 
-.. list-table::
+We timed the demapper in three ways at the slow corner, all with the flow's yosys and ABC
+commands and OpenSTA. The first synthesizes ``jd_demapper`` alone and times it without wires,
+and the second times the flat synthesis of ``jd_top`` (``flow/synth.tcl``) with
+``flow/jd_func.sdc`` without wires and with an ideal clock. The third places ``jd_demapper`` alone
+with the flow's fitted wire estimates, after the synthesis buffers are removed, and repairs it
+with the placement stage's ``repair_design`` margins and ``repair_timing`` settings, once as
+written and once with ``-skip_buffering``, at 50% utilization and 0.60 density and at 40% and
+0.70. That short OpenROAD script is not part of the flow. On the demapper before 013857b it gives
+-1.50 ns on ``metric_amplitude`` and -0.53 ns on ``metric_sign``, close to the layout run's -1.10
+to -1.28 ns and -0.59 ns.
+
+.. list-table:: Latest arrival at the metric registers, ``jd_demapper`` alone, no wires
    :header-rows: 1
 
    * - demapper
@@ -284,15 +298,52 @@ and timed it with OpenSTA without wires (ideal clock, 0.25 ns uncertainty, 5% la
      - 4.82 ns
      - 5.19 ns
      - 98,855 µm²
+   * - 3ad220b
+     - 4.92 ns
+     - 4.81 ns
+     - 4.64 ns
+     - 97,252 µm²
 
-The latest arrival without wires is therefore not shorter. The middle metric is 0.23 ns later,
-because its sum m - T now has the folded operands and a carry term. What the change is meant to
-remove, the buffered select of about 300 bits behind the comparison, shows only with wires, and
-no layout run has placed 013857b yet.
+.. list-table:: Worst slack at the metric registers
+   :header-rows: 1
 
-``make qam64-bench THREADS=2`` on 013857b passed ``design`` and ``bench`` with the twelve runs and
-the slot and word counts of the table under Results, and ``bench_slot_cycles`` 62,560.
+   * - demapper
+     - flat ``jd_top``, no wires
+     - placed alone, 50%
+     - placed alone, 50%, sizing only
+     - placed alone, 40%, sizing only
+   * - before 013857b
+     - -2.44 ns (``metric_sign``)
+     - -1.50 ns (``metric_amplitude``)
+     - -0.94 ns (``metric_amplitude``)
+     - -1.17 ns (``metric_sign``)
+   * - 013857b
+     - -3.40 ns (``metric_sign``)
+     - not run
+     - not run
+     - not run
+   * - 3ad220b
+     - -3.01 ns (``metric_sign``)
+     - -0.21 ns (``metric_sign``)
+     - -0.53 ns (``metric_sign``)
+     - -0.22 ns (``metric_amplitude``)
 
+Without wires the demapper alone gains about 0.1 ns, and the flat netlist loses 0.6 ns. The flat
+figures follow the nets that synthesis leaves without buffers. In 3ad220b bit 23 of the high
+partial product drives 119 loads from a ``dfrbpq_1`` (2.9 ns on that net alone), and before
+013857b the sign of the sum drove 280 (3.1 ns). The floorplan removes the synthesis buffers and
+placement buffers these nets again, so we take the placed figures as the better guide. There
+3ad220b gains 0.4 to 1.3 ns, and ``metric_sign`` is the worst group in two of the three. Only a
+layout run of the revision can show whether the 1.10 to 1.28 ns are closed.
+
+The function checks passed on both commits:
+
+* ``make qam64-bench THREADS=2`` passed ``design`` and ``bench`` with the twelve runs and the slot
+  and word counts of the table under Results, and ``bench_slot_cycles`` 62,560.
+* ``scripts/seq_equiv.sh`` and ``scripts/regression_compare.sh -e 1`` (the commands of
+  ``make seq-equiv`` and ``make regression-compare``), run on a copy of the output of
+  ``make qam64-src``, passed. The proof took 421 s on 3ad220b, with 13,918 of 13,918 ``$equiv``
+  cells proven, and the comparison found no difference among 71,418 words in 11 of 11 runs.
 
 Open points
 -----------
