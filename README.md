@@ -73,7 +73,7 @@ from the present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
 | pins, macros and outline | as `base` | `check_pins` and `check_macros_frozen` pass against the base's grid database (143 pins, 10 macros) | q01 |
 | cells | about 8% over `base` | 84,306 without buffers (77,331 base of the same RTL and flow) | q01 |
 | utilization at the start | 53% | 51.5% of the free area | q01 |
-| setup at slow corner | WNS >= 0 | placed -1.281 ns, after the tree -1.095 ns, every worst path inside `u_demapper` (`low` to `metric_amplitude`) | q01 |
+| setup at slow corner | WNS >= 0 | placed -1.281 ns, after the tree -1.095 ns, every worst path inside `u_demapper` (`low` to `metric_amplitude`), with the patch of 251d0f6; the patch of 3ad220b shortens the metric stage (demapper placed alone: -1.50 to -0.21 ns), not yet laid out | q01, `eco/README.rst` |
 
 ## What is closed and what is open
 
@@ -137,8 +137,9 @@ Open:
 - The hand-off views (`make views`) are written by `flow/views.tcl`; only the slow corner was
   written (s05), and none for `qam64`.
 - The 64QAM revision: its RTL, testbench, regression comparison and proof pass, but its
-  demapper misses setup by 1.1 to 1.3 ns at placement and after the tree (q01), and its layout
-  has not been routed. The patched model still misses the numerics limits on three random
+  demapper missed setup by 1.1 to 1.3 ns at placement and after the tree (q01), the shorter
+  metric stage of commit 3ad220b has not been laid out, and no layout of the revision has been
+  routed. The patched model still misses the numerics limits on three random
   high-SNR slots (review row M8). Coverage, mutants and gate-level simulation were not run on
   the revision, and the regression comparison has not run on final netlists of both.
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
