@@ -50,6 +50,6 @@ through the 64QAM metrics that the patch writes as serial sums of the same two o
 these paths. The paths beyond the demapper start at +1.25 ns. The cure is in the revision's
 RTL: one sum of ``low`` and ``high`` and its multiples by shifts, without a new stage.
 
-The first global route ran into its extra iterations, as in s12 with the same channel step,
-and was still running when the session's runs were stopped. The congestion by the ``llr_``
-pins was not recorded yet.
+The global route ran into its extra iterations, as in s12 with the same channel step, and the
+run was stopped by hand after 48 of them and again 39 in a second round, to give its cores to
+s13. The congestion by the ``llr_`` pins was not recorded.
