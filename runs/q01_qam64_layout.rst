@@ -50,6 +50,5 @@ through the 64QAM metrics that the patch writes as serial sums of the same two o
 these paths. The paths beyond the demapper start at +1.25 ns. The cure is in the revision's
 RTL: one sum of ``low`` and ``high`` and its multiples by shifts, without a new stage.
 
-The global route ran into its extra iterations, as in s12 with the same channel step, and the
-run was stopped by hand after 48 of them and again 39 in a second round, to give its cores to
-s13. The congestion by the ``llr_`` pins was not recorded.
+The global route ran into extra iterations against overflow, as in s12 with the same channel
+step, and the run was stopped by hand while they went on, to give its cores to s13. The congestion by the ``llr_`` pins was not recorded.
