@@ -40,6 +40,11 @@ rounds, three antenna passes and 15% capacitance margin. Ten threads a stage, be
      - -0.850 / -0.625
      - -111.0 / -10.9
      - -0.255 / -0.380 before, +0.069 / -0.030 after
+   * - detailed route (0 router violations, 40 antenna nets left for the ECO, 363 diodes), write and extraction
+     - 2,249 + 229 + 211 (stage 3,890)
+     - -0.313
+     - -1.1
+     - -0.024 / +0.018
 
 Placed, the run reads -0.519 ns over a handful of endpoints (s10: -0.326, TNS -1.0; s12:
 -0.750, TNS -154). The worst paths are one multiplier of lane 3, from
@@ -54,3 +59,12 @@ corner: 0.854 ns, skew 0.138 ns (0.15), advance 0.201 to 0.239 ns (0.10 to 0.40)
 The first global route took 128 s with 10 extra iterations against overflow (s12
 had not converged after 45 extra iterations). Hold at the fast corner after repair at global
 route is -0.030 ns on two endpoints; the ECO repairs hold on the extracted wires.
+
+Routed, the flow's extraction reads -0.313 ns over five endpoints (s10: -3.256 ns, TNS -23.6),
+better than at global route. The worst paths run from ``u_sequencer.record_column[28]`` to
+``bank_write_data[49]`` and ``[53]`` (-0.31 and -0.24 ns), ``bank_address[3]`` and
+``bank_enable[3]``, and through the lane 3 multiplier (-0.19 ns). Hold misses by 0.024 ns on one
+endpoint at the slow corner. The ECO stage, which repairs these on the extracted wires, was
+running when the session's runs ended, so the ECO, the GDS and the sign-off command have not run
+on s13, and the run has no row in ``runs/signoff.csv``.
+

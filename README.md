@@ -31,19 +31,19 @@ copy of the tree. The base stays as it is and builds without it.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`, table in
-`runs/README.rst`), as recorded up to commit 2d467e0 and later commits named below. No run has
+`runs/README.rst`), as recorded up to the commit that adds the routed figures of s13. No run has
 reached SIGNOFF PASS, and neither revision is signed off. The latest whole sign-off run was made
 on the routed GDS of run s08b (RTL eeaca08, flow b6ab09e; `runs/s08b_signoff.rst`). Run s10 took
 the RTL of 4e398b6 through `make signoff` from a clean checkout up to routing and its ECO and
 sign-off checks by stage (`runs/s10_signoff.rst`). Run s12 (flow 322bf0b) was stopped in global
-routing (`runs/s12_channels.rst`). Run s13 (commit aa632b7) is the present RTL and flow; its
-figures go up to the clock tree (`runs/s13_signoff.rst`). Bench, coverage and mutant figures are
-from the present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
+routing (`runs/s12_channels.rst`). Run s13 (commit aa632b7) is the present RTL and flow; it
+ended in its ECO stage with the session (`runs/s13_signoff.rst`). Bench, coverage and mutant
+figures are from the present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
-| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | present RTL, sign-off timing check after the ECO: setup -1.293 ns, TNS -4.79 ns (10 of 13,350 endpoints, all `u_rsqrt` behind one detour net); s08b whole run: -0.744 ns, TNS -54.5 ns; +1.943 typ, +2.765 fast; shift +3.316 / +5.251 / +6.335 | s10, s08b |
+| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | present RTL and flow, routed before the ECO (flow's extraction): -0.313 ns, TNS -1.1 ns, 5 endpoints (s13); s10 after its ECO, sign-off timing check: -1.293 ns; s08b whole run: -0.744 ns, TNS -54.5 ns | s13, s10, s08b |
 | placed WNS within 5% of the period | >= -0.41 ns | present RTL and flow: -0.519 ns placed, -0.679 ns after the tree (s13); s10: -0.326 and -0.410; s12 with logic taken out of the pin channels: -0.750 and -1.020 | s13, s10, s12 |
 | hold, slow and fast corners | >= 0 | sign-off: passes at every corner in both modes on s10 (flow's extraction +0.141 slow, +0.043 fast); s08b +0.184 slow, +0.100 typ, +0.021 fast | s10, s08b |
 | slew, capacitance, fanout limits | none over | s10: 0 over slew, 11 drivers over 300 fF at slow (worst 368.9 fF); s08b: 1 pin over slew (u_mf0 B_WEN 0.677 ns) and 4 drivers over 300 fF | s10, s08b |
@@ -114,15 +114,14 @@ Closed:
   register (`runs/rtl_names.rst`).
 
 Open:
-- No run has reached SIGNOFF PASS, and no clean `make signoff` has run to its end. Neither
+- No run has reached SIGNOFF PASS, and no clean `make signoff` has run to its end (s13 ended
+  in its ECO stage). Neither
   revision is signed off, and release 1.0 is not tagged.
-- Setup at the slow corner. Sign-off reads -0.744 ns on s08b. The RTL since shortens its
-  sequencer paths, and s10 placed at -0.326 ns and reached -0.410 ns after the tree. Routed,
-  s10 missed by 3.26 ns on one net of `u_rsqrt` that placement put in the east pin channel and
-  the router took round `u_llr0`, and -1.293 ns after the ECO. Run s12 took logic out of the
-  closed channels by incremental placement and lost 0.42 ns at placement
-  (`runs/s12_channels.rst`). The flow now leaves the LLR pair's channel without rows; no run
-  of it has finished.
+- Setup at the slow corner. Sign-off reads -0.744 ns on s08b and -1.293 ns on s10 after its
+  ECO (one detour net in the east pin channel). Run s13 of the present RTL and flow, with no
+  rows in that channel, routed at -0.313 ns over five endpoints (`u_sequencer.record_column` to
+  `bank_write_data`, and one multiplier of lane 3) before its ECO, which did not finish.
+- Hold at the slow corner misses by 0.024 ns on one endpoint of the routed s13, before its ECO.
 - The ECO of s10 left 4 antenna nets after its one antenna pass, and 11 drivers over 300 fF.
   The ECO now keeps 15% capacitance margin, allows two rounds and three antenna passes; no run
   has checked it.
