@@ -31,14 +31,14 @@ copy of the tree. The base stays as it is and builds without it.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`, table in
-`runs/README.rst`), as recorded up to the commit that adds the routed figures of s13. No run has
-reached SIGNOFF PASS, and neither revision is signed off. The latest whole sign-off run was made
-on the routed GDS of run s08b (RTL eeaca08, flow b6ab09e; `runs/s08b_signoff.rst`). Run s10 took
-the RTL of 4e398b6 through `make signoff` from a clean checkout up to routing and its ECO and
-sign-off checks by stage (`runs/s10_signoff.rst`). Run s12 (flow 322bf0b) was stopped in global
-routing (`runs/s12_channels.rst`). Run s13 (commit aa632b7) is the present RTL and flow; it
-ended in its ECO stage with the session (`runs/s13_signoff.rst`). Bench, coverage and mutant
-figures are from the present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
+`runs/README.rst`), as recorded up to commit cd10550. No run has reached SIGNOFF PASS, and
+neither revision is signed off. The latest whole sign-off run was made on the routed GDS of run
+s08b (RTL eeaca08, flow b6ab09e; `runs/s08b_signoff.rst`). Run s10 took the RTL of 4e398b6
+through `make signoff` from a clean checkout up to routing and its ECO and sign-off checks by
+stage (`runs/s10_signoff.rst`). Run s12 (flow 322bf0b) was stopped in global routing
+(`runs/s12_channels.rst`). Run s13 (commit aa632b7) is the present RTL and flow; it ended in its
+ECO stage with the session (`runs/s13_signoff.rst`). Bench, coverage and mutant figures are from
+the present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
 
 | target | required | measured | run |
 |---|---|---|---|
