@@ -13,9 +13,10 @@ SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 The picture is the routed database of run s05 with wires hidden: factor banks in the north
 row, the matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the
 south-east, and the macro-free corridor between them with the `ce_` and `llr_` pins on the
-south edge. `runs/pictures/s05_routed.png` shows the wiring, and `runs/pictures/s10_routed.png`
-the routed run s10 of the present RTL after its ECO, with rows in the two facing pin channels
-(written by `flow/final.tcl`).
+south edge. `runs/pictures/s05_routed.png` shows the wiring, `runs/pictures/s10_routed.png` the
+routed run s10 after its ECO, with rows in both facing pin channels, and
+`runs/pictures/s13_routed.png` the routed run s13 of the present RTL before its ECO, with rows in
+the matched-filter pair's channel only (written by `save_image` as in `flow/final.tcl`).
 
 The RTL was frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
 or a failing test. Since the freeze, commit eeaca08 rebuilt the vector buffer's selects as kept
