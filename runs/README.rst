@@ -181,7 +181,7 @@ thread count and stage times.
      - q01_qam64_layout.rst
    * - s13
      - 4347e90 / aa632b7
-     - ``make signoff`` from a clean checkout, ended in the ECO stage with the session
+     - ``make signoff`` from a clean checkout, ended in the ECO's second antenna pass with the session
      - -0.519 placed; -0.679 after the tree; -0.625 after repair at global route; -0.313 routed
      - -1.6; -2.4; -10.9; -1.1
      - +0.067 / +0.051 after the tree; -0.024 / +0.018 routed

@@ -64,7 +64,17 @@ Routed, the flow's extraction reads -0.313 ns over five endpoints (s10: -3.256 n
 better than at global route. The worst paths run from ``u_sequencer.record_column[28]`` to
 ``bank_write_data[49]`` and ``[53]`` (-0.31 and -0.24 ns), ``bank_address[3]`` and
 ``bank_enable[3]``, and through the lane 3 multiplier (-0.19 ns). Hold misses by 0.024 ns on one
-endpoint at the slow corner. The ECO stage, which repairs these on the extracted wires, was
-running when the session's runs ended, so the ECO, the GDS and the sign-off command have not run
-on s13, and the run has no row in ``runs/signoff.csv``.
+endpoint at the slow corner.
 
+The ECO stage read the routed extraction in 111 s. Its first round repaired in 201 s: 18
+buffers for 18 capacitance and 5 fanout misses, setup repair from -0.313 to -0.277 ns on its
+estimate (3 endpoints left, all ``u_mac_array.lane[3].u_lane.p_ir``, one multiplier of lane 3
+from ``b_re``), and 14 hold buffers (-0.024 to +0.052 ns). The reroute of the touched nets took
+903 s with 0 violations at the end, and the first antenna pass 775 s, which left 5 pin
+violations of the 43 found on the routed database. The second antenna pass was running when
+the session's runs ended, so no extracted figure of the ECO exists, and the GDS, the sign-off
+command and the own checks have not run on s13. The run has no row in ``runs/signoff.csv``.
+
+The lane 3 multiplier path is the one that repair does not close on any stage of s13 (-0.52 ns
+placed, -0.68 after the tree, -0.19 routed, -0.28 on the ECO's estimate); the other three lanes
+meet it with the same logic.
