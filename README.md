@@ -32,7 +32,7 @@ copy of the tree. The base stays as it is and builds without it.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`, table in
-`runs/README.rst`), as recorded up to commit cd10550. No run has reached SIGNOFF PASS, and
+`runs/README.rst`), as recorded up to commit f76f7c3. No run has reached SIGNOFF PASS, and
 neither revision is signed off. The latest whole sign-off run was made on the routed GDS of run
 s08b (RTL eeaca08, flow b6ab09e; `runs/s08b_signoff.rst`). Run s10 took the RTL of 4e398b6
 through `make signoff` from a clean checkout up to routing and its ECO and sign-off checks by
@@ -124,8 +124,9 @@ Open:
   `bank_write_data`, and one multiplier of lane 3) before its ECO, which did not finish.
 - Hold at the slow corner misses by 0.024 ns on one endpoint of the routed s13, before its ECO.
 - The ECO of s10 left 4 antenna nets after its one antenna pass, and 11 drivers over 300 fF.
-  The ECO now keeps 15% capacitance margin, allows two rounds and three antenna passes; no run
-  has checked it.
+  The ECO now keeps 15% capacitance margin and allows two rounds and three antenna passes. In
+  s13 its first round repaired 18 capacitance misses and hold, and its first antenna pass left
+  5 of 43 pin violations; the run ended in the second pass, so no extracted ECO figure exists.
 - The `rtl` check passes on a placed layout of the present RTL, not yet on a routed one. The
   tree stage's new net names have not reached a final netlist.
 - The clock tree misses the skew budget: after the tree in s13 the register skew is 0.301 ns
