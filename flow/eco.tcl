@@ -163,6 +163,109 @@ proc report_paths {round} {
     report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack > $::build/eco/paths_fast_hold_round$round.txt
 }
 
+# USEFUL SKEW
+# The last setup misses of run s13 on its routed database were registers that the tree clocks about 0.3 ns before
+# the registers that launch into them: launch and capture part below the port's first split, and the 5% derates of
+# the tree apply to the rest. Setup repair closed them at no stage. Their own outgoing paths had 3.6 to 6.6 ns of
+# slack, and their inputs 0.26 ns of hold slack at the fast corner. Each endpoint register still below the target
+# gets buffers in series in front of its clock pin, one at a time, while its miss lasts, while its outgoing setup
+# slack keeps its margin, and while the hold slack of its inputs keeps the hold margin at both corners; a buffer that
+# breaks a margin is taken out again. The buffers are named useful_skew_*, so that the clock budget counts these
+# registers apart from the tree's.
+set useful_skew_target 0.05                   ;# ns of setup slack at the slow corner that a delayed register aims at
+set useful_skew_setup_margin 0.3              ;# ns of setup slack that its own outgoing paths keep
+set useful_skew_max_buffers 4                 ;# buffers in front of one clock pin, at most
+set useful_skew_endpoints 50                  ;# endpoints considered in one round, worst first
+set useful_skew_buffer sg13g2_buf_4
+
+proc worst_slack_of {paths} {
+    if {![llength $paths]} { return 1e9 }
+    get_property [lindex $paths 0] slack
+}
+
+proc db_pin_name {iterm} {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+proc useful_skew_margins {inst} {
+    set name [$inst getName]
+    set outgoing [worst_slack_of [find_timing_paths -from [get_pins $name/CLK] -corner slow -path_delay max]]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
+        lappend inputs [get_pins [db_pin_name $iterm]]
+    }
+    set hold 1e9
+    foreach corner {slow fast} {
+        set hold [expr {min($hold, [worst_slack_of [find_timing_paths -to $inputs -corner $corner -path_delay min]])}]
+    }
+    list $outgoing $hold
+}
+
+proc delay_capture_clocks {round} {
+    set paths [find_timing_paths -corner slow -path_delay max -slack_max $::useful_skew_target \
+        -group_path_count $::useful_skew_endpoints -endpoint_path_count 1 -sort_by_slack]
+    # Path ends go stale with the first edit, so their pins and slacks are read first.
+    set ends [lmap path $paths { list [get_property $path endpoint] [get_property $path slack] }]
+    set delayed 0
+    set registers 0
+    set index 0
+    foreach end $ends {
+        lassign $end pin before
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || $clock eq "" || [$clock getNet] eq "NULL"} continue
+        set name [$inst getName]
+        set count 0
+        for {set existing 0; set net [$clock getNet]} {1} {} {
+            set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+            if {$driver eq {} || ![string match useful_skew_* [[$driver getInst] getName]]} break
+            incr existing
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        while {$existing + $count < $::useful_skew_max_buffers} {
+            set slack [worst_slack_of [find_timing_paths -to [get_pins $name/D] -corner slow -path_delay max]]
+            if {$slack >= $::useful_skew_target} break
+            lassign [lrange [$clock getAvgXY] 1 2] x y
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::useful_skew_buffer] \
+                useful_skew_${round}_[incr index]]
+            $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $::block [$buffer getName]_out]
+            $net setSigType CLOCK
+            set feed [$clock getNet]
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            $clock disconnect
+            $clock connect $net
+            lassign [useful_skew_margins $inst] outgoing hold
+            set gained [worst_slack_of [find_timing_paths -to [get_pins $name/D] -corner slow -path_delay max]]
+            if {$outgoing < $::useful_skew_setup_margin || $hold < $::hold_margin || $gained <= $slack} {
+                $clock disconnect
+                $clock connect $feed
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                puts [format "useful skew: %s stops at %d buffers (outgoing %.3f, hold %.3f, slack %.3f -> %.3f ns)" \
+                    $name [expr {$existing + $count}] $outgoing $hold $slack $gained]
+                break
+            }
+            incr count
+        }
+        if {$count} {
+            incr registers
+            incr delayed $count
+            set after [worst_slack_of [find_timing_paths -to [get_pins $name/D] -corner slow -path_delay max]]
+            puts [format "useful skew: %s %+d buffers, setup %.3f -> %.3f ns" $name $count $before $after]
+        }
+    }
+    puts "useful skew: round $round, $delayed buffers in front of $registers register clock pins"
+    return $delayed
+}
+
 # ROUTED TIMING
 # The routing stage's own extraction, read for each corner with sign-off's capacitance factor.
 file copy -force $build/route/$top.spef $build/eco/round0.spef
@@ -187,6 +290,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     estimate_parasitics -global_routing
     read_corner_spefs $build/eco/round[expr {$round - 1}].spef
     repair_design -cap_margin $eco_cap_margin
+    delay_capture_clocks $round
     repair_timing -setup -repair_tns 100 -max_passes $eco_setup_repair_passes
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
@@ -239,8 +343,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lappend history [list $round $build/eco/round$round.odb $figures $antenna_nets $markers]
     lap "round $round extraction"
 
+    # A round that leaves nothing to repair ends the rounds too.
     set last [dict get [lindex [lindex $history end-1] 2] setup_worst_slack_slow]
     if {[dict get $figures setup_worst_slack_slow] <= $last && !$antenna_nets && !$markers} break
+    set clean [expr {!$antenna_nets && !$markers && [dict get $figures max_slew_violations] == 0 \
+        && [dict get $figures max_capacitance_violations] == 0}]
+    foreach name {setup_worst_slack_slow hold_worst_slack_slow hold_worst_slack_fast} {
+        if {[dict get $figures $name] < 0} { set clean 0 }
+    }
+    if {$clean} break
 }
 
 # RESULT

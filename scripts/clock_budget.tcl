@@ -18,6 +18,8 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 }
 
 set corner $::env(CLOCK_CORNER)
+# ns after the insertion budget that a register delayed on purpose by the ECO may arrive, by corner
+set useful_skew_allowance {slow 0.6 fast 0.3}
 set problems {}
 proc fail {message} {
     lappend ::problems $message
@@ -146,6 +148,24 @@ dict for {clock limits} [dict get $clock_budget $corner] {
     if {[llength $missing]} { fail "$clock: [llength $missing] registers without a clock arrival, such as [pin_name [lindex $missing 0]]" }
     set registers [dict filter $registers script {iterm time} { expr {$time ne {}} }]
     if {![dict size $registers]} { fail "$clock: no register with a clock arrival" ; continue }
+
+    # Registers that the ECO delays on purpose (useful skew, buffers named useful_skew_* in front of their clock pins)
+    # are counted apart: the tree's insertion and skew leave them out, and each of them may arrive at most
+    # useful_skew_allowance after the insertion budget.
+    set delayed [dict filter $registers script {iterm time} {
+        expr {[llength [lsearch -all -glob [lmap inst [clock_chain $iterm] { $inst getName }] useful_skew_*]] > 0}
+    }]
+    set registers [dict filter $registers script {iterm time} { expr {![dict exists $delayed $iterm]} }]
+    if {[dict size $delayed]} {
+        set latest [tcl::mathfunc::max {*}[dict values $delayed]]
+        puts [format "  %d registers delayed on purpose by the ECO, latest arrival %.3f ns" [dict size $delayed] $latest]
+        if {[dict exists $limits insertion]} {
+            set allowed [expr {[dict get $limits insertion] + [dict get $useful_skew_allowance $corner]}]
+            dict for {iterm time} $delayed {
+                if {$time > $allowed} { fail [format "%s: %s delayed to %.3f ns, over %.3f" $clock [pin_name $iterm] $time $allowed] }
+            }
+        }
+    }
 
     # Insertion and skew
     set times [dict values $registers]
