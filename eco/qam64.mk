@@ -22,10 +22,12 @@ qam64-src:
 	git rev-parse HEAD > $(QAM64_SRC)/.source
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; d["inc"] = [sys.argv[2] + "/" + f for f in d.get("inc", [])]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
 	    $(QAM64_SRC)/design.json $(QAM64_SRC) build/qam64/design.json
+	python3 eco/signoff_design.py $(QAM64_SRC)/design.json $(QAM64_SRC) build/qam64/signoff.json
 	@echo "qam64-src: $(QAM64_SRC) holds commit $$(cat $(QAM64_SRC)/.source) with $(QAM64_PATCHES)"
 
-# build/qam64/design.json names the copy's sources from this checkout's root, for the flow and the layout's
-# sign-off; the copy's own design.json serves the bench, which runs inside the copy.
+# build/qam64/design.json names the copy's sources from this checkout's root, for the flow. build/qam64/signoff.json
+# (eco/signoff_design.py) names every file of the copy, bench, cases and model included, for the layout's sign-off,
+# which runs from this checkout. The copy's own design.json serves the bench, which runs inside the copy.
 
 # The sign-off command runs in the copy, which is the revision's project root. The copy has no reference
 # folder beside it, so the lock is checked on this checkout first.

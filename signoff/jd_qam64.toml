@@ -1,6 +1,6 @@
 include = ["signoff/jd.limits.toml", "signoff/jd.sources.toml"]
 name = "jd-qam64"
-design = "build/qam64/design.json"
+design = "build/qam64/signoff.json"
 
 [vars]
 variant = "qam64"
