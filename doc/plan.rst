@@ -707,8 +707,22 @@ lower end leaves the two-port read path at least
 
 On the routed s08b the tree missed this budget: insertion 2.73 ns and skew 0.54 ns at slow, skew
 0.26 ns at fast, and SRAM advances of 0.66 to 0.77 ns at slow. Run s11 rebuilt the tree stage
-with cloned gates near their registers and balanced branches (0.37 ns of skew and 2.51 ns of
-insertion before routing). Its flow change is not in the chain yet.
+with cloned gates near their registers and balanced branches, which is the tree stage of the
+chain since then. After the tree of run s13: insertion 1.946 ns, skew 0.301 ns and advances of
+0.460 to 0.507 ns at slow; 0.854 ns, 0.138 ns and 0.201 to 0.239 ns at fast. The skew at slow
+misses its limit.
+
+Registers delayed on purpose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO on the routed database (``flow/eco.tcl``) may put buffers in series in front of the
+clock pin of a register that still misses setup, one buffer at a time, while the register's own
+outgoing paths keep 0.3 ns of setup slack and its inputs keep the hold margin of 0.05 ns at both
+corners. On s13 the last misses were such registers: clocked about 0.3 ns before the registers
+that launch into them, with 3.6 to 6.6 ns of slack on their outgoing paths. The buffers are named
+``useful_skew_*``. The clock budget leaves these registers out of the insertion and skew above,
+lists them, and fails if one arrives more than 0.6 ns (slow) or 0.3 ns (fast) after the insertion
+limit.
 
 SRAM read path
 --------------

@@ -171,7 +171,8 @@ proc report_paths {round} {
 # gets buffers in series in front of its clock pin, one at a time, while its miss lasts, while its outgoing setup
 # slack keeps its margin, and while the hold slack of its inputs keeps the hold margin at both corners; a buffer that
 # breaks a margin is taken out again. The buffers are named useful_skew_*, so that the clock budget counts these
-# registers apart from the tree's.
+# registers apart from the tree's. Registers on port paths keep their clock: sign-off holds them within 300 ps of the
+# mean arrival, since the port budgets count from it.
 set useful_skew_target 0.05                   ;# ns of setup slack at the slow corner that a delayed register aims at
 set useful_skew_setup_margin 0.3              ;# ns of setup slack that its own outgoing paths keep
 set useful_skew_max_buffers 4                 ;# buffers in front of one clock pin, at most
@@ -202,6 +203,11 @@ proc useful_skew_margins {inst} {
     list $outgoing $hold
 }
 
+proc on_port_path {name} {
+    expr {[llength [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $name/D] -path_delay max]]
+        || [llength [find_timing_paths -from [get_pins $name/CLK] -to [all_outputs] -path_delay max]]}
+}
+
 proc delay_capture_clocks {round} {
     set paths [find_timing_paths -corner slow -path_delay max -slack_max $::useful_skew_target \
         -group_path_count $::useful_skew_endpoints -endpoint_path_count 1 -sort_by_slack]
@@ -220,6 +226,10 @@ proc delay_capture_clocks {round} {
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || $clock eq "" || [$clock getNet] eq "NULL"} continue
         set name [$inst getName]
+        if {[on_port_path $name]} {
+            puts "useful skew: $name is on a port path and keeps its clock"
+            continue
+        }
         set count 0
         for {set existing 0; set net [$clock getNet]} {1} {} {
             set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
