@@ -712,6 +712,13 @@ chain since then. After the tree of run s13: insertion 1.946 ns, skew 0.301 ns a
 0.460 to 0.507 ns at slow; 0.854 ns, 0.138 ns and 0.201 to 0.239 ns at fast. The skew at slow
 misses its limit.
 
+On the routed s13 the budget read an insertion of 2.351 ns and a skew of 0.701 ns at slow
+(0.349 ns at fast): two registers of ``u_sequencer.mf0_data`` hang below one balance buffer of
+the tree stage that drives registers up to 350 um apart. The ECO gives each register later
+than 0.15 ns after the mean below such a buffer a buffer of its own beside its clock pin, fed
+from the net in front of the balance buffer, while that net stays within the fanout limit
+(``flow/eco.tcl``, clock trim; on the s13 extraction 2.351 to 1.778 ns and 2.215 to 1.779 ns).
+
 Registers delayed on purpose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

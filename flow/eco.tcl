@@ -276,6 +276,106 @@ proc delay_capture_clocks {round} {
     return $delayed
 }
 
+# CLOCK TRIM
+# On the routed s13 the latest registers (2.351 and 2.215 ns against a register mean of 1.805 ns at the slow corner)
+# hang below balance buffers of the tree stage (clock_balance_*): each a single buffer in front of a few registers of
+# one leaf, which placement left up to 350 um apart, so the routed wire makes the far ones late. Each register that
+# arrives more than clock_trim_late after the mean below such a buffer gets a buffer of its own beside its clock pin,
+# fed from the net in front of the balance buffer, while that net has room under the fanout limit. The new buffer
+# stays only if the register then arrives nearer the mean, its own setup keeps the useful-skew target and the hold of
+# its outgoing paths keeps the hold margin at both corners. A balance buffer left without loads goes.
+set clock_trim_late 0.15                      ;# ns after the register mean at the slow corner
+set clock_trim_fanout 8                       ;# the kit's Liberty fanout limit, on clock nets too
+
+proc latency {pin corner} {
+    sta::worst_slack -max
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[lindex [$path tag] 1] eq $corner} { lappend times [$path arrival] }
+        }
+        $paths finish
+    }
+    if {![llength $times]} { return {} }
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}
+}
+
+proc loads_of {net} {
+    llength [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+}
+
+proc driver_of {net} {
+    lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0
+}
+
+proc trim_late_clocks {round} {
+    set mean [mean_clock_arrival clk_jd slow]
+    set late {}
+    foreach pin [all_registers -clock clk_jd -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
+        set time [latency $pin slow]
+        if {$time ne {} && $time > $mean + $::clock_trim_late} { lappend late [list $iterm $time] }
+    }
+    set trimmed 0
+    set index 0
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+        lassign $entry iterm before
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        if {$driver eq {} || ![string match clock_balance_* [[$driver getInst] getName]]} continue
+        set balance [$driver getInst]
+        set feed [[$balance findITerm A] getNet]
+        if {[loads_of $feed] >= $::clock_trim_fanout} {
+            puts [format "clock trim: %s at %.3f ns, the net in front of %s is full" $name $before [$balance getName]]
+            continue
+        }
+        set setup_before [worst_slack_of [find_timing_paths -to [get_pins $name/D] -corner slow -path_delay max]]
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set buffer [odb::dbInst_create $::block [$balance getMaster] clock_trim_${round}_[incr index]]
+        $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
+        $buffer setPlacementStatus PLACED
+        set own [odb::dbNet_create $::block [$buffer getName]_out]
+        $own setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $own
+        $iterm disconnect
+        $iterm connect $own
+        set after [latency [get_pins $name/CLK] slow]
+        set setup [worst_slack_of [find_timing_paths -to [get_pins $name/D] -corner slow -path_delay max]]
+        set hold 1e9
+        foreach corner {slow fast} {
+            set hold [expr {min($hold, [worst_slack_of [find_timing_paths -from [get_pins $name/CLK] -corner $corner -path_delay min]])}]
+        }
+        if {$after eq {} || abs($after - $mean) >= abs($before - $mean) || $hold < $::hold_margin \
+            || $setup < min($setup_before, $::useful_skew_target)} {
+            $iterm disconnect
+            $iterm connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $own
+            puts [format "clock trim: %s stays at %.3f ns (own buffer %s ns, setup %.3f, outgoing hold %.3f)" $name $before \
+                [expr {$after eq {} ? "-" : [format %.3f $after]}] $setup $hold]
+            continue
+        }
+        incr trimmed
+        puts [format "clock trim: %s %.3f -> %.3f ns (mean %.3f), setup %.3f -> %.3f ns" $name $before $after $mean $setup_before $setup]
+        if {![loads_of $net]} {
+            set gone [$balance getName]
+            odb::dbInst_destroy $balance
+            odb::dbNet_destroy $net
+            puts "clock trim: $gone left without loads and removed"
+        }
+    }
+    puts "clock trim: round $round, [llength $late] registers over [format %.3f [expr {$mean + $::clock_trim_late}]] ns, $trimmed with a buffer of their own"
+    return $trimmed
+}
+
 # ROUTED TIMING
 # The routing stage's own extraction, read for each corner with sign-off's capacitance factor.
 file copy -force $build/route/$top.spef $build/eco/round0.spef
@@ -300,6 +400,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     estimate_parasitics -global_routing
     read_corner_spefs $build/eco/round[expr {$round - 1}].spef
     repair_design -cap_margin $eco_cap_margin
+    trim_late_clocks $round
     delay_capture_clocks $round
     repair_timing -setup -repair_tns 100 -max_passes $eco_setup_repair_passes
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -177,6 +177,16 @@ dict for {clock limits} [dict get $clock_budget $corner] {
     figure "insertion mean" $register_mean
     figure "insertion max" $greatest
     figure "register skew" [expr {$greatest - $least}]
+    # The latest and earliest registers with the cell that drives their clock pin, for the diagnosis.
+    set order [lsort -real -index 1 [lmap {iterm time} $registers { list $iterm $time }]]
+    foreach {label entries} [list latest [lreverse [lrange $order end-9 end]] earliest [lrange $order 0 9]] {
+        foreach entry $entries {
+            lassign $entry iterm time
+            set driver [lindex [lmap other [[$iterm getNet] getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+            set name [expr {$driver eq {} ? "-" : [[$driver getInst] getName]}]
+            puts [format "  %-8s %7.3f  %s  from %s" $label $time [pin_name $iterm] $name]
+        }
+    }
     if {[dict exists $limits insertion] && $greatest > [dict get $limits insertion]} {
         fail [format "%s: insertion %.3f ns over %.3f" $clock $greatest [dict get $limits insertion]]
     }
