@@ -93,6 +93,18 @@ The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
 
 With the ``qam64`` run the bench has twelve runs, the most that the sign-off command accepts.
 
+* The bench reads its case files from the folder given by ``+cases=DIR/``, by default
+  ``tests/cases/`` as in ``base``. The sign-off of the revision's layout
+  (``signoff/jd_qam64.toml``) runs from the ``base`` checkout, whose ``tests/cases`` holds only
+  the ``base`` cases, so ``eco/signoff_design.py`` writes ``build/qam64/signoff.json`` for it:
+  the copy's ``design.json`` with every RTL, bench, case and model path inside
+  ``build/qam64/src`` and ``+cases=build/qam64/src/tests/cases/`` on each run.
+  ``build/qam64/design.json``, which the flow reads and hashes, names only the sources and stays
+  as it was. ``signoff run signoff/jd_qam64.toml --only lock,design,bench`` on commit 378715b
+  passed ``design`` (14 items) and ``bench`` (16 items, ``bench_slot_cycles`` 62,560) in 86 s.
+  Before the change the same command failed ``workload`` and ``qam64``, which found no
+  ``tests/cases/qam64.*`` in the ``base`` checkout.
+
 Every 64QAM slot of the case ``qam64`` is above 20 dB, so it runs at E = 9 or 10 and uses both
 formats of Q10. The case ``qam64_low`` (in the RTL patch) adds 64QAM slots at E = 8, 6 and 2,
 where F = E and only G keeps two more bits, and reaches J = -1 at E = 2. It is written by
