@@ -397,7 +397,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     remove_fillers
     lassign [snapshot] cells_before nets_before
     global_route -start_incremental
-    estimate_parasitics -global_routing
+    # After a round's reroute and diodes the global routes no longer reach every pin (EST-0026 on hundreds of nets,
+    # then RSZ-0074 on a two-pin net in round 2 of the first run with useful skew, which stopped the stage), and a
+    # new global route of the routed database does not mend them. Later rounds therefore estimate the nets that repair
+    # changes from their placement (Steiner trees with the layers' resistance and capacitance); every other net keeps
+    # the extracted figures of the last round, which are read next.
+    if {$round == 1} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
     read_corner_spefs $build/eco/round[expr {$round - 1}].spef
     repair_design -cap_margin $eco_cap_margin
     trim_late_clocks $round
