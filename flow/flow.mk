@@ -15,7 +15,10 @@ export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 OPENROAD := openroad -no_init -exit
-RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+# The sources are listed when the stamp is written, not when make starts: the 64QAM revision's design description is
+# itself made by this run, and a list read at the start left its sources out of the first stamp, so that the next
+# make saw a changed stamp and synthesised again.
+RTL = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 PIN_ORDER := $(wildcard doc/interface.rst)
 
