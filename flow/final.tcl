@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/eco/final.odb
+read_db $build/size/final.odb
 set block [ord::get_db_block]
 file mkdir $build/final
 

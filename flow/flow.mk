@@ -104,11 +104,12 @@ flow-times:
 FORCE:
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts route final eco
+.PHONY: cts route final eco size
 cts: $(BUILD)/cts/jd_top.odb
 route: $(BUILD)/route/final.odb
 final: $(BUILD)/final/jd_top.gds
 eco: $(BUILD)/eco/final.odb
+size: $(BUILD)/size/final.odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/place/jd_top.odb $(FLOW_COMMON) flow/cts.tcl flow/jd_func.sdc)
@@ -119,8 +120,11 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/jd_top.odb FORCE
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/final.odb FORCE
 	$(call stamp,$(BUILD)/route/final.odb $(FLOW_COMMON) flow/eco.tcl flow/jd_func.sdc)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/final.odb FORCE
-	$(call stamp,$(BUILD)/eco/final.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py)
+$(BUILD)/size/inputs.sha256: $(BUILD)/eco/final.odb FORCE
+	$(call stamp,$(BUILD)/eco/final.odb $(BUILD)/eco/jd_top.spef $(FLOW_COMMON) flow/size.tcl flow/jd_func.sdc)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/size/final.odb FORCE
+	$(call stamp,$(BUILD)/size/final.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py)
 
 $(BUILD)/cts/jd_top.odb: $(BUILD)/cts/inputs.sha256
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -133,3 +137,6 @@ $(BUILD)/final/jd_top.gds: $(BUILD)/final/inputs.sha256
 
 $(BUILD)/eco/final.odb: $(BUILD)/eco/inputs.sha256
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/size/final.odb: $(BUILD)/size/inputs.sha256
+	$(call run,size,$(OPENROAD) flow/size.tcl)

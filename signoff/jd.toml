@@ -7,7 +7,7 @@ variant = "base"
 
 [files]
 synth = "build/$variant/synth/jd_top.v"
-odb = "build/$variant/eco/final.odb"
+odb = "build/$variant/size/final.odb"
 gds = "build/$variant/final/jd_top.gds"
 
 [[mode]]

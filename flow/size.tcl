@@ -1,0 +1,160 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/eco/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $routing_layers
+foreach {layer adjustment} $layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+file mkdir $build/size
+
+# ELECTRICAL TOUCH-UP
+# The ECO's repair_design left buf_1 drivers of single 470 to 480 um wires at 0.30 to 0.34 pF against the cell's
+# 0.30 pF limit, in every round of the first run with useful skew; their nets keep the extracted figures, and
+# repair_design did not take them. Here each driver over its capacitance or slew limit on the extracted wires, at
+# the slow or fast corner, takes the next stronger cell of its kind (sg13g2_buf_1 to sg13g2_buf_2), the cells
+# around it are legalised, and only the nets on changed or moved cells are routed again. A database with nothing
+# over its limits passes through unchanged.
+proc lap {step} {
+    puts "$step: [expr {[clock seconds] - $::started}] s"
+    set ::started [clock seconds]
+}
+set started [clock seconds]
+read_corner_spefs $build/eco/$top.spef
+
+proc violating_drivers {} {
+    set names {}
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -max_slew -violators -corner $corner
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)/(\S+)\s+-?[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> inst pin]} {
+                set iterm [[$::block findInst $inst] findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm isOutputSignal]} { dict set names $inst 1 }
+            }
+        }
+    }
+    dict keys $names
+}
+
+# The next stronger cell of the same kind: the same name up to the drive number, the smallest larger number.
+proc stronger {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} { return {} }
+    set best {}
+    foreach cell [get_lib_cells $stem*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other] || $other <= $drive} continue
+        if {[llength [lmap pattern $::synth_dont_use { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+        if {$best eq {} || $other < [lindex $best 1]} { set best [list $name $other] }
+    }
+    lindex $best 0
+}
+
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+set drivers [violating_drivers]
+set figures [open $build/size/size.txt w]
+puts $figures "drivers_over_limits [llength $drivers]"
+if {![llength $drivers]} {
+    close $figures
+    file copy -force $build/eco/final.odb $build/size/final.odb
+    file copy -force $build/eco/$top.spef $build/size/$top.spef
+    puts "electrical touch-up: nothing over its limits, the ECO's database passes through"
+    exit
+}
+
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
+set resized 0
+foreach name $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set next [stronger $master]
+    if {$next eq {}} { puts "electrical touch-up: $name ($master) has no stronger cell of its kind" ; continue }
+    replace_cell $name $next
+    puts "electrical touch-up: $name $master -> $next"
+    incr resized
+}
+detailed_placement
+check_placement
+set after [snapshot]
+
+# Wires of every net on a cell that was resized or moved are taken out and routed again.
+set touched {}
+dict for {name now} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $build/size/congestion.rpt
+filler_placement $fill_cells
+check_placement
+lap "resize and legalise ($resized cells, [dict size $touched] nets)"
+
+set route_args [list -droute_end_iter $route_end_iteration -verbose 1 -output_drc $build/size/drc.rpt]
+detailed_route {*}$route_args
+lap "detailed route"
+for {set pass 0} {[check_antennas -report_file $build/size/antennas.txt] && $pass < $eco_antenna_passes} {incr pass} {
+    remove_fillers
+    set before [snapshot]
+    repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+    set after [snapshot]
+    dict for {name now} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+        }
+    }
+    filler_placement $fill_cells
+    check_placement
+    detailed_route {*}$route_args
+    lap "antenna pass [expr {$pass + 1}]"
+}
+set antenna_nets [check_antennas -report_file $build/size/antennas.txt]
+set markers [regexp -all -line {^\s*violation type:} [read [open $build/size/drc.rpt]]]
+global_connect
+foreach net [dict keys $supply_pins] {
+    if {![check_power_grid -net $net]} { utl::error FLW 86 "the $net grid leaves instances unconnected" }
+}
+write_db $build/size/final.odb
+puts $figures "cells_resized $resized\nnets_rerouted [dict size $touched]\nantenna_violating_nets $antenna_nets\nrouter_drc $markers"
+
+# The result is extracted in a session of its own, as in the ECO.
+set script $build/size/extract.tcl
+set file [open $script w]
+puts $file "read_db $build/size/final.odb"
+puts $file "foreach {layer ohms} {$via_resistance} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file $rcx_rules"
+puts $file "write_spef $build/size/$top.spef"
+close $file
+exec openroad -no_init -exit -threads $threads $script >@ stdout 2>@ stderr
+if {![file exists $build/size/$top.spef]} { utl::error FLW 87 "extraction wrote no $build/size/$top.spef" }
+read_corner_spefs $build/size/$top.spef
+foreach corner {slow fast} {
+    puts $figures "setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
+    puts $figures "hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
+}
+puts $figures "drivers_over_limits_after [llength [violating_drivers]]"
+close $figures
+puts [read [open $build/size/size.txt]]
+if {$antenna_nets || $markers} { utl::error FLW 88 "the touch-up leaves $antenna_nets antenna nets and $markers router violations" }
+lap "extraction"
