@@ -20,8 +20,12 @@ words as ``base`` on every run of the base's testbench (``runs/qam64_regression.
 Views
 =====
 
-The Makefile's hand-off target builds the views below for each revision. None of them has been
-built yet.
+``make views VARIANT=<revision>`` builds the views below from the final database, after the flow
+and its electrical touch-up (``flow/views.tcl``). Each timing model is written in a session with
+only its own corner loaded, and without the block's assumed port driver. None of them is
+committed. The script wrote all of them for the three corners on a trial database of the base
+(the ECO trials on the routed s13, ``runs/s13_signoff.rst``); the views of the signed-off
+databases are built by the same target.
 
 .. list-table::
    :header-rows: 1
@@ -31,26 +35,27 @@ built yet.
      - file
      - note
    * - layout
-     - ``build/<revision>/final/jd_top.gds``
-     -
+     - ``build/<revision>/views/jd_top.gds``
+     - the streamed GDS of the final stage
    * - abstract
-     - ``build/<revision>/final/jd_top.lef``
+     - ``build/<revision>/views/jd_top.lef``
      - pins, supply pins and obstructions
    * - timing model
-     - ``build/<revision>/final/jd_top_<corner>.lib``
+     - ``build/<revision>/views/jd_top_<corner>.lib``
      - one file per corner, each written with only its own corner loaded
    * - netlist
-     - ``build/<revision>/final/jd_top.v``
-     - final netlist with scan
+     - ``build/<revision>/views/jd_top.v``
+     - final netlist with scan, fill cells left out
    * - parasitics
-     - ``build/<revision>/final/jd_top_<corner>.spef``
-     - maximum RC at slow, nominal at typical, minimum RC at fast
+     - ``build/<revision>/views/jd_top_<corner>.spef``
+     - the final extraction with sign-off's capacitance factor of the corner (1.12 slow, 1.0
+       typical, 0.88 fast)
    * - constraints
-     - ``flow/jd_func.sdc``, ``flow/jd_shift.sdc``
+     - ``build/<revision>/views/jd_top_func.sdc``, ``jd_top_shift.sdc``
      - the block's own constraints for the functional and shift modes
 
-``<revision>`` is ``base`` or ``qam64``, and ``<corner>`` is slow_1p08V_125C, typ_1p20V_25C or
-fast_1p32V_m40C.
+``<revision>`` is ``base`` or ``qam64``, and ``<corner>`` is ``slow`` (slow_1p08V_125C),
+``typical`` (typ_1p20V_25C) or ``fast`` (fast_1p32V_m40C).
 
 
 Pins and routing
