@@ -66,5 +66,12 @@ nothing in it overflows. The real global route of the flow's route stage had 0 o
 and after its repair as well (Metal2 59.4%, Metal3 61.9%, Metal4 21.7%, Metal5 27.5% of the
 capacity in use).
 
-Detailed routing, the ECO, GDS and the sign-off command had not run when this record was
-written.
+Detailed routing
+----------------
+
+The detailed route took 5,844 s at four threads (route stage 9,148 s) and ended with 0 router
+violations and 39 antenna nets for the ECO (317 diodes). The routing stage's extraction reads
+setup -0.087 ns (TNS -0.231 ns) and hold +0.002 / +0.009 ns at slow and fast, against -0.351 ns
+for the base of the same flow (s14). ``make eco VARIANT=qam64 THREADS=4`` (ECO of commit
+806d845) was started on it; the ECO, the electrical touch-up, GDS and the sign-off command had
+not finished when this record was written.
