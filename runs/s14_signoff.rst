@@ -1,0 +1,117 @@
+Run s14: the ECO with clock trim and useful skew
+================================================
+
+Run s14 starts from an empty ``build/`` on a clean checkout of commit 475e4d0 with
+``make route VARIANT=base THREADS=10``, whose synthesis, floorplan, grid, placement, clock tree
+and routing scripts are those of s13 (aa632b7). ``make signoff VARIANT=base THREADS=10
+SIGNOFF_ARGS=--record`` then ran in the same folder on later commits, which change only the ECO
+stage, its own checks and documents: the stage stamps of synthesis to routing held the same input
+checksums, so those stages were not run again, and the ECO, GDS, sign-off command and own checks
+ran on the later commit named below. Ten threads a stage, beside other runs on the machine.
+
+Up to routing
+-------------
+
+The placed database is byte for byte that of s13. The clock tree gives the same figures; the
+detailed route differs a little (22,728 against 22,649 violations after its first pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - WNS (ns)
+     - TNS (ns)
+     - hold slow / fast (ns)
+   * - synthesis (76,564 cells without buffers, 6,537 flip-flops)
+     - 184
+     -
+     -
+     -
+   * - floorplan, power grid
+     - 31, 5
+     -
+     -
+     -
+   * - placement: global 416, repair_design 676, setup repair 413, detailed 122
+     - 1,677
+     - -0.519
+     - -1.6
+     - -0.636 / -0.264
+   * - clock tree: tree 88, balance 165, macro clocks 74, repair_design 108, setup repair 450
+     - 949
+     - -0.679
+     - -2.4
+     - +0.067 / +0.051
+   * - global route: pin access 302, route 155, repair 81 + 575, route again 243; before / after repair
+     - 1,356
+     - -0.850 / -0.625
+     - -111.0 / -10.9
+     - -0.255 / -0.380 before, +0.069 / -0.030 after
+   * - detailed route (0 router violations, 41 antenna nets for the ECO, 363 diodes), write 173, extraction 165
+     - 2,207 (stage 4,005)
+     - -0.351
+     - -1.5
+     - -0.039 / +0.020
+
+Routed, the worst paths are those of s13: ``u_sequencer.record_column[28]`` to
+``bank_write_data[53]`` and ``[49]`` (-0.35 and -0.32 ns), a lane 1 initial value, and the lane
+3 multiplier (-0.16 ns).
+
+The ECO
+-------
+
+The first ``make signoff`` on the routed database ran the ECO of commit 3c9b98c. Its round 1
+repeated what the later run below shows, and its round 2 stopped at its start with RSZ-0074 (a
+two-pin net whose global route reached one pin) after 3,962 s. Commit 806d845 estimates the
+nets that later rounds repair from placement. The second ``make signoff`` (commit 806d845 for
+the ECO) ran the stage again from the routed database, with ten threads. Its make process was
+stopped during the stage, so that the stage chain could gain the electrical touch-up (commit
+6139dc3) without running the ECO again; the ECO's own process ran to its end, so the stage has no
+``time.txt``, and its time is the sum of its steps, 5,906 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - what it did
+   * - routed timing
+     - 84
+     - the routing stage's extraction: -0.351 ns, TNS -1.476 ns, hold -0.039 / +0.020 ns,
+       10 drivers over their capacitance limit, 41 antenna nets
+   * - round 1 repair
+     - 186
+     - 18 buffers for 18 capacitance and 5 fanout misses; clock trim of 5 registers (28 later
+       than 1.954 ns); useful skew with 77 buffers at 50 registers; setup repair; 14 hold buffers
+   * - round 1 reroute and antennas
+     - 675 + 807 + 678 + 823
+     - 4,333 nets rerouted with 0 violations; three antenna passes (48, 1 and 1 nets before them)
+   * - round 1 extraction
+     - 293
+     - setup -0.128 ns (TNS -0.308 ns, ``record_column[28]`` to ``bank_address[33]``, a weak
+       gate on a net that the reroute made longer), hold +0.080 / +0.027 ns, 5 capacitance misses
+   * - round 2 repair
+     - 170
+     - 8 buffers for 8 capacitance and 7 fanout misses; no trim; useful skew with 23 buffers at
+       20 registers; 5 hold buffers
+   * - round 2 reroute and antennas
+     - 986 + 854
+     - 1,302 nets rerouted; one antenna pass (1 net before it)
+   * - round 2 extraction
+     - 349
+     - setup +0.052 ns, TNS 0, hold +0.126 / +0.025 ns, 0 antenna nets, 0 router violations,
+       6 drivers over their capacitance limit; round 2 kept
+
+Electrical touch-up, GDS
+------------------------
+
+``make signoff`` on commit 584733c (the same ECO script as 806d845) found the ECO's database
+up to date and ran the new stage (``flow/size.tcl``) in 1,128 s: the six buf_1 drivers over their
+0.30 pF limit (``place51454``, ``place51477``, ``place51481``, ``place51484``, ``place51452``,
+``place51482``) became sg13g2_buf_2, legalisation moved the cells beside them, 16 nets were
+routed again (detailed route 694 s) with 0 antenna nets and 0 router violations, and the
+extraction reads setup +0.054 ns, hold +0.128 / +0.027 ns, setup at fast +2.836 ns, and no
+driver over its slew or capacitance limits. The final stage streamed the GDS in 73 s and
+found every via layer and master of the database in it. ``runs/pictures/s14_routed.png`` is its
+picture.
