@@ -88,10 +88,11 @@ views: final
 # The whole flow from a clean checkout to GDS, the sign-off command on it, and the own checks.
 # SIGNOFF_ARGS=--record adds the run's row to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-# The own checks run beside the sign-off command, since the strict antenna deck alone takes most of an hour.
+# The own checks run beside the sign-off command, since the strict antenna deck alone takes most of an hour. Each
+# runs even when another fails (s14 stopped at the four-state run and left the other five unrun).
 signoff: final power-sources
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(VARIANT) & run=$$!; \
-	$(MAKE) own-checks THREADS=2; checks=$$?; wait $$run; exit $$(( $$? | checks ))
+	$(MAKE) -k own-checks THREADS=2; checks=$$?; wait $$run; exit $$(( $$? | checks ))
 
 clean:
 	rm -rf build/*
