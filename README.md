@@ -8,15 +8,14 @@ diagonal of the inverse for the MMSE bias and SINR, and sends 5-bit max-log LLRs
 16QAM in the `base` revision, 64QAM added in `qam64`) to the HARQ soft buffer. It is one flat block (`jd_top`) on IHP
 SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 
-![Routed base revision (run s05)](runs/pictures/s05_layout.png)
+![Routed base revision (run s14)](runs/pictures/s14_routed.png)
 
-The picture is the routed database of run s05 with wires hidden: factor banks in the north
-row, the matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the
-south-east, and the macro-free corridor between them with the `ce_` and `llr_` pins on the
-south edge. `runs/pictures/s05_routed.png` shows the wiring, `runs/pictures/s10_routed.png` the
-routed run s10 after its ECO, with rows in both facing pin channels, and
-`runs/pictures/s13_routed.png` the routed run s13 of the present RTL before its ECO, with rows in
-the matched-filter pair's channel only (written by `save_image` as in `flow/final.tcl`).
+The picture is the routed database of run s14 after its ECO and electrical touch-up (written by
+`save_image` in `flow/final.tcl`): factor banks in the north row, the matched-filter pair with
+`u_inv` in the south-west, the LLR pair with `u_piv` in the south-east, and the macro-free
+corridor between them with the `ce_` and `llr_` pins on the south edge. Earlier pictures are in
+`runs/pictures/` (s05, s10, s13), with the 64QAM revision's congestion map of run q02
+(`runs/pictures/q02_congestion.png`).
 
 The RTL was frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
 or a failing test. Since the freeze, commit eeaca08 rebuilt the vector buffer's selects as kept
