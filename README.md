@@ -31,49 +31,51 @@ copy of the tree. The base stays as it is and builds without it.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`, table in
-`runs/README.rst`), as recorded up to commit f76f7c3. No run has reached SIGNOFF PASS, and
-neither revision is signed off. The latest whole sign-off run was made on the routed GDS of run
-s08b (RTL eeaca08, flow b6ab09e; `runs/s08b_signoff.rst`). Run s10 took the RTL of 4e398b6
-through `make signoff` from a clean checkout up to routing and its ECO and sign-off checks by
-stage (`runs/s10_signoff.rst`). Run s12 (flow 322bf0b) was stopped in global routing
-(`runs/s12_channels.rst`). Run s13 (commit aa632b7) is the present RTL and flow; it ended in its
-ECO stage with the session (`runs/s13_signoff.rst`). Bench, coverage and mutant figures are from
-the present RTL (4347e90) in the clean-checkout CI run of commit f2a9f2b.
+`runs/README.rst`), as recorded up to commit 426e7de. Run s14 is the first chain from an empty
+`build/` to the sign-off command on the present RTL (4347e90): `make route` on commit 475e4d0,
+then `make signoff SIGNOFF_ARGS=--record` on the same folder with the ECO of commit 806d845 and
+the electrical touch-up of commit 6139dc3 (the stages up to routing kept their input checksums
+and were not run again; `runs/s14_signoff.rst`). Its sign-off command was still running when
+this table was written: the checks listed as passed below had passed, the rest had not reported.
+No run has reached SIGNOFF PASS yet, and neither revision is signed off. Bench, coverage and
+mutant figures are from the present RTL in the clean-checkout CI run of commit f2a9f2b.
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
-| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | present RTL and flow, routed before the ECO (flow's extraction): -0.313 ns, TNS -1.1 ns, 5 endpoints (s13); s10 after its ECO, sign-off timing check: -1.293 ns; s08b whole run: -0.744 ns, TNS -54.5 ns | s13, s10, s08b |
-| placed WNS within 5% of the period | >= -0.41 ns | present RTL and flow: -0.519 ns placed, -0.679 ns after the tree (s13); s10: -0.326 and -0.410; s12 with logic taken out of the pin channels: -0.750 and -1.020 | s13, s10, s12 |
-| hold, slow and fast corners | >= 0 | sign-off: passes at every corner in both modes on s10 (flow's extraction +0.141 slow, +0.043 fast); s08b +0.184 slow, +0.100 typ, +0.021 fast | s10, s08b |
-| slew, capacitance, fanout limits | none over | s10: 0 over slew, 11 drivers over 300 fF at slow (worst 368.9 fF); s08b: 1 pin over slew (u_mf0 B_WEN 0.677 ns) and 4 drivers over 300 fF | s10, s08b |
-| utilization of the final netlist | 53% at the start | placed netlist 48.2% of the free area (52.0% with the planned 8% for 64QAM) | s10 |
-| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s08b |
-| routing | no overflow, no DRC | s08b: 0 overflow, 0 router violations, 0 antenna nets; s10: 0 overflow, 0 router violations, 4 antenna nets after the ECO (fails) | s08b, s10 |
-| DRC / LVS | clean | DRC pass over 862 KLayout rules; LVS clean (232,011 instances, 106,605 nets) | s08b |
-| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required (nothing above Metal5 on signals, TopMetal1 on supplies) | s08b |
-| scan | full scan, 8 chains, none mixing clocks | 6,428 scan flops, 7 chains on clk_jd, 1 on clk_ring | s10 |
-| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 77,331 without buffers at LANES = 4; by unit in the specification | s10 |
-| static IR drop | within 3% per rail | 0.117% VSS (1.41 mV), 0.124% VDD (1.49 mV), fed at the 672 points a net where the chip's TopMetal2 straps land | s08b |
-| power (workload) | none stated | 94.85 mW at typical | s08b |
-| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | after the tree in s13: 1.946 ns, 0.301 ns, 0.460 to 0.507 ns (fast: 0.854 ns, 0.138 ns, 0.201 to 0.239 ns); routed s08b: 2.73 ns, 0.54 ns, 0.66 to 0.77 ns | s13, s08b |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass: 2 gates at 200.8, none on an SRAM net | s08b |
-| gate-level simulation | every bench run | passes on the synthesised and final netlists | s08b |
-| crossings, equivalence, structure | pass | pass on s10 (after renaming three clock nets that clashed with cell names) and on s08b; pass on a placed layout of the present RTL | s10, s08b, rtl names |
-| check against the RTL (`rtl`) | pass | fails on s10 (1,705 of 6,400 next states, register names); passes on a placed layout of the present RTL (772 multiplier points on random runs) | s10, rtl names |
-| coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | CI f2a9f2b |
+| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` passes every item, both modes, three corners; flow's extraction after the ECO +0.052 ns, after the touch-up +0.054 ns (routed before the ECO -0.351 ns) | s14 |
+| placed WNS within 5% of the period | >= -0.41 ns | -0.519 ns placed, -0.679 ns after the tree (s13 and s14, the same placed database) | s14 |
+| hold, slow and fast corners | >= 0 | sign-off `slack` passes; flow's extraction +0.128 ns slow, +0.027 ns fast | s14 |
+| slew, capacitance, fanout limits | none over | sign-off `electrical` passes (19 of 19); the touch-up took six buf_1 drivers over 0.30 pF to buf_2 | s14 |
+| utilization of the final netlist | 53% at the start | 48.57% of the free area for the netlist's cells on the final database (58.12% with the buffers that the flow added) | s14 |
+| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s14 |
+| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets after the ECO and the touch-up; sign-off `antenna` passes | s14 |
+| DRC / LVS | clean | s14 not yet reported; s08b: DRC pass over 862 KLayout rules, LVS clean | s08b |
+| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required | s08b |
+| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 904 or 905 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s14 |
+| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 76,564 without buffers at LANES = 4 (synthesis of s14); sign-off `size` passes | s14 |
+| static IR drop | within 3% per rail | s14 not yet reported; s08b: 0.117% VSS, 0.124% VDD at the 672 feed points a net | s08b |
+| power (workload) | none stated | sign-off `power` passes on s14 (figure in the record) | s14 |
+| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | after the tree 1.946 ns, 0.301 ns, 0.460 to 0.507 ns; routed s13 before its ECO 2.351 ns and 0.701 ns (two registers behind one balance buffer); s14 after the ECO not yet measured | s14, s13 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | s14 running; s08b: pass | s08b |
+| four-state runs | no unknown at the outputs after reset | final netlist of s14 passes (2,020 cycles, 0 unknown samples); the RTL run does not compile in Icarus since the arrays were packed (`signoff/pending`) | s14 |
+| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` on s14 | s14 |
+| check against the RTL (`rtl`) | pass | s14 not yet reported; passes on a placed layout of the present RTL | rtl names |
+| pin order | interface specification | `make check-pins` passes on s14 (141 pins, 85 south, 56 west) | s14 |
+| coverage | 90% of lines and branches | 99.9% lines, 99.6% branches; sign-off `coverage` passes on s14 | CI f2a9f2b, s14 |
 | mutants | 85% of all, 70% in control | 28 of 30, 15 of 20; 7 survivors, 6 proved equivalent on the RTL of 4e398b6 (`make mutant-proofs`) | CI f2a9f2b |
 
 ### 64QAM revision
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles | `make qam64-bench` (commit 05ebd9a) |
+| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; the layout's sign-off configuration, run from the base checkout, passes `design` and `bench` (16 items) | `make qam64-bench` (05ebd9a), 378715b |
 | LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points) | `runs/qam64_regression.rst` (05ebd9a) |
 | pins, macros and outline | as `base` | `check_pins` and `check_macros_frozen` pass against the base's grid database (143 pins, 10 macros) | q01 |
-| cells | about 8% over `base` | 84,306 without buffers (77,331 base of the same RTL and flow) | q01 |
-| utilization at the start | 53% | 51.5% of the free area | q01 |
-| setup at slow corner | WNS >= 0 | placed -1.281 ns, after the tree -1.095 ns, every worst path inside `u_demapper` (`low` to `metric_amplitude`), with the patch of 251d0f6; the patch of 3ad220b shortens the metric stage (demapper placed alone: -1.50 to -0.21 ns), not yet laid out | q01, `eco/README.rst` |
+| cells | about 8% over `base` | 80,489 without buffers (base 76,564 of the same RTL and flow, +5.1%) | q02 |
+| utilization at the start | 53% | 50.23% of the free area | q02 |
+| setup at slow corner | WNS >= 0 | placed -0.234 ns, after the tree -0.182 ns, after repair at global route -0.449 ns, routed -0.087 ns (TNS -0.231 ns) before the ECO; hold +0.002 / +0.009 ns | q02 |
+| routing | no overflow | 0 overflow at global route; 0 router violations, 39 antenna nets for the ECO | q02 |
 
 ## What is closed and what is open
 
@@ -90,14 +92,16 @@ Closed:
   checked exactly. Coverage and mutants run in CI. Six of the seven surviving mutants are
   proved equivalent by `make mutant-proofs` (`runs/mutant_proofs.rst`).
 - Constraints by mode (`flow/jd_func.sdc`, `flow/jd_shift.sdc`) and the flow from synthesis
-  to GDS: floorplan with rows brought to 10 um of the matched-filter pair's facing pin edges, power grid,
-  placement with setup repair on wire estimates fitted to the routed extraction, clock tree
-  with the SRAM clocks taken ahead of the registers, cloned array gates and balanced branches,
-  global routing with repair of slew, capacitance, setup and hold, detailed routing, an ECO
-  round on the extracted routed database (repair judged on extracted wires, changed nets on
-  their global routes; diodes; rerouting of the touched nets), and GDS through KLayout with a
-  check of the stream against the database. The flow's extraction reads sign-off's setup slack
-  to the picosecond (s05, s08b).
+  to GDS: floorplan, power grid, placement with setup repair, clock tree with the SRAM clocks
+  ahead of the registers, cloned array gates and balanced branches, global routing with repair,
+  detailed routing, the ECO on the extracted routed database (clock trim of late registers below
+  balance buffers, useful skew at capture registers that the tree clocks early, repair of
+  capacitance, setup and hold, rerouting of the touched nets, antenna passes, extraction, up to
+  two rounds), the electrical touch-up (`flow/size.tcl`) and GDS through KLayout with a check of
+  the stream against the database.
+- Run s14 of the base: setup, hold, electrical, clocks, equivalence, crossings, structure,
+  placement, grid, macros, antenna, power and the constraint checks pass at sign-off (list in
+  the table above), as do scan shift, utilization and the pin order.
 - Own checks (`make own-checks`): scan shift through every chain, a four-state Icarus run,
   utilization by the specification's definition, the pin order against the interface
   specification, the strict antenna deck on SRAM nets (`make sram-antennas`) and the clock
@@ -109,39 +113,31 @@ Closed:
   the enable clear (`make regression-compare`, seen to fail on one changed bit) and its
   sequential equivalence proof (`make seq-equiv`), the revision's flow start on the base's grid
   database with pin and macro comparisons (`make check-pins`, `make check-macros`) and its
-  sign-off configuration (`signoff/jd_qam64.toml`). Review rows M1 to M11.
+  sign-off configuration (`signoff/jd_qam64.toml`, with `build/qam64/signoff.json` naming the
+  patched bench, cases and model). Review rows M1 to M11. Run q02 routed the revision.
 - Register names kept through synthesis, so that the check against the RTL proves every
   register (`runs/rtl_names.rst`).
+- Hand-off views: `make views` writes GDS, abstract LEF, netlist, SPEF and Liberty for the slow,
+  typical and fast corners (one corner a session) and the SDC of both modes; written for a trial
+  database of the base.
 
 Open:
-- No run has reached SIGNOFF PASS, and no clean `make signoff` has run to its end (s13 ended
-  in its ECO stage). Neither
-  revision is signed off, and release 1.0 is not tagged.
-- Setup at the slow corner. Sign-off reads -0.744 ns on s08b and -1.293 ns on s10 after its
-  ECO (one detour net in the east pin channel). Run s13 of the present RTL and flow, with no
-  rows in that channel, routed at -0.313 ns over five endpoints (`u_sequencer.record_column` to
-  `bank_write_data`, and one multiplier of lane 3) before its ECO, which did not finish.
-- Hold at the slow corner misses by 0.024 ns on one endpoint of the routed s13, before its ECO.
-- The ECO of s10 left 4 antenna nets after its one antenna pass, and 11 drivers over 300 fF.
-  The ECO now keeps 15% capacitance margin and allows two rounds and three antenna passes. In
-  s13 its first round repaired 18 capacitance misses and hold, and its first antenna pass left
-  5 of 43 pin violations; the run ended in the second pass, so no extracted ECO figure exists.
-- The `rtl` check passes on a placed layout of the present RTL, not yet on a routed one. The
-  tree stage's new net names have not reached a final netlist.
-- The clock tree misses the skew budget: after the tree in s13 the register skew is 0.301 ns
-  against 0.25 at the slow corner, with insertion 1.946 ns within its 2.2 ns. No routed tree of
-  the present stage has been measured (routed s08b: 2.73 ns and 0.54 ns).
-- Slew and capacitance at the write enable of `u_mf0` port B (s08b, `signoff/pending`).
-- The ECO's reroute and its antenna pass each cost a full router pass (806 s and 773 s on s10
-  with 12 threads).
-- The hand-off views (`make views`) are written by `flow/views.tcl`; only the slow corner was
-  written (s05), and none for `qam64`.
-- The 64QAM revision: its RTL, testbench, regression comparison and proof pass, but its
-  demapper missed setup by 1.1 to 1.3 ns at placement and after the tree (q01), the shorter
-  metric stage of commit 3ad220b has not been laid out, and no layout of the revision has been
-  routed. The patched model still misses the numerics limits on three random
-  high-SNR slots (review row M8). Coverage, mutants and gate-level simulation were not run on
-  the revision, and the regression comparison has not run on final netlists of both.
+- The sign-off command of s14 had not reported its layout decks (DRC, LVS, IR), the check
+  against the RTL, gate-level simulation, mutants, goals and record when this was written.
+  Neither revision is signed off, and release 1.0 is not tagged.
+- The clock tree misses the skew budget: 0.301 ns after the tree at slow (0.25 allowed); on the
+  routed s13 the spread from the bias gate's branch to region 3 stays about 0.32 ns after clock
+  trim. The ECO's useful skew put 100 buffers in front of the clock pins of at most 70 registers on
+  purpose; the clock budget counts those registers apart.
+- The four-state run of the RTL does not compile in Icarus Verilog 13 since the register arrays
+  were packed (three expressions in `rtl/jd_sequencer.v`, `signoff/pending`).
+- The ECO needs two rounds, and each round up to three antenna passes, each a full detailed
+  route (675 to 986 s for the reroute, 678 to 854 s per antenna pass at ten threads in s14); the
+  touch-up costs one more (694 s). The chain to GDS took 13,958 s (3.9 hours) of stage time in s14, beside other runs.
+- The 64QAM revision: routed at -0.087 ns (q02), its ECO was started; no GDS, sign-off run,
+  views or gate-level comparison on final netlists yet. The patched model still misses the
+  numerics limits on three random high-SNR slots (review row M8). Coverage, mutants and
+  gate-level simulation were not run on the revision.
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
   undecided.
 - The bench did not tell apart a faulty saturation flag of the scaling write-back at one
@@ -165,7 +161,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
 `make power-sources`. A clean checkout took 15 minutes (commit f2a9f2b, beside other runs).
 
-Other targets: `make synth floorplan pdn place trial-route cts route eco final`, `make views`,
+Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
 `make signoff` (the flow to GDS, the whole sign-off command and the own checks beside it;
 hours; `SIGNOFF_ARGS=--record` adds the run's row to `runs/signoff.csv`),
