@@ -37,6 +37,9 @@ fail() {
 
 mkdir -p "$work" "$(dirname "$result")"
 rm -f "$result"
+# KLayout takes a relative report path from the GDS's folder (run s14 lost its report so), so paths are made absolute.
+work=$(cd "$work" && pwd)
+[[ $gds = /* ]] || gds=$PWD/$gds
 
 # INPUTS
 for tool in klayout python3 sed timeout; do
