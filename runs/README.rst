@@ -189,3 +189,23 @@ thread count and stage times.
      - 0 router violations, 40 antenna nets for the ECO; DRC and LVS not run
      - 6,537 flip-flops
      - s13_signoff.rst
+   * - s14
+     - 4347e90 / 475e4d0 to routing, 806d845 ECO, 6139dc3 touch-up
+     - ``make route`` from an empty build, then ``make signoff SIGNOFF_ARGS=--record`` in the same folder
+     - -0.519 placed; -0.679 after the tree; -0.625 after repair at global route; -0.351 routed; +0.052 after the ECO; +0.054 after the touch-up; sign-off slack passes
+     - -1.6; -2.4; -10.9; -1.5; 0; 0
+     - +0.128 / +0.027 after the touch-up; sign-off passes
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off LVS, routing and antenna pass
+     - 48.57% netlist utilization on the final database
+     - s14_signoff.rst
+   * - q02
+     - 4347e90 + patch with 3ad220b / e77086b
+     - 64QAM revision: ``make route VARIANT=qam64`` from an empty build; ECO started
+     - -0.234 placed; -0.182 after the tree; -0.449 after repair at global route; -0.087 routed
+     - -0.24; -0.24; -9.6; -0.2
+     - +0.002 / +0.009 routed
+     - 0
+     - 0 router violations, 39 antenna nets for the ECO
+     - 50.23% netlist utilization at the start
+     - q02_qam64_layout.rst

@@ -115,3 +115,54 @@ extraction reads setup +0.054 ns, hold +0.128 / +0.027 ns, setup at fast +2.836 
 driver over its slew or capacitance limits. The final stage streamed the GDS in 73 s and
 found every via layer and master of the database in it. ``runs/pictures/s14_routed.png`` is its
 picture.
+
+Sign-off command
+----------------
+
+``signoff run signoff/jd.toml -D variant=base -j 10 --record`` (from ``make signoff``), with the
+own checks beside it at two threads. Times are from the start of the run.
+
+.. code-block:: text
+
+   PASS  lock 2/2, design 14/14, bench 15/15 (55 s), size 2/2, structure 6/6, placement 3/3,
+         antenna 1/1, coverage 3/3, crossings 7/7, grid 7/7, equiv 6/6 (395 s), macros 11/11,
+         parasitics 3/3, electrical 19/19 (466 s), slack 39/39 (472 s), corners 12/12,
+         exceptions 3/3, clocks 16/16, constrained 19/19, sdc 23/23 (765 s), power 4/4 (1,340 s),
+         routing 6/6 (1,785 s), gatesim 22/22, mutants 2/2 (1,955 s), lvs 11/11 (2,012 s),
+         ir 2/2 (2,221 s), rtl 7/7 (2,621 s)
+   N/A   rebuilt (no view listed), frozen (nothing frozen in the base)
+   note: rtl: not a full proof: 774 of 21737 compare points rest on 20000 random cycles
+   note: lvs: the kit's SRAMs are black boxes
+
+Static IR drop at the 672 feed points a net: VDD 0.15% (1.81 mV), VSS 0.16% (1.96 mV), at the
+total power of 0.109 W that the drop analysis used. The mutant check passed its bars
+with seven survivors: 17, 28, 90, 92, 94, 99 and 108. ``make mutant-proofs`` on the present RTL
+passed all 15 proofs (the survivors 17, 28, 92, 99 and 108 are the former 17, 31, 92, 101 and
+111 of the RTL of 4e398b6); 90 is the undecided ``input_diagonal`` case, and 94 (bit 2 of the
+``p_stream_pattern`` update when ``block`` is 0, stuck at 0) is new and has neither a proof nor a
+killing test.
+
+Own checks
+----------
+
+* ``four-state``: the final netlist passes (2,020 clk_jd cycles, a K = 1 slot, 44 LLR words, 0
+  unknown samples). The RTL run fails: Icarus Verilog 13 does not elaborate
+  ``bank_index[b][3:0]`` and ``inner_lane[l][3:0]`` (``rtl/jd_sequencer.v`` lines 1150, 1152 and
+  1310), a variable index followed by a part-select of the packed two-dimensional arrays of commit
+  4347e90. Make stopped the own checks there; the other five were run by hand on the same
+  database (``make -k scan-shift check-utilization check-pins sram-antennas clock-budget``), and
+  ``make signoff`` now runs all of them with ``-k``.
+* ``scan-shift``: PASS, 8 chains (7 of 904 or 905 flops on clk_jd, 205 on clk_ring), 0
+  mismatches, Verilator 165 s.
+* ``check-utilization``: PASS, the netlist's 83,971 cells take 48.57% of the free area (58.12%
+  with the 18,813 buffers that the flow added).
+* ``check-pins``: PASS, 141 pins (85 south, 56 west) in the order of the interface specification.
+* ``clock-budget``: FAIL at slow and fast on skew. Slow: insertion 1.641 to 1.996 ns (mean 1.802,
+  within 2.2), skew 0.355 ns against 0.25, SRAM advance 0.472 to 0.631 ns (within 0.35 to 0.65),
+  68 registers delayed on purpose by the ECO with the latest at 2.308 ns (allowed 2.8). The
+  latest tree register is ``u_sequencer.mf0_data[19]`` behind its clock-trim buffer (1.996 ns),
+  then the leaf ``clkbuf_leaf_36`` of region 0 (1.964 ns); the earliest are the bias gate's
+  leaves (1.641 ns). Fast: insertion 0.738 to 0.982 ns, skew 0.244 ns against 0.15.
+* ``sram-antennas``: the strict deck ran 34 minutes and failed on saving its report, because
+  KLayout took the relative report path from the GDS's folder. Commit 5e98469 makes the paths
+  absolute; the check was run again on the same GDS.
