@@ -63,7 +63,7 @@ mutant figures are from the present RTL in the clean-checkout CI run of commit f
 | check against the RTL (`rtl`) | pass | s14 not yet reported; passes on a placed layout of the present RTL | rtl names |
 | pin order | interface specification | `make check-pins` passes on s14 (141 pins, 85 south, 56 west) | s14 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.6% branches; sign-off `coverage` passes on s14 | CI f2a9f2b, s14 |
-| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20; 7 survivors, 6 proved equivalent on the RTL of 4e398b6 (`make mutant-proofs`) | CI f2a9f2b |
+| mutants | 85% of all, 70% in control | sign-off `mutants` passes on s14 with 7 survivors; 5 proved equivalent by `make mutant-proofs` (15 of 15 proofs on the present RTL), 90 undecided, 94 open (`signoff/pending`) | s14 |
 
 ### 64QAM revision
 
