@@ -119,6 +119,12 @@ picture.
 Sign-off command
 ----------------
 
+Verdict: SIGNOFF PASS for ``jd-base``, at 11:52 after 4,814 s for its longest check (DRC). The
+figures line of the run: bench_slot_cycles 62,560, synth_cells 159,604 (with buffers),
+cell_area_um2 1,374,680, wire_length_um 5,730,020, power_mw 109.44, setup_slack_ns +0.054,
+hold_slack_ns +0.027, timed_endpoints 29,356, 18 exceptions over 2,486 endpoints. Its row is in
+``runs/signoff.csv``. ``make signoff`` itself ended with exit status 2, from the own checks below.
+
 ``signoff run signoff/jd.toml -D variant=base -j 10 --record`` (from ``make signoff``), with the
 own checks beside it at two threads. Times are from the start of the run.
 
@@ -130,7 +136,10 @@ own checks beside it at two threads. Times are from the start of the run.
          exceptions 3/3, clocks 16/16, constrained 19/19, sdc 23/23 (765 s), power 4/4 (1,340 s),
          routing 6/6 (1,785 s), gatesim 22/22, mutants 2/2 (1,955 s), lvs 11/11 (2,012 s),
          ir 2/2 (2,221 s), rtl 7/7 (2,621 s)
-   N/A   rebuilt (no view listed), frozen (nothing frozen in the base)
+   PASS  drc 3/3 (4,814 s), goals 2/2
+   N/A   rebuilt (no view listed), frozen (nothing frozen in the base), levels (no hardened
+         block), faults (none listed), record (14 figures written to runs/signoff.csv)
+   SIGNOFF PASS jd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    note: rtl: not a full proof: 774 of 21737 compare points rest on 20000 random cycles
    note: lvs: the kit's SRAMs are black boxes
 

@@ -1,4 +1,18 @@
 name,figure,value
+jd-base,bench_slot_cycles,62560
+jd-base,cell_area_um2,1.37468e+06
+jd-base,core_area_um2,3.83834e+06
+jd-base,die_area_um2,3.92611e+06
+jd-base,excepted_endpoints,2486
+jd-base,exceptions,18
+jd-base,hold_slack_ns,0.026945
+jd-base,max_delays_ns,8
+jd-base,period_ns,8.138
+jd-base,power_mw,109.442
+jd-base,setup_slack_ns,0.054074
+jd-base,synth_cells,159604
+jd-base,timed_endpoints,29356
+jd-base,wire_length_um,5.73002e+06
 jd-s05,bench_slot_cycles,62560
 jd-s05,cell_area_um2,1.32715e+06
 jd-s05,core_area_um2,3.83834e+06
