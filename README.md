@@ -31,14 +31,15 @@ copy of the tree. The base stays as it is and builds without it.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`, table in
-`runs/README.rst`), as recorded up to commit 426e7de. Run s14 is the first chain from an empty
+`runs/README.rst`), as recorded up to commit 5e98469. Run s14 is the first chain from an empty
 `build/` to the sign-off command on the present RTL (4347e90): `make route` on commit 475e4d0,
 then `make signoff SIGNOFF_ARGS=--record` on the same folder with the ECO of commit 806d845 and
 the electrical touch-up of commit 6139dc3 (the stages up to routing kept their input checksums
-and were not run again; `runs/s14_signoff.rst`). Its sign-off command was still running when
-this table was written: the checks listed as passed below had passed, the rest had not reported.
-No run has reached SIGNOFF PASS yet, and neither revision is signed off. Bench, coverage and
-mutant figures are from the present RTL in the clean-checkout CI run of commit f2a9f2b.
+and were not run again; `runs/s14_signoff.rst`). Its sign-off command gave **SIGNOFF PASS for
+`jd-base`** (29 checks passed, `runs/signoff.csv` holds its row). `make signoff` itself ended with
+an error from the project's own checks: the clock budget misses its skew limit and the four-state
+run of the RTL does not compile (below). The 64QAM revision is not signed off. Coverage figures
+are from the present RTL in the clean-checkout CI run of commit f2a9f2b and the s14 run.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -50,17 +51,18 @@ mutant figures are from the present RTL in the clean-checkout CI run of commit f
 | utilization of the final netlist | 53% at the start | 48.57% of the free area for the netlist's cells on the final database (58.12% with the buffers that the flow added) | s14 |
 | outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s14 |
 | routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets after the ECO and the touch-up; sign-off `antenna` passes | s14 |
-| DRC / LVS | clean | s14 not yet reported; s08b: DRC pass over 862 KLayout rules, LVS clean | s08b |
-| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required | s08b |
+| DRC / LVS | clean | sign-off `drc` (3 of 3, 4,814 s) and `lvs` (11 of 11; the kit's SRAMs as black boxes) pass | s14 |
+| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s14 |
 | scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 904 or 905 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s14 |
 | cells | planned 31,500 (locked size limit 63,000 x 1.5) | 76,564 without buffers at LANES = 4 (synthesis of s14); sign-off `size` passes | s14 |
-| static IR drop | within 3% per rail | s14 not yet reported; s08b: 0.117% VSS, 0.124% VDD at the 672 feed points a net | s08b |
-| power (workload) | none stated | sign-off `power` passes on s14 (figure in the record) | s14 |
-| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | after the tree 1.946 ns, 0.301 ns, 0.460 to 0.507 ns; routed s13 before its ECO 2.351 ns and 0.701 ns (two registers behind one balance buffer); s14 after the ECO not yet measured | s14, s13 |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | s14 running; s08b: pass | s08b |
+| static IR drop | within 3% per rail | VDD 0.15% (1.81 mV), VSS 0.16% (1.96 mV) at the 672 feed points a net where the chip's TopMetal2 straps land | s14 |
+| power (workload) | none stated | 109.44 mW at typical | s14 |
+| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | final s14: insertion 1.996 ns, skew 0.355 ns (miss), advance 0.472 to 0.631 ns, 68 registers delayed on purpose (latest 2.308 ns); fast: 0.982 ns, skew 0.244 ns against 0.15 (miss). Routed s13 before the ECO: 2.351 ns and 0.701 ns | s14, s13 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | s14: the first run lost its report to a path error (fixed in 5e98469), the second was running at this writing; s08b: pass | s08b |
 | four-state runs | no unknown at the outputs after reset | final netlist of s14 passes (2,020 cycles, 0 unknown samples); the RTL run does not compile in Icarus since the arrays were packed (`signoff/pending`) | s14 |
 | crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` on s14 | s14 |
-| check against the RTL (`rtl`) | pass | s14 not yet reported; passes on a placed layout of the present RTL | rtl names |
+| check against the RTL (`rtl`) | pass | sign-off `rtl` passes on the final netlist (774 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s14 |
+| gate-level simulation | every bench run | sign-off `gatesim` passes (22 of 22) | s14 |
 | pin order | interface specification | `make check-pins` passes on s14 (141 pins, 85 south, 56 west) | s14 |
 | coverage | 90% of lines and branches | 99.9% lines, 99.6% branches; sign-off `coverage` passes on s14 | CI f2a9f2b, s14 |
 | mutants | 85% of all, 70% in control | sign-off `mutants` passes on s14 with 7 survivors; 5 proved equivalent by `make mutant-proofs` (15 of 15 proofs on the present RTL), 90 undecided, 94 open (`signoff/pending`) | s14 |
@@ -99,9 +101,9 @@ Closed:
   capacitance, setup and hold, rerouting of the touched nets, antenna passes, extraction, up to
   two rounds), the electrical touch-up (`flow/size.tcl`) and GDS through KLayout with a check of
   the stream against the database.
-- Run s14 of the base: setup, hold, electrical, clocks, equivalence, crossings, structure,
-  placement, grid, macros, antenna, power and the constraint checks pass at sign-off (list in
-  the table above), as do scan shift, utilization and the pin order.
+- Run s14 of the base: SIGNOFF PASS for `jd-base` (29 checks, with DRC, LVS, IR, the check
+  against the RTL and gate-level simulation), and scan shift, utilization, the pin order and the
+  four-state run of the final netlist pass.
 - Own checks (`make own-checks`): scan shift through every chain, a four-state Icarus run,
   utilization by the specification's definition, the pin order against the interface
   specification, the strict antenna deck on SRAM nets (`make sram-antennas`) and the clock
@@ -122,9 +124,11 @@ Closed:
   database of the base.
 
 Open:
-- The sign-off command of s14 had not reported its layout decks (DRC, LVS, IR), the check
-  against the RTL, gate-level simulation, mutants, goals and record when this was written.
-  Neither revision is signed off, and release 1.0 is not tagged.
+- `make signoff` of the base ends with an error from the own checks (clock budget, four-state
+  RTL run), though its sign-off command passes; the chain of s14 was not one uninterrupted
+  command (make route, then make signoff on later commits, and make was stopped once in the ECO
+  to add the touch-up stage). The 64QAM revision is not signed off, and release 1.0 is not
+  tagged.
 - The clock tree misses the skew budget: 0.301 ns after the tree at slow (0.25 allowed); on the
   routed s13 the spread from the bias gate's branch to region 3 stays about 0.32 ns after clock
   trim. The ECO's useful skew put 100 buffers in front of the clock pins of at most 70 registers on
