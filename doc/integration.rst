@@ -109,8 +109,8 @@ TopMetal2 grid with TopVia2 at the crossings.
 * Feeding the block from one side only is not allowed. A strap fed from one end would drop
   about 1.7% by itself at the plan's power estimate.
 
-The workload draws 94.85 mW at the typical corner on the routed s08b. Fed at the 672 crossings
-of each net, its static drop is 0.117% on VSS and 0.124% on VDD.
+The workload draws 109.44 mW at the typical corner on the signed-off base of run s14. Fed at the
+672 crossings of each net, its static drop is 0.15% on VDD (1.81 mV) and 0.16% on VSS (1.96 mV).
 
 
 Clocks
@@ -135,9 +135,12 @@ each other, so the chip needs no skew balancing between them. The clock insertio
 the block is in the timing models.
 
 The block's clock budget is 2.2 ns of insertion and 0.25 ns of register skew on ``clk_jd`` at
-the slow corner, with the SRAM clocks 0.35 to 0.65 ns ahead of the register mean. The routed
-s08b missed it (2.73 ns insertion, 0.54 ns skew), so the chip must use the insertion delay of
-the timing models of the delivered revision, not the budget.
+the slow corner, with the SRAM clocks 0.35 to 0.65 ns ahead of the register mean. The
+signed-off base of run s14 has 1.641 to 1.996 ns of insertion (skew 0.355 ns, over the budget)
+and SRAM advances of 0.472 to 0.631 ns at slow, and 0.738 to 0.982 ns at fast. 68 registers are
+delayed on purpose by the ECO (useful skew, latest 2.308 ns at slow); none is on a port path, and
+sign-off holds the registers on port paths within 300 ps of the mean arrival from which the port
+budgets count. The chip uses the insertion delay of the delivered timing models.
 
 Metal fill and antennas
 =======================
