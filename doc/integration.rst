@@ -23,9 +23,9 @@ Views
 ``make views VARIANT=<revision>`` builds the views below from the final database, after the flow
 and its electrical touch-up (``flow/views.tcl``). Each timing model is written in a session with
 only its own corner loaded, and without the block's assumed port driver. None of them is
-committed. The script wrote all of them for the three corners on a trial database of the base
-(the ECO trials on the routed s13, ``runs/s13_signoff.rst``); the views of the signed-off
-databases are built by the same target.
+committed. ``make views VARIANT=base`` wrote all of them for the three corners from the
+signed-off base of run s14 (``runs/s14_signoff.rst``); the 64QAM revision has no final database
+yet.
 
 .. list-table::
    :header-rows: 1

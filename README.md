@@ -120,8 +120,8 @@ Closed:
 - Register names kept through synthesis, so that the check against the RTL proves every
   register (`runs/rtl_names.rst`).
 - Hand-off views: `make views` writes GDS, abstract LEF, netlist, SPEF and Liberty for the slow,
-  typical and fast corners (one corner a session) and the SDC of both modes; written for a trial
-  database of the base.
+  typical and fast corners (one corner a session) and the SDC of both modes; written for the
+  signed-off base of s14.
 
 Open:
 - `make signoff` of the base ends with an error from the own checks (clock budget, four-state
