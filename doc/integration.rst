@@ -147,9 +147,10 @@ Metal fill and antennas
 
 The block holds plain filler cells in its rows and no metal fill. Fill on Metal1 to TopMetal1
 over the block is left to the chip's fill step. Every net inside the block, including the nets
-at the SRAM pins, was checked with a strict copy of the kit's antenna deck on the routed s08b
-(no diode counted unless it joins the gate below the metal in question). Two gates of one net
-stood at a ratio of 200.8, none on an SRAM net.
+at the SRAM pins, was checked with a strict copy of the kit's antenna deck on the GDS of the
+signed-off base of run s14 (no diode counted unless it joins the gate below the metal in
+question): two gates stood at a ratio of 200.1, under the 220 that the check allows, and
+nothing else was marked.
 
 
 Resets

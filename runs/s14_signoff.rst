@@ -174,4 +174,7 @@ Own checks
   leaves (1.641 ns). Fast: insertion 0.738 to 0.982 ns, skew 0.244 ns against 0.15.
 * ``sram-antennas``: the strict deck ran 34 minutes and failed on saving its report, because
   KLayout took the relative report path from the GDS's folder. Commit 5e98469 makes the paths
-  absolute; the check was run again on the same GDS.
+  absolute; the check was run again on the same GDS with four threads (``scripts/check_sram_antennas.sh
+  -j 4 -t 90``, about 38 minutes): PASS, 8 markers on 2 gates, all Ant.b at a ratio of 200.1
+  (Metal4 up to TopMetal2, gates at (793.53, 796.73) and (794.145, 794.84) um), which stands
+  under the 220 that the check allows; no other marker.

@@ -58,7 +58,7 @@ are from the present RTL in the clean-checkout CI run of commit f2a9f2b and the 
 | static IR drop | within 3% per rail | VDD 0.15% (1.81 mV), VSS 0.16% (1.96 mV) at the 672 feed points a net where the chip's TopMetal2 straps land | s14 |
 | power (workload) | none stated | 109.44 mW at typical | s14 |
 | clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | final s14: insertion 1.996 ns, skew 0.355 ns (miss), advance 0.472 to 0.631 ns, 68 registers delayed on purpose (latest 2.308 ns); fast: 0.982 ns, skew 0.244 ns against 0.15 (miss). Routed s13 before the ECO: 2.351 ns and 0.701 ns | s14, s13 |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | s14: the first run lost its report to a path error (fixed in 5e98469), the second was running at this writing; s08b: pass | s08b |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS of s14: 8 markers on 2 gates, ratio 200.1 (the first run lost its report to a path error, fixed in 5e98469) | s14 |
 | four-state runs | no unknown at the outputs after reset | final netlist of s14 passes (2,020 cycles, 0 unknown samples); the RTL run does not compile in Icarus since the arrays were packed (`signoff/pending`) | s14 |
 | crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` on s14 | s14 |
 | check against the RTL (`rtl`) | pass | sign-off `rtl` passes on the final netlist (774 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s14 |
@@ -125,7 +125,8 @@ Closed:
 
 Open:
 - `make signoff` of the base ends with an error from the own checks (clock budget, four-state
-  RTL run), though its sign-off command passes; the chain of s14 was not one uninterrupted
+  RTL run), though its sign-off command passes and scan shift, utilization, pin order and the
+  SRAM antennas pass; the chain of s14 was not one uninterrupted
   command (make route, then make signoff on later commits, and make was stopped once in the ECO
   to add the touch-up stage). The 64QAM revision is not signed off, and release 1.0 is not
   tagged.
