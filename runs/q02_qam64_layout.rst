@@ -73,5 +73,10 @@ The detailed route took 5,844 s at four threads (route stage 9,148 s) and ended 
 violations and 39 antenna nets for the ECO (317 diodes). The routing stage's extraction reads
 setup -0.087 ns (TNS -0.231 ns) and hold +0.002 / +0.009 ns at slow and fast, against -0.351 ns
 for the base of the same flow (s14). ``make eco VARIANT=qam64 THREADS=4`` (ECO of commit
-806d845) was started on it; the ECO, the electrical touch-up, GDS and the sign-off command had
-not finished when this record was written.
+806d845, nice 19 beside the base's sign-off) then ran its first round: clock trim of 9 registers
+(68 later than 1.981 ns), useful skew with 15 buffers at 12 registers, 3,365 nets rerouted in
+2,160 s, two antenna passes (2,079 and 1,673 s). Extracted after round 1: setup +0.062 ns (TNS 0),
+hold +0.039 / +0.041 ns, 0 antenna nets, 0 router violations, and 6 drivers over their
+capacitance limit, so a second round started (repair 179 s, no trim, no useful skew). The second
+round, the electrical touch-up, GDS and the sign-off command had not finished when this record
+was written; the stage keeps no partial result, so the ECO runs again from the routed database.

@@ -78,6 +78,7 @@ are from the present RTL in the clean-checkout CI run of commit f2a9f2b and the 
 | utilization at the start | 53% | 50.23% of the free area | q02 |
 | setup at slow corner | WNS >= 0 | placed -0.234 ns, after the tree -0.182 ns, after repair at global route -0.449 ns, routed -0.087 ns (TNS -0.231 ns) before the ECO; hold +0.002 / +0.009 ns | q02 |
 | routing | no overflow | 0 overflow at global route; 0 router violations, 39 antenna nets for the ECO | q02 |
+| after the ECO's first round | WNS >= 0, hold >= 0 | setup +0.062 ns, hold +0.039 / +0.041 ns, 0 antenna nets, 0 router violations, 6 drivers over their capacitance limit (round 2 and the touch-up not finished) | q02 |
 
 ## What is closed and what is open
 
@@ -139,7 +140,7 @@ Open:
 - The ECO needs two rounds, and each round up to three antenna passes, each a full detailed
   route (675 to 986 s for the reroute, 678 to 854 s per antenna pass at ten threads in s14); the
   touch-up costs one more (694 s). The chain to GDS took 13,958 s (3.9 hours) of stage time in s14, beside other runs.
-- The 64QAM revision: routed at -0.087 ns (q02), its ECO was started; no GDS, sign-off run,
+- The 64QAM revision: routed at -0.087 ns and +0.062 ns after the first ECO round (q02); no GDS, sign-off run,
   views or gate-level comparison on final netlists yet. The patched model still misses the
   numerics limits on three random high-SNR slots (review row M8). Coverage, mutants and
   gate-level simulation were not run on the revision.
