@@ -214,6 +214,16 @@ module jd_sequencer #(
         end
     endfunction
 
+    // The column within a matrix of a five-bit group position: its low four bits. A call,
+    // rather than a part-select after a variable index of a packed array, elaborates in every
+    // simulator that the project uses.
+    function automatic [3:0] column_of;
+        input [4:0] position;
+        begin
+            column_of = position[3:0];
+        end
+    endfunction
+
     // Column c of a lower triangle starts at 0, 16, 28 or 36 by c / 4 in bank c mod 4.
     function automatic [8:0] lower_address;
         input [8:0] base;
@@ -1147,9 +1157,9 @@ module jd_sequencer #(
         integer b;
         for (b = 0; b < 4; b = b + 1) begin
             if (op_address_lower)
-                op_bank_address[b] = lower_address(op_address_base, bank_index[b][3:0], op_address_row);
+                op_bank_address[b] = lower_address(op_address_base, column_of(bank_index[b]), op_address_row);
             else
-                op_bank_address[b] = full_address(op_address_base, bank_index[b][3:0], op_address_row);
+                op_bank_address[b] = full_address(op_address_base, column_of(bank_index[b]), op_address_row);
         end
     end
 
@@ -1307,7 +1317,7 @@ module jd_sequencer #(
         buffer_conflict = op_broadcast_read & busy_entry[{op_half, op_broadcast}];
         if (op_tree) begin
             for (l = 0; l < LANES; l = l + 1) begin
-                if (op_lane_valid[l] && busy_entry[{op_half, inner_lane[l][3:0]}])
+                if (op_lane_valid[l] && busy_entry[{op_half, column_of(inner_lane[l])}])
                     buffer_conflict = 1'b1;
             end
         end
