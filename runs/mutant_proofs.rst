@@ -174,6 +174,24 @@ of jd_bias_sinr. The case ``input_diagonal_outputs``, which compares the demappe
 ``demap_valid``, stayed undecided (time-out) and is not in the default set. Neither was rerun
 here.
 
+Mutant 94 of the s14 draw
+-------------------------
+
+The mutant check of sign-off run s14 (RTL of commit 4347e90) drew mutant 94: bit 2 of
+``p_stream_pattern`` stuck at 0 where PH_R2 ends (``block == 5'd0``), the branch that keeps the
+register. The case ``stream_pattern_r2`` writes the bit as 0 in that branch of the gate copy.
+Its invariant: in PH_R2, bit 2 of ``p_stream_pattern`` is 0, and ``drain_next`` never names
+PH_R2. PH_R2 is entered only from PH_R1, which sets ``PL_INV_COLUMN`` (2), and keeps the
+pattern until it leaves; PH_DRAIN enters whatever phase ``drain_next`` names, hence the second
+term. With the invariant the mutant writes the value that the register already holds.
+
+``scripts/mutants/prove.sh -j 2 stream_pattern_r2 stream_pattern_r2_bad`` on the RTL of this
+commit, Yosys 0.69, 105 s:
+
+- ``stream_pattern_r2``: invariant PASS, equivalence PASS (3,838 ``$equiv`` cells proven).
+- ``stream_pattern_r2_bad`` (the same bit stuck at 1, which is not redundant): invariant PASS,
+  equivalence FAIL, 3,837 proven and ``p_stream_pattern[2]`` unproven.
+
 Seen to fail
 ------------
 

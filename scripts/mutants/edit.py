@@ -113,6 +113,19 @@ DIAGONAL = """
 # SHADOW REGISTERS
 # A "never reset" mutant keeps its flip-flop with the reset pin tied inactive. The shadow
 # copy gets the register's next-state logic without the reset, and the gate copy reads it.
+# R2 is entered only from R1, which sets p_stream_pattern to PL_INV_COLUMN, and R2 keeps it
+# until it leaves. PH_DRAIN enters whatever phase drain_next names, hence the last term.
+PATTERN_R2 = """
+    always @(*) begin : proof_pattern_r2
+        if (phase == PH_R2)
+            {check} (p_stream_pattern[2] == 1'b0);
+        {check} (drain_next != PH_R2);
+    end
+"""
+
+# Bit 2 of p_stream_pattern written as a constant where R2 ends (block 0), where the RTL keeps it
+R2_END = r"(PH_R2: begin\s+if \(block == 5'd0\) begin\s+phase <= PH_DRAIN;\s+drain_next <= PH_DEMAP;\s+p_stream <= 1'b0;)"
+
 # p_stream_pattern: written wherever the register is, except in the reset branch
 PATTERN_DECLARE = (r"(reg  \[2:0\] p_stream_pattern;)", r"\1\n    reg  [2:0] p_stream_pattern_shadow;", 1)
 PATTERN_WRITE = (r"p_stream_pattern <= (\w+);", r"p_stream_pattern <= \1;\n p_stream_pattern_shadow <= \1;", 8)
@@ -330,6 +343,13 @@ CASES = {
         "mutation": PATTERN_READS,
         "invariant": PATTERN,
     },
+    # bit 2 of p_stream_pattern stuck at 0 where R2 ends (block 0)
+    "stream_pattern_r2": {
+        "file": SEQUENCER,
+        "module": "jd_sequencer",
+        "mutation": [(R2_END, r"\1\n p_stream_pattern[2] <= 1'b0;", 1)],
+        "invariant": PATTERN_R2,
+    },
     # hold_writing never reset
     "hold_writing": {
         "register": "hold_writing",
@@ -429,6 +449,13 @@ CASES = {
         "observe": MF0_SEEN,
         "unmatched": MF0_UNMATCHED[:2],
         "steps": ["masked"],
+    },
+    # Seen to fail: the same bit stuck at 1, which is not redundant
+    "stream_pattern_r2_bad": {
+        "file": SEQUENCER,
+        "module": "jd_sequencer",
+        "mutation": [(R2_END, r"\1\n p_stream_pattern[2] <= 1'b1;", 1)],
+        "invariant": PATTERN_R2,
     },
     # Seen to fail: handover_half stuck at 1, which is not redundant
     "op_half_bad": {

@@ -13,7 +13,7 @@ while getopts "o:j:" option; do
 done
 shift $((OPTIND - 1))
 cases=("$@")
-[ ${#cases[@]} -eq 0 ] && cases=(bank_enable mf0_enable hold_writing sc_third clear_scaled op_half stream_pattern input_diagonal)
+[ ${#cases[@]} -eq 0 ] && cases=(bank_enable mf0_enable hold_writing sc_third clear_scaled op_half stream_pattern stream_pattern_r2 input_diagonal)
 command -v yosys >/dev/null || { echo "prove: FAIL, no yosys"; exit 1; }
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
