@@ -396,6 +396,13 @@ set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     remove_fillers
     lassign [snapshot] cells_before nets_before
+    # The routing stage leaves some nets over the antenna ratio (41 in s14). Their diodes go in ahead of the first
+    # round's repair, so that the round's one detailed route serves both: in s14 they cost a detailed route of their
+    # own after the first reroute, about 13 minutes, and the new wires then needed two more passes.
+    if {$round == 1 && [lindex $history 0 3]} {
+        repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+        puts "antennas: [count_diodes] diodes before the first round's repair"
+    }
     global_route -start_incremental
     # After a round's reroute and diodes the global routes no longer reach every pin (EST-0026 on hundreds of nets,
     # then RSZ-0074 on a two-pin net in round 2 of the first run with useful skew, which stopped the stage), and a
@@ -426,11 +433,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     route_again {*}$route_args -output_drc $build/eco/drc_round$round.rpt
     lap "round $round reroute"
 
-    # A diode that the new wires still need costs one more detailed route.
+    # A diode that the new wires still need costs one more detailed route. A net that is still over its ratio after a
+    # pass got too few diodes at that margin (in s14 one net took a diode pair in each of two passes), so each further
+    # pass adds the margin once more.
     for {set pass 0} {[check_antennas -report_file $build/eco/antennas_round$round.txt] && $pass < $eco_antenna_passes} {incr pass} {
         remove_fillers
         lassign [snapshot] cells_before nets_before
-        repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+        repair_antennas $antenna_cell -ratio_margin [expr {$antenna_ratio_margin * ($pass + 1)}]
         incr rerouted [unroute_changed $cells_before $nets_before]
         filler_placement $fill_cells
         check_placement

@@ -111,7 +111,8 @@ lap "detailed route"
 for {set pass 0} {[check_antennas -report_file $build/size/antennas.txt] && $pass < $eco_antenna_passes} {incr pass} {
     remove_fillers
     set before [snapshot]
-    repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+    # As in the ECO's passes, a net still over its ratio after a pass gets the margin once more.
+    repair_antennas $antenna_cell -ratio_margin [expr {$antenna_ratio_margin * ($pass + 1)}]
     set after [snapshot]
     dict for {name now} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
