@@ -6,7 +6,7 @@ MUTANT_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)
 
-.PHONY: all ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
+.PHONY: all release ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
 	check-utilization check-pins power-sources views clean
 
 all: place
@@ -93,6 +93,24 @@ SIGNOFF_ARGS ?=
 signoff: final power-sources
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(VARIANT) & run=$$!; \
 	$(MAKE) -k own-checks THREADS=2; checks=$$?; wait $$run; exit $$(( $$? | checks ))
+
+# RELEASE
+# Both revisions from one command on an empty build folder. The base's grid database comes first, since the 64QAM
+# revision starts from it. Both chains then run to GDS side by side, and then both sign-off runs with their own checks:
+# the revision's pin and macro checks compare its final database with the base's, so they wait for both layouts.
+# RELEASE_THREADS is each chain's thread count, two chains on one machine. SIGNOFF_ARGS=--record records both rows.
+RELEASE_THREADS ?= 7
+
+release:
+	$(MAKE) pdn VARIANT=base THREADS=$(RELEASE_THREADS)
+	$(MAKE) -k -j 2 release-layout-base release-layout-qam64
+	$(MAKE) -k -j 2 release-signoff-base release-signoff-qam64
+
+release-layout-%:
+	$(MAKE) final VARIANT=$* BASE_READY=1 THREADS=$(RELEASE_THREADS)
+
+release-signoff-%:
+	$(MAKE) signoff VARIANT=$* BASE_READY=1 THREADS=$(RELEASE_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
 clean:
 	rm -rf build/*

@@ -23,9 +23,13 @@ $(QAM64_DESIGN): eco/qam64_model.patch eco/qam64_rtl.patch
 
 $(BUILD)/synth/inputs.sha256: $(QAM64_DESIGN)
 
-# The base's start database is made by the base's own rules, so that it always follows the base's scripts.
+# The base's start database is made by the base's own rules, so that it always follows the base's scripts. make release
+# builds it first and then sets BASE_READY, so that this make does not check the base's stages while the base's own
+# chain runs beside it in the same build folder.
+ifeq ($(BASE_READY),)
 $(BASE_START): FORCE
 	$(MAKE) pdn VARIANT=base
+endif
 
 $(BUILD)/pdn/inputs.sha256: $(BUILD)/synth/jd_top.v $(BASE_START) FORCE
 	$(call stamp,$(BUILD)/synth/jd_top.v $(BASE_START) $(FLOW_COMMON) eco/qam64_start.tcl flow/jd_func.sdc)
