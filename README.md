@@ -22,7 +22,10 @@ or a failing test. Since the freeze, commit eeaca08 rebuilt the vector buffer's 
 groups of four, commits dcc2620, 95e7640, 3b2aa61 and 4e398b6 shortened the routed worst paths of
 s08b, and commit 4347e90 packed the 28 register arrays of the sequencer and the MAC array, so
 that every Verilog reader names their registers alike (the sign-off check against the RTL failed
-on the names, `runs/rtl_names.rst`). None of them changes the schedule: the slot figure and every
+on the names, `runs/rtl_names.rst`). Commit 564983f reads the column of a group position through a
+function instead of a part-select after a variable index of a packed array, which Icarus Verilog
+13 does not elaborate; the logic is the same, but synthesis gives a different netlist (158,939
+cells with ABC's buffers, against 159,614 before), so the layout of s14 is of the RTL before it. None of them changes the schedule: the slot figure and every
 output of the testbench are unchanged, cycle for cycle.
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
@@ -59,7 +62,7 @@ are from the present RTL in the clean-checkout CI run of commit f2a9f2b and the 
 | power (workload) | none stated | 109.44 mW at typical | s14 |
 | clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | final s14: insertion 1.996 ns, skew 0.355 ns (miss), advance 0.472 to 0.631 ns, 68 registers delayed on purpose (latest 2.308 ns); fast: 0.982 ns, skew 0.244 ns against 0.15 (miss). Routed s13 before the ECO: 2.351 ns and 0.701 ns | s14, s13 |
 | SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS of s14: 8 markers on 2 gates, ratio 200.1 (the first run lost its report to a path error, fixed in 5e98469) | s14 |
-| four-state runs | no unknown at the outputs after reset | final netlist of s14 passes (2,020 cycles, 0 unknown samples); the RTL run does not compile in Icarus since the arrays were packed (`signoff/pending`) | s14 |
+| four-state runs | no unknown at the outputs after reset | RTL of 564983f passes (2,020 cycles, 0 unknown samples); final netlist of s14 passes (2,020 cycles, 0 unknown samples) | 564983f, s14 |
 | crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` on s14 | s14 |
 | check against the RTL (`rtl`) | pass | sign-off `rtl` passes on the final netlist (774 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s14 |
 | gate-level simulation | every bench run | sign-off `gatesim` passes (22 of 22) | s14 |
@@ -125,8 +128,8 @@ Closed:
   signed-off base of s14.
 
 Open:
-- `make signoff` of the base ends with an error from the own checks (clock budget, four-state
-  RTL run), though its sign-off command passes and scan shift, utilization, pin order and the
+- `make signoff` of the base (s14) ended with an error from the own checks (clock budget, and the
+  four-state RTL run, which passes since 564983f), though its sign-off command passes and scan shift, utilization, pin order and the
   SRAM antennas pass; the chain of s14 was not one uninterrupted
   command (make route, then make signoff on later commits, and make was stopped once in the ECO
   to add the touch-up stage). The 64QAM revision is not signed off, and release 1.0 is not
@@ -135,11 +138,11 @@ Open:
   routed s13 the spread from the bias gate's branch to region 3 stays about 0.32 ns after clock
   trim. The ECO's useful skew put 100 buffers in front of the clock pins of at most 70 registers on
   purpose; the clock budget counts those registers apart.
-- The four-state run of the RTL does not compile in Icarus Verilog 13 since the register arrays
-  were packed (three expressions in `rtl/jd_sequencer.v`, `signoff/pending`).
 - The ECO needs two rounds, and each round up to three antenna passes, each a full detailed
   route (675 to 986 s for the reroute, 678 to 854 s per antenna pass at ten threads in s14); the
-  touch-up costs one more (694 s). The chain to GDS took 13,958 s (3.9 hours) of stage time in s14, beside other runs.
+  touch-up costs one more (694 s). Since commit d952524 the diodes that the routed database
+  lacks go in ahead of the first round's repair, and each further antenna pass adds the ratio
+  margin once more; no layout run has measured it yet. The chain to GDS took 13,958 s (3.9 hours) of stage time in s14, beside other runs.
 - The 64QAM revision: routed at -0.087 ns and +0.062 ns after the first ECO round (q02); no GDS, sign-off run,
   views or gate-level comparison on final netlists yet. The patched model still misses the
   numerics limits on three random high-SNR slots (review row M8). Coverage, mutants and
@@ -171,7 +174,9 @@ Other targets: `make synth floorplan pdn place trial-route cts route eco size fi
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
 `make signoff` (the flow to GDS, the whole sign-off command and the own checks beside it;
 hours; `SIGNOFF_ARGS=--record` adds the run's row to `runs/signoff.csv`),
-`make bench`, `make cases`. For the 64QAM revision: `make qam64-src`, `make qam64-bench`,
+`make bench`, `make cases`, and `make release` (both revisions from an empty `build/`: the base's grid
+database, then both chains to GDS side by side, then both sign-off runs with their own checks;
+`RELEASE_THREADS` threads a chain, `SIGNOFF_ARGS=--record` records both rows). For the 64QAM revision: `make qam64-src`, `make qam64-bench`,
 `make regression-compare`, `make seq-equiv`, and the flow targets with `VARIANT=qam64`
 (`make signoff VARIANT=qam64`), which build the base's grid database first. Results go to `build/`, which should be a link to a folder outside
 the checkout.
