@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/four_state.sh [-o FOLDER] [NETLIST|DATABASE]
+# Usage: [JD_DESIGN=design.json] scripts/four_state.sh [-o FOLDER] [NETLIST|DATABASE]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -47,7 +47,11 @@ run() {
     [ $status = PASS ] || failed=$((failed + 1))
 }
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL of the revision being checked: make exports JD_DESIGN (build/qam64/design.json for the 64QAM revision).
+design=${JD_DESIGN:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+    { echo "four_state: FAIL, cannot read $design"; exit 1; }
+echo "four_state: RTL of $design"
 run rtl $rtl
 if [[ $netlist == *.odb ]] && [ -f "$netlist" ]; then
     echo "read_db $netlist
