@@ -210,12 +210,14 @@ The block has eight scan chains. Chain n runs from ``scan_in[n]`` to ``scan_out[
      - length
    * - 0 to 6
      - ``clk_jd``
-     - equal, about 620 flip-flops each by the plan's estimate
+     - 904 or 905 flip-flops each in the base of run s14
    * - 7
      - ``clk_ring``
-     - the ring node's flip-flops
+     - the ring node's flip-flops, 205 in the base of run s14
 
-The final chain lengths come from scan insertion and are not known yet.
+Scan is stitched by placement, in order of location, so the lengths follow the final netlist of
+each layout run (``build/<revision>/place/chains.txt``); ``make scan-shift`` shifts a pattern
+through every chain of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +242,31 @@ Register ring
 The block is one node of the register ring, with node address 0x0A (header bits 13 to 8). The
 address is fixed in the hard block. The node delays every ring word by one ``clk_ring`` cycle.
 The frame format and the registers are in the interface specification.
+
+
+Open items
+==========
+
+The items below are known and not met. Each stands in ``signoff/pending`` with its reason, and
+the sign-off command still runs and prints every check that they concern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - figure and what it means for the chip
+   * - clock skew
+     - Register skew on ``clk_jd`` of 0.355 ns at slow (budget 0.25 ns) and 0.244 ns at fast
+       (budget 0.15 ns) in the base of run s14, after three attempts (``signoff/pending``). Timing
+       sign-off uses the propagated clocks, so every slack that it reports includes the spread;
+       the chip sees only the insertion delay of the timing models at the ports.
+   * - mutant survivors
+     - Seven mutants of the RTL survive the sign-off mutant check of run s14 (the check passes
+       its bars). Six are proved equivalent by ``make mutant-proofs``; one (``input_diagonal``)
+       differs only in words marked not valid, and its proof at the outputs is undecided. No
+       effect on the delivered views.
+   * - cell count
+     - 76,564 cells without buffers in the base (s14) against the plan's first estimate of
+       31,500; the size limit of the specification is met. No effect on the delivered views.
+
