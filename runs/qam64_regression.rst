@@ -55,7 +55,9 @@ Results on the RTL
 ``make regression-compare`` at commit ec41ea1 (patches of 251d0f6) and at commit 05ebd9a (packed
 arrays in ``base``), each gave ``regression-compare: PASS, 11 of 11 runs, 71418 words compared``,
 with the counts below. Every word was taken at the same clock edge on both sides. Both benches
-passed every run. The run at 05ebd9a took 6 min 19 s with four jobs.
+passed every run. The run at 05ebd9a took 6 min 19 s with four jobs. At commit 8e385ae, whose
+``base`` RTL reads the sequencer's column through a function (564983f), ``make
+regression-compare COMPARE_JOBS=2`` gave the same line and the same counts in 6 min 34 s.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +157,8 @@ Failing on purpose
    * - that word file cut to 200 lines, without its end line
      - FAIL, ``no end line, the run stopped early``
 
-``regression-compare-selftest: PASS`` (make exit 0), about 15 minutes with three threads.
+``regression-compare-selftest: PASS`` (make exit 0), about 15 minutes with three threads. At
+commit 8e385ae it passed again with two jobs in 288 s.
 
 Gate level
 ----------
@@ -234,6 +237,9 @@ both designs, as after both resets, with the macros' contents equal.
    * - case
      - command
      - result
+   * - ``base`` against ``qam64``, enable tied low, at 8e385ae
+     - ``make seq-equiv`` (``-t 1800``)
+     - PASS, 13,918 of 13,918 ``$equiv`` cells proven, 403 s
    * - ``base`` against ``qam64``, enable tied low, at 05ebd9a
      - ``make seq-equiv`` (``-t 1800``)
      - PASS, 13,918 of 13,918 ``$equiv`` cells proven (12,912 by ``equiv_simple``, 500 by
@@ -268,7 +274,7 @@ What was not run
   ``build/qam64/final/jd_top.v`` exists in this build folder, and no ``qam64`` layout run has
   finished. Only the trial of the harness on the s10 netlist of ``base`` was run.
 * No proof on netlists was attempted.
-* ``make regression-compare-selftest`` and the trial on the s10 netlist were not repeated after the
+* The trial on the s10 netlist was not repeated after the
   packed arrays of 4347e90.
 * The simulations start the registers without reset at zero (Verilator's default), not at
   random values, and the proof assumes equal start values in both designs.
