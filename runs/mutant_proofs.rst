@@ -192,6 +192,19 @@ commit, Yosys 0.69, 105 s:
 - ``stream_pattern_r2_bad`` (the same bit stuck at 1, which is not redundant): invariant PASS,
   equivalence FAIL, 3,837 proven and ``p_stream_pattern[2]`` unproven.
 
+64QAM revision
+--------------
+
+``make mutant-proofs VARIANT=qam64`` runs the same cases on the revision's patched RTL
+(``build/qam64/src``, written by ``make qam64-src``). The sign-off mutant check on that RTL
+(``signoff run signoff/jd_qam64.toml --only design,bench,coverage,mutants`` at commit 8e385ae;
+mutants 2 of 2 items passed, 1,263 s) left six survivors: 15, 29, 90, 92, 99 and 108. Mutants 29,
+92, 99 and 108 are the cases ``clear_scaled``, ``stream_pattern``, ``hold_writing`` and
+``mf0_enable``, and 90 is ``input_diagonal``. At commit 8e385ae, with two jobs, the run gave
+``mutant-proofs: PASS, 17 of 17 proofs``. Mutant 15 (bit 5 of ``config_modulation`` stuck at 0
+in the search for a 64QAM code of the slot) is not redundant: no run of the revision's bench has
+a slot whose only 64QAM code is code 2.
+
 Seen to fail
 ------------
 

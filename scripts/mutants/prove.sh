@@ -4,10 +4,12 @@ cd "$(dirname "$0")/../.."
 root=$PWD
 out=build/mutants/proofs
 jobs=4
-while getopts "o:j:" option; do
+source_root=$root
+while getopts "o:j:r:" option; do
     case $option in
         o) out=$OPTARG ;;
         j) jobs=$OPTARG ;;
+        r) source_root=$(cd "$OPTARG" && pwd) || exit 2 ;;
         *) exit 2 ;;
     esac
 done
@@ -22,7 +24,7 @@ out=$(cd "$out" && pwd)
 prove_case() {
     local case=$1 folder=$out/$1 step
     rm -rf "$folder"
-    python3 scripts/mutants/edit.py "$case" "$folder" --root "$root" > "$out/$case.edit.log" 2>&1 ||
+    python3 scripts/mutants/edit.py "$case" "$folder" --root "$source_root" > "$out/$case.edit.log" 2>&1 ||
         { echo "$case edit FAIL"; return; }
     for step in $(cat "$folder/steps"); do
         if (cd "$folder" && timeout 900 yosys -q -l $step.log -s "$root/scripts/mutants/$step.ys" > /dev/null 2>&1); then
@@ -33,7 +35,7 @@ prove_case() {
     done
 }
 export -f prove_case
-export out root
+export out root source_root
 
 printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'prove_case {}' | sort > "$out/summary.txt"
 cat "$out/summary.txt"
