@@ -84,7 +84,8 @@ The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
   62,559 later. ``FIGURE slot_cycles`` is the most of the two 64QAM slots, and the ``base`` slots'
   figure is printed on a line of its own.
 * The new run ``qam64`` sends the five slots of the case ``qam64`` (enable set, set, set, clear,
-  set in consecutive slots) and the three of ``qam64_low``, the ``small`` and ``pair`` slots
+  set in consecutive slots), the three of ``qam64_low`` and the sixteen of ``qam64_single``, the
+  ``small`` and ``pair`` slots
   without a code 10 or 11 with the enable set, a COMMIT that clears the enable while a 64QAM
   slot computes, three headers around a COMMIT of the enable (one 400 ns after the header, which
   must keep the old enable, one before the header, which must take the new one, and one at a
@@ -110,6 +111,16 @@ formats of Q10. The case ``qam64_low`` (in the RTL patch) adds 64QAM slots at E 
 where F = E and only G keeps two more bits, and reaches J = -1 at E = 2. It is written by
 ``eco/gen_qam64_cases.py`` with the functions of ``model/gen_cases.py``, so it runs in a tree
 with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``).
+
+The same script writes the case ``qam64_single``. Its slot n has K = n + 1, and its last code (code
+n) is the only 64QAM code among the K, so the sixteen slots put the single 64QAM code at each
+position once. The other active codes are QPSK or 16QAM, and the codes past K are random. The
+slots run at E = 6, 8, 9 and 10 in turn, with LLR scales from 0x02 to 0x10 chosen so that fewer
+than 80% of the LLRs clamp. In every 64QAM slot of the cases ``qam64`` and ``qam64_low``, codes
+0 and 1 are both 64QAM, so a fault that hides any one code from ``qam64_search`` in
+``jd_sequencer`` changes no slot of those cases. The ``qam64`` run checks that each slot of the case has exactly one code 10 or 11 among its K with the enable set,
+and that the sixteen positions are all present. The run's watchdog is 10 ms, up from 6 ms, because
+the case adds 136 codes of slot time.
 
 
 Results
@@ -189,6 +200,21 @@ copy, in the runs named in the last column. The copies were made from commit 894
 A copy in which ``rst_ring_n`` does not clear the committed enable passed every run. No port can
 show that fault, because the same reset returns every modulation code to QPSK, and a slot then
 reads the enable only after a COMMIT, which copies the staged bit.
+
+Single 64QAM code
+~~~~~~~~~~~~~~~~~
+
+A copy of the patched RTL in which ``qam64_search`` reads bit 5 of ``config_modulation`` (code 2)
+as 0 passed all twelve runs of the bench without ``qam64_single``. The same copy with the
+case failed the ``qam64`` run on slot 2 of ``qam64_single``, while the unchanged RTL passed it.
+We repeated this for every position, with one copy for each code p = 0 to 15 in which
+``qam64_search`` reads bit 2p + 1 as 0, running only ``qam64``. Each copy failed, and its first
+LLR mismatch was in slot p of ``qam64_single``. On the unchanged RTL, ``make qam64-bench
+THREADS=2`` passed ``design`` (14 items) and ``bench`` (16 items, ``bench_slot_cycles`` 62,560),
+and the ``qam64`` run checked 33 slots and 13,332 LLR words in 7 ms of simulated time.
+
+The two checks of the case's shape failed as expected on a copy whose slot 2 had codes 0 and 2 at
+64QAM and whose slot 3 had its 64QAM code moved from code 3 to code 2.
 
 
 Logic and timing estimate
@@ -366,6 +392,7 @@ Open points
   printed to the run logs.
 * The revision's register ``config_qam64`` on ``clk_jd`` now loads from the snapshot word, so the
   layout configuration must list it among the targets of the snapshot crossing.
-* Coverage, mutants and gate-level simulation were not run on the revision.
+* Coverage and gate-level simulation were not run on the revision. Of the sign-off's mutants,
+  only the one in ``qam64_search`` described under Results was run again here.
 * The faulty copies and the unit cell counts above predate the packed arrays of 4347e90 and were
   not made again on them.
