@@ -202,8 +202,13 @@ mutants 2 of 2 items passed, 1,263 s) left six survivors: 15, 29, 90, 92, 99 and
 92, 99 and 108 are the cases ``clear_scaled``, ``stream_pattern``, ``hold_writing`` and
 ``mf0_enable``, and 90 is ``input_diagonal``. At commit 8e385ae, with two jobs, the run gave
 ``mutant-proofs: PASS, 17 of 17 proofs``. Mutant 15 (bit 5 of ``config_modulation`` stuck at 0
-in the search for a 64QAM code of the slot) is not redundant: no run of the revision's bench has
-a slot whose only 64QAM code is code 2.
+in the search for a 64QAM code of the slot) is not redundant: no run of the revision's bench had
+a slot whose only 64QAM code is code 2, since codes 0 and 1 are 64QAM in every 64QAM slot of the
+earlier cases. Commit 0952ff1 adds the case ``qam64_single`` to the ``qam64`` run: 16 slots, slot
+n with K = n + 1 and code n its only 64QAM code. A copy of the patched RTL with the mutation made
+by hand fails that run (slot 2 of the case, word 5: ``3627ec4f`` against ``3627ec2f``), and a copy
+with bit 2p + 1 read as 0 fails it for every position p from 0 to 15. The sign-off mutant check
+has not been run again on the revision since.
 
 Seen to fail
 ------------
