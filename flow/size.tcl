@@ -30,8 +30,13 @@ proc violating_drivers {} {
         set text [sta::redirect_string_end]
         foreach line [split $text \n] {
             if {[regexp {^(\S+)/(\S+)\s+-?[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> inst pin]} {
-                set iterm [[$::block findInst $inst] findITerm $pin]
-                if {$iterm ne "NULL" && [$iterm isOutputSignal]} { dict set names $inst 1 }
+                # The report prints bus registers without the escapes that the database keeps in their names
+                # (u_loader.slot_tag[5]_reg for u_loader.slot_tag\[5\]_reg).
+                set found [$::block findInst $inst]
+                if {$found eq "NULL"} { set found [$::block findInst [string map {[ \\[ ] \\]} $inst]] }
+                if {$found eq "NULL"} { utl::error FLW 89 "no instance in the database for the violating pin $inst/$pin" }
+                set iterm [$found findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm isOutputSignal]} { dict set names [$found getName] 1 }
             }
         }
     }
