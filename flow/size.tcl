@@ -43,6 +43,10 @@ proc violating_drivers {} {
     dict keys $names
 }
 
+# Scan flip-flops are kept from synthesis only because scan is inserted at placement. Here a scan flip-flop that drives
+# a wire over its limit may take its stronger twin (two bus registers of u_loader at 0.30 pF on sg13g2_sdfrbpq_1).
+set size_dont_use [lsearch -all -inline -not -exact $synth_dont_use sg13g2_sdf*]
+
 # The next stronger cell of the same kind: the same name up to the drive number, the smallest larger number.
 proc stronger {master} {
     if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} { return {} }
@@ -50,7 +54,7 @@ proc stronger {master} {
     foreach cell [get_lib_cells $stem*] {
         set name [get_name $cell]
         if {![regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other] || $other <= $drive} continue
-        if {[llength [lmap pattern $::synth_dont_use { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+        if {[llength [lmap pattern $::size_dont_use { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
         if {$best eq {} || $other < [lindex $best 1]} { set best [list $name $other] }
     }
     lindex $best 0
