@@ -20,7 +20,6 @@ proc lap {step} {
     set ::started [clock seconds]
 }
 set started [clock seconds]
-read_corner_spefs $build/eco/$top.spef
 
 proc violating_drivers {} {
     set names {}
@@ -68,7 +67,14 @@ proc snapshot {} {
     return $cells
 }
 
+# Drivers are searched with 3% more wire capacitance than sign-off's factor of each corner. Sign-off's extraction read
+# 300.8 fF at a buf_1 (limit 300) that the flow's read below the limit in s15.
+set cap_scale $corner_cap_scale
+set corner_cap_scale [concat {*}[lmap {corner scale} $cap_scale { list $corner [expr {$scale * 1.03}] }]]
+read_corner_spefs $build/eco/$top.spef
 set drivers [violating_drivers]
+set corner_cap_scale $cap_scale
+read_corner_spefs $build/eco/$top.spef
 set figures [open $build/size/size.txt w]
 puts $figures "drivers_over_limits [llength $drivers]"
 if {![llength $drivers]} {
