@@ -209,3 +209,23 @@ thread count and stage times.
      - 0 router violations, 39 antenna nets for the ECO
      - 50.23% netlist utilization at the start
      - q02_qam64_layout.rst
+   * - s15
+     - 564983f / 1e60af2 to the ECO, 28bad72 touch-up
+     - base: ``make release`` from an empty build (stopped in the touch-up), touch-up and GDS again, ``make signoff SIGNOFF_ARGS=--record``
+     - -0.184 placed; -0.154 after the tree; -0.511 after repair at global route; -0.203 routed; +0.027 after the ECO and the touch-up
+     - -0.65; -0.50; -9.6; -0.20; 0
+     - +0.068 / +0.022 after the touch-up
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 48.57% netlist utilization on the final database
+     - s15_release.rst
+   * - q03
+     - 564983f + patches of 1e60af2 / 1e60af2 to the ECO, 995c2fe touch-up
+     - 64QAM revision: ``make release`` from an empty build, the same run as s15; sign-off in the second ``make release``
+     - -0.163 placed; -0.172 after the tree; -0.345 after repair at global route; -0.227 routed; +0.022 after the ECO; +0.024 after the touch-up
+     - -0.37; -0.38; -7.8; -0.91; 0; 0
+     - +0.113 / +0.060 after the touch-up
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 50.99% netlist utilization at the start, 51.28% on the final database
+     - s15_release.rst

@@ -146,3 +146,66 @@ registers and 8 at 7. Clock trim gave 4 and 8 registers a buffer of their own.
 
 The routed pictures are ``runs/pictures/s15_routed.png`` and ``runs/pictures/q03_routed.png``
 (``save_image`` in ``flow/final.tcl``).
+
+Sign-off of the 64QAM revision (q03)
+------------------------------------
+
+The second ``make release`` ran ``signoff run signoff/jd_qam64.toml -D variant=qam64 -j 7
+--record`` on commit 995c2fe beside the revision's own checks. Its last line:
+
+::
+
+    SIGNOFF PASS jd-qam64: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It wrote the ``jd-qam64`` row of ``runs/signoff.csv``. DRC took 4,839 s, the longest check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup slack, func, slow / typical / fast
+     - +0.028 / +2.034 / +2.831 ns
+   * - setup slack, shift, slow
+     - +3.492 ns
+   * - hold slack, func, slow / typical / fast
+     - +0.113 / +0.102 / +0.060 ns
+   * - electrical, DRC, LVS, antenna, routing, grid
+     - 19 of 19, 3 of 3 (0 violations), 11 of 11, pass, pass, pass
+   * - power at typical, workload
+     - 107.89 mW (clock 39.26 mW, macros 12.42 mW)
+   * - static IR drop at the 672 feed points a net
+     - 0.22% (2.67 mV) on the worse net
+   * - bench, coverage, mutants
+     - 16 of 16 runs, slot 62,560 cycles; 99.87% lines, 99.56% branches; 96.7% of all and
+       80.0% of control mutants
+   * - check against the RTL, gate-level simulation
+     - 7 of 7 (786 of 22,155 compare points on 20,000 random cycles); 24 of 24
+   * - frozen pins, pin order and outline against the base's grid database
+     - 3 of 3
+
+The mutant check left five survivors: 29 (``clear_scaled``), 90 (``input_diagonal``), 92
+(``p_stream_pattern`` never reset), 99 (``hold_writing`` never reset) and 109 (``mf0_enable``
+stuck at 1), all cases of ``make mutant-proofs VARIANT=qam64`` (90 undecided at the outputs, the
+rest proved). The survivor 15 of the run on the bench without ``qam64_single`` (commit 8e385ae)
+is caught in this run, whose bench holds the case.
+
+Own checks of the revision: ``scan_shift: PASS, 8 chains`` (7 of 924 or 925 flip-flops on
+``clk_jd``, 1 of 208 on ``clk_ring``), ``check_utilization: PASS, netlist 51.28%`` on the final
+database and 50.99% at the start, ``check_pins: PASS`` and ``check_macros_frozen: PASS`` against
+the base's final database, the four-state runs of the revision's RTL and of its final netlist
+pass (2,020 cycles, 0 unknown samples), ``sram-antennas: PASS, 10 markers on 2 gates, 0 gates
+over`` (ratio 200.8). ``make clock-budget`` fails: register skew 0.352 ns at slow against 0.25,
+and the clocks of u_fb1, u_fb2 and u_piv 0.655 to 0.670 ns ahead of the register mean against
+0.65 (``signoff/pending``, clock_skew). ``make release`` therefore ended with exit status 2,
+together with the base's stopped sign-off.
+
+Worst paths by the output pins
+------------------------------
+
+On the final database of q03 with the flow's extraction, the tightest endpoints in the demapper
+are ``metric_amplitude[7]`` (+0.21 ns), ``metric_sign[13]`` (+0.23 ns) and ``metric_sign[15]``
+and ``metric_amplitude[15]`` (+0.29 ns); the ``llr_data`` outputs keep 3.49 ns or more against
+their port budget. The worst paths of the block are elsewhere: the sequencer's write data to the
+banks and its step register, as routed.
+

@@ -13,6 +13,20 @@ jd-base,setup_slack_ns,0.054074
 jd-base,synth_cells,159604
 jd-base,timed_endpoints,29356
 jd-base,wire_length_um,5.73002e+06
+jd-qam64,bench_slot_cycles,62560
+jd-qam64,cell_area_um2,1.43804e+06
+jd-qam64,core_area_um2,3.83834e+06
+jd-qam64,die_area_um2,3.92611e+06
+jd-qam64,excepted_endpoints,2498
+jd-qam64,exceptions,18
+jd-qam64,hold_slack_ns,0.059847
+jd-qam64,max_delays_ns,8
+jd-qam64,period_ns,8.138
+jd-qam64,power_mw,107.887
+jd-qam64,setup_slack_ns,0.028283
+jd-qam64,synth_cells,173295
+jd-qam64,timed_endpoints,29966
+jd-qam64,wire_length_um,5.61341e+06
 jd-s05,bench_slot_cycles,62560
 jd-s05,cell_area_um2,1.32715e+06
 jd-s05,core_area_um2,3.83834e+06

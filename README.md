@@ -72,16 +72,28 @@ are from the present RTL in the clean-checkout CI run of commit f2a9f2b and the 
 
 ### 64QAM revision
 
+Run q03 (`runs/s15_release.rst`): `make release` on a clean checkout of commit 1e60af2, its
+touch-up and sign-off on commit 995c2fe. Its sign-off command gave **SIGNOFF PASS for
+`jd-qam64`** (30 checks passed; `runs/signoff.csv` holds its row).
+
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; the layout's sign-off configuration, run from the base checkout, passes `design` and `bench` (16 items) | `make qam64-bench` (05ebd9a), 378715b |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points) | `runs/qam64_regression.rst` (05ebd9a) |
-| pins, macros and outline | as `base` | `check_pins` and `check_macros_frozen` pass against the base's grid database (143 pins, 10 macros) | q01 |
-| cells | about 8% over `base` | 80,489 without buffers (base 76,564 of the same RTL and flow, +5.1%) | q02 |
-| utilization at the start | 53% | 50.23% of the free area | q02 |
-| setup at slow corner | WNS >= 0 | placed -0.234 ns, after the tree -0.182 ns, after repair at global route -0.449 ns, routed -0.087 ns (TNS -0.231 ns) before the ECO; hold +0.002 / +0.009 ns | q02 |
-| routing | no overflow | 0 overflow at global route; 0 router violations, 39 antenna nets for the ECO | q02 |
-| after the ECO's first round | WNS >= 0, hold >= 0 | setup +0.062 ns, hold +0.039 / +0.041 ns, 0 antenna nets, 0 router violations, 6 drivers over their capacitance limit (round 2 and the touch-up not finished) | q02 |
+| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; sign-off `bench` passes (16 of 16) | q03 |
+| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` passes: +0.028 ns func slow, +3.492 ns shift slow; flow's extraction +0.024 ns after the touch-up (routed -0.227 ns) | q03 |
+| hold, every corner | >= 0 | sign-off: +0.113 ns slow, +0.060 ns fast | q03 |
+| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19 | q03 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (4,839 s), `lvs` 11 of 11 | q03 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets | q03 |
+| pins, macros and outline | as `base` | sign-off `frozen` passes against the base's grid database; `check_pins` and `check_macros_frozen` pass against the base's final database | q03 |
+| cells | about 8% over `base` | 83,340 without buffers (base 76,226 of the same RTL and flow, +9.3%) | q03 |
+| utilization | 53% at the start | 50.99% at the start, 51.28% on the final database | q03 |
+| static IR drop | within 3% per rail | 0.22% (2.67 mV) on the worse net | q03 |
+| power (workload) | none stated | 107.89 mW at typical | q03 |
+| coverage, mutants | 90% lines and branches; 85% / 70% | 99.87% lines, 99.56% branches; 96.7% of all, 80.0% of control mutants; five survivors, four proved (`make mutant-proofs VARIANT=qam64`), 90 undecided | q03 |
+| check against the RTL, gate-level simulation | pass | `rtl` 7 of 7, `gatesim` 24 of 24 | q03 |
+| scan, four-state, SRAM antennas | own checks | scan shift through 8 chains, four-state RTL and netlist, strict SRAM antenna deck (2 gates at 200.8) pass | q03 |
+| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | insertion 2.083 ns, skew 0.352 ns (miss), advances 0.562 to 0.670 ns (three macros over, `signoff/pending`) | q03 |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points) | `runs/qam64_regression.rst` (8e385ae) |
 
 ## What is closed and what is open
 
