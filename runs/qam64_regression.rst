@@ -172,7 +172,30 @@ which Verilator leaves undriven, so ``scripts/regression_cells.py`` writes zero-
 from the Liberty functions (flip-flops with their clear, latches, and the clock gate as a
 latch open while the clock is low). The scan inputs are held low by the bench.
 
-Neither final netlist exists yet in this build folder. We tried the harness on the final
+Results on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make regression-compare-gates COMPARE_JOBS=3`` at commit 995c2fe, with the final netlist of
+the base from run s15 and that of the revision from run q03 (``runs/s15_release.rst``), and the
+revision's bench of 995c2fe:
+
+::
+
+    regression-compare: PASS, 11 of 11 runs, 71418 words compared
+
+Every run compared the same words as on the RTL, with 0 differing, and every word was taken at
+the same clock edge on both sides; both benches passed every run. It took 5,778 s beside the
+sign-off runs. The base netlist compared is that of the first touch-up of s15. The base's
+touch-up ran once more before its sign-off (``runs/s15_release.rst``) and then took one more
+buffer, ``place51922``, from sg13g2_buf_1 to sg13g2_buf_2; the signed-off netlist differs from
+the compared one in that drive strength and in the wires that the touch-up routed again, not in
+its logic. Sign-off's ``rtl`` check compares each final netlist with the RTL (most points by
+proof, the rest on 20,000 random cycles).
+
+An earlier trial
+~~~~~~~~~~~~~~~~
+
+Before any final netlist of the present flow existed, we tried the harness on the final
 netlist of the ``base`` layout run s10, which has the present ``base`` RTL, against the
 ``base`` RTL (``regression_compare.sh -j 3 -e 1 -s . -S`` that netlist):
 
@@ -270,9 +293,6 @@ An earlier attempt on ``base`` against itself, before ``dffunmap`` was added, le
 What was not run
 ----------------
 
-* The gate-level comparison of the two revisions. Neither ``build/base/final/jd_top.v`` nor
-  ``build/qam64/final/jd_top.v`` exists in this build folder, and no ``qam64`` layout run has
-  finished. Only the trial of the harness on the s10 netlist of ``base`` was run.
 * No proof on netlists was attempted.
 * The trial on the s10 netlist was not repeated after the
   packed arrays of 4347e90.
