@@ -147,6 +147,60 @@ registers and 8 at 7. Clock trim gave 4 and 8 registers a buffer of their own.
 The routed pictures are ``runs/pictures/s15_routed.png`` and ``runs/pictures/q03_routed.png``
 (``save_image`` in ``flow/final.tcl``).
 
+Sign-off of the base (s15)
+--------------------------
+
+The first sign-off run of the base, in the second ``make release``, failed ``electrical`` on one
+pin (``fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place51922/X 300.8 fF (at most
+300)``): the touch-up had read that buf_1 below its limit on the flow's extraction. We stopped
+that run. Commit 28bad72 makes the touch-up search drivers with 3% more wire capacitance than
+sign-off's factor. A clean checkout of 28bad72 with a copy of the base's build folder then ran
+``make signoff VARIANT=base THREADS=7 SIGNOFF_ARGS=--record``: the stamps of synthesis to the
+ECO held, the touch-up (1,286 s) took nine drivers up a size (the eight of the first touch-up
+and ``place51922``), GDS (63 s), and the sign-off command with the own checks beside it.
+
+::
+
+    SIGNOFF PASS jd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the ``jd-base`` row of ``runs/signoff.csv`` in place of s14's. DRC took 4,111 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup slack, func, slow / typical / fast
+     - +0.027 / +1.998 / +2.802 ns
+   * - setup slack, shift, slow
+     - +3.197 ns
+   * - hold slack, func, slow / typical / fast
+     - +0.068 / +0.052 / +0.022 ns
+   * - electrical, DRC, LVS, antenna, routing, grid
+     - 19 of 19, 3 of 3 (0 violations), 11 of 11, pass, pass, pass
+   * - power at typical, workload
+     - 109.24 mW (clock 39.49 mW, macros 12.43 mW)
+   * - static IR drop at the 672 feed points a net
+     - 0.22% (2.62 mV) on the worse net
+   * - bench, coverage, mutants
+     - 15 of 15 runs, slot 62,560 cycles; 99.87% lines, 99.55% branches; 96.7% of all and
+       75.0% of control mutants
+   * - check against the RTL, gate-level simulation
+     - 7 of 7 (771 of 21,737 compare points on 20,000 random cycles); 22 of 22
+
+The mutant check left six survivors: 28 (``clear_scaled``), 90 (``input_diagonal``), 92 and 94
+(``p_stream_pattern``), 99 (``hold_writing``) and 109 (``mf0_enable``). All are cases of ``make
+mutant-proofs``; every one but 90 is proved.
+
+Own checks of the base: ``scan_shift: PASS, 8 chains`` (7 of 904 or 905 flip-flops on
+``clk_jd``, 1 of 205 on ``clk_ring``), ``check_utilization: PASS, netlist 48.57%``,
+``check_pins: PASS``, the four-state runs of the RTL and the final netlist pass (2,020 cycles, 0
+unknown samples), ``sram-antennas: PASS, 0 markers on 0 gates`` (KLayout 2,510 s). ``make
+clock-budget`` fails on the register skew: 0.367 ns at slow against 0.25 and 0.234 ns at fast
+against 0.15 (insertion 1.713 to 2.079 ns, SRAM advances 0.471 to 0.585 ns at slow; 48 registers
+delayed on purpose, latest 2.331 ns), so ``make signoff`` ended with exit status 2 after
+5,483 s.
+
 Sign-off of the 64QAM revision (q03)
 ------------------------------------
 

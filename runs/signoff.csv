@@ -1,18 +1,18 @@
 name,figure,value
 jd-base,bench_slot_cycles,62560
-jd-base,cell_area_um2,1.37468e+06
+jd-base,cell_area_um2,1.38193e+06
 jd-base,core_area_um2,3.83834e+06
 jd-base,die_area_um2,3.92611e+06
-jd-base,excepted_endpoints,2486
+jd-base,excepted_endpoints,2500
 jd-base,exceptions,18
-jd-base,hold_slack_ns,0.026945
+jd-base,hold_slack_ns,0.022429
 jd-base,max_delays_ns,8
 jd-base,period_ns,8.138
-jd-base,power_mw,109.442
-jd-base,setup_slack_ns,0.054074
-jd-base,synth_cells,159604
-jd-base,timed_endpoints,29356
-jd-base,wire_length_um,5.73002e+06
+jd-base,power_mw,109.235
+jd-base,setup_slack_ns,0.026836
+jd-base,synth_cells,158929
+jd-base,timed_endpoints,29363
+jd-base,wire_length_um,5.62639e+06
 jd-qam64,bench_slot_cycles,62560
 jd-qam64,cell_area_um2,1.43804e+06
 jd-qam64,core_area_um2,3.83834e+06

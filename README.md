@@ -8,14 +8,14 @@ diagonal of the inverse for the MMSE bias and SINR, and sends 5-bit max-log LLRs
 16QAM in the `base` revision, 64QAM added in `qam64`) to the HARQ soft buffer. It is one flat block (`jd_top`) on IHP
 SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 
-![Routed base revision (run s14)](runs/pictures/s14_routed.png)
+![Routed base revision (run s15)](runs/pictures/s15_routed.png)
 
-The picture is the routed database of run s14 after its ECO and electrical touch-up (written by
+The picture is the routed database of run s15 after its ECO and electrical touch-up (written by
 `save_image` in `flow/final.tcl`): factor banks in the north row, the matched-filter pair with
 `u_inv` in the south-west, the LLR pair with `u_piv` in the south-east, and the macro-free
-corridor between them with the `ce_` and `llr_` pins on the south edge. Earlier pictures are in
-`runs/pictures/` (s05, s10, s13), with the 64QAM revision's congestion map of run q02
-(`runs/pictures/q02_congestion.png`).
+corridor between them with the `ce_` and `llr_` pins on the south edge. The 64QAM revision of
+the same run is `runs/pictures/q03_routed.png`, its congestion map at placement
+`runs/pictures/q03_congestion.png`; earlier pictures are in `runs/pictures/`.
 
 The RTL was frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
 or a failing test. Since the freeze, commit eeaca08 rebuilt the vector buffer's selects as kept
@@ -33,42 +33,43 @@ copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`, table in
-`runs/README.rst`), as recorded up to commit 5e98469. Run s14 is the first chain from an empty
-`build/` to the sign-off command on the present RTL (4347e90): `make route` on commit 475e4d0,
-then `make signoff SIGNOFF_ARGS=--record` on the same folder with the ECO of commit 806d845 and
-the electrical touch-up of commit 6139dc3 (the stages up to routing kept their input checksums
-and were not run again; `runs/s14_signoff.rst`). Its sign-off command gave **SIGNOFF PASS for
-`jd-base`** (29 checks passed, `runs/signoff.csv` holds its row). `make signoff` itself ended with
-an error from the project's own checks: the clock budget misses its skew limit and the four-state
-run of the RTL does not compile (below). The 64QAM revision is not signed off. Coverage figures
-are from the present RTL in the clean-checkout CI run of commit f2a9f2b and the s14 run.
+Figures come from runs s15 (base) and q03 (64QAM revision), both from `make release` on a clean
+checkout of commit 1e60af2 with an empty `build/`, up to commit 28bad72 for the base and 995c2fe
+for the revision (record `runs/s15_release.rst`, table `runs/README.rst`). The run was not one
+uninterrupted command: the base's electrical touch-up stopped on a name lookup (fixed in b586650
+and 995c2fe), and the base's first sign-off run failed `electrical` on one buffer at 300.8 fF
+against 300 (touch-up margin in 28bad72), so the base's touch-up, GDS and sign-off ran again on
+28bad72 from a copy of its build folder; the stages from synthesis to the ECO kept their input
+checksums in both. Both sign-off commands passed: **SIGNOFF PASS for `jd-base`** (29 checks) and
+**SIGNOFF PASS for `jd-qam64`** (30 checks); `runs/signoff.csv` holds both rows. `make signoff`
+ended with exit status 2 for both, from the own clock-budget check (skew, `signoff/pending`).
+Release 1.0 is not tagged, since no single clean `make release` has given these figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots) | bench `test=workload` |
-| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` passes every item, both modes, three corners; flow's extraction after the ECO +0.052 ns, after the touch-up +0.054 ns (routed before the ECO -0.351 ns) | s14 |
-| placed WNS within 5% of the period | >= -0.41 ns | -0.519 ns placed, -0.679 ns after the tree (s13 and s14, the same placed database) | s14 |
-| hold, slow and fast corners | >= 0 | sign-off `slack` passes; flow's extraction +0.128 ns slow, +0.027 ns fast | s14 |
-| slew, capacitance, fanout limits | none over | sign-off `electrical` passes (19 of 19); the touch-up took six buf_1 drivers over 0.30 pF to buf_2 | s14 |
-| utilization of the final netlist | 53% at the start | 48.57% of the free area for the netlist's cells on the final database (58.12% with the buffers that the flow added) | s14 |
-| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s14 |
-| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets after the ECO and the touch-up; sign-off `antenna` passes | s14 |
-| DRC / LVS | clean | sign-off `drc` (3 of 3, 4,814 s) and `lvs` (11 of 11; the kit's SRAMs as black boxes) pass | s14 |
-| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s14 |
-| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 904 or 905 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s14 |
-| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 76,564 without buffers at LANES = 4 (synthesis of s14); sign-off `size` passes | s14 |
-| static IR drop | within 3% per rail | VDD 0.15% (1.81 mV), VSS 0.16% (1.96 mV) at the 672 feed points a net where the chip's TopMetal2 straps land | s14 |
-| power (workload) | none stated | 109.44 mW at typical | s14 |
-| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | final s14: insertion 1.996 ns, skew 0.355 ns (miss), advance 0.472 to 0.631 ns, 68 registers delayed on purpose (latest 2.308 ns); fast: 0.982 ns, skew 0.244 ns against 0.15 (miss). Routed s13 before the ECO: 2.351 ns and 0.701 ns | s14, s13 |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS of s14: 8 markers on 2 gates, ratio 200.1 (the first run lost its report to a path error, fixed in 5e98469) | s14 |
-| four-state runs | no unknown at the outputs after reset | RTL of 564983f passes (2,020 cycles, 0 unknown samples); final netlist of s14 passes (2,020 cycles, 0 unknown samples) | 564983f, s14 |
-| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` on s14 | s14 |
-| check against the RTL (`rtl`) | pass | sign-off `rtl` passes on the final netlist (774 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s14 |
-| gate-level simulation | every bench run | sign-off `gatesim` passes (22 of 22) | s14 |
-| pin order | interface specification | `make check-pins` passes on s14 (141 pins, 85 south, 56 west) | s14 |
-| coverage | 90% of lines and branches | 99.9% lines, 99.6% branches; sign-off `coverage` passes on s14 | CI f2a9f2b, s14 |
-| mutants | 85% of all, 70% in control | sign-off `mutants` passes on s14 with 7 survivors; 6 proved equivalent by `make mutant-proofs` (17 of 17 proofs on the RTL of 564983f), 90 undecided (`signoff/pending`) | s14 |
+| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots); sign-off `bench` 15 of 15 | s15 |
+| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.027 ns func slow, +3.197 ns shift slow; flow's extraction +0.027 ns after the ECO and the touch-up (routed -0.203 ns) | s15 |
+| placed WNS within 5% of the period | >= -0.41 ns | -0.184 ns placed, -0.154 ns after the tree | s15 |
+| hold, every corner | >= 0 | sign-off: +0.068 ns slow, +0.052 ns typical, +0.022 ns fast | s15 |
+| slew, capacitance, fanout limits | none over | sign-off `electrical` 19 of 19; the touch-up took seven buf_1 drivers to buf_2 and two scan flip-flops to sg13g2_sdfrbpq_2 | s15 |
+| utilization of the final netlist | 53% at the start | 48.57% of the free area for the netlist's cells on the final database | s15 |
+| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s15 |
+| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets; sign-off `antenna` and `routing` pass | s15 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,111 s) and `lvs` 11 of 11 (the kit's SRAMs as black boxes) | s15 |
+| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s15 |
+| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 904 or 905 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s15 |
+| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 76,226 without buffers at LANES = 4; sign-off `size` passes | s15 |
+| static IR drop | within 3% per rail | 0.22% (2.62 mV) on the worse net at the 672 feed points a net where the chip's TopMetal2 straps land | s15 |
+| power (workload) | none stated | 109.24 mW at typical | s15 |
+| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | insertion 2.079 ns, skew 0.367 ns (miss), advance 0.471 to 0.585 ns, 48 registers delayed on purpose (latest 2.331 ns); fast: skew 0.234 ns against 0.15 (miss) | s15 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 0 markers | s15 |
+| four-state runs | no unknown at the outputs after reset | RTL and final netlist pass (2,020 cycles, 0 unknown samples) | s15 |
+| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` | s15 |
+| check against the RTL (`rtl`) | pass | sign-off `rtl` 7 of 7 on the final netlist (771 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s15 |
+| gate-level simulation | every bench run | sign-off `gatesim` 22 of 22 | s15 |
+| pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s15 |
+| coverage | 90% of lines and branches | 99.87% lines, 99.55% branches | s15 |
+| mutants | 85% of all, 70% in control | 96.7% of all, 75.0% of control; six survivors, five proved equivalent by `make mutant-proofs` (17 of 17 proofs), 90 undecided (`signoff/pending`) | s15 |
 
 ### 64QAM revision
 
@@ -93,7 +94,7 @@ touch-up and sign-off on commit 995c2fe. Its sign-off command gave **SIGNOFF PAS
 | check against the RTL, gate-level simulation | pass | `rtl` 7 of 7, `gatesim` 24 of 24 | q03 |
 | scan, four-state, SRAM antennas | own checks | scan shift through 8 chains, four-state RTL and netlist, strict SRAM antenna deck (2 gates at 200.8) pass | q03 |
 | clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | insertion 2.083 ns, skew 0.352 ns (miss), advances 0.562 to 0.670 ns (three macros over, `signoff/pending`) | q03 |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points) | `runs/qam64_regression.rst` (8e385ae) |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points); final netlists of s15 and q03: 11 of 11 runs, 71,418 words equal | `runs/qam64_regression.rst` (8e385ae, 995c2fe) |
 
 ## What is closed and what is open
 
@@ -117,9 +118,13 @@ Closed:
   capacitance, setup and hold, rerouting of the touched nets, antenna passes, extraction, up to
   two rounds), the electrical touch-up (`flow/size.tcl`) and GDS through KLayout with a check of
   the stream against the database.
-- Run s14 of the base: SIGNOFF PASS for `jd-base` (29 checks, with DRC, LVS, IR, the check
-  against the RTL and gate-level simulation), and scan shift, utilization, the pin order and the
-  four-state run of the final netlist pass.
+- Runs s15 and q03 of `make release`: SIGNOFF PASS for `jd-base` (29 checks) and for `jd-qam64`
+  (30 checks), each with DRC, LVS, IR, the check against the RTL and gate-level simulation; scan
+  shift, utilization, the pin order, the four-state runs and the strict SRAM antenna deck pass
+  for both, and the revision's pins and macros equal the base's.
+- `make release` builds both revisions from an empty `build/` in one command, the two chains side
+  by side. The ECO's diodes for the routed database go in ahead of its first repair: four
+  detailed routes an ECO in s15 and q03 against six in s14, ECO 4,469 s against 5,906 s.
 - Own checks (`make own-checks`): scan shift through every chain, a four-state Icarus run,
   utilization by the specification's definition, the pin order against the interface
   specification, the strict antenna deck on SRAM nets (`make sram-antennas`) and the clock
@@ -132,33 +137,32 @@ Closed:
   sequential equivalence proof (`make seq-equiv`), the revision's flow start on the base's grid
   database with pin and macro comparisons (`make check-pins`, `make check-macros`) and its
   sign-off configuration (`signoff/jd_qam64.toml`, with `build/qam64/signoff.json` naming the
-  patched bench, cases and model). Review rows M1 to M11. Run q02 routed the revision.
+  patched bench, cases and model). Review rows M1 to M11. The comparison also passes on the
+  final netlists of s15 and q03, and the revision's bench sends a slot with a single 64QAM code
+  at each position (case `qam64_single`).
 - Register names kept through synthesis, so that the check against the RTL proves every
   register (`runs/rtl_names.rst`).
 - Hand-off views: `make views` writes GDS, abstract LEF, netlist, SPEF and Liberty for the slow,
-  typical and fast corners (one corner a session) and the SDC of both modes; written for the
-  signed-off base of s14.
+  typical and fast corners (one corner a session) and the SDC of both modes; written for both
+  signed-off revisions of s15 and q03.
 
 Open:
-- `make signoff` of the base (s14) ended with an error from the own checks (clock budget, and the
-  four-state RTL run, which passes since 564983f), though its sign-off command passes and scan shift, utilization, pin order and the
-  SRAM antennas pass; the chain of s14 was not one uninterrupted
-  command (make route, then make signoff on later commits, and make was stopped once in the ECO
-  to add the touch-up stage). The 64QAM revision is not signed off, and release 1.0 is not
-  tagged.
-- The clock tree misses the skew budget: 0.301 ns after the tree at slow (0.25 allowed); on the
-  routed s13 the spread from the bias gate's branch to region 3 stays about 0.32 ns after clock
-  trim. The ECO's useful skew put 100 buffers in front of the clock pins of at most 70 registers on
-  purpose; the clock budget counts those registers apart.
-- The ECO needs two rounds, and each round up to three antenna passes, each a full detailed
-  route (675 to 986 s for the reroute, 678 to 854 s per antenna pass at ten threads in s14); the
-  touch-up costs one more (694 s). Since commit d952524 the diodes that the routed database
-  lacks go in ahead of the first round's repair, and each further antenna pass adds the ratio
-  margin once more; no layout run has measured it yet. The chain to GDS took 13,958 s (3.9 hours) of stage time in s14, beside other runs.
-- The 64QAM revision: routed at -0.087 ns and +0.062 ns after the first ECO round (q02); no GDS, sign-off run,
-  views or gate-level comparison on final netlists yet. The patched model still misses the
-  numerics limits on three random high-SNR slots (review row M8). Coverage, mutants and
-  gate-level simulation were not run on the revision.
+- Release 1.0 is not tagged. No single clean `make release` has given both verdicts: in s15 and
+  q03 the base's touch-up and sign-off ran again after two fixes to the touch-up (b586650 and
+  995c2fe, then 28bad72), on a copy of its build folder. A `make release` from an empty `build/`
+  on the present commit is the next step: in s15 and q03 the two layouts took 3 h 56 min of wall
+  time side by side, the revision's sign-off phase 81 min, and the gate-level comparison 96 min
+  more. `make signoff` ends with exit status 2 for
+  both revisions, from the clock-budget check.
+- The clock tree misses the skew budget after three attempts (`signoff/pending`, clock_skew):
+  0.367 ns at slow in s15 and 0.352 ns in q03 (0.25 allowed), 0.234 ns at fast (0.15); in q03
+  the later register mean also leaves three SRAM clocks up to 0.670 ns ahead (0.65 allowed).
+  Timing sign-off uses the propagated clocks and passes at every corner.
+- The ECO still needs two rounds and two antenna passes in its first round, and the touch-up
+  one more detailed route (835 to 970 s). Stage time to GDS: 12,929 s for the base and
+  14,038 s for the revision in s15 and q03, side by side at seven threads each.
+- The patched model still misses the numerics limits on three random high-SNR slots (review
+  row M8).
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
   undecided.
 - The bench did not tell apart a faulty saturation flag of the scaling write-back at one
