@@ -97,20 +97,31 @@ signoff: final power-sources
 # RELEASE
 # Both revisions from one command on an empty build folder. The base's grid database comes first, since the 64QAM
 # revision starts from it. Both chains then run to GDS side by side, and then both sign-off runs with their own checks:
-# the revision's pin and macro checks compare its final database with the base's, so they wait for both layouts.
+# the revision's pin and macro checks compare its final database with the base's, so they wait for both layouts. The
+# gate-level comparison of the two final netlists runs beside the sign-off runs, and the views of both come last.
 # RELEASE_THREADS is each chain's thread count, two chains on one machine. SIGNOFF_ARGS=--record records both rows.
 RELEASE_THREADS ?= 7
 
 release:
 	$(MAKE) pdn VARIANT=base THREADS=$(RELEASE_THREADS)
 	$(MAKE) -k -j 2 release-layout-base release-layout-qam64
-	$(MAKE) -k -j 2 release-signoff-base release-signoff-qam64
+	$(MAKE) -k -j 3 release-signoff-base release-signoff-qam64 release-compare; status=$$?; \
+	$(MAKE) -k -j 2 release-views-base release-views-qam64 || status=1; exit $$status
 
 release-layout-%:
 	$(MAKE) final VARIANT=$* BASE_READY=1 THREADS=$(RELEASE_THREADS)
 
 release-signoff-%:
 	$(MAKE) signoff VARIANT=$* BASE_READY=1 THREADS=$(RELEASE_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# The gate-level comparison reads the revision's source copy that the layout phase wrote, which its sign-off run is
+# reading too, so it calls the script and not regression-compare-gates (that target writes the copy anew).
+release-compare:
+	scripts/regression_compare.sh -j 2 -e $(COMPARE_ENABLE_BIT) -o $(COMPARE_OUT)/gates \
+	    -R build/base/final/jd_top.v -S build/qam64/final/jd_top.v -s $(QAM64_SRC)
+
+release-views-%:
+	$(MAKE) views VARIANT=$* BASE_READY=1
 
 clean:
 	rm -rf build/*
