@@ -25,7 +25,7 @@ that every Verilog reader names their registers alike (the sign-off check agains
 on the names, `runs/rtl_names.rst`). Commit 564983f reads the column of a group position through a
 function instead of a part-select after a variable index of a packed array, which Icarus Verilog
 13 does not elaborate; the logic is the same, but synthesis gives a different netlist (158,939
-cells with ABC's buffers, against 159,614 before), so the layout of s14 is of the RTL before it. None of them changes the schedule: the slot figure and every
+cells with ABC's buffers, against 159,614 before), so the layout of s14 is of the RTL before it and those of s15 and q03 are of this one. None of them changes the schedule: the slot figure and every
 output of the testbench are unchanged, cycle for cycle.
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
