@@ -24,8 +24,8 @@ Views
 and its electrical touch-up (``flow/views.tcl``). Each timing model is written in a session with
 only its own corner loaded, and without the block's assumed port driver. None of them is
 committed. ``flow/views.tcl`` wrote all of them for the three corners, one session a corner, from
-the final databases of runs s15 (base) and q03 (64QAM revision) of ``make release``
-(``runs/s15_release.rst``).
+the final databases of runs s16 (base) and q04 (64QAM revision) of release 1.0
+(``runs/s16_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,8 @@ TopMetal2 grid with TopVia2 at the crossings.
 * Feeding the block from one side only is not allowed. A strap fed from one end would drop
   about 1.7% by itself at the plan's power estimate.
 
-The workload draws 109.24 mW at the typical corner in the signed-off base of run s15 and
-107.89 mW in the 64QAM revision of run q03. Fed at the 672 crossings of each net, the static drop
+The workload draws 109.24 mW at the typical corner in the signed-off base of run s16 and
+107.89 mW in the 64QAM revision of run q04. Fed at the 672 crossings of each net, the static drop
 on the worse net is 0.22% in both (2.62 mV and 2.67 mV).
 
 
@@ -137,9 +137,9 @@ the block is in the timing models.
 
 The block's clock budget is 2.2 ns of insertion and 0.25 ns of register skew on ``clk_jd`` at
 the slow corner, with the SRAM clocks 0.35 to 0.65 ns ahead of the register mean. The
-signed-off base of run s15 has 1.713 to 2.079 ns of insertion (skew 0.367 ns, over the budget)
+signed-off base of run s16 has 1.713 to 2.079 ns of insertion (skew 0.367 ns, over the budget)
 and SRAM advances of 0.471 to 0.585 ns at slow, and 0.774 to 1.009 ns at fast. The 64QAM
-revision of run q03 has 1.731 to 2.083 ns (skew 0.352 ns) and advances of 0.562 to 0.670 ns at
+revision of run q04 has 1.731 to 2.083 ns (skew 0.352 ns) and advances of 0.562 to 0.670 ns at
 slow. 48 and 29 registers are delayed on purpose by the ECO (useful skew, latest 2.331 ns and
 2.273 ns at slow); none is on a port path, and
 sign-off holds the registers on port paths within 300 ps of the mean arrival from which the port
@@ -151,7 +151,7 @@ Metal fill and antennas
 The block holds plain filler cells in its rows and no metal fill. Fill on Metal1 to TopMetal1
 over the block is left to the chip's fill step. Every net inside the block, including the nets
 at the SRAM pins, was checked with a strict copy of the kit's antenna deck on the GDS of the
-signed-off revisions of runs s15 and q03 (no diode counted unless it joins the gate below the
+signed-off revisions of runs s16 and q04 (no diode counted unless it joins the gate below the
 metal in question): the base had no marker, and the 64QAM revision two gates at a ratio of
 200.8, under the 220 that the check allows.
 
@@ -213,7 +213,7 @@ The block has eight scan chains. Chain n runs from ``scan_in[n]`` to ``scan_out[
      - length
    * - 0 to 6
      - ``clk_jd``
-     - 904 or 905 flip-flops each in the base (s15), 924 or 925 in the 64QAM revision (q03)
+     - 904 or 905 flip-flops each in the base (s16), 924 or 925 in the 64QAM revision (q04)
    * - 7
      - ``clk_ring``
      - the ring node's flip-flops, 205 in the base and 208 in the 64QAM revision
@@ -261,18 +261,18 @@ the sign-off command still runs and prints every check that they concern.
      - figure and what it means for the chip
    * - clock skew
      - Register skew on ``clk_jd`` of 0.367 ns at slow (budget 0.25 ns) and 0.234 ns at fast
-       (budget 0.15 ns) in the base of run s15, 0.352 ns at slow in the 64QAM revision of run
-       q03, where three SRAM clocks lead by up to 0.670 ns (budget 0.65 ns), after three
+       (budget 0.15 ns) in the base of run s16, 0.352 ns at slow in the 64QAM revision of run
+       q04, where three SRAM clocks lead by up to 0.670 ns (budget 0.65 ns), after three
        attempts (``signoff/pending``). Timing
        sign-off uses the propagated clocks, so every slack that it reports includes the spread;
        the chip sees only the insertion delay of the timing models at the ports.
    * - mutant survivors
-     - Six mutants of the RTL survive the sign-off mutant check of run s15 and five that of q03
+     - Six mutants of the RTL survive the sign-off mutant check of run s16 and five that of q04
        (the check passes its bars). All but one are proved equivalent by ``make mutant-proofs``;
        one (``input_diagonal``)
        differs only in words marked not valid, and its proof at the outputs is undecided. No
        effect on the delivered views.
    * - cell count
-     - 76,226 cells without buffers in the base (s15) against the plan's first estimate of
+     - 76,226 cells without buffers in the base (s16) against the plan's first estimate of
        31,500; the size limit of the specification is met. No effect on the delivered views.
 

@@ -710,8 +710,8 @@ On the routed s08b the tree missed this budget: insertion 2.73 ns and skew 0.54 
 with cloned gates near their registers and balanced branches, which is the tree stage of the
 chain since then. After the tree of run s13: insertion 1.946 ns, skew 0.301 ns and advances of
 0.460 to 0.507 ns at slow; 0.854 ns, 0.138 ns and 0.201 to 0.239 ns at fast. The skew at slow
-misses its limit. On the final databases of run s15 (base) and q03 (64QAM revision) the skew is
-0.367 ns and 0.352 ns at slow, with insertion up to 2.079 ns and 2.083 ns; the revision's later
+misses its limit. On the final databases of run s15 (base) and q03 (64QAM revision), and of the
+release runs s16 and q04, which give the same figures, the skew is 0.367 ns and 0.352 ns at slow, with insertion up to 2.079 ns and 2.083 ns; the revision's later
 register mean leaves three SRAM clocks up to 0.670 ns ahead. The item stands in the pending list
 after three attempts.
 

@@ -229,3 +229,30 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets
      - 50.99% netlist utilization at the start, 51.28% on the final database
      - s15_release.rst
+   * - s16
+     - 564983f / d2e350c (release 1.0, tag v1.0)
+     - base: one ``make release`` from an empty build, to SIGNOFF PASS without a stop
+     - -0.184 placed; -0.154 after the tree; -0.203 routed; +0.027 after the ECO and the touch-up; sign-off +0.027
+     - -0.65; -0.50; -0.20; 0
+     - +0.068 / +0.022 at sign-off
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off ``drc`` 0 violations
+     - 48.57% netlist utilization on the final database
+     - s16_release.rst
+   * - q04
+     - 564983f + patches of d2e350c / d2e350c (release 1.0, tag v1.0)
+     - 64QAM revision: the same ``make release`` as s16, to SIGNOFF PASS without a stop
+     - -0.163 placed; -0.172 after the tree; -0.227 routed; +0.022 after the ECO; +0.024 after the touch-up; sign-off +0.028
+     - -0.37; -0.38; -0.91; 0; 0
+     - +0.113 / +0.060 at sign-off
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off ``drc`` 0 violations
+     - 50.99% netlist utilization at the start, 51.28% on the final database
+     - s16_release.rst
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d2e350c, tagged ``v1.0``. One ``make release RELEASE_THREADS=7
+SIGNOFF_ARGS=--record`` on a clean checkout of it, from an empty build folder, gave runs s16
+(``SIGNOFF PASS jd-base``) and q04 (``SIGNOFF PASS jd-qam64``); record ``s16_release.rst``.

@@ -192,6 +192,19 @@ the compared one in that drive strength and in the wires that the touch-up route
 its logic. Sign-off's ``rtl`` check compares each final netlist with the RTL (most points by
 proof, the rest on 20,000 random cycles).
 
+Release 1.0 (runs s16 and q04)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` on commit d2e350c ran the same comparison on the two signed-off final netlists
+of runs s16 and q04 (``runs/s16_release.rst``), beside the sign-off runs, in 6,615 s:
+
+::
+
+    regression-compare: PASS, 11 of 11 runs, 71418 words compared
+
+Each run compared the same words as on the RTL, 0 differing, taken cycle for cycle. Here the base
+netlist is the signed-off one, equal byte for byte to the netlist of the second touch-up of s15.
+
 An earlier trial
 ~~~~~~~~~~~~~~~~
 

@@ -11,7 +11,8 @@ SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 ![Routed base revision (run s15)](runs/pictures/s15_routed.png)
 
 The picture is the routed database of run s15 after its ECO and electrical touch-up (written by
-`save_image` in `flow/final.tcl`): factor banks in the north row, the matched-filter pair with
+`save_image` in `flow/final.tcl`); run s16 of release 1.0 wrote the same picture byte for byte,
+from a final netlist equal to s15's byte for byte: factor banks in the north row, the matched-filter pair with
 `u_inv` in the south-west, the LLR pair with `u_piv` in the south-east, and the macro-free
 corridor between them with the `ce_` and `llr_` pins on the south edge. The 64QAM revision of
 the same run is `runs/pictures/q03_routed.png`, its congestion map at placement
@@ -25,7 +26,7 @@ that every Verilog reader names their registers alike (the sign-off check agains
 on the names, `runs/rtl_names.rst`). Commit 564983f reads the column of a group position through a
 function instead of a part-select after a variable index of a packed array, which Icarus Verilog
 13 does not elaborate; the logic is the same, but synthesis gives a different netlist (158,939
-cells with ABC's buffers, against 159,614 before), so the layout of s14 is of the RTL before it and those of s15 and q03 are of this one. None of them changes the schedule: the slot figure and every
+cells with ABC's buffers, against 159,614 before), so the layout of s14 is of the RTL before it and those of s15, q03, s16 and q04 are of this one. None of them changes the schedule: the slot figure and every
 output of the testbench are unchanged, cycle for cycle.
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
@@ -33,68 +34,67 @@ copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
-Figures come from runs s15 (base) and q03 (64QAM revision), both from `make release` on a clean
-checkout of commit 1e60af2 with an empty `build/`, up to commit 28bad72 for the base and 995c2fe
-for the revision (record `runs/s15_release.rst`, table `runs/README.rst`). The run was not one
-uninterrupted command: the base's electrical touch-up stopped on a name lookup (fixed in b586650
-and 995c2fe), and the base's first sign-off run failed `electrical` on one buffer at 300.8 fF
-against 300 (touch-up margin in 28bad72), so the base's touch-up, GDS and sign-off ran again on
-28bad72 from a copy of its build folder; the stages from synthesis to the ECO kept their input
-checksums in both. Both sign-off commands passed: **SIGNOFF PASS for `jd-base`** (29 checks) and
-**SIGNOFF PASS for `jd-qam64`** (30 checks); `runs/signoff.csv` holds both rows. `make signoff`
-ended with exit status 2 for both, from the own clock-budget check (skew, `signoff/pending`).
-Release 1.0 is not tagged, since no single clean `make release` has given these figures.
+Release 1.0 is commit d2e350c, tagged `v1.0`. Its figures come from runs s16 (base) and q04
+(64QAM revision): one uninterrupted `make release RELEASE_THREADS=7 SIGNOFF_ARGS=--record` on a
+clean checkout of d2e350c with an empty `build/`, which built both layouts side by side, ran
+both sign-off commands with the project's own checks, the gate-level LLR comparison and the views
+(record `runs/s16_release.rst`, table `runs/README.rst`). **Both revisions are signed off:
+SIGNOFF PASS for `jd-base` (29 checks) and SIGNOFF PASS for `jd-qam64` (30 checks)**, with both
+rows in `runs/signoff.csv`. Every figure of s16 and q04 equals that of the earlier runs s15 and
+q03 (`runs/s15_release.rst`), which ran the same RTL and flow in two parts. The own clock-budget
+check fails for both (register skew, `signoff/pending`), so `make signoff` and `make release` end
+with exit status 2; `signoff run --release` was not run, since items are pending.
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots); sign-off `bench` 15 of 15 | s15 |
-| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.027 ns func slow, +3.197 ns shift slow; flow's extraction +0.027 ns after the ECO and the touch-up (routed -0.203 ns) | s15 |
-| placed WNS within 5% of the period | >= -0.41 ns | -0.184 ns placed, -0.154 ns after the tree | s15 |
-| hold, every corner | >= 0 | sign-off: +0.068 ns slow, +0.052 ns typical, +0.022 ns fast | s15 |
-| slew, capacitance, fanout limits | none over | sign-off `electrical` 19 of 19; the touch-up took seven buf_1 drivers to buf_2 and two scan flip-flops to sg13g2_sdfrbpq_2 | s15 |
-| utilization of the final netlist | 53% at the start | 48.57% of the free area for the netlist's cells on the final database | s15 |
-| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s15 |
-| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets; sign-off `antenna` and `routing` pass | s15 |
-| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,111 s) and `lvs` 11 of 11 (the kit's SRAMs as black boxes) | s15 |
-| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s15 |
-| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 904 or 905 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s15 |
-| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 76,226 without buffers at LANES = 4; sign-off `size` passes | s15 |
-| static IR drop | within 3% per rail | 0.22% (2.62 mV) on the worse net at the 672 feed points a net where the chip's TopMetal2 straps land | s15 |
-| power (workload) | none stated | 109.24 mW at typical | s15 |
-| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | insertion 2.079 ns, skew 0.367 ns (miss), advance 0.471 to 0.585 ns, 48 registers delayed on purpose (latest 2.331 ns); fast: skew 0.234 ns against 0.15 (miss) | s15 |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 0 markers | s15 |
-| four-state runs | no unknown at the outputs after reset | RTL and final netlist pass (2,020 cycles, 0 unknown samples) | s15 |
-| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` | s15 |
-| check against the RTL (`rtl`) | pass | sign-off `rtl` 7 of 7 on the final netlist (771 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s15 |
-| gate-level simulation | every bench run | sign-off `gatesim` 22 of 22 | s15 |
-| pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s15 |
-| coverage | 90% of lines and branches | 99.87% lines, 99.55% branches | s15 |
-| mutants | 85% of all, 70% in control | 96.7% of all, 75.0% of control; six survivors, five proved equivalent by `make mutant-proofs` (17 of 17 proofs), 90 undecided (`signoff/pending`) | s15 |
+| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots); sign-off `bench` 15 of 15 | s16 |
+| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.027 ns func slow, +3.197 ns shift slow; flow's extraction +0.027 ns after the ECO and the touch-up (routed -0.203 ns) | s16 |
+| placed WNS within 5% of the period | >= -0.41 ns | -0.184 ns placed, -0.154 ns after the tree | s16 |
+| hold, every corner | >= 0 | sign-off: +0.068 ns slow, +0.052 ns typical, +0.022 ns fast | s16 |
+| slew, capacitance, fanout limits | none over | sign-off `electrical` 19 of 19; the touch-up took seven buf_1 drivers to buf_2 and two scan flip-flops to sg13g2_sdfrbpq_2 | s16 |
+| utilization of the final netlist | 53% at the start | 48.57% of the free area for the netlist's cells on the final database | s16 |
+| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s16 |
+| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets; sign-off `antenna` and `routing` pass | s16 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,111 s) and `lvs` 11 of 11 (the kit's SRAMs as black boxes) | s16 |
+| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s16 |
+| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 904 or 905 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s16 |
+| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 76,226 without buffers at LANES = 4; sign-off `size` passes | s16 |
+| static IR drop | within 3% per rail | 0.22% (2.62 mV) on the worse net at the 672 feed points a net where the chip's TopMetal2 straps land | s16 |
+| power (workload) | none stated | 109.24 mW at typical | s16 |
+| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | insertion 2.079 ns, skew 0.367 ns (miss), advance 0.471 to 0.585 ns, 48 registers delayed on purpose (latest 2.331 ns); fast: skew 0.234 ns against 0.15 (miss) | s16 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 0 markers | s16 |
+| four-state runs | no unknown at the outputs after reset | RTL and final netlist pass (2,020 cycles, 0 unknown samples) | s16 |
+| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` | s16 |
+| check against the RTL (`rtl`) | pass | sign-off `rtl` 7 of 7 on the final netlist (771 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s16 |
+| gate-level simulation | every bench run | sign-off `gatesim` 22 of 22 | s16 |
+| pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s16 |
+| coverage | 90% of lines and branches | 99.87% lines, 99.55% branches | s16 |
+| mutants | 85% of all, 70% in control | 96.7% of all, 75.0% of control; six survivors, five proved equivalent by `make mutant-proofs` (17 of 17 proofs), 90 undecided (`signoff/pending`) | s16 |
 
 ### 64QAM revision
 
-Run q03 (`runs/s15_release.rst`): `make release` on a clean checkout of commit 1e60af2, its
-touch-up and sign-off on commit 995c2fe. Its sign-off command gave **SIGNOFF PASS for
-`jd-qam64`** (30 checks passed; `runs/signoff.csv` holds its row).
+Run q04 of release 1.0 (`runs/s16_release.rst`), the same `make release` as s16 on commit
+d2e350c. Its sign-off command gave **SIGNOFF PASS for `jd-qam64`** (30 checks passed;
+`runs/signoff.csv` holds its row).
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; sign-off `bench` passes (16 of 16) | q03 |
-| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` passes: +0.028 ns func slow, +3.492 ns shift slow; flow's extraction +0.024 ns after the touch-up (routed -0.227 ns) | q03 |
-| hold, every corner | >= 0 | sign-off: +0.113 ns slow, +0.060 ns fast | q03 |
-| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19 | q03 |
-| DRC / LVS | clean | sign-off `drc` 3 of 3 (4,839 s), `lvs` 11 of 11 | q03 |
-| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets | q03 |
-| pins, macros and outline | as `base` | sign-off `frozen` passes against the base's grid database; `check_pins` and `check_macros_frozen` pass against the base's final database | q03 |
-| cells | about 8% over `base` | 83,340 without buffers (base 76,226 of the same RTL and flow, +9.3%) | q03 |
-| utilization | 53% at the start | 50.99% at the start, 51.28% on the final database | q03 |
-| static IR drop | within 3% per rail | 0.22% (2.67 mV) on the worse net | q03 |
-| power (workload) | none stated | 107.89 mW at typical | q03 |
-| coverage, mutants | 90% lines and branches; 85% / 70% | 99.87% lines, 99.56% branches; 96.7% of all, 80.0% of control mutants; five survivors, four proved (`make mutant-proofs VARIANT=qam64`), 90 undecided | q03 |
-| check against the RTL, gate-level simulation | pass | `rtl` 7 of 7, `gatesim` 24 of 24 | q03 |
-| scan, four-state, SRAM antennas | own checks | scan shift through 8 chains, four-state RTL and netlist, strict SRAM antenna deck (2 gates at 200.8) pass | q03 |
-| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | insertion 2.083 ns, skew 0.352 ns (miss), advances 0.562 to 0.670 ns (three macros over, `signoff/pending`) | q03 |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points); final netlists of s15 and q03: 11 of 11 runs, 71,418 words equal | `runs/qam64_regression.rst` (8e385ae, 995c2fe) |
+| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; sign-off `bench` passes (16 of 16) | q04 |
+| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` passes: +0.028 ns func slow, +3.492 ns shift slow; flow's extraction +0.024 ns after the touch-up (routed -0.227 ns) | q04 |
+| hold, every corner | >= 0 | sign-off: +0.113 ns slow, +0.060 ns fast | q04 |
+| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19 | q04 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (4,839 s), `lvs` 11 of 11 | q04 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets | q04 |
+| pins, macros and outline | as `base` | sign-off `frozen` passes against the base's grid database; `check_pins` and `check_macros_frozen` pass against the base's final database | q04 |
+| cells | about 8% over `base` | 83,340 without buffers (base 76,226 of the same RTL and flow, +9.3%) | q04 |
+| utilization | 53% at the start | 50.99% at the start, 51.28% on the final database | q04 |
+| static IR drop | within 3% per rail | 0.22% (2.67 mV) on the worse net | q04 |
+| power (workload) | none stated | 107.89 mW at typical | q04 |
+| coverage, mutants | 90% lines and branches; 85% / 70% | 99.87% lines, 99.56% branches; 96.7% of all, 80.0% of control mutants; five survivors, four proved (`make mutant-proofs VARIANT=qam64`), 90 undecided | q04 |
+| check against the RTL, gate-level simulation | pass | `rtl` 7 of 7, `gatesim` 24 of 24 | q04 |
+| scan, four-state, SRAM antennas | own checks | scan shift through 8 chains, four-state RTL and netlist, strict SRAM antenna deck (2 gates at 200.8) pass | q04 |
+| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | insertion 2.083 ns, skew 0.352 ns (miss), advances 0.562 to 0.670 ns (three macros over, `signoff/pending`) | q04 |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points); signed-off final netlists of s16 and q04 (release 1.0): 11 of 11 runs, 71,418 words equal, cycle for cycle | `runs/qam64_regression.rst` (8e385ae; d2e350c) |
 
 ## What is closed and what is open
 
@@ -118,10 +118,13 @@ Closed:
   capacitance, setup and hold, rerouting of the touched nets, antenna passes, extraction, up to
   two rounds), the electrical touch-up (`flow/size.tcl`) and GDS through KLayout with a check of
   the stream against the database.
-- Runs s15 and q03 of `make release`: SIGNOFF PASS for `jd-base` (29 checks) and for `jd-qam64`
-  (30 checks), each with DRC, LVS, IR, the check against the RTL and gate-level simulation; scan
-  shift, utilization, the pin order, the four-state runs and the strict SRAM antenna deck pass
-  for both, and the revision's pins and macros equal the base's.
+- Release 1.0 (commit d2e350c, tag `v1.0`), runs s16 and q04: one `make release` from an empty
+  `build/` gave SIGNOFF PASS for `jd-base` (29 checks) and for `jd-qam64` (30 checks), each with
+  DRC, LVS, IR, the check against the RTL and gate-level simulation; scan shift, utilization,
+  the pin order, the four-state runs and the strict SRAM antenna deck pass for both, and the
+  revision's pins and macros equal the base's. Layouts 3 h 28 min side by side, sign-off
+  4,573 s and 4,730 s (`runs/s16_release.rst`). The flow repeats exactly at a pinned thread
+  count: every figure equals that of s15 and q03.
 - `make release` builds both revisions from an empty `build/` in one command, the two chains side
   by side. The ECO's diodes for the routed database go in ahead of its first repair: four
   detailed routes an ECO in s15 and q03 against six in s14, ECO 4,469 s against 5,906 s.
@@ -138,29 +141,24 @@ Closed:
   database with pin and macro comparisons (`make check-pins`, `make check-macros`) and its
   sign-off configuration (`signoff/jd_qam64.toml`, with `build/qam64/signoff.json` naming the
   patched bench, cases and model). Review rows M1 to M11. The comparison also passes on the
-  final netlists of s15 and q03, and the revision's bench sends a slot with a single 64QAM code
+  signed-off final netlists of s16 and q04, and the revision's bench sends a slot with a single 64QAM code
   at each position (case `qam64_single`).
 - Register names kept through synthesis, so that the check against the RTL proves every
   register (`runs/rtl_names.rst`).
 - Hand-off views: `make views` writes GDS, abstract LEF, netlist, SPEF and Liberty for the slow,
   typical and fast corners (one corner a session) and the SDC of both modes; written for both
-  signed-off revisions of s15 and q03.
+  signed-off revisions of s16 and q04 by `make release`.
 
 Open:
-- Release 1.0 is not tagged. No single clean `make release` has given both verdicts: in s15 and
-  q03 the base's touch-up and sign-off ran again after two fixes to the touch-up (b586650 and
-  995c2fe, then 28bad72), on a copy of its build folder. A `make release` from an empty `build/`
-  on the present commit is the next step: in s15 and q03 the two layouts took 3 h 56 min of wall
-  time side by side, the revision's sign-off phase 81 min, and the gate-level comparison 96 min
-  more. `make signoff` ends with exit status 2 for
-  both revisions, from the clock-budget check.
+- `make signoff` and `make release` end with exit status 2 for both revisions, from the
+  clock-budget check below; `signoff run --release` was not run, since items are pending.
 - The clock tree misses the skew budget after three attempts (`signoff/pending`, clock_skew):
-  0.367 ns at slow in s15 and 0.352 ns in q03 (0.25 allowed), 0.234 ns at fast (0.15); in q03
+  0.367 ns at slow in s16 and 0.352 ns in q04 (0.25 allowed), 0.234 ns at fast (0.15); in q04
   the later register mean also leaves three SRAM clocks up to 0.670 ns ahead (0.65 allowed).
   Timing sign-off uses the propagated clocks and passes at every corner.
 - The ECO still needs two rounds and two antenna passes in its first round, and the touch-up
-  one more detailed route (835 to 970 s). Stage time to GDS: 12,929 s for the base and
-  14,038 s for the revision in s15 and q03, side by side at seven threads each.
+  one more detailed route. Stage time to GDS: 11,285 s for the base and 12,283 s for the
+  revision in s16 and q04, side by side at seven threads each.
 - The patched model still misses the numerics limits on three random high-SNR slots (review
   row M8).
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
