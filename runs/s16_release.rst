@@ -221,3 +221,17 @@ clock-budget checks.
 The routed pictures that ``flow/final.tcl`` wrote are byte for byte those of s15 and q03
 (``runs/pictures/s15_routed.png`` and ``runs/pictures/q03_routed.png``). The GDS files differ
 from s15's and q03's in their bytes; they were not compared further.
+
+Where the register skew of s16 comes from
+-----------------------------------------
+
+The clock-budget report of s16 gives each branch's spread at slow: the free branch
+``clk_jd_region_0`` alone spans 1.804 to 2.079 ns, and the array gate ``u_cell_2``'s branches
+start at 1.713 ns. The latest registers, ``u_sequencer.mf0_write_data`` and ``mf1_write_data``,
+hang on the leaves ``clkbuf_leaf_33`` to ``clkbuf_leaf_38`` of region 0, each a buf_16 with five
+to eight sinks within 30 um of it. A query of the final database shows all six leaves at y = 260
+to 302 um, x = 220 to 457 um, driven by ``clkbuf_3_2_0_clk_jd_region_0_out`` at (226.6, 597.2):
+the level-3 buffer sits some 300 um north of every leaf it drives, so its net crosses that
+distance before it fans out. Moving such a buffer to the centroid of its loads (as the tree stage
+already does for the clock gates) is the next step for the pending item clock_skew; it was not
+tried in this run.
