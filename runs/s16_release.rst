@@ -232,6 +232,7 @@ hang on the leaves ``clkbuf_leaf_33`` to ``clkbuf_leaf_38`` of region 0, each a 
 to eight sinks within 30 um of it. A query of the final database shows all six leaves at y = 260
 to 302 um, x = 220 to 457 um, driven by ``clkbuf_3_2_0_clk_jd_region_0_out`` at (226.6, 597.2):
 the level-3 buffer sits some 300 um north of every leaf it drives, so its net crosses that
-distance before it fans out. Moving such a buffer to the centroid of its loads (as the tree stage
+distance before it fans out. The tree stage's database (``build/base/cts/jd_top.odb``) holds the
+same six leaves and the same buffer position, so the tree builder placed it there. Moving such a buffer to the centroid of its loads (as the tree stage
 already does for the clock gates) is the next step for the pending item clock_skew; it was not
 tried in this run.
