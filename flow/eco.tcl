@@ -283,8 +283,11 @@ proc delay_capture_clocks {round} {
 # arrives more than clock_trim_late after the mean below such a buffer gets a buffer of its own beside its clock pin,
 # fed from the net in front of the balance buffer, while that net has room under the fanout limit. The new buffer
 # stays only if the register then arrives nearer the mean, its own setup keeps the useful-skew target and the hold of
-# its outgoing paths keeps the hold margin at both corners. A balance buffer left without loads goes.
-set clock_trim_late 0.15                      ;# ns after the register mean at the slow corner
+# its outgoing paths keeps the hold margin at both corners. A balance buffer left without loads goes. On the final s16
+# the latest registers outside the matched-filter pin channel were two below balance buffers at 1.953 and 1.946 ns,
+# just under the threshold of 0.15 ns after the mean (1.952 ns), and the earliest at 1.713 ns: the threshold sets the
+# late end of the register skew, so it stands at 0.10 ns.
+set clock_trim_late 0.10                      ;# ns after the register mean at the slow corner
 set clock_trim_fanout 8                       ;# the kit's Liberty fanout limit, on clock nets too
 
 proc latency {pin corner} {
