@@ -378,34 +378,43 @@ dict for {iterm registers} $branch_roots {
 }
 # Every leaf is measured before the first buffer goes in, since each change makes the next arrival a timing update.
 # The buffers go between a leaf net and its registers: some leaf nets also feed further leaf buffers, which a buffer
-# in front of their driver would make late.
-set means [dict map {net registers} $leaves { mean_latency $registers }]
+# in front of their driver would make late. After the buffers are legalised the leaves are measured once more, and a
+# leaf still early by more than the tolerance gets more buffers: with one pass, the earliest leaves of the tree stage
+# of run s16 and of its trial with the pin-channel region stood 0.09 to 0.10 ns before the target, beyond the tolerance. No
+# buffer is taken out again, since taking out and putting in by turns did not settle in that trial.
 set inserted 0
-dict for {net mean} $means {
-    if {$target - $mean <= $clock_leaf_tolerance} continue
-    set count [expr {max(1, round(($target - $mean) / $step))}]
-    set registers [dict get $leaves $net]
-    lassign [centre $registers] x y
-    set feed $net
-    for {set number 0} {$number < $count} {incr number} {
-        set name clock_balance_[incr index]
-        # A net with the name of a cell stops Yosys from reading the final netlist (run s10).
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
-        place_at $buffer $x $y
-        [$buffer findITerm A] connect $feed
-        set feed [odb::dbNet_create $block ${name}_out]
-        $feed setSigType CLOCK
-        [output_of $buffer] connect $feed
+for {set round 1} {$round <= 2} {incr round} {
+    set means [dict map {net registers} $leaves { mean_latency $registers }]
+    set added 0
+    dict for {net mean} $means {
+        if {$target - $mean <= $clock_leaf_tolerance} continue
+        set count [expr {max(1, round(($target - $mean) / $step))}]
+        set registers [dict get $leaves $net]
+        lassign [centre $registers] x y
+        set feed [[lindex $registers 0] getNet]
+        for {set number 0} {$number < $count} {incr number} {
+            set name clock_balance_[incr index]
+            # A net with the name of a cell stops Yosys from reading the final netlist (run s10).
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
+            place_at $buffer $x $y
+            [$buffer findITerm A] connect $feed
+            set feed [odb::dbNet_create $block ${name}_out]
+            $feed setSigType CLOCK
+            [output_of $buffer] connect $feed
+        }
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        incr added $count
     }
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $feed
-    }
-    incr inserted $count
+    puts [format "clock balance: leaves, round %d, target %.3f ns, measured %.3f to %.3f ns, %d buffers" $round $target \
+        [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $added]
+    incr inserted $added
+    detailed_placement
+    estimate_parasitics -placement
+    if {!$added} break
 }
-puts [format "clock balance: leaves, target %.3f ns, %d buffers" $target $inserted]
-detailed_placement
-estimate_parasitics -placement
 lap "clock balance"
 
 # UNGATED TREE
