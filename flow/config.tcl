@@ -125,7 +125,7 @@ set free_clock_regions 8                      ;# groups of the free registers, e
 set clock_delay_buffer sg13g2_buf_4
 set clock_delay_step 0.16                     ;# ns, first guess for one of those buffers at the slow corner
 set clock_balance_rounds 3
-set clock_leaf_tolerance 0.05                 ;# ns, a leaf at most this much earlier than the latest branch gets no buffer
+set clock_leaf_tolerance 0.07                 ;# ns, a leaf at most this much earlier than the latest branch gets no buffer
 set macro_clock_advance 0.5                   ;# ns, SRAM clock pins ahead of the register leaves
 set macro_clock_tolerance 0.15                ;# ns, allowed error of that advance at the slow corner
 set macro_clock_buffer sg13g2_buf_8

@@ -132,54 +132,8 @@ foreach iterm [clock_loads $root_net] {
     if {[$master isBlock] || [$iterm getInst] eq $port_buffer || [string match sg13g2_*lgcp* [$master getName]]} continue
     lappend free [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
 }
-
-# PIN CHANNELS
-# No clock wire crosses an SRAM from north to south: the macros block Metal1 to Metal4, and Metal5, the highest routing
-# layer, runs east-west. In run s16 the free registers in the pin channel between u_mf0 and u_mf1 hung on region 0's
-# tree below a buffer 300 um north of them, across u_mf1; the router went round the macro's east end, and those
-# registers were clocked 0.24 to 0.27 ns later than the placement estimate had them (2.079 ns, the latest in the design,
-# against at most 0.11 ns of such growth elsewhere). The free registers in a channel between two macros stacked one
-# above the other therefore form a region of their own, whose buffer stands at the channel's open end, so that every
-# wire of that branch runs along the channel, where the estimate sees the length the router will use.
-set core [$block getCoreArea]
-set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
-set channels {}
-foreach upper $blocks {
-    foreach lower $blocks {
-        set west [expr {max([$upper xMin], [$lower xMin])}]
-        set east [expr {min([$upper xMax], [$lower xMax])}]
-        set gap [expr {[$upper yMin] - [$lower yMax]}]
-        if {$east <= $west || $gap <= 0 || $gap > 2 * [ord::microns_to_dbu $pin_channel]} continue
-        lappend channels [list $west [$lower yMax] $east [$upper yMin]]
-    }
-}
-set channel_groups {}
-foreach channel $channels {
-    lassign $channel west south east north
-    set inside {}
-    set rest {}
-    foreach item $free {
-        lassign $item iterm x y
-        if {$x > $west && $x < $east && $y > $south && $y < $north} { lappend inside $item } else { lappend rest $item }
-    }
-    if {![llength $inside]} continue
-    set free $rest
-    # The open end is the one away from the core edge; with both open, the one nearer the registers' centre.
-    lassign [centre [lmap item $inside { lindex $item 0 }]] x y
-    set reach [ord::microns_to_dbu $halo]
-    set ends {}
-    if {$west - [$core xMin] > $reach} { lappend ends [expr {$west - $reach}] }
-    if {[$core xMax] - $east > $reach} { lappend ends [expr {$east + $reach}] }
-    if {![llength $ends]} { utl::error FLW 75 "the pin channel at y [ord::dbu_to_microns $south] um is closed at both ends" }
-    set mouth [lindex $ends 0]
-    foreach end $ends { if {abs($end - $x) < abs($mouth - $x)} { set mouth $end } }
-    lappend channel_groups [list $inside $mouth [expr {($south + $north) / 2}]]
-}
-
 set region 0
-set groups [lmap group [halve $free $free_clock_regions] { list $group {} {} }]
-foreach group [concat $groups $channel_groups] {
-    lassign $group group at_x at_y
+foreach group [halve $free $free_clock_regions] {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers end]] clk_jd_region_$region]
     set net [odb::dbNet_create $block clk_jd_region_${region}_out]
     $net setSigType CLOCK
@@ -190,11 +144,9 @@ foreach group [concat $groups $channel_groups] {
         [lindex $item 0] connect $net
     }
     lassign [centre [lmap item $group { lindex $item 0 }]] x y
-    if {$at_x ne {}} { lassign [list $at_x $at_y] x y }
     place_at $buffer $x $y
-    puts [format "clock regions: clk_jd_region_%d with %d registers at (%.0f, %.0f)%s" $region [llength $group] \
-        [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] \
-        [expr {$at_x ne {} ? ", the open end of a pin channel" : ""}]]
+    puts [format "clock regions: clk_jd_region_%d with %d registers at (%.0f, %.0f)" $region [llength $group] \
+        [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
     incr region
 }
 detailed_placement
@@ -378,43 +330,34 @@ dict for {iterm registers} $branch_roots {
 }
 # Every leaf is measured before the first buffer goes in, since each change makes the next arrival a timing update.
 # The buffers go between a leaf net and its registers: some leaf nets also feed further leaf buffers, which a buffer
-# in front of their driver would make late. After the buffers are legalised the leaves are measured once more, and a
-# leaf still early by more than the tolerance gets more buffers: with one pass, the earliest leaves of the tree stage
-# of run s16 and of its trial with the pin-channel region stood 0.09 to 0.10 ns before the target, beyond the tolerance. No
-# buffer is taken out again, since taking out and putting in by turns did not settle in that trial.
+# in front of their driver would make late.
+set means [dict map {net registers} $leaves { mean_latency $registers }]
 set inserted 0
-for {set round 1} {$round <= 2} {incr round} {
-    set means [dict map {net registers} $leaves { mean_latency $registers }]
-    set added 0
-    dict for {net mean} $means {
-        if {$target - $mean <= $clock_leaf_tolerance} continue
-        set count [expr {max(1, round(($target - $mean) / $step))}]
-        set registers [dict get $leaves $net]
-        lassign [centre $registers] x y
-        set feed [[lindex $registers 0] getNet]
-        for {set number 0} {$number < $count} {incr number} {
-            set name clock_balance_[incr index]
-            # A net with the name of a cell stops Yosys from reading the final netlist (run s10).
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
-            place_at $buffer $x $y
-            [$buffer findITerm A] connect $feed
-            set feed [odb::dbNet_create $block ${name}_out]
-            $feed setSigType CLOCK
-            [output_of $buffer] connect $feed
-        }
-        foreach iterm $registers {
-            $iterm disconnect
-            $iterm connect $feed
-        }
-        incr added $count
+dict for {net mean} $means {
+    if {$target - $mean <= $clock_leaf_tolerance} continue
+    set count [expr {max(1, round(($target - $mean) / $step))}]
+    set registers [dict get $leaves $net]
+    lassign [centre $registers] x y
+    set feed $net
+    for {set number 0} {$number < $count} {incr number} {
+        set name clock_balance_[incr index]
+        # A net with the name of a cell stops Yosys from reading the final netlist (run s10).
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
+        place_at $buffer $x $y
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block ${name}_out]
+        $feed setSigType CLOCK
+        [output_of $buffer] connect $feed
     }
-    puts [format "clock balance: leaves, round %d, target %.3f ns, measured %.3f to %.3f ns, %d buffers" $round $target \
-        [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $added]
-    incr inserted $added
-    detailed_placement
-    estimate_parasitics -placement
-    if {!$added} break
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    incr inserted $count
 }
+puts [format "clock balance: leaves, target %.3f ns, %d buffers" $target $inserted]
+detailed_placement
+estimate_parasitics -placement
 lap "clock balance"
 
 # UNGATED TREE

@@ -283,11 +283,8 @@ proc delay_capture_clocks {round} {
 # arrives more than clock_trim_late after the mean below such a buffer gets a buffer of its own beside its clock pin,
 # fed from the net in front of the balance buffer, while that net has room under the fanout limit. The new buffer
 # stays only if the register then arrives nearer the mean, its own setup keeps the useful-skew target and the hold of
-# its outgoing paths keeps the hold margin at both corners. A balance buffer left without loads goes. On the final s16
-# the latest registers outside the matched-filter pin channel were two below balance buffers at 1.953 and 1.946 ns,
-# just under the threshold of 0.15 ns after the mean (1.952 ns), and the earliest at 1.713 ns: the threshold sets the
-# late end of the register skew, so it stands at 0.10 ns.
-set clock_trim_late 0.10                      ;# ns after the register mean at the slow corner
+# its outgoing paths keeps the hold margin at both corners. A balance buffer left without loads goes.
+set clock_trim_late 0.15                      ;# ns after the register mean at the slow corner
 set clock_trim_fanout 8                       ;# the kit's Liberty fanout limit, on clock nets too
 
 proc latency {pin corner} {
@@ -379,122 +376,6 @@ proc trim_late_clocks {round} {
     return $trimmed
 }
 
-# ROUTED CLOCK BALANCE
-# The tree stage balances its branches and leaves on placement estimates. On the routed s17, whose tree had a region
-# for each pin channel and a second leaf pass, the register mean was 1.802 ns at slow, but the 728 registers of the
-# bias gate arrived at 1.672 to 1.725 ns, a branch that the estimate had at the target, and about 150 leaves behind
-# balance buffers at 1.88 to 1.95 ns: one such buffer with its wires takes more once routed than its estimate.
-# Before the first round's repair every branch (a clock gate or a region buffer) and every leaf is therefore measured
-# on the routed extraction against the register mean. A branch early by more than the tolerance gets buffers in
-# series in front of its clock input; a leaf, with its branch's buffers counted, that is still early gets buffers
-# between its net and its registers, and one that is late by more than the tolerance loses the balance buffers in
-# front of it, each of which is one step. Registers delayed on purpose by the ECO come later and are not counted.
-set clock_routed_tolerance 0.08               ;# ns from the register mean at slow that a branch or leaf may keep
-set clock_routed_step 0.125                   ;# ns, one sg13g2_buf_4 of the tree stage's balance at slow (s16, s17)
-
-proc average_time {times iterms} {
-    expr {[tcl::mathop::+ {*}[lmap iterm $iterms { dict get $times $iterm }]] / double([llength $iterms])}
-}
-
-proc balance_routed_clocks {} {
-    global block clock_routed_tolerance clock_routed_step clock_delay_buffer
-    set mean [mean_clock_arrival clk_jd slow]
-    set times {}
-    foreach pin [all_registers -clock clk_jd -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
-        set time [latency $pin slow]
-        if {$time ne {}} { dict set times $iterm $time }
-    }
-    # Branch of each register: the nearest clock gate or region buffer above it.
-    set branches {}
-    set leaves {}
-    dict for {iterm time} $times {
-        set net [$iterm getNet]
-        dict lappend leaves $net $iterm
-        set driver [driver_of $net]
-        while {$driver ne {}} {
-            set inst [$driver getInst]
-            if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match clk_jd_region_* [$inst getName]]} {
-                dict lappend branches $inst $iterm
-                break
-            }
-            set input [lindex [lmap other [$inst getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }] 0]
-            if {$input eq {} || [$input getNet] eq "NULL"} break
-            set driver [driver_of [$input getNet]]
-        }
-    }
-    set index 0
-    set shift {}
-    set padded 0
-    dict for {inst iterms} $branches {
-        set early [expr {$mean - [average_time $times $iterms]}]
-        if {$early <= $clock_routed_tolerance} continue
-        set count [expr {max(1, round($early / $clock_routed_step))}]
-        set pin [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
-        lassign [lrange [$pin getAvgXY] 1 2] x y
-        for {set number 0} {$number < $count} {incr number} {
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_branch_eco_[incr index]]
-            $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block [$buffer getName]_out]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect [$pin getNet]
-            [$buffer findITerm X] connect $net
-            $pin disconnect
-            $pin connect $net
-        }
-        foreach iterm $iterms { dict set shift $iterm [expr {$count * $clock_routed_step}] }
-        puts [format "routed clock balance: %s, %d registers at %.3f ns on the mean, %d buffers in front" \
-            [$inst getName] [llength $iterms] [expr {-$early}] $count]
-        incr padded $count
-    }
-    set added 0
-    set taken 0
-    dict for {net iterms} $leaves {
-        set after [expr {[average_time $times $iterms] + [lookup $shift [lindex $iterms 0] 0.0]}]
-        if {$mean - $after > $clock_routed_tolerance} {
-            set count [expr {max(1, round(($mean - $after) / $clock_routed_step))}]
-            lassign [lrange [[lindex $iterms 0] getAvgXY] 1 2] x y
-            set feed $net
-            for {set number 0} {$number < $count} {incr number} {
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_balance_eco_[incr index]]
-                $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
-                $buffer setPlacementStatus PLACED
-                [$buffer findITerm A] connect $feed
-                set feed [odb::dbNet_create $block [$buffer getName]_out]
-                $feed setSigType CLOCK
-                [$buffer findITerm X] connect $feed
-            }
-            foreach iterm $iterms {
-                $iterm disconnect
-                $iterm connect $feed
-            }
-            incr added $count
-        } elseif {$after - $mean > $clock_routed_tolerance} {
-            set count [expr {max(1, round(($after - $mean) / $clock_routed_step))}]
-            for {set number 0} {$number < $count} {incr number} {
-                set current [[lindex $iterms 0] getNet]
-                set driver [driver_of $current]
-                if {$driver eq {} || ![string match clock_balance_* [[$driver getInst] getName]]} break
-                set inst [$driver getInst]
-                set feed [[$inst findITerm A] getNet]
-                if {[loads_of $feed] - 1 + [loads_of $current] > $::clock_trim_fanout} break
-                foreach iterm [lmap other [$current getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }] {
-                    $iterm disconnect
-                    $iterm connect $feed
-                }
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $current
-                incr taken
-            }
-        }
-    }
-    puts [format "routed clock balance: register mean %.3f ns, %d buffers in front of branches, %d in front of leaves, %d balance buffers taken out" \
-        $mean $padded $added $taken]
-}
-
 # ROUTED TIMING
 # The routing stage's own extraction, read for each corner with sign-off's capacitance factor.
 file copy -force $build/route/$top.spef $build/eco/round0.spef
@@ -531,7 +412,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round == 1} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
     read_corner_spefs $build/eco/round[expr {$round - 1}].spef
     repair_design -cap_margin $eco_cap_margin
-    if {$round == 1} { balance_routed_clocks }
     trim_late_clocks $round
     delay_capture_clocks $round
     repair_timing -setup -repair_tns 100 -max_passes $eco_setup_repair_passes
