@@ -712,8 +712,14 @@ chain since then. After the tree of run s13: insertion 1.946 ns, skew 0.301 ns a
 0.460 to 0.507 ns at slow; 0.854 ns, 0.138 ns and 0.201 to 0.239 ns at fast. The skew at slow
 misses its limit. On the final databases of run s15 (base) and q03 (64QAM revision), and of the
 release runs s16 and q04, which give the same figures, the skew is 0.367 ns and 0.352 ns at slow, with insertion up to 2.079 ns and 2.083 ns; the revision's later
-register mean leaves three SRAM clocks up to 0.670 ns ahead. The item stands in the pending list
-after three attempts.
+register mean leaves three SRAM clocks up to 0.670 ns ahead. The latest registers of s16
+(2.047 to 2.079 ns) are region 0's leaves in the matched-filter pin channel: their buffer stands
+north of ``u_mf1``, no routing layer crosses an SRAM from north to south, and the router goes round
+the macro. A fourth attempt (runs s17 and s18) gave the pin channels regions of their own, which
+took that detour out, and balanced the leaves once more in the tree stage and on the routed
+extraction in the ECO; the skew stayed at 0.289 and 0.301 ns after the ECO and setup fell below
+zero, so the flow of release 1.0 was kept. The item stands in the pending list after four
+attempts.
 
 On the routed s13 the budget read an insertion of 2.351 ns and a skew of 0.701 ns at slow
 (0.349 ns at fast): two registers of ``u_sequencer.mf0_data`` hang below one balance buffer of

@@ -249,6 +249,26 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets; sign-off ``drc`` 0 violations
      - 50.99% netlist utilization at the start, 51.28% on the final database
      - s16_release.rst
+   * - s17
+     - 564983f / 3cccb0e to placement, 4ada8b6 from the tree
+     - base: ``make signoff`` at 14 threads with pin-channel clock regions and a second leaf pass; sign-off fails electrical (a clock fanout of 16) and slack
+     - -0.184 placed; -0.205 after the tree; -0.044 routed; -0.060 after the ECO; -0.063 after the touch-up
+     - -0.65; -0.70; -0.12; -0.10; -
+     - +0.065 / +0.019 after the touch-up
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 48.87% netlist utilization on the final database
+     - s17_clock.rst
+   * - s18
+     - 564983f / 914e468 from the ECO, on s17's routed database
+     - base: ECO with a clock balance on the routed extraction; stopped in the touch-up
+     - -0.201 after the ECO
+     - -0.41
+     - +0.031 / +0.008 after the ECO
+     - 0
+     - 0 router violations, 0 antenna nets
+     -
+     - s17_clock.rst
 
 Release 1.0
 -----------

@@ -43,7 +43,9 @@ SIGNOFF PASS for `jd-base` (29 checks) and SIGNOFF PASS for `jd-qam64` (30 check
 rows in `runs/signoff.csv`. Every figure of s16 and q04 equals that of the earlier runs s15 and
 q03 (`runs/s15_release.rst`), which ran the same RTL and flow in two parts. The own clock-budget
 check fails for both (register skew, `signoff/pending`), so `make signoff` and `make release` end
-with exit status 2; `signoff run --release` was not run, since items are pending.
+with exit status 2; `signoff run --release` was not run, since items are pending. Since d2e350c
+only records and documents have changed: the RTL, constraints, flow and checks in `main` are
+those of the release.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -152,10 +154,14 @@ Closed:
 Open:
 - `make signoff` and `make release` end with exit status 2 for both revisions, from the
   clock-budget check below; `signoff run --release` was not run, since items are pending.
-- The clock tree misses the skew budget after three attempts (`signoff/pending`, clock_skew):
+- The clock tree misses the skew budget after four attempts (`signoff/pending`, clock_skew):
   0.367 ns at slow in s16 and 0.352 ns in q04 (0.25 allowed), 0.234 ns at fast (0.15); in q04
   the later register mean also leaves three SRAM clocks up to 0.670 ns ahead (0.65 allowed).
-  Timing sign-off uses the propagated clocks and passes at every corner.
+  Timing sign-off uses the propagated clocks and passes at every corner. The latest registers of
+  s16 sit in the matched-filter pin channel, fed round `u_mf1`. The fourth attempt (runs s17
+  and s18, `runs/s17_clock.rst`: pin-channel clock regions, a second leaf pass, a balance on the
+  routed extraction) removed that detour but ended at 0.289 and 0.301 ns with negative setup
+  slack, and was taken out again: the flow in `main` is that of release 1.0.
 - The ECO still needs two rounds and two antenna passes in its first round, and the touch-up
   one more detailed route. Stage time to GDS: 11,285 s for the base and 12,283 s for the
   revision in s16 and q04, side by side at seven threads each.
