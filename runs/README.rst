@@ -269,6 +269,16 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets
      -
      - s17_clock.rst
+   * - s19
+     - 564983f / 3cbea3e with the tree stage of 3cccb0e, from s16's placement
+     - base: pin-channel clock regions alone, to routing (clock skew 0.268 ns routed)
+     - -0.205 after the tree; -0.186 routed
+     -
+     - -0.073 / -0.019 routed
+     - 0
+     - not run
+     -
+     - s17_clock.rst
 
 Release 1.0
 -----------

@@ -1,11 +1,12 @@
-Runs s17 and s18: a fourth attempt at the clock budget
-======================================================
+Runs s17 to s19: a fourth attempt at the clock budget
+=====================================================
 
 Release 1.0 (run s16) is signed off, but its own clock-budget check fails: register skew
 0.367 ns at the slow corner against 0.25 ns, 0.234 ns at fast against 0.15 ns. Runs s17 and s18
-tried a fourth set of changes to the clock tree and the ECO. Neither reached sign-off at its
-setup slack, and commit 3cbea3e took the flow back to that of release 1.0. This record gives the
-diagnosis, the changes, the figures at each stage and why they were not kept.
+tried a fourth set of changes to the clock tree and the ECO, and s19 the first of them alone, to
+routing. Neither s17 nor s18 reached sign-off at its setup slack, and commit 3cbea3e took the
+flow back to that of release 1.0. This record gives the diagnosis, the changes, the figures at
+each stage and why they were not kept.
 
 Where the skew of s16 came from
 -------------------------------
@@ -150,6 +151,26 @@ gates, none over a ratio of 220) pass, and the clock budget fails at 0.291 ns at
 1.962 ns) and 0.169 ns at fast. The ``--record`` row that the command wrote to ``runs/signoff.csv``
 of that checkout was not taken over: the row of release 1.0 stays.
 
+Run s19: the pin-channel regions alone, to routing
+--------------------------------------------------
+
+To see what the channel regions give without the other changes, the tree stage of 3cccb0e
+(``flow/cts.tcl`` only; leaf tolerance 0.07 ns and the rest of the flow as in release 1.0) ran
+with ``make route VARIANT=base THREADS=8`` on a checkout of 3cbea3e with that file changed, from
+copies of s16's synthesis, floorplan, power grid and placement, beside the sign-off of s17 and a
+CI run (tree 463 s, routing 3,258 s). It was not taken further than routing.
+
+- Tree stage: 1.672 to 1.984 ns at slow (0.312 ns), 0.123 ns at fast; setup -0.205 ns.
+- Routed, ``scripts/clock_budget.tcl`` with the routing stage's extraction: 1.677 to 1.946 ns at
+  slow (0.268 ns), 0.753 to 0.919 ns at fast (0.166 ns); SRAM advances 0.483 to 0.586 ns; setup
+  -0.186 ns (s16: -0.203 ns), hold -0.073 ns slow and -0.019 ns fast before the ECO.
+- As in s17, the earliest registers are the bias gate's (``u_bias_sinr``, 1.677 ns) and the
+  latest are behind the tree stage's balance buffers (``u_sequencer``, up to 1.946 ns).
+
+So the channel regions alone leave 0.268 ns at slow before the ECO: the bias branch, which the
+placement estimate has at the target, arrives about 0.11 ns before the register mean once
+routed in s17 and s19 alike, and balance leaves arrive up to 0.16 ns after it.
+
 Outcome
 -------
 
@@ -158,6 +179,7 @@ limit in either run, and both end with negative setup slack, where release 1.0 h
 Commit 3cbea3e therefore returns ``flow/cts.tcl``, ``flow/eco.tcl`` and ``flow/config.tcl`` to
 their content at d2e350c, and release 1.0 (s16 and q04) stays the signed-off result. The pending
 item ``clock_skew`` names this fourth attempt. What the runs point at for a next one: the pin
-channel regions of 3cccb0e; a balance buffer's own routed delay measured before it is taken out
+channel regions of 3cccb0e, split so that no tree net drives more than eight loads; the bias
+branch's routed lateness taken into the tree stage's branch target; a balance buffer's own routed delay measured before it is taken out
 (one step of 0.125 ns was wrong by a factor of two for the slow ones); and a balance that keeps
 the setup slack of the paths through the moved registers, as the ECO's useful skew does.

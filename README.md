@@ -159,9 +159,10 @@ Open:
   the later register mean also leaves three SRAM clocks up to 0.670 ns ahead (0.65 allowed).
   Timing sign-off uses the propagated clocks and passes at every corner. The latest registers of
   s16 sit in the matched-filter pin channel, fed round `u_mf1`. The fourth attempt (runs s17
-  and s18, `runs/s17_clock.rst`: pin-channel clock regions, a second leaf pass, a balance on the
+  to s19, `runs/s17_clock.rst`: pin-channel clock regions, a second leaf pass, a balance on the
   routed extraction) removed that detour but ended at 0.289 and 0.301 ns with negative setup
-  slack, and was taken out again: the flow in `main` is that of release 1.0.
+  slack (0.268 ns routed with the channel regions alone), and was taken out again: the flow in
+  `main` is that of release 1.0.
 - The ECO still needs two rounds and two antenna passes in its first round, and the touch-up
   one more detailed route. Stage time to GDS: 11,285 s for the base and 12,283 s for the
   revision in s16 and q04, side by side at seven threads each.
@@ -188,7 +189,7 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 9 min 42 s (commit 85cee70, with an empty home folder, on an otherwise idle machine).
+`make power-sources`. A clean checkout took 10 min 14 s (commit c4b97cb, with an empty home folder, beside a layout run at eight threads); 9 min 42 s for 85cee70 on an otherwise idle machine.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
