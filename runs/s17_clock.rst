@@ -11,8 +11,8 @@ each stage and why they were not kept.
 Where the skew of s16 came from
 -------------------------------
 
-Leaf latencies of s16 at the slow corner were read twice with an OpenROAD query run by hand (not
-kept in the repository): on the tree stage's database with the placement estimate, and on the
+Leaf latencies of s16 at the slow corner were read twice with an OpenROAD query that is not kept
+in the repository: on the tree stage's database with the placement estimate, and on the
 final database with the flow's extraction. Grouped by the clock net that drives the registers
 (1,050 leaves found in both):
 
