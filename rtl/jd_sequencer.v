@@ -168,6 +168,11 @@ module jd_sequencer #(
     localparam [3:0] DS_INV = 4'd10;
     localparam [3:0] DS_INV_T = 4'd11;
 
+    // Counter that a broadcast entry comes from
+    localparam [1:0] BC_UNIT = 2'd0;
+    localparam [1:0] BC_OUTER = 2'd1;
+    localparam [1:0] BC_INNER = 2'd2;
+
     // Preload patterns
     localparam [2:0] PL_INV_ROW = 3'd0;
     localparam [2:0] PL_INV_HERMITIAN = 3'd1;
@@ -364,6 +369,7 @@ module jd_sequencer #(
     reg         op_tree;
     reg         op_half;
     reg  [3:0]  op_broadcast;
+    reg  [1:0]  op_broadcast_source;
     reg         op_broadcast_read;
     reg  [LANES-1:0] op_init_load;
     reg  [2:0]  op_init_source;
@@ -502,6 +508,7 @@ module jd_sequencer #(
         op_tree = 1'b0;
         op_half = 1'b0;
         op_broadcast = 4'd0;
+        op_broadcast_source = BC_INNER;
         op_broadcast_read = 1'b0;
         op_init_load = NO_LANES;
         op_init_source = INIT_INV;
@@ -627,6 +634,7 @@ module jd_sequencer #(
                             op_init_load[init_lane] = 1'b1;
                             op_init_source = INIT_BUFFER;
                             op_broadcast = unit_index;
+                            op_broadcast_source = BC_UNIT;
                             op_broadcast_read = 1'b1;
                         end
                         if (inner + LANE_COUNT >= {1'b0, unit_index}) begin
@@ -658,6 +666,7 @@ module jd_sequencer #(
                             op_init_load[init_lane] = 1'b1;
                             op_init_source = INIT_BUFFER;
                             op_broadcast = outer[3:0];
+                            op_broadcast_source = BC_OUTER;
                             op_broadcast_read = 1'b1;
                         end
                         if (inner + LANE_COUNT >= {1'b0, unit_index}) begin
@@ -774,6 +783,7 @@ module jd_sequencer #(
                 op_half = unit_index[0];
                 op_conj_b = 1'b1;
                 op_broadcast = inner[3:0];
+                op_broadcast_source = BC_INNER;
                 op_broadcast_read = 1'b1;
                 for (l = 0; l < LANES; l = l + 1) begin
                     op_lane_valid[l] = (outer_lane[l] <= {1'b0, unit_index});
@@ -859,6 +869,7 @@ module jd_sequencer #(
                     default: begin
                         op_conj_a = (phase == PH_S2);
                         op_broadcast = inner[3:0];
+                        op_broadcast_source = BC_INNER;
                         op_broadcast_read = 1'b1;
                         for (l = 0; l < LANES; l = l + 1) begin
                             if (outer_lane[l] < codes) begin
@@ -980,6 +991,7 @@ module jd_sequencer #(
                     op_conj_a = 1'b1;
                     op_negate = 1'b1;
                     op_broadcast = inner[3:0];
+                    op_broadcast_source = BC_INNER;
                     op_broadcast_read = 1'b1;
                     for (l = 0; l < LANES; l = l + 1) begin
                         op_lane_valid[l] = (outer_lane[l] < codes);
@@ -1021,6 +1033,7 @@ module jd_sequencer #(
                 op_want = 1'b1;
                 op_half = handover_half ^ unit_index[0];
                 op_broadcast = inner[3:0];
+                op_broadcast_source = BC_INNER;
                 op_broadcast_read = 1'b1;
                 op_conj_b = (inner[3:0] > unit_index);
                 for (l = 0; l < LANES; l = l + 1) begin
@@ -1098,6 +1111,7 @@ module jd_sequencer #(
                     if (phase == PH_R2) begin
                         op_conj_b = 1'b1;
                         op_broadcast = inner[3:0];
+                        op_broadcast_source = BC_INNER;
                         op_broadcast_read = 1'b1;
                         op_lane_valid = op_dest_lanes;
                         op_address_base = g_base(block_factor);
@@ -1305,6 +1319,13 @@ module jd_sequencer #(
     wire        p_step = op_issue ? p_ready & (p_skip | p_issue_beside) : p_ready & (p_skip | p_issue_alone);
 
     // ISSUE
+    // The entries that a broadcast may read are looked up from the counters in both halves, and the op's choice
+    // picks one of them afterwards, so that the lookup does not wait for the op generation.
+    wire [1:0]  unit_busy = {busy_entry[{1'b1, unit_index}], busy_entry[{1'b0, unit_index}]};
+    wire [1:0]  outer_busy = {busy_entry[{1'b1, outer[3:0]}], busy_entry[{1'b0, outer[3:0]}]};
+    wire [1:0]  inner_busy = {busy_entry[{1'b1, inner[3:0]}], busy_entry[{1'b0, inner[3:0]}]};
+    wire [1:0]  broadcast_busy = (op_broadcast_source == BC_UNIT) ? unit_busy :
+                                 (op_broadcast_source == BC_OUTER) ? outer_busy : inner_busy;
     reg         write_conflict;
     reg         buffer_conflict;
 
@@ -1314,10 +1335,10 @@ module jd_sequencer #(
                          (op_inv_read & write_inv) |
                          (op_piv_read & write_piv) |
                          (op_mf_read & write_mf);
-        buffer_conflict = op_broadcast_read & busy_entry[{op_half, op_broadcast}];
+        buffer_conflict = op_broadcast_read & broadcast_busy[op_half];
         if (op_tree) begin
             for (l = 0; l < LANES; l = l + 1) begin
-                if (op_lane_valid[l] && busy_entry[{op_half, column_of(inner_lane[l])}])
+                if (op_lane_valid[l] && (op_half ? busy_entry[{1'b1, column_of(inner_lane[l])}] : busy_entry[{1'b0, column_of(inner_lane[l])}]))
                     buffer_conflict = 1'b1;
             end
         end
@@ -1632,11 +1653,41 @@ module jd_sequencer #(
         end
     end
 
-    always @(*) begin : bank_writes
+    // BANK WRITE SELECTS
+    // The bank selects of the stage 7, 8 and 11 writes are decoded a cycle ahead from the stage before, so that
+    // the bank write data and enables wait for registers and not for the record decode.
+    reg  [3:0]            tree_bank_select;
+    reg  [3:0][LANES-1:0] lane_bank_select;
+    reg  [3:0]            scale_bank_select;
+
+    always @(posedge clk or negedge rst_n) begin : bank_selects
         integer b;
         integer l;
         reg [1:0] lane_bank;
-        lane_bank = 2'd0;
+        if (!rst_n) begin
+            tree_bank_select <= 4'd0;
+            lane_bank_select <= {4 * LANES{1'b0}};
+            scale_bank_select <= 4'd0;
+        end else begin
+            for (b = 0; b < 4; b = b + 1) begin
+                tree_bank_select[b] <= record_valid[7] & record_tree[7] & (record_dest[7] == DS_BANK_D) &
+                                       (record_column[7][1:0] == b[1:0]);
+                scale_bank_select[b] <= record_valid[10] & record_tree[10] &
+                                        ((record_dest[10] == DS_CHOLESKY) | (record_dest[10] == DS_INVERSE)) &
+                                        (record_column[10][1:0] == b[1:0]);
+                for (l = 0; l < LANES; l = l + 1) begin
+                    lane_bank = record_column[6][1:0] + l[1:0];
+                    lane_bank_select[b][l] <= record_valid[6] & ~record_tree[6] &
+                                              ((record_dest[6] == DS_BANK_DINV) | (record_dest[6] == DS_BANK_G)) &
+                                              record_lanes[6][l] & (lane_bank == b[1:0]);
+                end
+            end
+        end
+    end
+
+    always @(*) begin : bank_writes
+        integer b;
+        integer l;
         write_bank = 4'd0;
         write_clash = 1'b0;
         for (b = 0; b < 4; b = b + 1) begin
@@ -1655,41 +1706,39 @@ module jd_sequencer #(
         write_mf_data = 32'd0;
 
         // D and the separate results into the banks
-        if (w_tree && (record_dest[8] == DS_BANK_D)) begin
-            write_clash = write_clash | write_bank[record_column[8][1:0]];
-            write_bank[record_column[8][1:0]] = 1'b1;
-            write_bank_address[record_column[8][1:0]] = lower_address(BASE_C, record_column[8], record_row[8]);
-            write_bank_data[record_column[8][1:0]] = lane_word[0];
+        for (b = 0; b < 4; b = b + 1) begin
+            if (tree_bank_select[b]) begin
+                write_clash = write_clash | write_bank[b];
+                write_bank[b] = 1'b1;
+                write_bank_address[b] = lower_address(BASE_C, record_column[8], record_row[8]);
+                write_bank_data[b] = lane_word[0];
+            end
         end
-        if (w_separate && ((record_dest[7] == DS_BANK_DINV) || (record_dest[7] == DS_BANK_G))) begin
-            // The bank is summed into a two-bit variable first, because Yosys's read_verilog does not wrap a
-            // sum used as the index of a packed array.
-            for (l = 0; l < LANES; l = l + 1) begin
-                lane_bank = record_column[7][1:0] + l[1:0];
-                if (record_lanes[7][l]) begin
-                    write_clash = write_clash | write_bank[lane_bank];
-                    write_bank[lane_bank] = 1'b1;
-                    write_bank_data[lane_bank] = lane_word[l];
+        for (l = 0; l < LANES; l = l + 1) begin
+            for (b = 0; b < 4; b = b + 1) begin
+                if (lane_bank_select[b][l]) begin
+                    write_clash = write_clash | write_bank[b];
+                    write_bank[b] = 1'b1;
+                    write_bank_data[b] = lane_word[l];
                     if (record_dest[7] == DS_BANK_DINV)
-                        write_bank_address[lane_bank] = lower_address(dinv_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
+                        write_bank_address[b] = lower_address(dinv_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
                     else
-                        write_bank_address[lane_bank] = full_address(g_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
+                        write_bank_address[b] = full_address(g_base(record_row_factor[7]), record_column[7] + l[3:0], record_row[7]);
                 end
             end
         end
 
         // Scaled results of C and X
+        for (b = 0; b < 4; b = b + 1) begin
+            if (scale_bank_select[b]) begin
+                write_clash = write_clash | write_bank[b];
+                write_bank[b] = 1'b1;
+                write_bank_address[b] = lower_address((record_dest[11] == DS_CHOLESKY) ? BASE_C : BASE_X, record_column[11], record_row[11]);
+                write_bank_data[b] = array_scale_result;
+            end
+        end
         if (sc_write) begin
-            if (record_dest[11] == DS_CHOLESKY) begin
-                write_clash = write_clash | write_bank[record_column[11][1:0]];
-                write_bank[record_column[11][1:0]] = 1'b1;
-                write_bank_address[record_column[11][1:0]] = lower_address(BASE_C, record_column[11], record_row[11]);
-                write_bank_data[record_column[11][1:0]] = array_scale_result;
-            end else begin
-                write_clash = write_clash | write_bank[record_column[11][1:0]];
-                write_bank[record_column[11][1:0]] = 1'b1;
-                write_bank_address[record_column[11][1:0]] = lower_address(BASE_X, record_column[11], record_row[11]);
-                write_bank_data[record_column[11][1:0]] = array_scale_result;
+            if (record_dest[11] != DS_CHOLESKY) begin
                 write_clash = write_clash | write_piv;
                 write_piv = 1'b1;
                 write_piv_address = PIV_X + {1'b0, record_column[11], record_row[11]};
@@ -2264,6 +2313,271 @@ module jd_sequencer #(
 
     reg demap_finished;
 
+    // NEXT STATE FOR BOTH OUTCOMES OF ADVANCE
+    // The counters and the phase are formed once for an advance and once for a stall, and advance picks one
+    // in front of the registers, so that the late issue decision passes a multiplexer and not the whole update.
+    reg  [1:0][4:0] phase_outcome;
+    reg  [1:0][4:0] drain_next_outcome;
+    reg  [1:0][1:0] row_outcome;
+    reg  [1:0][4:0] block_outcome;
+    reg  [1:0] field_outcome;
+    reg  [1:0][3:0] unit_index_outcome;
+    reg  [1:0][4:0] outer_outcome;
+    reg  [1:0][4:0] inner_outcome;
+    reg  [1:0][2:0] step_outcome;
+    reg  [1:0][1:0] part_lane_outcome;
+    reg  [1:0][1:0] init_lane_outcome;
+    reg  [1:0] handover_half_outcome;
+    reg  [1:0] p_stream_outcome;
+    reg  [1:0][2:0] p_stream_pattern_outcome;
+    reg  [1:0] p_stream_half_outcome;
+    reg  [1:0][4:0] stream_next_outcome;
+    reg  [4:0] phase_new;
+    reg  [4:0] drain_next_new;
+    reg  [1:0] row_new;
+    reg  [4:0] block_new;
+    reg        field_new;
+    reg  [3:0] unit_index_new;
+    reg  [4:0] outer_new;
+    reg  [4:0] inner_new;
+    reg  [2:0] step_new;
+    reg  [1:0] part_lane_new;
+    reg  [1:0] init_lane_new;
+    reg        handover_half_new;
+    reg        p_stream_new;
+    reg  [2:0] p_stream_pattern_new;
+    reg        p_stream_half_new;
+    reg  [4:0] stream_next_new;
+
+    always @(*) begin : control_next
+        integer outcome;
+        reg go;
+        for (outcome = 0; outcome < 2; outcome = outcome + 1) begin
+            go = (outcome == 1);
+            phase_new = phase;
+            drain_next_new = drain_next;
+            row_new = row;
+            block_new = block;
+            field_new = field;
+            unit_index_new = unit_index;
+            outer_new = outer;
+            inner_new = inner;
+            step_new = step;
+            part_lane_new = part_lane;
+            init_lane_new = init_lane;
+            handover_half_new = handover_half;
+            p_stream_new = p_stream;
+            p_stream_pattern_new = p_stream_pattern;
+            p_stream_half_new = p_stream_half;
+            stream_next_new = stream_next;
+
+            if (p_stream_start)
+                stream_next_new = stream_next + 5'd1;
+
+            if (go) begin
+                unit_index_new = next_unit;
+                outer_new = next_outer;
+                inner_new = next_inner;
+                step_new = next_step;
+                part_lane_new = next_part;
+                if (next_init_lane)
+                    init_lane_new = (init_lane == LANE_COUNT[1:0] - 2'd1) ? 2'd0 : init_lane + 2'd1;
+            end
+
+            case (phase)
+                PH_IDLE: begin
+                    if (slot_start) begin
+                        phase_new = PH_SETUP;
+                    end
+                end
+                PH_SETUP: begin
+                    row_new = 2'd0;
+                    unit_index_new = 4'd0;
+                    outer_new = 5'd0;
+                    inner_new = 5'd0;
+                    step_new = 3'd0;
+                    init_lane_new = 2'd0;
+                    phase_new = PH_D0;
+                end
+                PH_DRAIN: begin
+                    if (pipeline_empty) begin
+                        phase_new = drain_next;
+                        unit_index_new = 4'd0;
+                        outer_new = 5'd0;
+                        inner_new = 5'd0;
+                        step_new = 3'd0;
+                        part_lane_new = 2'd0;
+                        init_lane_new = 2'd0;
+                        stream_next_new = 5'd0;
+                        p_stream_new = 1'b0;
+                        case (drain_next)
+                            PH_F1: begin
+                                p_stream_new = 1'b1;
+                                p_stream_pattern_new = PL_INV_ROW;
+                                p_stream_half_new = 1'b0;
+                                outer_new = 5'd0;
+                            end
+                            PH_F2: begin
+                                p_stream_new = 1'b1;
+                                p_stream_pattern_new = PL_CHOLESKY;
+                                p_stream_half_new = 1'b0;
+                            end
+                            PH_F4: begin
+                                p_stream_new = 1'b1;
+                                p_stream_pattern_new = PL_PIV_COLUMN;
+                                p_stream_half_new = 1'b0;
+                                inner_new = 5'd0;
+                            end
+                            PH_F5: begin
+                                p_stream_new = 1'b1;
+                                p_stream_pattern_new = PL_INV_ROW;
+                                p_stream_half_new = 1'b0;
+                                part_lane_new = (codes > 5'd1) ? 2'd1 : 2'd0;
+                                step_new = (codes > 5'd1) ? ST_TREE : ST_SEPARATE;
+                            end
+                            PH_S21: begin
+                                block_new = 5'd21;
+                                handover_half_new = 1'b0;
+                            end
+                            default: begin
+                            end
+                        endcase
+                    end
+                end
+                PH_DEMAP: begin
+                    if (demap_finished)
+                        phase_new = PH_FINISH;
+                end
+                PH_FINISH: begin
+                    phase_new = PH_IDLE;
+                end
+                default: begin
+                    if (go & task_end) begin
+                        unit_index_new = 4'd0;
+                        outer_new = 5'd0;
+                        inner_new = 5'd0;
+                        step_new = 3'd0;
+                        part_lane_new = 2'd0;
+                        init_lane_new = 2'd0;
+                        case (phase)
+                            PH_D0, PH_F1: begin
+                                phase_new = PH_DRAIN;
+                                drain_next_new = PH_F2;
+                            end
+                            PH_F2: begin
+                                phase_new = PH_DRAIN;
+                                drain_next_new = PH_F3;
+                                p_stream_new = 1'b0;
+                            end
+                            PH_F3: begin
+                                phase_new = PH_DRAIN;
+                                drain_next_new = PH_F4;
+                            end
+                            PH_F4: begin
+                                phase_new = PH_DRAIN;
+                                drain_next_new = PH_F5;
+                                p_stream_new = 1'b0;
+                            end
+                            PH_F5: begin
+                                phase_new = PH_DRAIN;
+                                p_stream_new = 1'b0;
+                                if (row == 2'd3) begin
+                                    drain_next_new = PH_LOAD0;
+                                    field_new = 1'b0;
+                                end else begin
+                                    drain_next_new = PH_F1;
+                                    row_new = row + 2'd1;
+                                end
+                            end
+                            PH_LOAD0: begin
+                                phase_new = PH_S2;
+                                block_new = 5'd0;
+                                step_new = ST_TREE;
+                            end
+                            PH_S1: begin
+                                phase_new = PH_S2;
+                                step_new = ST_TREE;
+                            end
+                            PH_S2: begin
+                                if (block == 5'd21) begin
+                                    phase_new = PH_S3;
+                                    block_new = 5'd20;
+                                    step_new = ST_INIT;
+                                end else begin
+                                    phase_new = PH_S1;
+                                    block_new = block + 5'd1;
+                                end
+                            end
+                            PH_S3: begin
+                                if (block == 5'd0) begin
+                                    phase_new = PH_DRAIN;
+                                    if (field) begin
+                                        drain_next_new = PH_S21;
+                                    end else begin
+                                        drain_next_new = PH_LOAD0;
+                                        field_new = 1'b1;
+                                    end
+                                end else begin
+                                    block_new = block - 5'd1;
+                                    step_new = ST_INIT;
+                                end
+                            end
+                            PH_S21: begin
+                                phase_new = PH_R1;
+                                block_new = 5'd20;
+                                handover_half_new = 1'b0;
+                                p_stream_new = 1'b1;
+                                p_stream_pattern_new = PL_INV_HERMITIAN;
+                                p_stream_half_new = 1'b0;
+                                stream_next_new = 5'd1;
+                            end
+                            PH_R1: begin
+                                phase_new = PH_R2;
+                                handover_half_new = handover_half ^ codes[0];
+                                p_stream_pattern_new = PL_INV_COLUMN;
+                                p_stream_half_new = handover_half ^ codes[0];
+                                stream_next_new = 5'd1;
+                            end
+                            PH_R2: begin
+                                if (block == 5'd0) begin
+                                    phase_new = PH_DRAIN;
+                                    drain_next_new = PH_DEMAP;
+                                    p_stream_new = 1'b0;
+                                end else begin
+                                    phase_new = PH_R1;
+                                    block_new = block - 5'd1;
+                                    handover_half_new = handover_half ^ codes[0];
+                                    p_stream_pattern_new = PL_INV_HERMITIAN;
+                                    p_stream_half_new = handover_half ^ codes[0];
+                                    stream_next_new = 5'd1;
+                                end
+                            end
+                            default: begin
+                            end
+                        endcase
+                    end
+                end
+            endcase
+
+            phase_outcome[outcome] = phase_new;
+            drain_next_outcome[outcome] = drain_next_new;
+            row_outcome[outcome] = row_new;
+            block_outcome[outcome] = block_new;
+            field_outcome[outcome] = field_new;
+            unit_index_outcome[outcome] = unit_index_new;
+            outer_outcome[outcome] = outer_new;
+            inner_outcome[outcome] = inner_new;
+            step_outcome[outcome] = step_new;
+            part_lane_outcome[outcome] = part_lane_new;
+            init_lane_outcome[outcome] = init_lane_new;
+            handover_half_outcome[outcome] = handover_half_new;
+            p_stream_outcome[outcome] = p_stream_new;
+            p_stream_pattern_outcome[outcome] = p_stream_pattern_new;
+            p_stream_half_outcome[outcome] = p_stream_half_new;
+            stream_next_outcome[outcome] = stream_next_new;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= PH_IDLE;
@@ -2285,195 +2599,26 @@ module jd_sequencer #(
             p_stream_half <= 1'b0;
             stream_next <= 5'd0;
         end else begin
-            if (p_stream_start)
-                stream_next <= stream_next + 5'd1;
-
-            if (advance) begin
-                unit_index <= next_unit;
-                outer <= next_outer;
-                inner <= next_inner;
-                step <= next_step;
-                part_lane <= next_part;
-                if (next_init_lane)
-                    init_lane <= (init_lane == LANE_COUNT[1:0] - 2'd1) ? 2'd0 : init_lane + 2'd1;
+            if ((phase == PH_IDLE) && slot_start) begin
+                codes <= slot_codes;
+                exponent <= 4'd15 - sigma_position;
             end
-
-            case (phase)
-                PH_IDLE: begin
-                    if (slot_start) begin
-                        phase <= PH_SETUP;
-                        codes <= slot_codes;
-                        exponent <= 4'd15 - sigma_position;
-                    end
-                end
-                PH_SETUP: begin
-                    row <= 2'd0;
-                    unit_index <= 4'd0;
-                    outer <= 5'd0;
-                    inner <= 5'd0;
-                    step <= 3'd0;
-                    init_lane <= 2'd0;
-                    phase <= PH_D0;
-                end
-                PH_DRAIN: begin
-                    if (pipeline_empty) begin
-                        phase <= drain_next;
-                        unit_index <= 4'd0;
-                        outer <= 5'd0;
-                        inner <= 5'd0;
-                        step <= 3'd0;
-                        part_lane <= 2'd0;
-                        init_lane <= 2'd0;
-                        stream_next <= 5'd0;
-                        p_stream <= 1'b0;
-                        case (drain_next)
-                            PH_F1: begin
-                                p_stream <= 1'b1;
-                                p_stream_pattern <= PL_INV_ROW;
-                                p_stream_half <= 1'b0;
-                                outer <= 5'd0;
-                            end
-                            PH_F2: begin
-                                p_stream <= 1'b1;
-                                p_stream_pattern <= PL_CHOLESKY;
-                                p_stream_half <= 1'b0;
-                            end
-                            PH_F4: begin
-                                p_stream <= 1'b1;
-                                p_stream_pattern <= PL_PIV_COLUMN;
-                                p_stream_half <= 1'b0;
-                                inner <= 5'd0;
-                            end
-                            PH_F5: begin
-                                p_stream <= 1'b1;
-                                p_stream_pattern <= PL_INV_ROW;
-                                p_stream_half <= 1'b0;
-                                part_lane <= (codes > 5'd1) ? 2'd1 : 2'd0;
-                                step <= (codes > 5'd1) ? ST_TREE : ST_SEPARATE;
-                            end
-                            PH_S21: begin
-                                block <= 5'd21;
-                                handover_half <= 1'b0;
-                            end
-                            default: begin
-                            end
-                        endcase
-                    end
-                end
-                PH_DEMAP: begin
-                    if (demap_finished)
-                        phase <= PH_FINISH;
-                end
-                PH_FINISH: begin
-                    phase <= PH_IDLE;
-                end
-                default: begin
-                    if (advance & task_end) begin
-                        unit_index <= 4'd0;
-                        outer <= 5'd0;
-                        inner <= 5'd0;
-                        step <= 3'd0;
-                        part_lane <= 2'd0;
-                        init_lane <= 2'd0;
-                        case (phase)
-                            PH_D0, PH_F1: begin
-                                phase <= PH_DRAIN;
-                                drain_next <= PH_F2;
-                            end
-                            PH_F2: begin
-                                phase <= PH_DRAIN;
-                                drain_next <= PH_F3;
-                                p_stream <= 1'b0;
-                            end
-                            PH_F3: begin
-                                phase <= PH_DRAIN;
-                                drain_next <= PH_F4;
-                            end
-                            PH_F4: begin
-                                phase <= PH_DRAIN;
-                                drain_next <= PH_F5;
-                                p_stream <= 1'b0;
-                            end
-                            PH_F5: begin
-                                phase <= PH_DRAIN;
-                                p_stream <= 1'b0;
-                                if (row == 2'd3) begin
-                                    drain_next <= PH_LOAD0;
-                                    field <= 1'b0;
-                                end else begin
-                                    drain_next <= PH_F1;
-                                    row <= row + 2'd1;
-                                end
-                            end
-                            PH_LOAD0: begin
-                                phase <= PH_S2;
-                                block <= 5'd0;
-                                step <= ST_TREE;
-                            end
-                            PH_S1: begin
-                                phase <= PH_S2;
-                                step <= ST_TREE;
-                            end
-                            PH_S2: begin
-                                if (block == 5'd21) begin
-                                    phase <= PH_S3;
-                                    block <= 5'd20;
-                                    step <= ST_INIT;
-                                end else begin
-                                    phase <= PH_S1;
-                                    block <= block + 5'd1;
-                                end
-                            end
-                            PH_S3: begin
-                                if (block == 5'd0) begin
-                                    phase <= PH_DRAIN;
-                                    if (field) begin
-                                        drain_next <= PH_S21;
-                                    end else begin
-                                        drain_next <= PH_LOAD0;
-                                        field <= 1'b1;
-                                    end
-                                end else begin
-                                    block <= block - 5'd1;
-                                    step <= ST_INIT;
-                                end
-                            end
-                            PH_S21: begin
-                                phase <= PH_R1;
-                                block <= 5'd20;
-                                handover_half <= 1'b0;
-                                p_stream <= 1'b1;
-                                p_stream_pattern <= PL_INV_HERMITIAN;
-                                p_stream_half <= 1'b0;
-                                stream_next <= 5'd1;
-                            end
-                            PH_R1: begin
-                                phase <= PH_R2;
-                                handover_half <= handover_half ^ codes[0];
-                                p_stream_pattern <= PL_INV_COLUMN;
-                                p_stream_half <= handover_half ^ codes[0];
-                                stream_next <= 5'd1;
-                            end
-                            PH_R2: begin
-                                if (block == 5'd0) begin
-                                    phase <= PH_DRAIN;
-                                    drain_next <= PH_DEMAP;
-                                    p_stream <= 1'b0;
-                                end else begin
-                                    phase <= PH_R1;
-                                    block <= block - 5'd1;
-                                    handover_half <= handover_half ^ codes[0];
-                                    p_stream_pattern <= PL_INV_HERMITIAN;
-                                    p_stream_half <= handover_half ^ codes[0];
-                                    stream_next <= 5'd1;
-                                end
-                            end
-                            default: begin
-                            end
-                        endcase
-                    end
-                end
-            endcase
+            phase <= phase_outcome[advance];
+            drain_next <= drain_next_outcome[advance];
+            row <= row_outcome[advance];
+            block <= block_outcome[advance];
+            field <= field_outcome[advance];
+            unit_index <= unit_index_outcome[advance];
+            outer <= outer_outcome[advance];
+            inner <= inner_outcome[advance];
+            step <= step_outcome[advance];
+            part_lane <= part_lane_outcome[advance];
+            init_lane <= init_lane_outcome[advance];
+            handover_half <= handover_half_outcome[advance];
+            p_stream <= p_stream_outcome[advance];
+            p_stream_pattern <= p_stream_pattern_outcome[advance];
+            p_stream_half <= p_stream_half_outcome[advance];
+            stream_next <= stream_next_outcome[advance];
         end
     end
 
