@@ -41,10 +41,37 @@ module jd_mac_lane (
     // There is no pre-adder, so the operand stage holds only the bank and buffer selects.
     wire               swap_sign = conj_a ^ conj_b;
 
+    // Radix-4 Booth digit {negative, two, one} of the bit triple {b[2k+1], b[2k], b[2k-1]}.
+    // A triple of ones gives a negative zero, which the product corrects with its carry.
+    function [2:0] booth_digit;
+        input [2:0] bits;
+        begin
+            booth_digit[0] = bits[1] ^ bits[0];
+            booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+            booth_digit[2] = bits[2];
+        end
+    endfunction
+
+    function [23:0] booth_digits;
+        input [15:0] multiplier;
+        reg   [16:0] bits;
+        integer      index;
+        begin
+            booth_digits = 24'd0;
+            bits = {multiplier, 1'b0};
+            for (index = 0; index < 8; index = index + 1) begin
+                booth_digits = {booth_digit(bits[2:0]), booth_digits[23:3]};
+                bits = bits >> 2;
+            end
+        end
+    endfunction
+
     reg signed [15:0] a_re;
     reg signed [15:0] a_im;
-    reg signed [15:0] b_re;
-    reg signed [15:0] b_im;
+    reg        [23:0] b_re_digits;      // for p_rr
+    reg        [23:0] b_re_digits_ir;   // for p_ir
+    reg        [23:0] b_im_digits;      // for p_ii
+    reg        [23:0] b_im_digits_ri;   // for p_ri
     reg               valid_1;
     reg               first_1;
     reg               use_init_1;
@@ -54,13 +81,18 @@ module jd_mac_lane (
     reg               sign_re_1;
     reg               sign_im_1;
 
-    // An op without a product enters zero operands, so its terms are zero.
+    // The b operands are registered as Booth digits, so the recoding is done a cycle ahead
+    // of the multipliers. Each multiplier has its own copy of the digits to halve their
+    // fanout. An op without a product enters zero operands, whose digits are zero, so its
+    // terms are zero.
     always @(posedge clk) begin
         if (product_valid | valid_1) begin
             a_re <= product_valid ? operand_a[15:0] : 16'sd0;
             a_im <= product_valid ? operand_a[31:16] : 16'sd0;
-            b_re <= product_valid ? operand_b[15:0] : 16'sd0;
-            b_im <= product_valid ? operand_b[31:16] : 16'sd0;
+            b_re_digits <= product_valid ? booth_digits(operand_b[15:0]) : 24'd0;
+            b_re_digits_ir <= product_valid ? booth_digits(operand_b[15:0]) : 24'd0;
+            b_im_digits <= product_valid ? booth_digits(operand_b[31:16]) : 24'd0;
+            b_im_digits_ri <= product_valid ? booth_digits(operand_b[31:16]) : 24'd0;
         end
     end
 
@@ -103,12 +135,36 @@ module jd_mac_lane (
     reg               sign_re_2;
     reg               sign_im_2;
 
+    // Signed 16 x 16 product from the Booth digits of the multiplier. Each row enters with
+    // its sign bit inverted, and the constant 0xAAAB0000 stands for the sign extensions.
+    // The carry of a negative row enters at the row's lowest weight.
+    function [31:0] booth_product;
+        input [15:0] multiplicand;
+        input [23:0] digits;
+        reg   [17:0] extended;
+        reg   [23:0] remaining;
+        reg   [16:0] row;
+        reg   [31:0] sum;
+        integer      index;
+        begin
+            extended = {multiplicand[15], multiplicand, 1'b0};
+            remaining = digits;
+            sum = 32'hAAAB_0000;
+            for (index = 0; index < 8; index = index + 1) begin
+                row = (({17{remaining[0]}} & extended[17:1]) | ({17{remaining[1]}} & extended[16:0])) ^ {17{remaining[2]}};
+                sum = sum + ({15'd0, ~row[16], row[15:0]} << (2 * index)) + ({31'd0, remaining[2]} << (2 * index));
+                remaining = remaining >> 3;
+            end
+            booth_product = sum;
+        end
+    endfunction
+
     always @(posedge clk) begin
         if (valid_1 | valid_2) begin
-            p_rr <= a_re * b_re;
-            p_ii <= a_im * b_im;
-            p_ri <= a_re * b_im;
-            p_ir <= a_im * b_re;
+            p_rr <= booth_product(a_re, b_re_digits);
+            p_ii <= booth_product(a_im, b_im_digits);
+            p_ri <= booth_product(a_re, b_im_digits_ri);
+            p_ir <= booth_product(a_im, b_re_digits_ir);
         end
     end
 
