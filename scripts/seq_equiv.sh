@@ -7,14 +7,16 @@ limit=1800
 gold=$root
 gate=
 tie="u_ring.staged_qam64"
-usage="usage: seq_equiv.sh [-o OUT] [-t SECONDS] [-r GOLD_ROOT] [-n] -s GATE_ROOT"
-while getopts "o:t:r:s:n" option; do
+cut=
+usage="usage: seq_equiv.sh [-o OUT] [-t SECONDS] [-r GOLD_ROOT] [-n] [-c MODULE] -s GATE_ROOT"
+while getopts "o:t:r:s:nc:" option; do
     case $option in
         o) out=$OPTARG ;;
         t) limit=$OPTARG ;;
         r) gold=$OPTARG ;;
         s) gate=$OPTARG ;;
         n) tie= ;;
+        c) cut="$cut $OPTARG" ;;
         *) echo "$usage"; exit 2 ;;
     esac
 done
@@ -73,6 +75,18 @@ if [ -n "$tie" ]; then
 else
     : > "$out/gate_tie.ys"
 fi
+
+# A cut module stays a cell in both copies and is opened like the macros, so that its instances are compared at
+# their pins only. Its own equivalence is proved apart (the MAC lane: make lane-equiv).
+: > "$out/keep.ys"
+: > "$out/cut.ys"
+: > "$out/evert.ys"
+for module in $cut; do
+    echo "setattr -mod -set keep_hierarchy 1 $module" >> "$out/keep.ys"
+    echo "blackbox $module" >> "$out/cut.ys"
+    echo "design -copy-from gold =$module" >> "$out/evert.ys"
+    echo "expose -evert gold/t:$module gate/t:$module" >> "$out/evert.ys"
+done
 
 # The ring's read data differs by design (REVISION reads 0x0002), so it is neither matched nor compared.
 printf '%s\n' ring_out_data u_ring.ring_out_data u_ring.read_value > "$out/blacklist.txt"

@@ -3,7 +3,9 @@ script gold_read.ys
 hierarchy -check -top jd_top
 proc
 chformal -remove
+script keep.ys
 flatten
+script cut.ys
 opt
 rename jd_top gold
 design -stash gold
@@ -13,7 +15,9 @@ script gate_read.ys
 hierarchy -check -top jd_top
 proc
 chformal -remove
+script keep.ys
 flatten
+script cut.ys
 cd jd_top
 script gate_tie.ys
 cd ..
@@ -29,6 +33,7 @@ design -copy-from gate -as gate gate
 # The macros and the clock-gate cells are cut out. Their outputs become inputs shared by both copies and
 # their inputs become compared outputs, so equal pins at every edge keep the macros' contents equal.
 expose -evert gold/t:RM_IHPSG13_* gold/t:sg13g2_slgcp_1 gate/t:RM_IHPSG13_* gate/t:sg13g2_slgcp_1
+script evert.ys
 async2sync
 
 # Enables become multiplexers before the registers, so that a register's hold value is the matched signal.
