@@ -471,6 +471,7 @@ lap "repair_design"
 set timing [open $build/cts/timing.txt w]
 foreach corner {slow fast} {
     puts $timing "before_repair_setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
+    puts $timing "before_repair_setup_near_endpoints_$corner [near_endpoints $corner]"
     puts $timing "before_repair_hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
 }
 
@@ -500,6 +501,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     puts $timing "setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
     puts $timing "setup_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -max]]"
+    puts $timing "setup_near_endpoints_$corner [near_endpoints $corner]"
     puts $timing "hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
     puts $timing "hold_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -min]]"
 }

@@ -19,6 +19,7 @@ proc timing_figures {} {
     foreach corner {slow fast} {
         dict set figures setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]
         dict set figures setup_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -max]]
+        dict set figures setup_near_endpoints_$corner [near_endpoints $corner]
         dict set figures hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]
         dict set figures hold_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -min]]
     }

@@ -177,6 +177,7 @@ set timing [open $build/place/timing.txt w]
 foreach corner {slow fast} {
     puts $timing "setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
     puts $timing "setup_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -max]]"
+    puts $timing "setup_near_endpoints_$corner [near_endpoints $corner]"
     puts $timing "hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
 }
 close $timing

@@ -18,6 +18,7 @@ proc report_timing_figures {path corners} {
     foreach corner $corners {
         puts $report "setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
         puts $report "setup_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -max]]"
+        puts $report "setup_near_endpoints_$corner [near_endpoints $corner]"
         puts $report "hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
         puts $report "hold_tns_$corner [format %.3f [sta::total_negative_slack -corner $corner -min]]"
     }

@@ -191,6 +191,14 @@ proc pin_order {} {
     list $source $pins
 }
 
+# NEAR ENDPOINTS
+# Setup endpoints of a corner with less than $near_slack ns of slack, so that the next cone shows before it binds.
+set near_slack 0.2
+proc near_endpoints {corner} {
+    llength [find_timing_paths -corner $corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::near_slack]
+}
+
 proc write_stage {stage} {
     file mkdir $::build/$stage
     write_db $::build/$stage/$::top.odb

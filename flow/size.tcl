@@ -167,6 +167,7 @@ if {![file exists $build/size/$top.spef]} { utl::error FLW 87 "extraction wrote 
 read_corner_spefs $build/size/$top.spef
 foreach corner {slow fast} {
     puts $figures "setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
+    puts $figures "setup_near_endpoints_$corner [near_endpoints $corner]"
     puts $figures "hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
 }
 puts $figures "drivers_over_limits_after [llength [violating_drivers]]"
