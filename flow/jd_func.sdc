@@ -73,9 +73,10 @@ if {![info exists ::jd_test_pins_free] || !$::jd_test_pins_free} {
 
 # RESETS
 # Both resets are asserted asynchronously and released through their own jd_reset_sync, so the pins are bounded rather than clocked.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_jd_n rst_ring_n}]
+# Ending it at clocked pins keeps the antenna diodes that the ECO puts on the reset tree out of its endpoints.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_jd_n rst_ring_n}] -to [all_clocks]
 # The reset pins are asynchronous, so they have no hold check.
-set_false_path -hold -from [get_ports {rst_jd_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_jd_n rst_ring_n}] -to [all_clocks]
 
 # CROSSINGS
 # The configuration snapshot crosses from clk_ring through a four-phase handshake, and its held word is stable while it is captured.

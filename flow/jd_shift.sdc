@@ -44,9 +44,10 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # RESETS
 # In test mode the reset pins drive every register's asynchronous reset directly, so they are bounded rather than clocked.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_jd_n rst_ring_n}]
+# Ending it at clocked pins keeps the antenna diodes that the ECO puts on the reset tree out of its endpoints.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_jd_n rst_ring_n}] -to [all_clocks]
 # The reset pins are asynchronous, so they have no hold check.
-set_false_path -hold -from [get_ports {rst_jd_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_jd_n rst_ring_n}] -to [all_clocks]
 
 # CROSSINGS
 # The configuration snapshot crosses from clk_ring through a four-phase handshake, and its held word is stable while it is captured.
