@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
 set database [expr {[info exists ::env(JD_CHECK_DB)] ? $::env(JD_CHECK_DB) : "$build/place/$top.odb"}]
-if {[info exists ::env(JD_UTILIZATION_LIMIT)]} {
-    set limit [expr {double($::env(JD_UTILIZATION_LIMIT))}]
-    set limit_source "command line"
+if {[info exists ::env(JD_UTILIZATION_TARGET)]} {
+    set target [expr {double($::env(JD_UTILIZATION_TARGET))}]
+    set target_source "command line"
 } else {
-    set limit [expr {100.0 * $target_utilization}]
-    set limit_source "target_utilization of the flow settings"
+    set target [expr {100.0 * $target_utilization}]
+    set target_source "target_utilization of the flow settings"
 }
+set tolerance 0.5                             ;# percentage points either side of the target
 if {![file exists $database]} {
     puts "check_utilization: FAIL, no database $database"
     exit 1
@@ -77,6 +78,10 @@ puts [format "core %.0f um2, macros %.0f um2 (%d), halos of %.1f um %.0f um2, fr
 puts [format "netlist cells   %7d  %9.0f um2  %s%%" [dict get $count netlist] $netlist [percent $netlist]]
 puts [format "inserted buffers %6d  %9.0f um2  %s%% with them" [dict get $count inserted] [dict get $area inserted] [percent $buffered]]
 puts [format "fill and others %7d  %9.0f um2  %s%% with them" [dict get $count physical] [dict get $area physical] [percent $everything]]
-set ok [expr {100.0 * $netlist / $free <= $limit}]
-puts "check_utilization: [expr {$ok ? "PASS" : "FAIL"}], netlist [percent $netlist]% against at most [format %.2f $limit]% ($limit_source), on $database"
+set utilization [expr {100.0 * $netlist / $free}]
+set low [expr {$target - $tolerance}]
+set high [expr {$target + $tolerance}]
+set ok [expr {$utilization >= $low && $utilization <= $high}]
+puts [format "check_utilization: %s, netlist %.2f%% against %.2f%% to %.2f%% (%.2f%% plus or minus %.1f points, %s), on %s" \
+    [expr {$ok ? "PASS" : "FAIL"}] $utilization $low $high $target $tolerance $target_source $database]
 exit [expr {!$ok}]
