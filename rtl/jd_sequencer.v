@@ -1485,7 +1485,27 @@ module jd_sequencer #(
     wire wb_separate = record_valid[6] & ~record_tree[6];
     wire wb_tree_stage = record_valid[7] & record_tree[7];
     wire w_separate = record_valid[7] & ~record_tree[7];
-    wire w_tree = record_valid[8] & record_tree[8];
+    // Stage 8 tree writes by destination, decoded a cycle ahead from stage 7 so that the pivot request, the hold
+    // and scale starts and the direct capture wait for a register and not for the record decode.
+    reg  pivot_request;
+    reg  hold_load_now;
+    reg  scale_start_now;
+    reg  direct_tree;
+    wire tree_next = record_valid[7] & record_tree[7];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pivot_request <= 1'b0;
+            hold_load_now <= 1'b0;
+            scale_start_now <= 1'b0;
+            direct_tree <= 1'b0;
+        end else begin
+            pivot_request <= tree_next & (record_dest[7] == DS_PIVOT);
+            hold_load_now <= tree_next & (record_dest[7] == DS_HOLD);
+            scale_start_now <= tree_next & ((record_dest[7] == DS_CHOLESKY) | (record_dest[7] == DS_INVERSE));
+            direct_tree <= tree_next & (record_dest[7] == DS_BUFFER);
+        end
+    end
     wire sc_third = record_valid[10] & record_tree[10] & ((record_dest[10] == DS_CHOLESKY) | (record_dest[10] == DS_INVERSE));
     wire sc_write = record_valid[11] & record_tree[11] & ((record_dest[11] == DS_CHOLESKY) | (record_dest[11] == DS_INVERSE));
 
@@ -1544,7 +1564,6 @@ module jd_sequencer #(
     reg  [3:0] pivot_wait;
     reg        pivot_writing;
 
-    wire pivot_request = w_tree & (record_dest[8] == DS_PIVOT);
     wire pivot_result = pivot_wait[3];
 
     always @(posedge clk or negedge rst_n) begin
@@ -1584,7 +1603,6 @@ module jd_sequencer #(
     reg  diagonal_scale;
     reg  [3:0] hold_column;
 
-    wire hold_load_now = w_tree & (record_dest[8] == DS_HOLD);
     wire pivot_issue = op_issue & op_wb & (op_dest == DS_PIVOT);
     wire hold_trigger = pivot_next_row & hold_valid & ~hold_done & (pivot_result | reciprocal_valid);
     wire diagonal_trigger = pivot_next_row ? hold_trigger : pivot_result;
@@ -2138,9 +2156,9 @@ module jd_sequencer #(
         assert ((wb_enable_early == NO_LANES) || (wb_shift_early == (wb_separate ? record_shift[6] : record_shift[7])));
     end
     assign array_tree_to_init = (wb_tree_stage & (record_dest[7] == DS_TREE_INIT)) ? record_lanes[7] : NO_LANES;
-    assign array_hold_load = w_tree & (record_dest[8] == DS_HOLD);
+    assign array_hold_load = hold_load_now;
     assign array_pivot_hold_load = pivot_request;
-    assign array_scale_start = w_tree & ((record_dest[8] == DS_CHOLESKY) | (record_dest[8] == DS_INVERSE));
+    assign array_scale_start = scale_start_now;
     assign array_scale_from_pivot = (record_dest[8] == DS_CHOLESKY);
     assign array_scale_negate = (record_dest[8] == DS_INVERSE);
     assign array_scale_hold_start = hold_trigger;
@@ -2149,7 +2167,6 @@ module jd_sequencer #(
     assign array_scale_buffer_entry = sc_third ? ((record_dest[10] == DS_CHOLESKY) ? {record_column[10][0], record_column[10]} : {record_half[10], record_row[10]}) : {~pivot_column[0], pivot_column};
 
     // Lane results into the buffer
-    wire direct_tree = w_tree & (record_dest[8] == DS_BUFFER);
     wire direct_capture = w_separate & ((record_dest[7] == DS_INV) | (record_dest[7] == DS_INV_T)) & record_buffer[7];
     wire direct_serial = serial_active & serial_buffer & serial_lane_valid;
 
