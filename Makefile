@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)
 
 .PHONY: all release ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
-	check-utilization check-pins power-sources views clean
+	check-utilization check-pins power-sources views check-handoff-sdc clean
 
 all: place
 
@@ -78,11 +78,24 @@ power-sources: $(BUILD)/pdn/jd_top.odb
 	@echo "power-sources: PASS, signoff/jd.sources.toml matches the grid of $(BUILD)"
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF and SDC, and a Liberty model for each corner, written one corner a session.
+# GDS, abstract LEF and netlist, and for each corner a SPEF and a Liberty model, written one corner a session. The
+# SDC of each mode and corner follows in a session of its own (flow/views_sdc.tcl), which reads that corner's SPEF.
 views: final
 	set -o pipefail; for corner in slow typical fast; do \
 	    JD_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/final/views_$$corner.log || exit 1; \
+	    for mode in func shift; do \
+	        JD_VIEW_CORNER=$$corner JD_VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl 2>&1 | grep -v '^\[INFO' \
+	            | tee $(BUILD)/final/views_$${mode}_$$corner.log || exit 1; \
+	    done; \
 	done
+
+# Each written SDC is read in a fresh session with only the delivered netlist, SPEF and the kit's Liberty, and its
+# worst slack by port group is compared with the flow's own constraints on the same database. Like the clock budget,
+# it builds nothing.
+check-handoff-sdc:
+	@mkdir -p build/checks/$(VARIANT)
+	set -o pipefail; $(OPENROAD) scripts/check_handoff_sdc.tcl 2>&1 | grep -v '^\[INFO' \
+	    | tee build/checks/$(VARIANT)/handoff_sdc.txt
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS, the sign-off command on it, and the own checks.

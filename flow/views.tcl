@@ -33,8 +33,6 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${t
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
     write_verilog -remove_cells $fill_cells $build/views/$top.v
-    file copy -force $sdc_func $build/views/${top}_func.sdc
-    file copy -force $root/flow/jd_shift.sdc $build/views/${top}_shift.sdc
     file copy -force $build/final/$top.gds $build/views/$top.gds
 }
 puts "views: [lsort [glob -tails -directory $build/views *]]"
