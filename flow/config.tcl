@@ -43,7 +43,9 @@ set bounded_inputs {rst_jd_n rst_ring_n}      ;# asynchronous, held by set_max_d
 # FLOORPLAN
 set aspect_ratio 1.5                          ;# die width over height, long edge south
 set target_utilization 0.53                   ;# of the final revision's logic
-set final_logic_factor 1.08                   ;# 64QAM logic over base logic until the final netlist exists
+# The 64QAM revision's netlist over the base's, with the scan flip-flops and synthesis's buffers: 1.708 over
+# 1.637 mm2 in the synthesis of runs s20 and q05 (1.08 was the plan's allowance before the revision existed).
+set final_logic_factor 1.042
 set core_margin {10.08 11.34}                 ;# die edge to core edge in x and y, on the site and row grid
 set frozen_core {2406.24 1595.16}             ;# core width and height in um, fixed at RTL freeze (empty: computed)
 set planned_cell_area 590000.0                ;# base with scan flip-flops, used while the netlist is under half of it
