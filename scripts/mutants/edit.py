@@ -124,17 +124,28 @@ PATTERN_R2 = """
 """
 
 # Bit 2 of p_stream_pattern written as a constant where R2 ends (block 0), where the RTL keeps it
-R2_END = r"(PH_R2: begin\s+if \(block == 5'd0\) begin\s+phase <= PH_DRAIN;\s+drain_next <= PH_DEMAP;\s+p_stream <= 1'b0;)"
+R2_END = r"(PH_R2: begin\s+if \(block == 5'd0\) begin\s+phase_new = PH_DRAIN;\s+drain_next_new = PH_DEMAP;\s+p_stream_new = 1'b0;)"
 
-# p_stream_pattern: written wherever the register is, except in the reset branch
-PATTERN_DECLARE = (r"(reg  \[2:0\] p_stream_pattern;)", r"\1\n    reg  [2:0] p_stream_pattern_shadow;", 1)
-PATTERN_WRITE = (r"p_stream_pattern <= (\w+);", r"p_stream_pattern <= \1;\n p_stream_pattern_shadow <= \1;", 8)
-PATTERN_RESET = (r"(p_stream_pattern <= PL_INV_ROW;)\n p_stream_pattern_shadow <= PL_INV_ROW;(\n\s+p_stream_half <= 1'b0;\n\s+stream_next <= 5'd0;\n\s+end else begin)",
-                 r"\1\2", 1)
+# p_stream_pattern: the next state for both outcomes of advance is formed once more for the
+# shadow, whose hold term reads the shadow, and the shadow loads it at every clock edge
+PATTERN_SHADOW = [
+    (r"(reg  \[2:0\] p_stream_pattern;)",
+     r"\1\n    reg  [2:0] p_stream_pattern_shadow;\n    reg  [2:0] p_stream_pattern_shadow_new;\n    reg  [1:0][2:0] p_stream_pattern_shadow_outcome;", 1),
+    (r"p_stream_pattern_new = p_stream_pattern;", r"\g<0>\n p_stream_pattern_shadow_new = p_stream_pattern_shadow;", 1),
+    (r"p_stream_pattern_new = (PL_\w+);", r"\g<0>\n p_stream_pattern_shadow_new = \1;", 7),
+    (r"p_stream_pattern_outcome\[outcome\] = p_stream_pattern_new;", r"\g<0>\n p_stream_pattern_shadow_outcome[outcome] = p_stream_pattern_shadow_new;", 1),
+    (r"p_stream_pattern <= PL_INV_ROW;", r"\g<0>", 1),
+    (r"p_stream_pattern <= p_stream_pattern_outcome\[advance\];", r"\g<0>", 1),
+    (r"(    // DEMAPPING PHASE)", "    always @(posedge clk)\n        p_stream_pattern_shadow <= p_stream_pattern_shadow_outcome[advance];\n\n\\1", 1),
+]
 PATTERN_READS = [
     (r"p_start_pattern = p_stream_pattern;", "p_start_pattern = p_stream_pattern_shadow;", 1),
     (r"\(p_stream_pattern == PL_PIV_COLUMN\)", "(p_stream_pattern_shadow == PL_PIV_COLUMN)", 1),
 ]
+
+# The hold term of the RTL's own register feeds only that register, which the gate copy keeps
+# unread, so gold and gate agree on it.
+PATTERN_HOLD = [r"p_stream_pattern_new = p_stream_pattern;"]
 
 # hold_writing: loads hold_third at every clock edge, also while rst_n is low
 HOLD_DECLARE = (r"(reg  hold_writing;)", r"\1\n    reg  hold_writing_shadow;\n    always @(posedge clk) hold_writing_shadow <= hold_third;", 1)
@@ -339,15 +350,16 @@ CASES = {
         "register": "p_stream_pattern",
         "file": SEQUENCER,
         "module": "jd_sequencer",
-        "shadow": [PATTERN_DECLARE, PATTERN_WRITE, PATTERN_RESET],
+        "shadow": PATTERN_SHADOW,
         "mutation": PATTERN_READS,
+        "hold": PATTERN_HOLD,
         "invariant": PATTERN,
     },
     # bit 2 of p_stream_pattern stuck at 0 where R2 ends (block 0)
     "stream_pattern_r2": {
         "file": SEQUENCER,
         "module": "jd_sequencer",
-        "mutation": [(R2_END, r"\1\n p_stream_pattern[2] <= 1'b0;", 1)],
+        "mutation": [(R2_END, r"\1\n p_stream_pattern_new[2] = 1'b0;", 1)],
         "invariant": PATTERN_R2,
     },
     # hold_writing never reset
@@ -416,6 +428,17 @@ CASES = {
         "invariant": "",
         "steps": ["equivalence"],
     },
+    # Seen to fail: p_stream_pattern never reset, without its invariant
+    "stream_pattern_bare": {
+        "register": "p_stream_pattern",
+        "file": SEQUENCER,
+        "module": "jd_sequencer",
+        "shadow": PATTERN_SHADOW,
+        "mutation": PATTERN_READS,
+        "hold": PATTERN_HOLD,
+        "invariant": "",
+        "steps": ["equivalence"],
+    },
     # Seen to fail: hold_writing with the bank address and data compared in every cycle
     "hold_writing_unmasked": {
         "register": "hold_writing",
@@ -454,7 +477,7 @@ CASES = {
     "stream_pattern_r2_bad": {
         "file": SEQUENCER,
         "module": "jd_sequencer",
-        "mutation": [(R2_END, r"\1\n p_stream_pattern[2] <= 1'b1;", 1)],
+        "mutation": [(R2_END, r"\1\n p_stream_pattern_new[2] = 1'b1;", 1)],
         "invariant": PATTERN_R2,
     },
     # Seen to fail: handover_half stuck at 1, which is not redundant
@@ -476,11 +499,13 @@ def apply(text, edits, where):
     return text
 
 
-def check_reads(text, register):
+def check_reads(text, register, hold):
     for match in re.finditer(rf"\b{register}\b", text):
         line_start = text.rfind("\n", 0, match.start()) + 1
         line = text[line_start:text.find("\n", match.end())]
         if re.match(r"\s*reg\b", line) or re.match(r"\s*<=", text[match.end():]):
+            continue
+        if any(re.fullmatch(pattern, line.strip()) for pattern in hold):
             continue
         sys.exit(f"edit.py: {register} is still read in the gate copy: {line.strip()}")
 
@@ -517,7 +542,7 @@ def main():
     base = apply(source, case.get("shadow", []), "shadow")
     gate = apply(base, case["mutation"], "mutation")
     if "register" in case:
-        check_reads(gate, case["register"])
+        check_reads(gate, case["register"], case.get("hold", []))
 
     # Gold and gate assume the invariant that inv.v proves.
     assume = case["invariant"].format(check="assume") + case.get("observe", "")

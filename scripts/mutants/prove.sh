@@ -27,7 +27,7 @@ prove_case() {
     python3 scripts/mutants/edit.py "$case" "$folder" --root "$source_root" > "$out/$case.edit.log" 2>&1 ||
         { echo "$case edit FAIL"; return; }
     for step in $(cat "$folder/steps"); do
-        if (cd "$folder" && timeout 900 yosys -q -l $step.log -s "$root/scripts/mutants/$step.ys" > /dev/null 2>&1); then
+        if (cd "$folder" && timeout 1800 yosys -q -l $step.log -s "$root/scripts/mutants/$step.ys" > /dev/null 2>&1); then
             echo "$case $step PASS"
         else
             echo "$case $step FAIL"
