@@ -279,6 +279,36 @@ thread count and stage times.
      - not run
      -
      - s17_clock.rst
+   * - s20
+     - 8a120b9
+     - base: sequencer and lanes restructured for margin, to detailed routing
+     - -0.111 placed; -0.014 after the tree; -0.489 global route after repair; -0.547 routed
+     - -0.18; -0.04; -14.0; -1.49
+     - +0.056 / +0.019 routed
+     - 0
+     - 0 router violations, 47 antenna nets
+     - 79,256 cells without buffers, 6,821 flip-flops
+     - s20_margin.rst
+   * - q05
+     - 8a120b9
+     - 64QAM revision of the same RTL, side by side with s20, to global routing
+     - -1.391 placed; -1.267 after the tree; -1.224 global route after repair
+     - -3.41; -2.96; -13.4
+     - +0.199 slow at global route
+     - 0
+     - not reached
+     - 82,486 cells without buffers, 6,962 flip-flops
+     - s20_margin.rst
+   * - P2
+     - 8a120b9 with operand register copies in the lanes (not committed)
+     - base: placement trial
+     - +0.011 placed
+     - 0
+     - -0.621 / -0.260 placed
+     -
+     -
+     - 83,405 cells without buffers, 7,973 flip-flops
+     - s20_margin.rst
 
 Release 1.0
 -----------

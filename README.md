@@ -29,6 +29,14 @@ function instead of a part-select after a variable index of a packed array, whic
 cells with ABC's buffers, against 159,614 before), so the layout of s14 is of the RTL before it and those of s15, q03, s16 and q04 are of this one. None of them changes the schedule: the slot figure and every
 output of the testbench are unchanged, cycle for cycle.
 
+After release 1.0, a rebuild of it on a second machine of the same kind showed that its sign-off
+verdict hung on 0.03 to 0.08 ns of router variation, with logic depth on a few cones as the
+cause (`runs/s20_margin.rst`). Commits ea15840 and 8a120b9 restructure the sequencer's issue
+decision, counter update, bank writes and stage-8 tree decode, and commit 8497915 registers the
+MAC lanes' b operands as Booth digits. The schedule and every port are unchanged, cycle for
+cycle. `make release-equiv` proves both revisions equivalent to release 1.0's at the ports, with
+the lanes proved apart by `make lane-equiv`, and the locked bench passes unchanged.
+
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
 copy of the tree. The base stays as it is and builds without it.
 
@@ -43,9 +51,11 @@ SIGNOFF PASS for `jd-base` (29 checks) and SIGNOFF PASS for `jd-qam64` (30 check
 rows in `runs/signoff.csv`. Every figure of s16 and q04 equals that of the earlier runs s15 and
 q03 (`runs/s15_release.rst`), which ran the same RTL and flow in two parts. The own clock-budget
 check fails for both (register skew, `signoff/pending`), so `make signoff` and `make release` end
-with exit status 2; `signoff run --release` was not run, since items are pending. Since d2e350c
-only records and documents have changed: the RTL, constraints, flow and checks in `main` are
-those of the release.
+with exit status 2; `signoff run --release` was not run, since items are pending.
+
+The RTL, constraints, flow and checks in `main` are no longer those of release 1.0. The tables
+below are release 1.0's. The layouts of the present RTL (runs s20 and q05, commit 8a120b9) reached
+detailed routing and are not signed off (`runs/s20_margin.rst`). Release 1.1 has not been built.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -148,12 +158,55 @@ Closed:
 - Register names kept through synthesis, so that the check against the RTL proves every
   register (`runs/rtl_names.rst`).
 - Hand-off views: `make views` writes GDS, abstract LEF, netlist, SPEF and Liberty for the slow,
-  typical and fast corners (one corner a session) and the SDC of both modes; written for both
-  signed-off revisions of s16 and q04 by `make release`.
+  typical and fast corners (one corner a session), written for both signed-off revisions of s16
+  and q04 by `make release`. It now also writes an SDC for each mode and corner that stands
+  alone (`flow/views_sdc.tcl`): port budgets as figures against that corner's mean clock
+  arrival, the test pins held as the mode holds them, no sourced script and no flow variable.
+  `make check-handoff-sdc` reads each file in a fresh OpenSTA session with only the delivered
+  netlist, SPEF and Liberty, and compares the worst slack of the `ce_`, `llr_`, `ring_` and
+  `scan_` port groups with the flow's own constraints; it passes for all twelve files of s16
+  and q04 within 0.0005 ns and failed on a changed budget (`doc/integration.rst`).
+- Equivalence with release 1.0: `make release-equiv` proves the present RTL of both revisions
+  equivalent to release 1.0's at the ports (10,432 and 11,110 equivalences, the lanes cut out),
+  and `make lane-equiv` proves the MAC lane against release 1.0's (all 2^32 operand pairs of the
+  Booth product by simulation, then 1,082 equivalences). Both were seen to fail on wrong copies.
+- Every flow stage counts the endpoints within 0.2 ns of setup (`setup_near_endpoints_slow` in
+  its timing figures).
+- The reset bounds of both modes end at clocked pins, so that the antenna diodes that the ECO
+  puts on the reset tree are not excepted endpoints. The sign-off's `excepted_endpoints` gives
+  2,474 on both the routed and the final database of s16, where it gave 2,478 and 2,500 before
+  (and 2,498 on the rebuild, whose `record` check failed on it).
+- `make check-utilization` holds the start utilization within 53% plus or minus 0.5 points. It
+  fails on the present outline (pending below).
+- `make mutant-proofs` follows the restructured sequencer: 17 of 17 proofs for each revision
+  (`runs/mutant_proofs.rst`).
 
 Open:
+- Release 1.1 has not been built, and no layout of the present RTL is signed off. Its target is
+  a routed WNS of at least +0.10 ns at the slow corner before the ECO and a sign-off setup slack
+  of at least +0.10 ns in both revisions, so that the ECO repairs only hold and electrical
+  limits and router variation cannot change the verdict. Runs s20 and q05 (commit 8a120b9,
+  `runs/s20_margin.rst`) miss it. In s20 the cones that the RTL changes aimed at left the
+  endpoints within 0.2 ns (no sequencer register among the 41, the lanes' products at +0.061 ns
+  and above), but the base routed at -0.547 ns: the `ce_valid` input path to `u_loader.ce_ready`
+  carries three hold delay cells (1.85 ns), and the write-back shift to the lane results is at
+  -0.120 ns. The revision's placement pulled `u_rsqrt`'s stage 3 to the core's east edge
+  (-1.224 ns after repair at global route). A lane whose operand registers drive at most eight
+  loads placed the base at +0.011 ns but adds 0.080 mm2 of cells, so it was not taken.
+- Detailed routing differed between two machines of the same kind from equal inputs and an
+  equal thread count. The rebuild of release 1.0 repeated synthesis, placement, the clock tree
+  and global routing to the digit, then routed the base with 54 antenna nets (s16: 50) at
+  -0.171 ns (s16: -0.203 ns) and the revision with 31 (q04: 33) at -0.166 ns (q04: -0.227 ns),
+  and ended after the ECO at +0.011 ns (s16: +0.027 ns) and -0.057 ns (q04: +0.022 ns). The
+  routing stage (`flow/route.tcl`) iterates only over database collections in their stored
+  order and sets no seed, so the difference lies in the tools from the global-route antenna
+  repair on. The flow repeats exactly on one machine at a pinned thread count (s15 and s16);
+  across machines only the margin protects the verdict.
+- The start utilization misses 53% plus or minus 0.5 points (`signoff/pending`,
+  utilization_start): 50.99% for the 64QAM revision's netlist of q04 and 48.57% for the base's
+  final netlist of s16. The outline stays as frozen in this release.
 - `make signoff` and `make release` end with exit status 2 for both revisions, from the
-  clock-budget check below; `signoff run --release` was not run, since items are pending.
+  clock-budget and utilization checks below; `signoff run --release` was not run, since items are pending.
 - The clock tree misses the skew budget after four attempts (`signoff/pending`, clock_skew):
   0.367 ns at slow in s16 and 0.352 ns in q04 (0.25 allowed), 0.234 ns at fast (0.15); in q04
   the later register mean also leaves three SRAM clocks up to 0.670 ns ahead (0.65 allowed).
@@ -200,5 +253,6 @@ database, then both chains to GDS side by side, then both sign-off runs with the
 the gate-level LLR comparison beside them, then the views of both; `RELEASE_THREADS` threads a
 chain, `SIGNOFF_ARGS=--record` records both rows). For the 64QAM revision: `make qam64-src`, `make qam64-bench`,
 `make regression-compare`, `make seq-equiv`, and the flow targets with `VARIANT=qam64`
-(`make signoff VARIANT=qam64`), which build the base's grid database first. Results go to `build/`, which should be a link to a folder outside
+(`make signoff VARIANT=qam64`). Against release 1.0: `make release-equiv` and `make lane-equiv`.
+Hand-off: `make views` and `make check-handoff-sdc`. The flow targets with `VARIANT=qam64` build the base's grid database first. Results go to `build/`, which should be a link to a folder outside
 the checkout.
