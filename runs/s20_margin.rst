@@ -155,7 +155,9 @@ The routed WNS is worse than release 1.0's, from cones that the changes did not 
 - ``ce_valid`` to ``u_loader.ce_ready`` (-0.547 ns) and to ``u_loader.inv_write``
   (-0.246 ns). The input path carries three hold delay cells (``dlygate4sd3_1``, 1.85 ns at
   slow) between the port and the first gate, put there by the hold repair. Hold repair after
-  the tree started from -0.795 ns at slow and -0.457 ns at fast.
+  the tree started from -0.795 ns at slow and -0.457 ns at fast. On the routed database the
+  same cells leave the path's worst hold slack at fast at +0.535 ns (``u_loader.snapshot_request``),
+  so they are no longer needed there and only cost setup.
 - ``u_sequencer.wb_shift_early`` to the lane results, -0.120 ns (15 endpoints of lane 2).
   The shift amount drives the write-back shifter of all four lanes.
 - ``u_mac_array.scale_pre_shift`` to the vector buffer's ``entry[*].word``, from +0.085 ns.
@@ -187,5 +189,6 @@ Not done
   least +0.10 ns, both revisions) is missed by this first attempt.
 - No ECO, sign-off, own checks or gate-level comparison ran on s20 or q05, and release 1.1 was
   not built.
-- Next steps: the port paths of ``ce_valid``, the write-back shift of the lanes, and a
-  placement of ``u_rsqrt`` that keeps its stages together.
+- Next steps: hold delay cells that the routed database no longer needs taken out again (the
+  ``ce_valid`` path), the write-back shift of the lanes, and a placement of ``u_rsqrt`` that
+  keeps its stages together.
