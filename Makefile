@@ -109,16 +109,21 @@ signoff: final power-sources
 
 # RELEASE
 # Both revisions from one command on an empty build folder. The base's grid database comes first, since the 64QAM
-# revision starts from it. Both chains then run to GDS side by side, and then both sign-off runs with their own checks:
-# the revision's pin and macro checks compare its final database with the base's, so they wait for both layouts. The
-# gate-level comparison of the two final netlists runs beside the sign-off runs, and the views of both come last.
-# RELEASE_THREADS is each chain's thread count, two chains on one machine. SIGNOFF_ARGS=--record records both rows.
+# revision starts from it. Both chains then run to GDS side by side. The revision's pin and macro checks compare its
+# final database with the base's, so the sign-off runs wait for both layouts. The views of both come last, each with
+# the check of its delivered constraints. RELEASE_THREADS is each chain's thread count, two chains on one machine.
+# SIGNOFF_ARGS=--record records both rows.
+# The sign-off runs go one after the other, because one run at seven threads peaks at 21.8 GiB resident (base) and
+# 21.4 GiB (64QAM revision), and two of them beside the comparison and the own checks exceeded 48 GiB on a rebuild of
+# release 1.0. The base's run has its own checks (4.0 GiB) and the gate-level comparison (5.2 GiB) beside it, 31 GiB
+# at most, and the revision's run its own checks, 25.4 GiB at most (runs/s20_margin.rst, memory).
 RELEASE_THREADS ?= 7
 
 release:
 	$(MAKE) pdn VARIANT=base THREADS=$(RELEASE_THREADS)
 	$(MAKE) -k -j 2 release-layout-base release-layout-qam64
-	$(MAKE) -k -j 3 release-signoff-base release-signoff-qam64 release-compare; status=$$?; \
+	$(MAKE) -k -j 2 release-signoff-base release-compare; status=$$?; \
+	$(MAKE) -k release-signoff-qam64 || status=1; \
 	$(MAKE) -k -j 2 release-views-base release-views-qam64 || status=1; exit $$status
 
 release-layout-%:
@@ -135,6 +140,7 @@ release-compare:
 
 release-views-%:
 	$(MAKE) views VARIANT=$* BASE_READY=1
+	$(MAKE) check-handoff-sdc VARIANT=$* BASE_READY=1
 
 clean:
 	rm -rf build/*

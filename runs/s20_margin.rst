@@ -182,6 +182,54 @@ The lane with operand registers that drive at most eight loads placed the base a
 points of utilization, which would take the 64QAM revision above 53% plus or minus 0.5 on the
 frozen outline. So it was not taken, and main keeps the lane of 8497915.
 
+Memory of the release
+---------------------
+
+The peak resident memory of every job that ``make release`` runs beside another was measured on
+release 1.0's results (the build folders of s16 and q04), with ``scripts/peak_memory.py``, which
+samples the whole process tree of a command every second. The machine was shared with other
+runs, so the durations are longer than release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - threads
+     - peak of the process tree
+     - largest single process
+     - duration
+   * - sign-off run, base
+     - 7
+     - 21.8 GiB
+     - 8.3 GiB (the sign-off command itself)
+     - 5,014 s
+   * - sign-off run, 64QAM revision
+     - 7
+     - 21.4 GiB
+     - 9.4 GiB (the sign-off command itself)
+     - 6,270 s
+   * - own checks, base
+     - 2
+     - 4.0 GiB
+     - 3.9 GiB (KLayout, strict SRAM antenna deck)
+     - 3,679 s
+   * - own checks, 64QAM revision
+     - 2
+     - 4.0 GiB
+     - 4.0 GiB (KLayout, strict SRAM antenna deck)
+     - 2,864 s
+   * - gate-level LLR comparison
+     - 2
+     - 5.2 GiB
+     - 2.7 GiB (C++ compiler)
+     - 8,134 s
+
+The old schedule ran both sign-off runs, both sets of own checks and the comparison at once:
+up to 56 GiB against 47 GiB of memory, which is how the rebuild lost its 64QAM sign-off. The
+sign-off runs now go one after the other: first the base's with its own checks and the
+comparison (31.0 GiB at most), then the revision's with its own checks (25.4 GiB at most). This
+adds about one sign-off run's time to the release (4,573 to 4,730 s in release 1.0).
+
 Not done
 --------
 

@@ -249,9 +249,12 @@ Other targets: `make synth floorplan pdn place trial-route cts route eco size fi
 `make signoff` (the flow to GDS, the whole sign-off command and the own checks beside it;
 hours; `SIGNOFF_ARGS=--record` adds the run's row to `runs/signoff.csv`),
 `make bench`, `make cases`, and `make release` (both revisions from an empty `build/`: the base's grid
-database, then both chains to GDS side by side, then both sign-off runs with their own checks and
-the gate-level LLR comparison beside them, then the views of both; `RELEASE_THREADS` threads a
-chain, `SIGNOFF_ARGS=--record` records both rows). For the 64QAM revision: `make qam64-src`, `make qam64-bench`,
+database, then both chains to GDS side by side, then the base's sign-off run with its own checks
+and the gate-level LLR comparison beside it, then the revision's sign-off run with its own checks,
+then the views of both with the check of their constraints; `RELEASE_THREADS` threads a chain,
+`SIGNOFF_ARGS=--record` records both rows). The sign-off runs go one after the other because each
+peaks at about 22 GiB resident (`runs/s20_margin.rst`); `scripts/peak_memory.py` measures a
+command's process tree. For the 64QAM revision: `make qam64-src`, `make qam64-bench`,
 `make regression-compare`, `make seq-equiv`, and the flow targets with `VARIANT=qam64`
 (`make signoff VARIANT=qam64`). Against release 1.0: `make release-equiv` and `make lane-equiv`.
 Hand-off: `make views` and `make check-handoff-sdc`. The flow targets with `VARIANT=qam64` build the base's grid database first. Results go to `build/`, which should be a link to a folder outside
