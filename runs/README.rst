@@ -291,12 +291,12 @@ thread count and stage times.
      - s20_margin.rst
    * - q05
      - 8a120b9
-     - 64QAM revision of the same RTL, side by side with s20, to global routing
-     - -1.391 placed; -1.267 after the tree; -1.224 global route after repair
-     - -3.41; -2.96; -13.4
+     - 64QAM revision of the same RTL, side by side with s20, to detailed routing
+     - -1.391 placed; -1.267 after the tree; -1.224 global route after repair; -0.860 routed
+     - -3.41; -2.96; -13.4; -3.50
      - +0.199 slow at global route
      - 0
-     - not reached
+     - 0 router violations, 48 antenna nets
      - 82,486 cells without buffers, 6,962 flip-flops
      - s20_margin.rst
    * - P2

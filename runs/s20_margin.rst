@@ -119,7 +119,7 @@ Figures at the slow corner (WNS / TNS in ns, and endpoints within 0.2 ns of setu
      - -0.203 / -0.20 / 15
      - -0.547 / -1.49 / 41
      - -0.227 / -0.91 / 113
-     - not reached
+     - -0.860 / -3.50 / 38
    * - hold after routing, slow / fast
      - -0.005 / +0.006
      - +0.056 / +0.019
@@ -129,7 +129,7 @@ Figures at the slow corner (WNS / TNS in ns, and endpoints within 0.2 ns of setu
      - 0 / 50
      - 0 / 47
      - 0 / 33
-     -
+     - 0 / 48
    * - register skew after the tree, slow / fast
      - 0.319 / -
      - 0.339 / 0.188
@@ -137,8 +137,8 @@ Figures at the slow corner (WNS / TNS in ns, and endpoints within 0.2 ns of setu
      - 0.322 / 0.127
 
 The endpoint counts of s16 and q04 come from the same query on release 1.0's databases. The
-q05 chain was still in detailed routing when these figures were taken, and neither chain ran
-its ECO, touch-up or sign-off.
+chains went on into the ECO after routing. Their ECO, touch-up and sign-off figures are not
+part of this record.
 
 Where s20 stands
 ----------------
@@ -171,7 +171,10 @@ In q04 both stages were within x = 979 to 1,672 um. The ``stage2_error`` to
 ``stage3_correction`` path then took about 2 ns of wire buffers (-1.391 ns placed, -1.267 ns
 after the tree, -1.224 ns after repair at global route). The unit's RTL did not change.
 ``stage3_base`` holds a constant (its D input and reset are tie cells), so only its loads and
-the scan chain place it.
+the scan chain place it. Routed, q05 stands at -0.860 ns. Its worst paths are
+``stage2_error`` to ``stage3_correction`` (-0.86 ns) and the ``ce_valid`` input path
+(-0.85 ns), and lane 1's ``b_im_digits_ri`` to ``p_ri`` at -0.47 ns (its multiplier spread
+wider in this placement).
 
 Trial P2
 --------

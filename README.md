@@ -190,8 +190,8 @@ Open:
   endpoints within 0.2 ns (no sequencer register among the 41, the lanes' products at +0.061 ns
   and above), but the base routed at -0.547 ns: the `ce_valid` input path to `u_loader.ce_ready`
   carries three hold delay cells (1.85 ns), and the write-back shift to the lane results is at
-  -0.120 ns. The revision's placement pulled `u_rsqrt`'s stage 3 to the core's east edge
-  (-1.224 ns after repair at global route). A lane whose operand registers drive at most eight
+  -0.120 ns. The revision's placement pulled `u_rsqrt`'s stage 3 to the core's east edge, and
+  q05 routed at -0.860 ns. A lane whose operand registers drive at most eight
   loads placed the base at +0.011 ns but adds 0.080 mm2 of cells, so it was not taken.
 - Detailed routing differed between two machines of the same kind from equal inputs and an
   equal thread count. The rebuild of release 1.0 repeated synthesis, placement, the clock tree
