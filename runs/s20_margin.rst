@@ -34,6 +34,18 @@ OpenROAD query that is not kept in the repository. In the revision, 113 endpoint
 0.2 ns, and most of them ran from ``unit_index`` through the issue decision (``op_issue``) to
 the counters, the macro address registers and ``pending``/``loading``.
 
+Routing that differs between machines
+-------------------------------------
+
+The rebuild ran release 1.0's inputs at the same thread count on a machine of the same kind.
+Detailed routing there differed from s16 and q04, although every stage before it gave the
+same figures. We read ``flow/route.tcl`` for a source of that difference in the project's
+scripts. It iterates only over database collections in their stored order, it keeps its
+dictionaries in insertion order, and it sets no seed and no time limit, so the difference lies
+in the tools, from the antenna repair at global route on. The flow repeats exactly on one
+machine at a pinned thread count (s15 and s16 are equal in every figure). Across machines only
+timing margin can keep the verdict, which is why the target below asks for it.
+
 RTL changes
 -----------
 
