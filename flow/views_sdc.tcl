@@ -91,7 +91,7 @@ $recorder eval {
         set frame [info frame -1]
         command [dict get $frame line] [file normalize [dict get $frame file]] {*}$args
     }
-    # The sign-off helper only defines at_mean_arrival, which the recorder answers itself.
+    # The sign-off command's SDC script only defines at_mean_arrival, which the recorder answers itself.
     proc source {file} {
         if {[file normalize $file] ne "/opt/signoff/sdc.tcl"} { error "$file is sourced, which the hand-off SDC can't hold" }
     }
