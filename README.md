@@ -206,7 +206,7 @@ Open:
   utilization_start): 50.99% for the 64QAM revision's netlist of q04 and 48.57% for the base's
   final netlist of s16. The outline stays as frozen in this release.
 - `make signoff` and `make release` end with exit status 2 for both revisions, from the
-  clock-budget and utilization checks below; `signoff run --release` was not run, since items are pending.
+  clock-budget and utilization checks of this list; `signoff run --release` was not run, since items are pending.
 - The clock tree misses the skew budget after four attempts (`signoff/pending`, clock_skew):
   0.367 ns at slow in s16 and 0.352 ns in q04 (0.25 allowed), 0.234 ns at fast (0.15); in q04
   the later register mean also leaves three SRAM clocks up to 0.670 ns ahead (0.65 allowed).
