@@ -167,9 +167,12 @@ The routed WNS is worse than release 1.0's, from cones that the changes did not 
 - ``ce_valid`` to ``u_loader.ce_ready`` (-0.547 ns) and to ``u_loader.inv_write``
   (-0.246 ns). The input path carries three hold delay cells (``dlygate4sd3_1``, 1.85 ns at
   slow) between the port and the first gate, put there by the hold repair. Hold repair after
-  the tree started from -0.795 ns at slow and -0.457 ns at fast. On the routed database the
-  same cells leave the path's worst hold slack at fast at +0.535 ns (``u_loader.snapshot_request``),
-  so they are no longer needed there and only cost setup.
+  the tree started from -0.795 ns at slow and -0.457 ns at fast. The cells are not in the
+  tree stage's database, where the worst hold slack from ``ce_valid`` at fast was +0.106 ns
+  (``u_loader.snapshot_request``). The repair at global route put them in: on that stage's
+  database, with the global-route estimate, they leave +0.346 ns at fast and +1.448 ns at slow,
+  and on the routed database +0.535 ns at fast. So the repair put in far more delay than any
+  endpoint of the path needs, and it costs only setup.
 - ``u_sequencer.wb_shift_early`` to the lane results, -0.120 ns (15 endpoints of lane 2).
   The shift amount drives the write-back shifter of all four lanes.
 - ``u_mac_array.scale_pre_shift`` to the vector buffer's ``entry[*].word``, from +0.085 ns.
