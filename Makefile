@@ -6,7 +6,7 @@ MUTANT_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)
 
-.PHONY: all release ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
+.PHONY: all release release-signoff ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
 	check-utilization check-pins power-sources views check-handoff-sdc clean
 
 all: place
@@ -115,16 +115,20 @@ signoff: final power-sources
 # SIGNOFF_ARGS=--record records both rows.
 # The sign-off runs go one after the other, because one run at seven threads peaks at 21.8 GiB resident (base) and
 # 21.4 GiB (64QAM revision), and two of them beside the comparison and the own checks exceeded 48 GiB on a rebuild of
-# release 1.0. The base's run has its own checks (4.0 GiB) and the gate-level comparison (5.2 GiB) beside it, 31 GiB
-# at most, and the revision's run its own checks, 25.4 GiB at most (runs/s20_margin.rst, memory).
+# release 1.0. Each run has its own checks (4.0 GiB) beside it, and the gate-level comparison (5.2 GiB) runs beside
+# both, 31.0 GiB at most (runs/s20_margin.rst, memory). The revision's run starts when the base's has ended, passed
+# or not.
 RELEASE_THREADS ?= 7
 
 release:
 	$(MAKE) pdn VARIANT=base THREADS=$(RELEASE_THREADS)
 	$(MAKE) -k -j 2 release-layout-base release-layout-qam64
-	$(MAKE) -k -j 2 release-signoff-base release-compare; status=$$?; \
-	$(MAKE) -k release-signoff-qam64 || status=1; \
+	$(MAKE) -k -j 2 release-signoff release-compare; status=$$?; \
 	$(MAKE) -k -j 2 release-views-base release-views-qam64 || status=1; exit $$status
+
+release-signoff:
+	$(MAKE) release-signoff-base; status=$$?; \
+	$(MAKE) release-signoff-qam64 || status=1; exit $$status
 
 release-layout-%:
 	$(MAKE) final VARIANT=$* BASE_READY=1 THREADS=$(RELEASE_THREADS)

@@ -244,9 +244,13 @@ runs, so the durations are longer than release 1.0's.
 
 The old schedule ran both sign-off runs, both sets of own checks and the comparison at once:
 up to 56 GiB against 47 GiB of memory, which is how the rebuild lost its 64QAM sign-off. The
-sign-off runs now go one after the other: first the base's with its own checks and the
-comparison (31.0 GiB at most), then the revision's with its own checks (25.4 GiB at most). This
-adds about one sign-off run's time to the release (4,573 to 4,730 s in release 1.0).
+sign-off runs now go one after the other, each with its own checks beside it, and the
+comparison runs beside both: 31.0 GiB at most while the base's run lasts and 30.7 GiB while the
+revision's does. These are sums of peaks, which fall at different times. With release 1.0's
+durations (sign-off 4,573 and 4,730 s, comparison 6,615 s) this adds about 2,700 s to the
+release. Within one sign-off run, DRC runs several KLayout decks at once (up to 4.85 GiB each,
+about 15 GiB together), and the sign-off command itself holds 7 to 9.4 GiB from about its tenth
+minute on, which matches the 8.8 GB process that the OOM killer ended on the rebuild.
 
 Not done
 --------

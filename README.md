@@ -249,9 +249,9 @@ Other targets: `make synth floorplan pdn place trial-route cts route eco size fi
 `make signoff` (the flow to GDS, the whole sign-off command and the own checks beside it;
 hours; `SIGNOFF_ARGS=--record` adds the run's row to `runs/signoff.csv`),
 `make bench`, `make cases`, and `make release` (both revisions from an empty `build/`: the base's grid
-database, then both chains to GDS side by side, then the base's sign-off run with its own checks
-and the gate-level LLR comparison beside it, then the revision's sign-off run with its own checks,
-then the views of both with the check of their constraints; `RELEASE_THREADS` threads a chain,
+database, then both chains to GDS side by side, then the base's sign-off run and after it the
+revision's, each with its own checks, with the gate-level LLR comparison beside both, then the
+views of both with the check of their constraints; `RELEASE_THREADS` threads a chain,
 `SIGNOFF_ARGS=--record` records both rows). The sign-off runs go one after the other because each
 peaks at about 22 GiB resident (`runs/s20_margin.rst`); `scripts/peak_memory.py` measures a
 command's process tree. For the 64QAM revision: `make qam64-src`, `make qam64-bench`,
