@@ -242,7 +242,7 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 10 min 14 s (commit c4b97cb, with an empty home folder, beside a layout run at eight threads); 9 min 42 s for 85cee70 on an otherwise idle machine.
+`make power-sources`. A clean checkout took 14 min 58 s (commit e3afd71, with an empty home folder, beside a layout run at seven threads); 9 min 42 s for 85cee70 on an otherwise idle machine.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
