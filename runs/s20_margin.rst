@@ -148,9 +148,11 @@ Figures at the slow corner (WNS / TNS in ns, and endpoints within 0.2 ns of setu
      -
      - 0.322 / 0.127
 
-The endpoint counts of s16 and q04 come from the same query on release 1.0's databases. The
-chains went on into the ECO after routing. Their ECO, touch-up and sign-off figures are not
-part of this record.
+The endpoint counts of s16 and q04 come from the same query on release 1.0's databases. Both
+chains were stopped in the ECO's first round, so neither has ECO, touch-up or sign-off figures.
+Stage times at seven threads on the shared machine (base / revision): synthesis 192 / 226 s,
+placement 1,470 / 1,645 s, the tree 756 / 1,125 s, routing 8,038 / 8,868 s (release 1.0 at
+seven threads side by side, base: placement 998 s, the tree 539 s, routing 4,046 s).
 
 Where s20 stands
 ----------------
