@@ -81,6 +81,8 @@ Proofs and tests
   equivalences).
 - The locked bench passes unchanged, with 62,560 cycles a slot. The revision's bench passes 16
   of 16.
+- ``make regression-compare`` on the present RTL (072bd55), the LLRs of the 64QAM revision with
+  its enable clear against the base's: 11 of 11 runs, 71,418 words equal, cycle for cycle.
 - CI of 1b764ec: coverage is 99.87% of lines and 99.56% of branches.
 - Mutants of the new draw are 93.3% of all and 80.0% of control. The survivors are 18, 28,
   90, 91, 98 and 110.

@@ -170,6 +170,8 @@ Closed:
   equivalent to release 1.0's at the ports (10,432 and 11,110 equivalences, the lanes cut out),
   and `make lane-equiv` proves the MAC lane against release 1.0's (all 2^32 operand pairs of the
   Booth product by simulation, then 1,082 equivalences). Both were seen to fail on wrong copies.
+  The LLR comparison of the revision with its enable clear against the base passes on the
+  present RTL (11 of 11 runs, 71,418 words, commit 072bd55).
 - Every flow stage counts the endpoints within 0.2 ns of setup (`setup_near_endpoints_slow` in
   its timing figures).
 - The reset bounds of both modes end at clocked pins, so that the antenna diodes that the ECO
@@ -242,7 +244,7 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 14 min 58 s (commit e3afd71, with an empty home folder, beside a layout run at seven threads); 9 min 42 s for 85cee70 on an otherwise idle machine.
+`make power-sources`. A clean checkout took 10 min 27 s (commit a31c0b6, with an empty home folder, beside an RTL comparison at four threads); 9 min 42 s for 85cee70 on an otherwise idle machine.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
