@@ -176,7 +176,13 @@ The routed WNS is worse than release 1.0's, from cones that the changes did not 
   (``u_loader.snapshot_request``). The repair at global route put them in: on that stage's
   database, with the global-route estimate, they leave +0.346 ns at fast and +1.448 ns at slow,
   and on the routed database +0.535 ns at fast. So the repair put in far more delay than any
-  endpoint of the path needs, and it costs only setup.
+  endpoint of the path needs, and it costs only setup. The route stage's log shows why hold
+  repair ran at all: with the global-route estimate, hold stood at -0.999 ns at fast (TNS
+  -90.2 ns, 601 endpoints) and -0.615 ns at slow, where the tree stage had ended at +0.050 and
+  +0.071 ns and the routed extraction later gave +0.019 and +0.056 ns. The repair inserted 28
+  hold buffers and still left -0.298 ns at fast. In s16 the same estimate gave -0.274 ns at
+  fast and the repair inserted 85 hold buffers. The global-route estimate of hold is therefore
+  far from the extraction on both runs, and the ECO repairs hold on the extraction anyway.
 - ``u_sequencer.wb_shift_early`` to the lane results, -0.120 ns (15 endpoints of lane 2).
   The shift amount drives the write-back shifter of all four lanes.
 - ``u_mac_array.scale_pre_shift`` to the vector buffer's ``entry[*].word``, from +0.085 ns.
@@ -263,6 +269,6 @@ Not done
   least +0.10 ns, both revisions) is missed by this first attempt.
 - No ECO, sign-off, own checks or gate-level comparison ran on s20 or q05, and release 1.1 was
   not built.
-- Next steps: hold delay cells that the routed database no longer needs taken out again (the
-  ``ce_valid`` path), the write-back shift of the lanes, and a placement of ``u_rsqrt`` that
-  keeps its stages together.
+- Next steps: hold repair left to the ECO's extraction instead of the global-route estimate
+  (the ``ce_valid`` path), the write-back shift of the lanes, and a placement of ``u_rsqrt``
+  that keeps its stages together.
