@@ -13,7 +13,7 @@ module jd_mac_array #(
 
     input  wire [15:0]        sigma2,
     input  wire [4:0]         round_shift,
-    input  wire [4:0]         wb_shift,
+    input  wire [LANES*5-1:0] wb_shift,
     input  wire [3:0]         scale_shift,
 
     input  wire [LANES-1:0]   lane_valid,
@@ -262,7 +262,7 @@ module jd_mac_array #(
                 .wb_tree          (wb_tree),
                 .tree_re          (tree_re),
                 .tree_im          (tree_im),
-                .wb_shift         (wb_shift),
+                .wb_shift         (wb_shift[l*5 +: 5]),
                 .result           (lane_result[l*32 +: 32]),
                 .result_saturated (lane_saturated[l])
             );
@@ -360,15 +360,18 @@ module jd_mac_array #(
 
     // SCALING WRITE-BACK
     // The shift is fixed for a slot, so it is taken from a register to keep the exponent
-    // decode off the path into the vector buffer.
+    // decode off the path into the vector buffer. The real and the imaginary shifter have
+    // a copy each, which halves the fanout of its bits.
     reg  [3:0]         scale_pre_shift;
+    reg  [3:0]         scale_pre_shift_im;
 
     always @(posedge clk) begin
         scale_pre_shift <= scale_shift - 4'd1;
+        scale_pre_shift_im <= scale_shift - 4'd1;
     end
 
     wire signed [32:0] scale_pre_re = scaled_re >>> scale_pre_shift;
-    wire signed [32:0] scale_pre_im = scaled_im >>> scale_pre_shift;
+    wire signed [32:0] scale_pre_im = scaled_im >>> scale_pre_shift_im;
 
     // Rounding adds the last bit shifted out to the quotient. The range is judged on the
     // quotient and that bit, so the increment covers only the 16 kept bits and stays off

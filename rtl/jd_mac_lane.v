@@ -66,8 +66,10 @@ module jd_mac_lane (
         end
     endfunction
 
-    reg signed [15:0] a_re;
-    reg signed [15:0] a_im;
+    reg signed [15:0] a_re;             // for p_rr
+    reg signed [15:0] a_re_ri;          // for p_ri
+    reg signed [15:0] a_im;             // for p_ii
+    reg signed [15:0] a_im_ir;          // for p_ir
     reg        [23:0] b_re_digits;      // for p_rr
     reg        [23:0] b_re_digits_ir;   // for p_ir
     reg        [23:0] b_im_digits;      // for p_ii
@@ -82,13 +84,15 @@ module jd_mac_lane (
     reg               sign_im_1;
 
     // The b operands are registered as Booth digits, so the recoding is done a cycle ahead
-    // of the multipliers. Each multiplier has its own copy of the digits to halve their
-    // fanout. An op without a product enters zero operands, whose digits are zero, so its
-    // terms are zero.
+    // of the multipliers. Each multiplier has its own copy of the digits and of the a
+    // operand to halve their fanout. An op without a product enters zero operands, whose
+    // digits are zero, so its terms are zero.
     always @(posedge clk) begin
         if (product_valid | valid_1) begin
             a_re <= product_valid ? operand_a[15:0] : 16'sd0;
+            a_re_ri <= product_valid ? operand_a[15:0] : 16'sd0;
             a_im <= product_valid ? operand_a[31:16] : 16'sd0;
+            a_im_ir <= product_valid ? operand_a[31:16] : 16'sd0;
             b_re_digits <= product_valid ? booth_digits(operand_b[15:0]) : 24'd0;
             b_re_digits_ir <= product_valid ? booth_digits(operand_b[15:0]) : 24'd0;
             b_im_digits <= product_valid ? booth_digits(operand_b[31:16]) : 24'd0;
@@ -163,8 +167,8 @@ module jd_mac_lane (
         if (valid_1 | valid_2) begin
             p_rr <= booth_product(a_re, b_re_digits);
             p_ii <= booth_product(a_im, b_im_digits);
-            p_ri <= booth_product(a_re, b_im_digits_ri);
-            p_ir <= booth_product(a_im, b_re_digits_ir);
+            p_ri <= booth_product(a_re_ri, b_im_digits_ri);
+            p_ir <= booth_product(a_im_ir, b_re_digits_ir);
         end
     end
 

@@ -75,7 +75,7 @@ module jd_sequencer #(
     output wire [31:0]        array_mf0_data,
     output wire [31:0]        array_mf1_data,
     output wire [4:0]         array_round_shift,
-    output wire [4:0]         array_wb_shift,
+    output wire [LANES*5-1:0] array_wb_shift,
     output wire [3:0]         array_scale_shift,
     output wire [LANES-1:0]   array_lane_valid,
     output wire [LANES-1:0]   array_lane_first,
@@ -2126,9 +2126,10 @@ module jd_sequencer #(
 
     // The lane write-back controls are registered from the records one stage earlier,
     // because the lanes' result registers sit behind a long shift and saturation path.
+    // The shift is registered once for each lane, so that each copy drives the shifters of
+    // one lane only and can stand beside them.
     reg  [LANES-1:0] wb_enable_early;
     reg              wb_tree_early;
-    reg  [4:0]       wb_shift_early;
 
     wire wb_separate_next = record_valid[5] & ~record_tree[5];
     wire wb_tree_next = record_valid[6] & record_tree[6] & (record_dest[6] != DS_TREE_INIT);
@@ -2143,9 +2144,20 @@ module jd_sequencer #(
         end
     end
 
-    always @(posedge clk) begin
-        wb_shift_early <= wb_separate_next ? record_shift[5] : record_shift[6];
-    end
+    wire [4:0] wb_shift_next = wb_separate_next ? record_shift[5] : record_shift[6];
+
+    genvar shift_lane;
+    generate
+        for (shift_lane = 0; shift_lane < LANES; shift_lane = shift_lane + 1) begin : wb_shift_copy
+            reg [4:0] wb_shift_early;
+
+            always @(posedge clk) begin
+                wb_shift_early <= wb_shift_next;
+            end
+
+            assign array_wb_shift[shift_lane*5 +: 5] = wb_shift_early;
+        end
+    endgenerate
 
     assign array_wb_enable = wb_enable_early;
     assign array_wb_tree = wb_tree_early;
@@ -2153,7 +2165,7 @@ module jd_sequencer #(
     always @(posedge clk) begin
         assert (wb_enable_early == (wb_separate ? record_lanes[6] : ((wb_tree_stage & (record_dest[7] != DS_TREE_INIT)) ? {{(LANES-1){1'b0}}, 1'b1} : NO_LANES)));
         assert (wb_tree_early == (wb_tree_stage & (record_dest[7] != DS_TREE_INIT)));
-        assert ((wb_enable_early == NO_LANES) || (wb_shift_early == (wb_separate ? record_shift[6] : record_shift[7])));
+        assert ((wb_enable_early == NO_LANES) || (array_wb_shift[4:0] == (wb_separate ? record_shift[6] : record_shift[7])));
     end
     assign array_tree_to_init = (wb_tree_stage & (record_dest[7] == DS_TREE_INIT)) ? record_lanes[7] : NO_LANES;
     assign array_hold_load = hold_load_now;
@@ -2175,7 +2187,6 @@ module jd_sequencer #(
     assign array_direct_lanes = direct_serial ? (ALL_LANES & ({{(LANES-1){1'b0}}, 1'b1} << serial_lane)) : NO_LANES;
 
     // The shifts travel with the op, since tasks follow each other without a gap.
-    assign array_wb_shift = wb_shift_early;
     assign array_scale_shift = shift_15h;
 
     // BUFFER HAZARD BITS

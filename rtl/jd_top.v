@@ -200,7 +200,7 @@ module jd_top #(
     wire [31:0]          array_mf1_data;
     wire [4:0]           array_round_shift;
     wire [LANES-1:0]     array_lane_round;
-    wire [4:0]           array_wb_shift;
+    wire [LANES*5-1:0]   array_wb_shift;
     wire [3:0]           array_scale_shift;
     wire [LANES-1:0]     array_lane_valid;
     wire [LANES-1:0]     array_lane_first;

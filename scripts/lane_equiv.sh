@@ -58,15 +58,20 @@ open(f"{out}/booth_functions.vh", "w").write(functions)
 products = {name: (a, digits) for name, a, digits in
             re.findall(r"\b(p_\w+)\s*<=\s*booth_product\((\w+),\s*(\w+)\)", lane)}
 sources = {}
-
+copies = {}
+# A product may read a copy of the reference's multiplicand register, named after it with a suffix; gold' gets a
+# wire of that name on the register.
 def rewrite(match):
     name, a, b = match.groups()
-    if products.get(name, ("",))[0] != a:
+    multiplicand = products.get(name, ("",))[0]
+    if multiplicand != a and not multiplicand.startswith(a + "_"):
         sys.exit(f"no product {name} of {a} in the lane")
+    if multiplicand != a and copies.setdefault(multiplicand, a) != a:
+        sys.exit(f"{multiplicand} is a copy of both {copies[multiplicand]} and {a}")
     digits = products[name][1]
     if sources.setdefault(digits, b) != b:
         sys.exit(f"{digits} are the digits of both {sources[digits]} and {b}")
-    return f"{name} <= booth_product({a}, {digits});"
+    return f"{name} <= booth_product({multiplicand}, {digits});"
 
 text, count = re.subn(r"\b(p_\w+)\s*<=\s*(\w+)\s*\*\s*(\w+)\s*;", rewrite, reference)
 if count == 0 or count != len(products):
@@ -74,6 +79,7 @@ if count == 0 or count != len(products):
 start = text.rindex("always", 0, text.index("booth_product("))
 start = text.rindex("\n", 0, start) + 1
 wires = "".join(f"    wire [23:0] {digits} = booth_digits({b});\n" for digits, b in sources.items())
+wires += "".join(f"    wire signed [15:0] {copy} = {a};\n" for copy, a in copies.items())
 open(f"{out}/gold_prime.v", "w").write(text[:start] + functions + "\n" + wires + "\n" + text[start:])
 EOF_PY
 

@@ -12,11 +12,11 @@ opt_clean
 stat gold gate
 
 # OPERAND REGISTERS
-# Wires of equal name are matched, so the digit wires of gold' pair with the digit registers.
+# Wires of equal name are matched, so the digit and copy wires of gold' pair with the digit and copy registers.
 equiv_make gold gate equiv
 hierarchy -top equiv
-select -set operands w:a_re w:a_im w:b_re_digits w:b_re_digits_ir w:b_im_digits w:b_im_digits_ri %u %u %u %u %u %ci1:+$equiv[Y] t:$equiv %i
-select -assert-count 128 @operands
+select -set operands w:a_re w:a_re_ri w:a_im w:a_im_ir w:b_re_digits w:b_re_digits_ir w:b_im_digits w:b_im_digits_ri %u %u %u %u %u %u %u %ci1:+$equiv[Y] t:$equiv %i
+select -assert-count 160 @operands
 equiv_simple -seq 2 @operands
 equiv_status -assert @operands
 
