@@ -329,10 +329,10 @@ module jd_rsqrt (
     // STAGE 3
     wire signed [28:0] correction;
     reg                stage3_valid;
-    reg signed [28:0]  stage3_correction;
+    reg signed [28:16] stage3_correction;
     reg                stage3_right;
     reg [3:0]          stage3_amount;
-    reg [35:0]         stage3_base;
+    reg [34:17]        stage3_base;
 
     assign correction = $signed({1'b0, stage2_seed}) * stage2_error;
 
@@ -340,6 +340,11 @@ module jd_rsqrt (
     // by k + 17, which equals rounding after the shift by 17. It joins the seed here, so
     // that the last stage adds only two terms.
     wire [33:0] round_constant = stage2_right ? (34'd1 << (6'd17 + {2'b00, stage2_amount})) : 34'd0;
+
+    // Below bit 17 the base is the constant 2^16, so the sum keeps of the correction's low
+    // bits only their carry into bit 17, which is correction[16]. Only the bits that the
+    // result reads are registered.
+    wire [35:0] base_sum = {2'b00, stage2_seed, 22'd65536} + {2'b00, round_constant};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -349,22 +354,23 @@ module jd_rsqrt (
     end
 
     always @(posedge clk) begin
-        stage3_correction <= correction;
+        stage3_correction <= correction[28:16];
         stage3_right <= stage2_right;
         stage3_amount <= stage2_amount;
-        stage3_base <= {2'b00, stage2_seed, 22'd65536} + {2'b00, round_constant};
+        stage3_base <= base_sum[34:17];
     end
 
     // STAGE 4
-    wire signed [35:0] refined_sum;
+    // refined_sum holds bits 34..17 of base + correction.
+    wire [17:0]        refined_sum;
     wire [16:0]        refined;
     wire [17:0]        right_shifted;
     wire [22:0]        left_shifted;
     wire [15:0]        result;
 
-    assign refined_sum = $signed(stage3_base) + stage3_correction;
-    assign refined = refined_sum[33:17];
-    assign right_shifted = refined_sum[34:17] >> ({1'b0, stage3_amount} + 5'd1);
+    assign refined_sum = stage3_base + {{6{stage3_correction[28]}}, stage3_correction[28:17]} + {17'd0, stage3_correction[16]};
+    assign refined = refined_sum[16:0];
+    assign right_shifted = refined_sum >> ({1'b0, stage3_amount} + 5'd1);
     assign left_shifted = {6'd0, refined} << stage3_amount[2:0];
     assign result = stage3_right ? ((right_shifted[17:15] != 3'd0) ? 16'd32767 : right_shifted[15:0])
                                  : ((left_shifted[22:15] != 8'd0) ? 16'd32767 : left_shifted[15:0]);
