@@ -414,8 +414,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     read_corner_spefs $build/eco/round[expr {$round - 1}].spef
     repair_design -cap_margin $eco_cap_margin
     trim_late_clocks $round
-    delay_capture_clocks $round
-    repair_timing -setup -repair_tns 100 -max_passes $eco_setup_repair_passes
+    # Setup is met with margin before the ECO (the specification's timing margin), so that the router's variation
+    # cannot change the verdict; the rounds repair hold, slew, capacitance and antennas only. eco_setup_repair 1
+    # brings back the useful skew and the setup repair of release 1.0.
+    if {$eco_setup_repair} {
+        delay_capture_clocks $round
+        repair_timing -setup -repair_tns 100 -max_passes $eco_setup_repair_passes
+    }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     check_placement

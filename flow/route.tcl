@@ -128,7 +128,10 @@ estimate_parasitics -global_routing
 # Chained rebuffers are not removed here: remove_buffers after global routing stopped the run with a crash in
 # GlobalRouter::removeNet (run s08b).
 repair_timing -setup -repair_tns 100 -max_passes $route_setup_repair_passes
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold is not repaired here. The global-route estimate of the clock wires put the registers' mean arrival 0.45 ns
+# later at slow than the routed extraction did, and spread them unevenly: in run s20 it gave hold -0.999 ns at fast
+# where the tree stage had ended at +0.050 ns and the extraction later gave +0.019 ns, and the repair that it drove
+# put three delay cells (1.85 ns at slow) on an input path that needed none. The ECO repairs hold on the extraction.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/route/congestion_repair_timing.rpt
