@@ -63,7 +63,6 @@ module jd_mac_array #(
     output wire [LANES-1:0]   lane_saturated,
     output reg  [31:0]        scale_result,
     output reg                scale_saturated,
-    output wire [15:0]        pivot,
     output wire               pivot_clamped
 );
 
@@ -274,7 +273,7 @@ module jd_mac_array #(
     wire signed [15:0] pivot_raw = lane_result[15:0];
 
     assign pivot_clamped = (pivot_raw < 16'sd1);
-    assign pivot = pivot_clamped ? 16'd1 : pivot_raw;
+    wire [15:0]        pivot = pivot_clamped ? 16'd1 : pivot_raw;
 
     // SCALING OPERANDS
     reg [5:1][15:0] scale_pipe;

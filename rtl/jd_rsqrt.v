@@ -5,6 +5,8 @@ module jd_rsqrt (
     input  wire        in_valid,
     input  wire [15:0] in_value,
     input  wire [3:0]  in_scale,
+    input  wire        in_clamp,
+    input  wire [15:0] in_clamp_value,
     output reg         out_valid,
     output reg  [15:0] out_value
 );
@@ -12,33 +14,40 @@ module jd_rsqrt (
     // NORMALIZE
     // The pairs and the shift are found on the raw value, and the clamps of a negative or
     // zero input replace the result last, which keeps them off the path to the seed table.
-    reg  [2:0]  raw_pairs;
-    wire [2:0]  pairs;
-    wire [14:0] raw_normal;
-    wire [14:0] normal;
+    // A clamped pivot stands for the value in_clamp_value, whose normalization comes from
+    // registers and is chosen by in_clamp in front of the table, so that the pivot's clamp
+    // decision runs beside the normalization of the raw value instead of ahead of it.
+    function [17:0] normalization;      // {pairs, normal}
+        input [15:0] value;
+        reg   [2:0]  raw_pairs;
+        reg   [14:0] raw_normal;
+        begin
+            if (value[14:13] != 2'd0)
+                raw_pairs = 3'd0;
+            else if (value[12:11] != 2'd0)
+                raw_pairs = 3'd1;
+            else if (value[10:9] != 2'd0)
+                raw_pairs = 3'd2;
+            else if (value[8:7] != 2'd0)
+                raw_pairs = 3'd3;
+            else if (value[6:5] != 2'd0)
+                raw_pairs = 3'd4;
+            else if (value[4:3] != 2'd0)
+                raw_pairs = 3'd5;
+            else if (value[2:1] != 2'd0)
+                raw_pairs = 3'd6;
+            else
+                raw_pairs = 3'd7;
+            raw_normal = value[14:0] << {raw_pairs, 1'b0};
+            normalization[17:15] = value[15] ? 3'd0 : raw_pairs;
+            normalization[14:0] = value[15] ? 15'h7fff : ((value[14:0] == 15'd0) ? 15'h4000 : raw_normal);
+        end
+    endfunction
 
-    always @(*) begin
-        if (in_value[14:13] != 2'd0)
-            raw_pairs = 3'd0;
-        else if (in_value[12:11] != 2'd0)
-            raw_pairs = 3'd1;
-        else if (in_value[10:9] != 2'd0)
-            raw_pairs = 3'd2;
-        else if (in_value[8:7] != 2'd0)
-            raw_pairs = 3'd3;
-        else if (in_value[6:5] != 2'd0)
-            raw_pairs = 3'd4;
-        else if (in_value[4:3] != 2'd0)
-            raw_pairs = 3'd5;
-        else if (in_value[2:1] != 2'd0)
-            raw_pairs = 3'd6;
-        else
-            raw_pairs = 3'd7;
-    end
-
-    assign pairs = in_value[15] ? 3'd0 : raw_pairs;
-    assign raw_normal = in_value[14:0] << {raw_pairs, 1'b0};
-    assign normal = in_value[15] ? 15'h7fff : ((in_value[14:0] == 15'd0) ? 15'h4000 : raw_normal);
+    wire [17:0] value_normalization = normalization(in_value);
+    wire [17:0] clamp_normalization = normalization(in_clamp_value);
+    wire [2:0]  pairs = in_clamp ? clamp_normalization[17:15] : value_normalization[17:15];
+    wire [14:0] normal = in_clamp ? clamp_normalization[14:0] : value_normalization[14:0];
 
     // OUTPUT SHIFT
     // A shift of scale + 1 - pairs >= 1 rounds to the right, otherwise the result moves left.

@@ -47,8 +47,9 @@ module jd_sequencer #(
 
     // RECIPROCAL SQUARE ROOT
     output wire               rsqrt_valid,
-    output wire [15:0]        rsqrt_value,
+    output wire [15:0]        rsqrt_pivot,
     output wire [3:0]         rsqrt_scale,
+    output wire               rsqrt_clamp,
     input  wire               rsqrt_result_valid,
     input  wire [15:0]        rsqrt_result,
 
@@ -117,7 +118,6 @@ module jd_sequencer #(
     input  wire [LANES-1:0]   array_lane_saturated,
     input  wire [31:0]        array_scale_result,
     input  wire               array_scale_saturated,
-    input  wire [15:0]        array_pivot,
     input  wire               array_pivot_clamped
 );
 
@@ -2724,7 +2724,10 @@ module jd_sequencer #(
 
     // RECIPROCAL REQUEST
     assign rsqrt_valid = pivot_request;
-    assign rsqrt_value = pivot_request ? array_pivot : 16'd0;
+    // The raw pivot goes out with its clamp, which the unit applies late: the pivot is the
+    // real part of lane 0's result, clamped to at least 1.
+    assign rsqrt_pivot = pivot_request ? array_lane_result[15:0] : 16'd0;
+    assign rsqrt_clamp = pivot_request & array_pivot_clamped;
     assign rsqrt_scale = pivot_request ? {1'b0, half_exponent} : 4'd0;
 
     // STATUS

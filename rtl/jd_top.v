@@ -180,8 +180,9 @@ module jd_top #(
     wire [8:0]           mf1_b_address;
     wire [31:0]          mf1_b_write_data;
     wire                 sequencer_rsqrt_valid;
-    wire [15:0]          sequencer_rsqrt_value;
+    wire [15:0]          sequencer_rsqrt_pivot;
     wire [3:0]           sequencer_rsqrt_scale;
+    wire                 sequencer_rsqrt_clamp;
     wire                 rsqrt_result_valid;
     wire [15:0]          rsqrt_result;
     wire                 bias_valid;
@@ -241,7 +242,6 @@ module jd_top #(
     wire [LANES-1:0]     array_lane_saturated;
     wire [31:0]          array_scale_result;
     wire                 array_scale_saturated;
-    wire [15:0]          array_pivot;
     wire                 array_pivot_clamped;
 
     jd_sequencer #(
@@ -282,8 +282,9 @@ module jd_top #(
         .mf1_write_data              (mf1_b_write_data),
         .mf1_macro_data              (mf1_b_read_data),
         .rsqrt_valid                 (sequencer_rsqrt_valid),
-        .rsqrt_value                 (sequencer_rsqrt_value),
+        .rsqrt_pivot                 (sequencer_rsqrt_pivot),
         .rsqrt_scale                 (sequencer_rsqrt_scale),
+        .rsqrt_clamp                 (sequencer_rsqrt_clamp),
         .rsqrt_result_valid          (rsqrt_result_valid),
         .rsqrt_result                (rsqrt_result),
         .llr_free                    (llr_free),
@@ -346,7 +347,6 @@ module jd_top #(
         .array_lane_saturated        (array_lane_saturated),
         .array_scale_result          (array_scale_result),
         .array_scale_saturated       (array_scale_saturated),
-        .array_pivot                 (array_pivot),
         .array_pivot_clamped         (array_pivot_clamped)
     );
 
@@ -418,7 +418,6 @@ module jd_top #(
         .lane_saturated        (array_lane_saturated),
         .scale_result          (array_scale_result),
         .scale_saturated       (array_scale_saturated),
-        .pivot                 (array_pivot),
         .pivot_clamped         (array_pivot_clamped)
     );
 
@@ -428,15 +427,18 @@ module jd_top #(
     wire [3:0]  bias_rsqrt_scale;
 
     // The sequencer uses the unit only for pivots and the bias stage only while
-    // demapping, and both hold their request lines at zero otherwise.
+    // demapping, and both hold their request lines at zero otherwise. The sequencer
+    // sends the raw pivot and its clamp apart; a clamped pivot enters as 1.
     jd_rsqrt u_rsqrt (
-        .clk       (clk_jd),
-        .rst_n     (jd_rst_n),
-        .in_valid  (sequencer_rsqrt_valid | bias_rsqrt_valid),
-        .in_value  (sequencer_rsqrt_value | bias_rsqrt_value),
-        .in_scale  (sequencer_rsqrt_scale | bias_rsqrt_scale),
-        .out_valid (rsqrt_result_valid),
-        .out_value (rsqrt_result)
+        .clk            (clk_jd),
+        .rst_n          (jd_rst_n),
+        .in_valid       (sequencer_rsqrt_valid | bias_rsqrt_valid),
+        .in_value       (sequencer_rsqrt_pivot | bias_rsqrt_value),
+        .in_scale       (sequencer_rsqrt_scale | bias_rsqrt_scale),
+        .in_clamp       (sequencer_rsqrt_clamp),
+        .in_clamp_value (16'd1 | bias_rsqrt_value),
+        .out_valid      (rsqrt_result_valid),
+        .out_value      (rsqrt_result)
     );
 
     // BIAS AND SINR
