@@ -391,8 +391,8 @@ lap "routed timing"
 # Each round repairs on the extracted wires of the last round. Nets that repair changes are estimated from their
 # incremental global routes (the global route of every net is loaded first), never from wire-load models. The wires
 # of each touched net are then taken out and routed again, together with the diodes that the last detailed route
-# still needs, and the result is extracted apart. Rounds stop when the extracted setup slack at the slow corner no
-# longer improves.
+# still needs, and the result is extracted apart. Rounds stop when neither the extracted setup slack at the slow corner
+# nor a negative hold slack improves any more.
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     remove_fillers
@@ -474,9 +474,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lappend history [list $round $build/eco/round$round.odb $figures $antenna_nets $markers]
     lap "round $round extraction"
 
-    # A round that leaves nothing to repair ends the rounds too.
-    set last [dict get [lindex [lindex $history end-1] 2] setup_worst_slack_slow]
-    if {[dict get $figures setup_worst_slack_slow] <= $last && !$antenna_nets && !$markers} break
+    # The rounds end when one improves neither setup at slow nor a negative hold slack at either corner, or leaves
+    # nothing to repair.
+    set last [lindex [lindex $history end-1] 2]
+    set improved [expr {[dict get $figures setup_worst_slack_slow] > [dict get $last setup_worst_slack_slow]}]
+    foreach name {hold_worst_slack_slow hold_worst_slack_fast} {
+        if {[dict get $last $name] < 0 && [dict get $figures $name] > [dict get $last $name]} { set improved 1 }
+    }
+    if {!$improved && !$antenna_nets && !$markers} break
     set clean [expr {!$antenna_nets && !$markers && [dict get $figures max_slew_violations] == 0 \
         && [dict get $figures max_capacitance_violations] == 0}]
     foreach name {setup_worst_slack_slow hold_worst_slack_slow hold_worst_slack_fast} {
@@ -487,14 +492,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 # RESULT
 # The kept database is the round with the best setup slack at the slow corner among those free of antenna and router
-# violations.
+# violations, and among those first the rounds that meet hold at both corners, since the rounds now repair hold and
+# not setup.
+proc meets_hold {figures} {
+    expr {[dict get $figures hold_worst_slack_slow] >= 0 && [dict get $figures hold_worst_slack_fast] >= 0}
+}
 set kept {}
 foreach entry $history {
     lassign $entry round database figures antenna_nets markers
     if {$antenna_nets || $markers} continue
-    if {$kept eq {} || [dict get $figures setup_worst_slack_slow] > [dict get [lindex $kept 2] setup_worst_slack_slow]} {
-        set kept $entry
+    if {$kept ne {}} {
+        set kept_figures [lindex $kept 2]
+        if {[meets_hold $kept_figures] && ![meets_hold $figures]} continue
+        if {[meets_hold $figures] == [meets_hold $kept_figures]
+            && [dict get $figures setup_worst_slack_slow] <= [dict get $kept_figures setup_worst_slack_slow]} continue
     }
+    set kept $entry
 }
 if {$kept eq {}} { utl::error FLW 83 "no round of the ECO is free of antenna and router violations" }
 lassign $kept round database figures
