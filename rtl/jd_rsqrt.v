@@ -3,7 +3,7 @@ module jd_rsqrt (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        in_valid,
-    input  wire [15:0] in_value,
+    input  wire [15:0] in_raw_value,    // the request; for a clamped pivot, its raw value
     input  wire [3:0]  in_scale,
     input  wire        in_clamp,
     input  wire [15:0] in_clamp_value,
@@ -44,7 +44,7 @@ module jd_rsqrt (
         end
     endfunction
 
-    wire [17:0] value_normalization = normalization(in_value);
+    wire [17:0] value_normalization = normalization(in_raw_value);
     wire [17:0] clamp_normalization = normalization(in_clamp_value);
     wire [2:0]  pairs = in_clamp ? clamp_normalization[17:15] : value_normalization[17:15];
     wire [14:0] normal = in_clamp ? clamp_normalization[14:0] : value_normalization[14:0];

@@ -433,7 +433,7 @@ module jd_top #(
         .clk            (clk_jd),
         .rst_n          (jd_rst_n),
         .in_valid       (sequencer_rsqrt_valid | bias_rsqrt_valid),
-        .in_value       (sequencer_rsqrt_pivot | bias_rsqrt_value),
+        .in_raw_value   (sequencer_rsqrt_pivot | bias_rsqrt_value),
         .in_scale       (sequencer_rsqrt_scale | bias_rsqrt_scale),
         .in_clamp       (sequencer_rsqrt_clamp),
         .in_clamp_value (16'd1 | bias_rsqrt_value),
