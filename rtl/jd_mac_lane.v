@@ -133,8 +133,7 @@ module jd_mac_lane (
     reg               first_2;
     reg               base_acc_2;
     reg               base_init_2;
-    reg               base_start_2;
-    reg  [4:0]        shift_2;
+    reg  [31:0]       start_constant_2;
     reg               swap_2;
     reg               sign_re_2;
     reg               sign_im_2;
@@ -178,8 +177,7 @@ module jd_mac_lane (
             first_2 <= 1'b0;
             base_acc_2 <= 1'b1;
             base_init_2 <= 1'b0;
-            base_start_2 <= 1'b0;
-            shift_2 <= 5'd1;
+            start_constant_2 <= 32'd0;
             swap_2 <= 1'b0;
             sign_re_2 <= 1'b0;
             sign_im_2 <= 1'b0;
@@ -188,8 +186,7 @@ module jd_mac_lane (
             first_2 <= first_1;
             base_acc_2 <= ~first_1;
             base_init_2 <= first_1 & use_init_1;
-            base_start_2 <= first_1 & ~use_init_1 & round_1;
-            shift_2 <= shift_1;
+            start_constant_2 <= (first_1 & ~use_init_1 & round_1) ? (32'd1 << (shift_1 - 5'd1)) : 32'd0;
             swap_2 <= swap_1;
             sign_re_2 <= sign_re_1;
             sign_im_2 <= sign_im_1;
@@ -243,7 +240,6 @@ module jd_mac_lane (
     end
 
     wire signed [39:0] round_constant = 40'sd1 <<< (init_held_shift - 5'd1);
-    wire signed [39:0] round_constant_2 = 40'sd1 <<< (shift_2 - 5'd1);
     wire signed [16:0] init_re_narrow = {init_held[15], init_held[15:0]} + {1'b0, init_held_add};
     wire signed [16:0] init_im_value = {init_held[31], init_held[31:16]};
     wire signed [16:0] init_im_narrow = init_held_conj ? -init_im_value : init_im_value;
@@ -272,10 +268,12 @@ module jd_mac_lane (
     reg signed [39:0] acc_re;
     reg signed [39:0] acc_im;
 
-    // The base of the sum is picked by three exclusive flags formed a stage earlier, so
-    // the adders wait for one AND-OR level and not for two selects in a row.
-    wire signed [39:0] base_re = ({40{base_acc_2}} & acc_re) | ({40{base_init_2}} & init_re) | ({40{base_start_2}} & round_constant_2);
-    wire signed [39:0] base_im = ({40{base_acc_2}} & acc_im) | ({40{base_init_2}} & init_im) | ({40{base_start_2}} & round_constant_2);
+    // The base of the sum is picked by two exclusive flags formed a stage earlier, so
+    // the adders wait for one AND-OR level and not for two selects in a row. A sum that
+    // starts from its rounding constant 2^(n-1) finds it decoded a stage earlier too, in
+    // start_constant_2, which is zero otherwise.
+    wire signed [39:0] base_re = ({40{base_acc_2}} & acc_re) | ({40{base_init_2}} & init_re) | {8'd0, start_constant_2};
+    wire signed [39:0] base_im = ({40{base_acc_2}} & acc_im) | ({40{base_init_2}} & init_im) | {8'd0, start_constant_2};
 
     always @(posedge clk) begin
         if (valid_2 | first_2) begin
