@@ -309,6 +309,66 @@ thread count and stage times.
      -
      - 83,405 cells without buffers, 7,973 flip-flops
      - s20_margin.rst
+   * - s21
+     - bbd3c62
+     - base: lane copies, u_rsqrt stage 3 bits, no hold repair at global route, to detailed routing
+     - -0.324 placed; -0.094 after the tree; -0.256 global route after repair; -0.131 routed
+     - -2.78; -0.27; -2.33; -0.131
+     - +0.015 / -0.035 routed
+     - 0
+     - 0 router violations, 35 antenna nets
+     - 80,366 cells without buffers, 6,935 flip-flops
+     - s21_margin.rst
+   * - q06
+     - bbd3c62
+     - 64QAM revision of the same RTL, side by side with s21, to detailed routing
+     - -0.185 placed; -0.133 after the tree; -0.261 global route after repair; +0.108 routed
+     - -0.44; -0.38; -1.57; 0
+     - +0.051 / -0.106 routed
+     - 0
+     - 0 router violations, 59 antenna nets
+     - 84,791 cells without buffers, 7,076 flip-flops
+     - s21_margin.rst
+   * - s22
+     - 2954d7b
+     - base: pivot clamp applied late, placement and tree at four threads
+     - -0.392 placed; -0.072 after the tree
+     - -1.55; -0.072
+     - +0.069 / +0.050 after the tree
+     -
+     -
+     -
+     - s21_margin.rst
+   * - P3
+     - 2954d7b with the placer's net weight at 5 (not committed)
+     - base: placement trial
+     - -0.392 placed (equal to s22)
+     - -1.55
+     -
+     -
+     -
+     -
+     - s21_margin.rst
+   * - s23
+     - 2f49944
+     - base: pivot clamp late, lane start constant a stage ahead, to detailed routing
+     - -0.097 placed; -0.160 after the tree; -0.367 global route after repair; +0.091 routed
+     - -0.10; -0.16; -3.23; 0
+     - -0.052 / -0.038 routed
+     - 0
+     - 0 router violations, 54 antenna nets
+     - 80,197 cells without buffers, 7,039 flip-flops
+     - s21_margin.rst
+   * - q07
+     - 2f49944
+     - 64QAM revision of the same RTL, side by side with s23, to detailed routing
+     - +0.050 placed; +0.088 after the tree; -0.367 global route after repair; +0.105 routed
+     - 0; 0; -3.59; 0
+     - -0.015 / -0.149 routed
+     - 0
+     - 0 router violations, 56 antenna nets
+     - 83,070 cells without buffers, 7,180 flip-flops
+     - s21_margin.rst
 
 Release 1.0
 -----------

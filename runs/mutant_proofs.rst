@@ -88,6 +88,14 @@ of 8a120b9): ``mutant-proofs: PASS, 17 of 17 proofs``, make exit 0, 922 s wall c
 ``make mutant-proofs VARIANT=qam64 MUTANT_PROOF_JOBS=2`` running beside it on a shared machine.
 Every invariant below held at induction length 1 unless noted.
 
+On commit 2f49944 (the RTL of run s23) ``make mutant-proofs MUTANT_PROOF_JOBS=2`` and the same
+with ``VARIANT=qam64`` gave 17 of 17 proofs each. The CI draw of that commit leaves 12, 28, 90,
+91, 98 and 111: the former 110 is 111 (``mf0_enable`` stuck at 1) since the sequencer's lines
+moved, ``bank_enable`` (the former 18) is not in the draw, and 12 is new. 12 inverts the reset
+term of the array's clock-gate enable in ``rtl/jd_top.v``, so that the array's clock stops during
+reset and runs in every cycle after it. No case below covers it, and no bench test kills it;
+it is listed open in ``signoff/pending``.
+
 .. list-table::
    :header-rows: 1
 
