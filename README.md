@@ -35,7 +35,13 @@ cause (`runs/s20_margin.rst`). Commits ea15840 and 8a120b9 restructure the seque
 decision, counter update, bank writes and stage-8 tree decode, and commit 8497915 registers the
 MAC lanes' b operands as Booth digits. The schedule and every port are unchanged, cycle for
 cycle. `make release-equiv` proves both revisions equivalent to release 1.0's at the ports, with
-the lanes proved apart by `make lane-equiv`, and the locked bench passes unchanged.
+the lanes proved apart by `make lane-equiv`, and the locked bench passes unchanged. From the
+routed paths of those layouts and the next (`runs/s21_margin.rst`): commit e5f9a60 gives each
+lane its own register of the write-back shift, the imaginary scaling shifter its own copy of the
+shift and each lane multiplier its own copy of the a operand; 4c3743e keeps in `u_rsqrt`'s stage
+3 only the bits that its result reads; 2954d7b and 82a81f0 apply the pivot's clamp late, beside
+`u_rsqrt`'s normalization; 2f49944 decodes the lanes' rounding constant a stage ahead. The same
+proofs and the bench pass on each.
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
 copy of the tree. The base stays as it is and builds without it.
@@ -54,8 +60,9 @@ check fails for both (register skew, `signoff/pending`), so `make signoff` and `
 with exit status 2; `signoff run --release` was not run, since items are pending.
 
 The RTL, constraints, flow and checks in `main` are no longer those of release 1.0. The tables
-below are release 1.0's. The layouts of the present RTL (runs s20 and q05, commit 8a120b9) reached
-detailed routing and are not signed off (`runs/s20_margin.rst`). Release 1.1 has not been built.
+below are release 1.0's. The layouts since then reached detailed routing and are not signed off:
+s20 and q05 (commit 8a120b9, `runs/s20_margin.rst`), s21 and q06 (bbd3c62) and s23 and q07
+(2f49944, `runs/s21_margin.rst`). Release 1.1 has not been built.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -126,10 +133,14 @@ Closed:
   to GDS: floorplan, power grid, placement with setup repair, clock tree with the SRAM clocks
   ahead of the registers, cloned array gates and balanced branches, global routing with repair,
   detailed routing, the ECO on the extracted routed database (clock trim of late registers below
-  balance buffers, useful skew at capture registers that the tree clocks early, repair of
-  capacitance, setup and hold, rerouting of the touched nets, antenna passes, extraction, up to
-  two rounds), the electrical touch-up (`flow/size.tcl`) and GDS through KLayout with a check of
-  the stream against the database.
+  balance buffers, repair of capacitance and hold, rerouting of the touched nets, antenna
+  passes, extraction, up to two rounds), the electrical touch-up (`flow/size.tcl`) and GDS
+  through KLayout with a check of the stream against the database. Release 1.0's ECO also
+  repaired setup and delayed the clocks of early capture registers (useful skew); since commit
+  bbd3c62 it does not (`eco_setup_repair 0`), since the margin target asks for setup met before
+  it, and global routing no longer repairs hold on its estimate of the clock wires, which in s20
+  put the register mean 0.45 ns later than the extraction and drove three needless delay cells
+  onto the `ce_valid` input path.
 - Release 1.0 (commit d2e350c, tag `v1.0`), runs s16 and q04: one `make release` from an empty
   `build/` gave SIGNOFF PASS for `jd-base` (29 checks) and for `jd-qam64` (30 checks), each with
   DRC, LVS, IR, the check against the RTL and gate-level simulation; scan shift, utilization,
@@ -166,12 +177,13 @@ Closed:
   netlist, SPEF and Liberty, and compares the worst slack of the `ce_`, `llr_`, `ring_` and
   `scan_` port groups with the flow's own constraints; it passes for all twelve files of s16
   and q04 within 0.0005 ns and failed on a changed budget (`doc/integration.rst`).
-- Equivalence with release 1.0: `make release-equiv` proves the present RTL of both revisions
-  equivalent to release 1.0's at the ports (10,432 and 11,110 equivalences, the lanes cut out),
-  and `make lane-equiv` proves the MAC lane against release 1.0's (all 2^32 operand pairs of the
-  Booth product by simulation, then 1,082 equivalences). Both were seen to fail on wrong copies.
-  The LLR comparison of the revision with its enable clear against the base passes on the
-  present RTL (11 of 11 runs, 71,418 words, commit 072bd55).
+- Equivalence with release 1.0: `make release-equiv` proves the RTL of both revisions
+  equivalent to release 1.0's at the ports (commit 2f49944: 10,282 and 10,960 equivalences, the lanes cut out), and
+  `make lane-equiv` proves the MAC lane against release 1.0's (all 2^32 operand pairs of the
+  Booth product by simulation, then 160 + 908 equivalences, commit 2f49944). Both were seen to
+  fail on wrong copies, a wrong clamp value and a wrong rounding constant. The LLR comparison of
+  the revision with its enable clear against the base passes (11 of 11 runs, 71,418 words,
+  commit 82a81f0, whose RTL differs from the present one only inside the lanes).
 - Every flow stage counts the endpoints within 0.2 ns of setup (`setup_near_endpoints_slow` in
   its timing figures).
 - The reset bounds of both modes end at clocked pins, so that the antenna diodes that the ECO
@@ -181,20 +193,27 @@ Closed:
 - `make check-utilization` holds the start utilization within 53% plus or minus 0.5 points. It
   fails on the present outline (pending below).
 - `make mutant-proofs` follows the restructured sequencer: 17 of 17 proofs for each revision
-  (`runs/mutant_proofs.rst`).
+  (`runs/mutant_proofs.rst`; both on commit 2f49944).
 
 Open:
 - Release 1.1 has not been built, and no layout of the present RTL is signed off. Its target is
   a routed WNS of at least +0.10 ns at the slow corner before the ECO and a sign-off setup slack
   of at least +0.10 ns in both revisions, so that the ECO repairs only hold and electrical
-  limits and router variation cannot change the verdict. Runs s20 and q05 (commit 8a120b9,
-  `runs/s20_margin.rst`) miss it. In s20 the cones that the RTL changes aimed at left the
-  endpoints within 0.2 ns (no sequencer register among the 41, the lanes' products at +0.061 ns
-  and above), but the base routed at -0.547 ns: the `ce_valid` input path to `u_loader.ce_ready`
-  carries three hold delay cells (1.85 ns), and the write-back shift to the lane results is at
-  -0.120 ns. The revision's placement pulled `u_rsqrt`'s stage 3 to the core's east edge, and
-  q05 routed at -0.860 ns. A lane whose operand registers drive at most eight
-  loads placed the base at +0.011 ns but adds 0.080 mm2 of cells, so it was not taken.
+  limits and router variation cannot change the verdict (`signoff/pending`, timing_margin).
+  First attempt, s20 and q05 (8a120b9, `runs/s20_margin.rst`): routed -0.547 and -0.860 ns.
+  Second attempt, s21 and q06 (bbd3c62, `runs/s21_margin.rst`): routed -0.131 ns (one endpoint;
+  8 within 0.2 ns) and +0.108 ns (one endpoint within 0.2 ns), the worst path of both a lane's
+  rounding-constant decode into the accumulator. Third attempt, s23 and q07 (2f49944):
+  routed +0.091 ns (base) and +0.105 ns (revision), no negative setup slack, six endpoints
+  within 0.2 ns each. The revision meets the routed half of the target; the base misses it by
+  0.009 ns on its accumulator's own feedback (`acc_re[0]` to `acc_re[27]` in lane 0), two bits of
+  one register that the tree clocks 0.29 ns apart (register skew 0.406 ns after the tree). No
+  ECO, sign-off or gate-level comparison ran on these layouts, so the sign-off half has no
+  figure of the present RTL. A lane whose
+  operand registers drive at most eight loads placed the base at +0.011 ns but adds 0.080 mm2
+  of cells, so it was not taken; ABC's mapping against one required time for the whole
+  netlist, which leaves shallow cones area-recovered, was measured and left as it is (mapping
+  without area recovery: +80% area).
 - Detailed routing differed between two machines of the same kind from equal inputs and an
   equal thread count. The rebuild of release 1.0 repeated synthesis, placement, the clock tree
   and global routing to the digit, then routed the base with 54 antenna nets (s16: 50) at
@@ -224,7 +243,10 @@ Open:
 - The patched model still misses the numerics limits on three random high-SNR slots (review
   row M8).
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
-  undecided.
+  undecided. Mutant 12 is new in the draw of the present RTL (CI of 2f49944: survivors 12, 28,
+  90, 91, 98 and 111): it inverts the reset term of the array's clock-gate enable, so that the
+  array's clock stops during reset and runs in every cycle after it, and it has neither a test
+  nor a proof yet (`signoff/pending`, mutant_survivors).
 - The bench did not tell apart a faulty saturation flag of the scaling write-back at one
   quotient (run s04 record); a comparison against the former expressions found it.
 - Items that fail and are known stand in `signoff/pending` with their reason.
@@ -244,7 +266,7 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 10 min 27 s (commit a31c0b6, with an empty home folder, beside an RTL comparison at four threads); 9 min 42 s for 85cee70 on an otherwise idle machine.
+`make power-sources`. A clean checkout took 11 min 59 s (commit 2f49944, with an empty home folder, at lowered priority beside two layout runs of seven threads each); 9 min 42 s for 85cee70 on an otherwise idle machine.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
