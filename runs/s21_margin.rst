@@ -214,7 +214,8 @@ Proofs and tests:
 - ``make lane-equiv`` on 2f49944: 160 + 908 equivalences; with the constant shifted one bit too
   far it fails (64 unproven). ``make release-equiv`` on 2f49944: base 10,282 of 10,282 in 244 s,
   64QAM 10,960 of 10,960 in 290 s, lane-equiv 160 + 908.
-- ``make regression-compare`` on 82a81f0: PASS, 11 of 11 runs, 71,418 words.
+- ``make regression-compare`` on 82a81f0 and again on 2f49944: PASS, 11 of 11 runs, 71,418
+  words.
 - ``make mutant-proofs``: 17 of 17 for the base (on 2954d7b before the rename) and 17 of 17 for
   the 64QAM revision (on 1fe6440, the same RTL as 2954d7b), and 17 of 17 for each again on
   2f49944.
@@ -333,7 +334,8 @@ Not done
 - The ECO without setup repair has not run to its end on any layout: s21 and q06 were stopped
   in its first round, and s23 and q07 had just entered it.
 - Mutant 12 of the present draw (the array clock gate's reset term inverted) has neither a
-  test nor a proof (``signoff/pending``, mutant_survivors). The 64QAM revision's draw on the
-  present RTL was not run.
+  test nor a proof (``signoff/pending``, mutant_survivors). The 64QAM revision's draw on
+  2f49944 (``make mutants VARIANT=qam64``: 90.0% of all, 80.0% of control, survivors 12, 19,
+  29, 90, 91, 98 and 111) leaves it too.
 - The gate-level LLR comparison needs final netlists and was not run. Release 1.1 was not
   built, and no tag was set.

@@ -183,7 +183,7 @@ Closed:
   Booth product by simulation, then 160 + 908 equivalences, commit 2f49944). Both were seen to
   fail on wrong copies, a wrong clamp value and a wrong rounding constant. The LLR comparison of
   the revision with its enable clear against the base passes (11 of 11 runs, 71,418 words,
-  commit 82a81f0, whose RTL differs from the present one only inside the lanes).
+  commit 2f49944).
 - Every flow stage counts the endpoints within 0.2 ns of setup (`setup_near_endpoints_slow` in
   its timing figures).
 - The reset bounds of both modes end at clocked pins, so that the antenna diodes that the ECO
@@ -246,7 +246,8 @@ Open:
   undecided. Mutant 12 is new in the draw of the present RTL (CI of 2f49944: survivors 12, 28,
   90, 91, 98 and 111): it inverts the reset term of the array's clock-gate enable, so that the
   array's clock stops during reset and runs in every cycle after it, and it has neither a test
-  nor a proof yet (`signoff/pending`, mutant_survivors).
+  nor a proof yet (`signoff/pending`, mutant_survivors). The 64QAM revision's draw on 2f49944
+  (`make mutants VARIANT=qam64`: 90.0% of all, 80.0% of control) leaves 12 too.
 - The bench did not tell apart a faulty saturation flag of the scaling write-back at one
   quotient (run s04 record); a comparison against the former expressions found it.
 - Items that fail and are known stand in `signoff/pending` with their reason.
