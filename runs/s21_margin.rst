@@ -319,6 +319,14 @@ feedback and the products (+0.14 to +0.19 ns). Hold after routing misses by up t
 ``u_mf1``'s data pins) and 0.149 ns at fast (``scan_en`` into the sequencer's matched-filter
 write data in q07): the ECO repairs hold on the extraction.
 
+The base's ECO (``flow/eco.tcl`` of 35d4e9e, no setup repair) finished its first round before
+this record was written: 114 cells added (hold buffers, three clock-trim buffers, the
+diodes), 2,698 nets rerouted, one antenna pass, then 0 antenna nets and 0 router violations;
+on the extraction setup stands at +0.090 ns (routed +0.091 ns), hold at +0.129 ns slow and
++0.044 ns fast (routed -0.052 and -0.038 ns), with 3 slew and 8 capacitance misses left for
+the second round. Round 1 took 172 s of repair, 967 s of reroute, 1,006 s for the antenna
+pass and 280 s of extraction.
+
 So three attempts miss the margin in the base by 0.009 ns routed, with the cause in the clock
 tree's spread across one register rather than in logic depth. The target stays in
 ``signoff/pending`` (timing_margin) with these figures. The ECO, the touch-up and the sign-off
@@ -332,7 +340,7 @@ Not done
   for the present RTL. The register skew of the tree (0.406 ns at slow in s23) is the next
   cause to take on; the clock budget's skew row is pending already (clock_skew).
 - The ECO without setup repair has not run to its end on any layout: s21 and q06 were stopped
-  in its first round, and s23 and q07 had just entered it.
+  in its first round, and of s23 and q07 only the base's first round is recorded here.
 - Mutant 12 of the present draw (the array clock gate's reset term inverted) has neither a
   test nor a proof (``signoff/pending``, mutant_survivors). The 64QAM revision's draw on
   2f49944 (``make mutants VARIANT=qam64``: 90.0% of all, 80.0% of control, survivors 12, 19,
