@@ -207,9 +207,11 @@ Open:
   routed +0.091 ns (base) and +0.105 ns (revision), no negative setup slack, six endpoints
   within 0.2 ns each. The revision meets the routed half of the target; the base misses it by
   0.009 ns on its accumulator's own feedback (`acc_re[0]` to `acc_re[27]` in lane 0), two bits of
-  one register that the tree clocks 0.29 ns apart (register skew 0.406 ns after the tree). No
-  ECO, sign-off or gate-level comparison ran on these layouts, so the sign-off half has no
-  figure of the present RTL. A lane whose
+  one register that the tree clocks 0.29 ns apart (register skew 0.406 ns after the tree). The
+  first round of s23's ECO, without setup repair, kept setup at +0.090 ns and met hold (+0.129
+  ns slow, +0.044 ns fast); the rest of the ECO, the touch-up, sign-off and the gate-level
+  comparison did not run on these layouts, so the sign-off half has no figure of the present
+  RTL. A lane whose
   operand registers drive at most eight loads placed the base at +0.011 ns but adds 0.080 mm2
   of cells, so it was not taken; ABC's mapping against one required time for the whole
   netlist, which leaves shallow cones area-recovered, was measured and left as it is (mapping
