@@ -174,9 +174,11 @@ the clock period. On s21's netlist (commit bbd3c62) ABC reported ``Cannot meet t
 required times`` for 8,138 ps and, in a trial, for 6,000 ps alike. With the kit's wire-load
 model it timed the mapped netlist at 977,938 ps; without it, in a separate ABC run on the same
 input, at 15,558 ps, from an input of the mapped netlist (a register output or a port) with 655
-loads (2.5 pF) that ABC does not buffer (``buffer -c``: "the gain value (300) is too low"). The mapper then recovers area on every cone up to that one
-required time, so cones that need delay mapping, such as the 17-bit negation of the lanes'
-initial value, come out as ripple chains of nand2/nor2 gates. With a target of 6,000 ps the
+loads (2.5 pF) that ABC does not buffer (``buffer -c``: "the gain value (300) is too low").
+When the target cannot be met, the mapper takes the delay of the deepest cone as the one
+required time of every output and recovers area on every other cone up to it, so cones that
+need delay mapping, such as the 17-bit negation of the lanes' initial value, come out as
+ripple chains of nand2/nor2 gates (s20's routed path from ``init_held`` to ``init_im``). With a target of 6,000 ps the
 netlist had the same cell count and area. Mapping without area recovery (``map -r``) gave
 157,477 gates against 73,434 and an area of 1,237,437 against 685,359 in ABC's units (+80%),
 which the frozen outline cannot take. A selection of the lanes' cells by their source
