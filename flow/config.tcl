@@ -162,7 +162,7 @@ set macro_antenna_reach 60.0                  ;# um, farthest that a kept diode 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set route_setup_repair_passes 10               ;# setup repair passes on the global routes
-set eco_setup_repair 0                        ;# 1: useful skew and setup repair in the ECO, as in release 1.0
+set eco_setup_repair 1                        ;# useful skew and setup repair in the ECO, as in release 1.0 (see flow/eco.tcl)
 set eco_setup_repair_passes 10                 ;# setup repair passes on the extracted routed database
 set eco_rounds 2                              ;# repair, reroute and extraction rounds on the routed database, at most
 set eco_antenna_passes 3                      ;# detailed routes for diodes after a round's reroute, at most

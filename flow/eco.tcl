@@ -414,9 +414,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     read_corner_spefs $build/eco/round[expr {$round - 1}].spef
     repair_design -cap_margin $eco_cap_margin
     trim_late_clocks $round
-    # Setup is met with margin before the ECO (the specification's timing margin), so that the router's variation
-    # cannot change the verdict; the rounds repair hold, slew, capacitance and antennas only. eco_setup_repair 1
-    # brings back the useful skew and the setup repair of release 1.0.
+    # The specification's timing margin wants setup met before the ECO and rounds that repair hold, slew,
+    # capacitance and antennas only (eco_setup_repair 0). Without setup repair, the electrical repair above cost the
+    # 64QAM revision of run q07 0.46 ns in round 1 (a buf_1 fanout buffer driving 0.20 pF on the scaling shift's
+    # path, routed +0.105 ns, after the round -0.354 ns), so the rounds keep the useful skew and the setup repair of
+    # release 1.0 (eco_setup_repair 1) until the electrical repair leaves setup alone.
     if {$eco_setup_repair} {
         delay_capture_clocks $round
         repair_timing -setup -repair_tns 100 -max_passes $eco_setup_repair_passes
