@@ -135,12 +135,13 @@ Closed:
   detailed routing, the ECO on the extracted routed database (clock trim of late registers below
   balance buffers, repair of capacitance and hold, rerouting of the touched nets, antenna
   passes, extraction, up to two rounds), the electrical touch-up (`flow/size.tcl`) and GDS
-  through KLayout with a check of the stream against the database. Release 1.0's ECO also
-  repaired setup and delayed the clocks of early capture registers (useful skew); since commit
-  bbd3c62 it does not (`eco_setup_repair 0`), since the margin target asks for setup met before
-  it, and global routing no longer repairs hold on its estimate of the clock wires, which in s20
-  put the register mean 0.45 ns later than the extraction and drove three needless delay cells
-  onto the `ce_valid` input path.
+  through KLayout with a check of the stream against the database. The ECO also repairs setup
+  and delays the clocks of early capture registers (useful skew), as in release 1.0: commit
+  bbd3c62 turned that off for the margin target, and commit 263bf3d turned it back on, since
+  the rounds' electrical repair cost q07 0.46 ns of setup in its first round
+  (`runs/s21_margin.rst`). Since bbd3c62 global routing no longer repairs hold on its estimate
+  of the clock wires, which in s20 put the register mean 0.45 ns later than the extraction and
+  drove three needless delay cells onto the `ce_valid` input path.
 - Release 1.0 (commit d2e350c, tag `v1.0`), runs s16 and q04: one `make release` from an empty
   `build/` gave SIGNOFF PASS for `jd-base` (29 checks) and for `jd-qam64` (30 checks), each with
   DRC, LVS, IR, the check against the RTL and gate-level simulation; scan shift, utilization,
@@ -209,9 +210,11 @@ Open:
   0.009 ns on its accumulator's own feedback (`acc_re[0]` to `acc_re[27]` in lane 0), two bits of
   one register that the tree clocks 0.29 ns apart (register skew 0.406 ns after the tree). The
   first round of s23's ECO, without setup repair, kept setup at +0.090 ns and met hold (+0.129
-  ns slow, +0.044 ns fast); the rest of the ECO, the touch-up, sign-off and the gate-level
-  comparison did not run on these layouts, so the sign-off half has no figure of the present
-  RTL. A lane whose
+  ns slow, +0.044 ns fast), but q07's lost 0.46 ns of setup to the round's electrical repair
+  (-0.354 ns), so the ECO keeps its setup repair (commit 263bf3d) and the margin's condition of
+  an ECO without it is not met either. The rest of the ECO, the touch-up, sign-off and the
+  gate-level comparison did not run on these layouts, so the sign-off half has no figure of
+  the present RTL. A lane whose
   operand registers drive at most eight loads placed the base at +0.011 ns but adds 0.080 mm2
   of cells, so it was not taken; ABC's mapping against one required time for the whole
   netlist, which leaves shallow cones area-recovered, was measured and left as it is (mapping
