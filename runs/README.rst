@@ -351,8 +351,8 @@ thread count and stage times.
      - s21_margin.rst
    * - s23
      - 2f49944
-     - base: pivot clamp late, lane start constant a stage ahead, to detailed routing
-     - -0.097 placed; -0.160 after the tree; -0.367 global route after repair; +0.091 routed
+     - base: pivot clamp late, lane start constant a stage ahead, to the ECO's first round
+     - -0.097 placed; -0.160 after the tree; -0.367 global route after repair; +0.091 routed; +0.090 after ECO round 1 (no setup repair)
      - -0.10; -0.16; -3.23; 0
      - -0.052 / -0.038 routed
      - 0
@@ -361,8 +361,8 @@ thread count and stage times.
      - s21_margin.rst
    * - q07
      - 2f49944
-     - 64QAM revision of the same RTL, side by side with s23, to detailed routing
-     - +0.050 placed; +0.088 after the tree; -0.367 global route after repair; +0.105 routed
+     - 64QAM revision of the same RTL, side by side with s23, to the ECO's first round
+     - +0.050 placed; +0.088 after the tree; -0.367 global route after repair; +0.105 routed; -0.354 after ECO round 1 (no setup repair)
      - 0; 0; -3.59; 0
      - -0.015 / -0.149 routed
      - 0
