@@ -329,13 +329,17 @@ on the extraction setup stands at +0.090 ns (routed +0.091 ns), hold at +0.129 n
 the second round. Round 1 took 172 s of repair, 967 s of reroute, 1,006 s for the antenna
 pass and 280 s of extraction.
 
+Its second round (2 cells, 459 nets) ended the ECO at +0.090 ns, hold +0.113 ns slow and
++0.047 ns fast, with the 3 slew and 8 capacitance misses still there for the touch-up.
+
 The revision's first round went the other way: 143 cells added, 2,548 nets rerouted, 0
 antenna nets and 0 router violations, but setup fell from +0.105 ns routed to -0.354 ns (TNS
 -7.48 ns, 37 endpoints within 0.2 ns), with hold at -0.082 ns slow and -0.030 ns fast. The worst
 paths run from ``u_mac_array.scale_pre_shift[0]`` to the vector buffer words, through a buf_1
 (``fanout52327``, not in the routed database) that the round's ``repair_design`` put in to
-drive 0.20 pF (1.02 ns, slew 1.28 ns). Release 1.0's ECO repaired such losses in the same round
-with its setup repair. So the electrical repair of the rounds is not setup-neutral, and
+drive 0.20 pF (1.02 ns, slew 1.28 ns). Its second round (17 cells, 306 nets) met hold (+0.120 ns
+slow, +0.033 ns fast) and left setup at -0.353 ns with 10 capacitance misses. Release 1.0's
+ECO repaired such losses in the same round with its setup repair. So the electrical repair of the rounds is not setup-neutral, and
 commit 263bf3d sets ``eco_setup_repair`` back to 1 (useful skew and setup repair, as in
 release 1.0) until it is.
 
@@ -352,7 +356,7 @@ Not done
   for the present RTL. The register skew of the tree (0.406 ns at slow in s23) is the next
   cause to take on; the clock budget's skew row is pending already (clock_skew).
 - The ECO without setup repair has not run to its end on any layout: s21 and q06 were stopped
-  in its first round, and of s23 and q07 only the first rounds are recorded here. The
+  in its first round, and s23 and q07 were stopped after the ECO, before the touch-up. The
   revision's lost 0.46 ns of setup to the electrical repair, so ``main`` keeps the ECO's setup
   repair (263bf3d), and the margin's condition of an ECO without setup repair is not met.
 - Mutant 12 of the present draw (the array clock gate's reset term inverted) has neither a

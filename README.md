@@ -272,7 +272,7 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 11 min 59 s (commit 2f49944, with an empty home folder, at lowered priority beside two layout runs of seven threads each); 9 min 42 s for 85cee70 on an otherwise idle machine.
+`make power-sources`. A clean checkout took 11 min 9 s (commit 263bf3d, with an empty home folder, beside two ECO runs of seven threads each); 9 min 42 s for 85cee70 on an otherwise idle machine.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
