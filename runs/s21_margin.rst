@@ -356,7 +356,7 @@ Not done
   for the present RTL. The register skew of the tree (0.406 ns at slow in s23) is the next
   cause to take on; the clock budget's skew row is pending already (clock_skew).
 - The ECO without setup repair has not run to its end on any layout: s21 and q06 were stopped
-  in its first round, and s23 and q07 were stopped after the ECO, before the touch-up. The
+  in its first round, and s23 and q07 were stopped in the touch-up, after the ECO. The
   revision's lost 0.46 ns of setup to the electrical repair, so ``main`` keeps the ECO's setup
   repair (263bf3d), and the margin's condition of an ECO without setup repair is not met.
 - Mutant 12 of the present draw (the array clock gate's reset term inverted) has neither a
