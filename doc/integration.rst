@@ -25,7 +25,11 @@ and its electrical touch-up (``flow/views.tcl``, and ``flow/views_sdc.tcl`` for 
 Each timing model is written in a session with only its own corner loaded, and without the
 block's assumed port driver. None of them is committed. The two scripts wrote all of them for
 the three corners from the final databases of runs s16 (base) and q04 (64QAM revision) of
-release 1.0 (``runs/s16_release.rst``).
+release 1.0 (``runs/s16_release.rst``). Release 1.0's models still held the sg13g2_buf_2
+driver in every input arc, since OpenSTA's ``set_drive 0`` leaves a driving cell in place: read
+on the base final database of release 1.0, the first input setup value at the fast corner fell
+from 0.3987 to 0.3733 ns and the hold value rose from 0.3001 to 0.3254 ns once the script skipped
+the SDC's ``set_driving_cell`` lines. Models written by later commits have no driver in them.
 
 .. list-table::
    :header-rows: 1

@@ -11,10 +11,18 @@ read_db $build/size/final.odb
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 # The model is for the chip's timing, which drives the ports with its own cells, so the
-# block's assumed driver is taken out of every arc.
+# block's assumed driver is taken out of every arc. write_timing_model counts a driving
+# cell into each arc, and a later set_drive 0 leaves that cell in place (an input behind
+# an sg13g2_buf_1 kept its 26 ps slew and 5.5 ps of delay at the slow corner after
+# set_drive 0 in OpenSTA), so the SDC is read here with its set_driving_cell lines
+# skipped and every input then driven ideally.
+rename set_driving_cell jd_views_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $sdc_func
+rename set_driving_cell {}
+rename jd_views_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 # The extraction is at nominal capacitance; the corner's copy carries sign-off's factor for it.
 set file [open $build/size/$top.spef]
