@@ -6,7 +6,7 @@ MUTANT_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)
 
-.PHONY: all release release-signoff ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
+.PHONY: all release ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
 	check-utilization check-pins power-sources views check-handoff-sdc clean
 
 all: place
@@ -109,26 +109,43 @@ signoff: final power-sources
 
 # RELEASE
 # Both revisions from one command on an empty build folder. The base's grid database comes first, since the 64QAM
-# revision starts from it. Both chains then run to GDS side by side. The revision's pin and macro checks compare its
-# final database with the base's, so the sign-off runs wait for both layouts. The views of both come last, each with
-# the check of its delivered constraints. RELEASE_THREADS is each chain's thread count, two chains on one machine.
-# SIGNOFF_ARGS=--record records both rows.
-# The sign-off runs go one after the other, because one run at seven threads peaks at 21.8 GiB resident (base) and
-# 21.4 GiB (64QAM revision), and two of them beside the comparison and the own checks exceeded 48 GiB on a rebuild of
-# release 1.0. Each run has its own checks (4.0 GiB) beside it, and the gate-level comparison (5.2 GiB) runs beside
-# both, 31.0 GiB at most (runs/s20_margin.rst, memory). The revision's run starts when the base's has ended, passed
-# or not.
+# revision starts from it. Both chains then run to GDS side by side. RELEASE_THREADS is each chain's thread count,
+# two chains on one machine. SIGNOFF_ARGS=--record records both rows.
+# Memory (runs/s20_margin.rst, memory): one sign-off run at seven threads peaks at 21.8 GiB resident (base) and
+# 21.4 GiB (64QAM revision), and two of them beside the comparison and the own checks exceeded 48 GiB on a rebuild
+# of release 1.0. So the sign-off runs go one after the other, each with its own checks (4.0 GiB) beside it. The
+# base's starts as soon as its layout has ended, beside the revision's layout; the revision's starts when both its
+# layout and the base's run have ended (its pin and macro checks read the base's final database), passed or not.
+# The gate-level comparison (5.2 GiB) starts when both layouts have ended, and each revision's views follow its own
+# sign-off run. Each step writes its exit status to build/release/STEP, and the release fails unless every step
+# wrote 0. Each step's own make runs its jobs one at a time (-j 1), as the steps did before.
 RELEASE_THREADS ?= 7
+RELEASE_STEPS = layout-base layout-qam64 signoff-base signoff-qam64 compare views-base views-qam64
 
 release:
 	$(MAKE) pdn VARIANT=base THREADS=$(RELEASE_THREADS)
-	$(MAKE) -k -j 2 release-layout-base release-layout-qam64
-	$(MAKE) -k -j 2 release-signoff release-compare; status=$$?; \
-	$(MAKE) -k -j 2 release-views-base release-views-qam64 || status=1; exit $$status
+	rm -rf build/release && mkdir -p build/release
+	$(MAKE) -k -j 4 release-step-views-base release-step-views-qam64 release-step-compare; \
+	status=0; for step in $(RELEASE_STEPS); do \
+	    result=$$(cat build/release/$$step 2>/dev/null || echo "did not run"); echo "release: $$step: $$result"; \
+	    [ "$$result" = 0 ] || status=1; \
+	done; exit $$status
 
-release-signoff:
-	$(MAKE) release-signoff-base; status=$$?; \
-	$(MAKE) release-signoff-qam64 || status=1; exit $$status
+# A layout that fails stops the steps that need it; a sign-off run or comparison that fails stops nothing.
+release-step-layout-%:
+	$(MAKE) -j 1 release-layout-$*; status=$$?; echo $$status > build/release/layout-$*; exit $$status
+
+release-step-signoff-base: release-step-layout-base
+	$(MAKE) -j 1 release-signoff-base; echo $$? > build/release/signoff-base
+
+release-step-signoff-qam64: release-step-layout-base release-step-layout-qam64 release-step-signoff-base
+	$(MAKE) -j 1 release-signoff-qam64; echo $$? > build/release/signoff-qam64
+
+release-step-compare: release-step-layout-base release-step-layout-qam64
+	$(MAKE) -j 1 release-compare; echo $$? > build/release/compare
+
+release-step-views-%: release-step-signoff-%
+	$(MAKE) -j 1 release-views-$*; echo $$? > build/release/views-$*
 
 release-layout-%:
 	$(MAKE) final VARIANT=$* BASE_READY=1 THREADS=$(RELEASE_THREADS)

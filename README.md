@@ -150,7 +150,11 @@ Closed:
   4,573 s and 4,730 s (`runs/s16_release.rst`). The flow repeats exactly at a pinned thread
   count: every figure equals that of s15 and q03.
 - `make release` builds both revisions from an empty `build/` in one command, the two chains side
-  by side. The ECO's diodes for the routed database go in ahead of its first repair: four
+  by side. The sign-off runs go one after the other to stay within the machine's memory (peaks
+  in `runs/s20_margin.rst`): the base's starts when its own layout ends, beside the revision's
+  layout, and the revision's when both have ended; the gate-level comparison follows both
+  layouts, and each revision's views its own sign-off. Each step's exit status is in
+  `build/release/`, and the release fails unless every step passed. The ECO's diodes for the routed database go in ahead of its first repair: four
   detailed routes an ECO in s15 and q03 against six in s14, ECO 4,469 s against 5,906 s.
 - Own checks (`make own-checks`): scan shift through every chain, a four-state Icarus run,
   utilization by the specification's definition, the pin order against the interface
