@@ -31,7 +31,8 @@ set libs [concat {*}[lmap lib $slow_libs { list -liberty $lib }]]
 tee -q -o $build/unit_cells/stat.json stat -json {*}$libs
 set modules [dict get [json::json2dict [read [open $build/unit_cells/stat.json]]] modules]
 set report [open $build/unit_cells/unit_cells.txt w]
-puts $report [format "%-24s %9s %9s %9s" module own_cells buffers flops]
+# Area from the slow Liberty: a module's area with everything below it, and its own cells' area (buffers included).
+puts $report [format "%-24s %9s %9s %9s %12s %12s" module own_cells buffers flops area_um2 own_area_um2]
 dict for {name module} $modules {
     set buffers 0
     set flops 0
@@ -40,11 +41,18 @@ dict for {name module} $modules {
         if {[string match sg13g2_*df* $cell]} { incr flops $count }
     }
     set submodules 0
+    set submodule_area 0.0
     dict for {cell count} [dict get $module num_cells_by_type] {
         if {[dict exists $modules $cell] || [string match {$paramod*} $cell] || [string match RM_IHPSG13_* $cell]} { incr submodules $count }
+        if {[dict exists $modules $cell]} {
+            set submodule_area [expr {$submodule_area + $count * [dict get $modules $cell area]}]
+        } elseif {[dict exists $modules "\\$cell"]} {
+            set submodule_area [expr {$submodule_area + $count * [dict get $modules "\\$cell" area]}]
+        }
     }
-    puts $report [format "%-24s %9d %9d %9d" [string trimleft $name \\] \
-        [expr {[dict get $module num_cells] - $buffers - $submodules}] $buffers $flops]
+    set area [dict get $module area]
+    puts $report [format "%-24s %9d %9d %9d %12.0f %12.0f" [string trimleft $name \\] \
+        [expr {[dict get $module num_cells] - $buffers - $submodules}] $buffers $flops $area [expr {$area - $submodule_area}]]
 }
 close $report
 puts [read [open $build/unit_cells/unit_cells.txt]]
