@@ -177,8 +177,10 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
     -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
 
 # The macro tree's few sinks share two leaf buffers across the die, which gives the SRAM clock pins twice their slew
-# limit. Each macro gets a buffer of its own in front of its clock pins, outside the halo.
-foreach inst [lsort -unique [lmap iterm $pins { $iterm getInst }]] {
+# limit. Each macro gets a buffer of its own in front of its clock pins, outside the halo. The macros are taken in
+# the order of their names: sorted as object handles, whose text is a memory address, the buffers were created in
+# a different order from one run to the next, and the routing of two runs from equal inputs diverged.
+foreach inst [lmap name [lsort -unique [lmap iterm $pins { [$iterm getInst] getName }]] { $block findInst $name }] {
     set own [lmap iterm $pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
     set x [expr {round([tcl::mathop::+ {*}[lmap iterm $own { lindex [$iterm getAvgXY] 1 }]] / double([llength $own]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap iterm $own { lindex [$iterm getAvgXY] 2 }]] / double([llength $own]))}]
