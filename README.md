@@ -227,11 +227,20 @@ Open:
   equal thread count. The rebuild of release 1.0 repeated synthesis, placement, the clock tree
   and global routing to the digit, then routed the base with 54 antenna nets (s16: 50) at
   -0.171 ns (s16: -0.203 ns) and the revision with 31 (q04: 33) at -0.166 ns (q04: -0.227 ns),
-  and ended after the ECO at +0.011 ns (s16: +0.027 ns) and -0.057 ns (q04: +0.022 ns). The
-  routing stage (`flow/route.tcl`) iterates only over database collections in their stored
-  order and sets no seed, so the difference lies in the tools from the global-route antenna
-  repair on. The flow repeats exactly on one machine at a pinned thread count (s15 and s16);
-  across machines only the margin protects the verdict.
+  and ended after the ECO at +0.011 ns (s16: +0.027 ns) and -0.057 ns (q04: +0.022 ns). A
+  cause of such divergence was found in the project's own clock-tree script, on this machine: it
+  created the SRAMs' clock buffers in the order of their object handles sorted as text, which
+  are memory addresses, so the order of those ten instances in the database could change from
+  run to run, and every later step that walks the database in its stored order could then
+  choose differently. The layouts of s23 and of the release run of 982b16b (equal netlist,
+  placement and thread count) had tree databases that differed only in that order, with equal
+  figures after the tree, then differed in hold after the global-route repair (+0.058 and
+  +0.055 ns at slow) and routed at +0.091 and -0.017 ns with 54 and 58 antenna nets. Since
+  commit e28e82a the script takes the SRAMs in the order of their names, and two tree runs from
+  the release run's placement wrote equal databases, byte for byte. The rebuild's own tree
+  database was not at hand, so that this was its cause too is likely but not shown. s15 and
+  s16 repeated to the digit, so there the addresses sorted alike. Release 1.1 (982b16b) was
+  built before this fix.
 - The start utilization misses 53% plus or minus 0.5 points (`signoff/pending`,
   utilization_start): 50.99% for the 64QAM revision's netlist of q04 and 48.57% for the base's
   final netlist of s16. The outline stays as frozen in this release.
