@@ -121,7 +121,7 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/final.odb FORCE
 	$(call stamp,$(BUILD)/route/final.odb $(FLOW_COMMON) flow/eco.tcl flow/jd_func.sdc)
 
 $(BUILD)/size/inputs.sha256: $(BUILD)/eco/final.odb FORCE
-	$(call stamp,$(BUILD)/eco/final.odb $(BUILD)/eco/jd_top.spef $(FLOW_COMMON) flow/size.tcl flow/jd_func.sdc)
+	$(call stamp,$(BUILD)/eco/final.odb $(BUILD)/eco/jd_top.spef $(FLOW_COMMON) flow/size.tcl flow/clock_pin_slew.tcl flow/jd_func.sdc)
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/size/final.odb FORCE
 	$(call stamp,$(BUILD)/size/final.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py)

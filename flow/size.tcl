@@ -35,7 +35,18 @@ proc violating_drivers {} {
                 if {$found eq "NULL"} { set found [$::block findInst [string map {[ \\[ ] \\]} $inst]] }
                 if {$found eq "NULL"} { utl::error FLW 89 "no instance in the database for the violating pin $inst/$pin" }
                 set iterm [$found findITerm $pin]
-                if {$iterm ne "NULL" && [$iterm isOutputSignal]} { dict set names [$found getName] 1 }
+                if {$iterm eq "NULL"} { utl::error FLW 95 "no pin $pin on $inst" }
+                if {[$iterm isOutputSignal]} {
+                    dict set names [$found getName] 1
+                } elseif {[$iterm getNet] ne "NULL"} {
+                    # A load over its own slew limit: an SRAM's data input holds 0.595 ns at slow, tighter than the
+                    # cells' limits, and s24 left three of them over it behind one buf_4 each. Its driver is resized.
+                    foreach other [[$iterm getNet] getITerms] {
+                        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+                            dict set names [[$other getInst] getName] 1
+                        }
+                    }
+                }
             }
         }
     }
@@ -75,9 +86,29 @@ read_corner_spefs $build/eco/$top.spef
 set drivers [violating_drivers]
 set corner_cap_scale $cap_scale
 read_corner_spefs $build/eco/$top.spef
+
+# Register clock pins over sign-off's clock slew limit (150 ps at typical), read with a margin in a session of the
+# typical corner (flow/clock_pin_slew.tcl). In s24 the tree left one register on a branch net 400 um from its buffer
+# at 184 ps; such a pin gets a buffer of its own beside it, which adds its delay to that register's clock.
+set clock_slew_limit 0.140
+set clock_slew_buffer sg13g2_buf_4
+proc clock_pins_over_slew {db spef out} {
+    exec env JD_SLEW_DB=$db JD_SLEW_SPEF=$spef JD_SLEW_LIMIT=$::clock_slew_limit JD_SLEW_OUT=$out \
+        openroad -no_init -exit -threads $::threads [file join $::root flow clock_pin_slew.tcl] >@ stdout 2>@ stderr
+    if {![file exists $out]} { utl::error FLW 96 "the clock pin slew session wrote no $out" }
+    set pins {}
+    foreach line [split [read [set file [open $out]]] \n] {
+        if {$line ne ""} { lappend pins [lindex $line 0] }
+    }
+    close $file
+    return $pins
+}
+set clock_pins [clock_pins_over_slew $build/eco/final.odb $build/eco/$top.spef $build/size/clock_pins_before.txt]
+
 set figures [open $build/size/size.txt w]
 puts $figures "drivers_over_limits [llength $drivers]"
-if {![llength $drivers]} {
+puts $figures "clock_pins_over_slew [llength $clock_pins]"
+if {![llength $drivers] && ![llength $clock_pins]} {
     close $figures
     file copy -force $build/eco/final.odb $build/size/final.odb
     file copy -force $build/eco/$top.spef $build/size/$top.spef
@@ -97,6 +128,26 @@ foreach name $drivers {
     replace_cell $name $next
     puts "electrical touch-up: $name $master -> $next"
     incr resized
+}
+set clock_buffers 0
+foreach pin $clock_pins {
+    if {![regexp {^(.*)/(\w+)$} $pin -> name term]} { utl::error FLW 97 "cannot read the clock pin $pin" }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { utl::error FLW 98 "no instance in the database for the clock pin $pin" }
+    set clock [$inst findITerm $term]
+    set feed [$clock getNet]
+    lassign [lrange [$clock getAvgXY] 1 2] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_slew_buffer] clock_slew_[incr clock_buffers]]
+    $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [$buffer getName]_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $clock disconnect
+    $clock connect $net
+    puts "electrical touch-up: $pin gets its own clock buffer [$buffer getName]"
 }
 detailed_placement
 check_placement
@@ -170,8 +221,17 @@ foreach corner {slow fast} {
     puts $figures "setup_near_endpoints_$corner [near_endpoints $corner]"
     puts $figures "hold_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -min]]"
 }
-puts $figures "drivers_over_limits_after [llength [violating_drivers]]"
+set left [violating_drivers]
+set clock_left [clock_pins_over_slew $build/size/final.odb $build/size/$top.spef $build/size/clock_pins_after.txt]
+puts $figures "clock_buffers $clock_buffers"
+puts $figures "drivers_over_limits_after [llength $left]"
+puts $figures "clock_pins_over_slew_after [llength $clock_left]"
 close $figures
 puts [read [open $build/size/size.txt]]
+# Sign-off fails on anything left over, so the stage fails on it too.
+if {[llength $left] || [llength $clock_left]} {
+    utl::error FLW 99 "the touch-up left [llength $left] drivers over their limits ([join $left {, }]) and\
+        [llength $clock_left] clock pins over $clock_slew_limit ns at typical ([join $clock_left {, }])"
+}
 if {$antenna_nets || $markers} { utl::error FLW 88 "the touch-up leaves $antenna_nets antenna nets and $markers router violations" }
 lap "extraction"
