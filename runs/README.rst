@@ -369,6 +369,26 @@ thread count and stage times.
      - 0 router violations, 56 antenna nets
      - 83,070 cells without buffers, 7,180 flip-flops
      - s21_margin.rst
+   * - s24
+     - 2f49944 / 982b16b
+     - base: release run, to GDS; sign-off ended with the machine
+     - -0.097 placed; -0.160 after the tree; -0.367 global route after repair; -0.017 routed; +0.082 after the ECO; +0.091 final
+     - -0.10; -0.16; -3.23; -0.02; 0; 0
+     - +0.129 / +0.047 final
+     - 0
+     - 0 router violations; sign-off electrical 17/19, clocks 14/16 (SRAM data input slew, one clock pin slew)
+     - 80,197 cells without buffers, 7,039 flip-flops
+     - s24_release.rst
+   * - q08
+     - 2f49944 / 982b16b
+     - 64QAM revision, side by side with s24, to GDS
+     - +0.050 placed; +0.088 after the tree; -0.367 global route after repair; +0.105 routed; +0.100 after the ECO; +0.100 final
+     - 0; 0; -3.59; 0; 0; 0
+     - +0.134 / +0.047 final
+     - 0
+     - 0 router violations; not signed off
+     - 83,070 cells without buffers, 7,180 flip-flops
+     - s24_release.rst
 
 Release 1.0
 -----------
