@@ -151,71 +151,106 @@ foreach pin $clock_pins {
 }
 detailed_placement
 check_placement
-set after [snapshot]
 
-# Wires of every net on a cell that was resized or moved are taken out and routed again.
-set touched {}
-dict for {name now} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
-    }
-}
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $build/size/congestion.rpt
-filler_placement $fill_cells
-check_placement
-lap "resize and legalise ($resized cells, [dict size $touched] nets)"
-
-set route_args [list -droute_end_iter $route_end_iteration -verbose 1 -output_drc $build/size/drc.rpt]
-detailed_route {*}$route_args
-lap "detailed route"
-for {set pass 0} {[check_antennas -report_file $build/size/antennas.txt] && $pass < $eco_antenna_passes} {incr pass} {
-    remove_fillers
-    set before [snapshot]
-    # As in the ECO's passes, a net still over its ratio after a pass gets the margin once more.
-    repair_antennas $antenna_cell -ratio_margin [expr {$antenna_ratio_margin * ($pass + 1)}]
-    set after [snapshot]
-    dict for {name now} $after {
+# Wires of every net on a cell that was resized, added or moved are taken out and routed again.
+proc reroute_changed {before} {
+    set touched {}
+    dict for {name now} [snapshot] {
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        foreach iterm [[$block findInst $name] getITerms] {
+        foreach iterm [[$::block findInst $name] getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                set wire [$net getWire]
-                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            }
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
         }
     }
-    filler_placement $fill_cells
+    foreach name [dict keys $touched] {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $::build/size/congestion.rpt
+    filler_placement $::fill_cells
     check_placement
+    lap "legalise ([dict size $touched] nets)"
+
+    set route_args [list -droute_end_iter $::route_end_iteration -verbose 1 -output_drc $::build/size/drc.rpt]
     detailed_route {*}$route_args
-    lap "antenna pass [expr {$pass + 1}]"
+    lap "detailed route"
+    for {set pass 0} {[check_antennas -report_file $::build/size/antennas.txt] && $pass < $::eco_antenna_passes} {incr pass} {
+        remove_fillers
+        set before [snapshot]
+        # As in the ECO's passes, a net still over its ratio after a pass gets the margin once more.
+        repair_antennas $::antenna_cell -ratio_margin [expr {$::antenna_ratio_margin * ($pass + 1)}]
+        dict for {name now} [snapshot] {
+            if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+            foreach iterm [[$::block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                }
+            }
+        }
+        filler_placement $::fill_cells
+        check_placement
+        detailed_route {*}$route_args
+        lap "antenna pass [expr {$pass + 1}]"
+    }
+    global_connect
+    foreach net [dict keys $::supply_pins] {
+        if {![check_power_grid -net $net]} { utl::error FLW 86 "the $net grid leaves instances unconnected" }
+    }
+    write_db $::build/size/final.odb
+    return [dict size $touched]
 }
-set antenna_nets [check_antennas -report_file $build/size/antennas.txt]
-set markers [regexp -all -line {^\s*violation type:} [read [open $build/size/drc.rpt]]]
-global_connect
-foreach net [dict keys $supply_pins] {
-    if {![check_power_grid -net $net]} { utl::error FLW 86 "the $net grid leaves instances unconnected" }
-}
-write_db $build/size/final.odb
-puts $figures "cells_resized $resized\nnets_rerouted [dict size $touched]\nantenna_violating_nets $antenna_nets\nrouter_drc $markers"
 
 # The result is extracted in a session of its own, as in the ECO.
-set script $build/size/extract.tcl
-set file [open $script w]
-puts $file "read_db $build/size/final.odb"
-puts $file "foreach {layer ohms} {$via_resistance} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
-puts $file "define_process_corner -ext_model_index 0 X"
-puts $file "extract_parasitics -ext_model_file $rcx_rules"
-puts $file "write_spef $build/size/$top.spef"
-close $file
-exec openroad -no_init -exit -threads $threads $script >@ stdout 2>@ stderr
-if {![file exists $build/size/$top.spef]} { utl::error FLW 87 "extraction wrote no $build/size/$top.spef" }
-read_corner_spefs $build/size/$top.spef
+proc extract_result {} {
+    set script $::build/size/extract.tcl
+    set file [open $script w]
+    puts $file "read_db $::build/size/final.odb"
+    puts $file "foreach {layer ohms} {$::via_resistance} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::rcx_rules"
+    puts $file "write_spef $::build/size/$::top.spef"
+    close $file
+    file delete $::build/size/$::top.spef
+    exec openroad -no_init -exit -threads $::threads $script >@ stdout 2>@ stderr
+    if {![file exists $::build/size/$::top.spef]} { utl::error FLW 87 "extraction wrote no $::build/size/$::top.spef" }
+    read_corner_spefs $::build/size/$::top.spef
+    lap "extraction"
+}
+
+set rerouted [reroute_changed $before]
+extract_result
+
+# HOLD
+# The touch-up's reroute moves hold by a few picoseconds, and the ECO can leave hold at +0.001 ns on an SRAM data input
+# (hold time 0.87 ns at slow): q09's touch-up took it to -0.004 ns. Hold is therefore repaired once more here, on the
+# extracted result, whenever a corner misses it.
+set hold_before [lmap corner {slow fast} { sta::worst_slack -corner $corner -min }]
+set hold_buffers 0
+if {[lindex [lsort -real $hold_before] 0] < 0} {
+    remove_fillers
+    set before [snapshot]
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_corner_spefs $build/size/$top.spef
+    set cells [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
+    detailed_placement
+    check_placement
+    lap "hold repair ($hold_buffers cells)"
+    incr rerouted [reroute_changed $before]
+    extract_result
+}
+
+set antenna_nets [check_antennas -report_file $build/size/antennas.txt]
+set markers [regexp -all -line {^\s*violation type:} [read [open $build/size/drc.rpt]]]
+puts $figures "cells_resized $resized\nnets_rerouted $rerouted\nantenna_violating_nets $antenna_nets\nrouter_drc $markers"
+foreach corner {slow fast} hold $hold_before {
+    puts $figures "hold_worst_slack_${corner}_before_hold_repair [format %.3f $hold]"
+}
+puts $figures "hold_buffers $hold_buffers"
 foreach corner {slow fast} {
     puts $figures "setup_worst_slack_$corner [format %.3f [sta::worst_slack -corner $corner -max]]"
     puts $figures "setup_near_endpoints_$corner [near_endpoints $corner]"
@@ -228,10 +263,15 @@ puts $figures "drivers_over_limits_after [llength $left]"
 puts $figures "clock_pins_over_slew_after [llength $clock_left]"
 close $figures
 puts [read [open $build/size/size.txt]]
+
 # Sign-off fails on anything left over, so the stage fails on it too.
 if {[llength $left] || [llength $clock_left]} {
     utl::error FLW 99 "the touch-up left [llength $left] drivers over their limits ([join $left {, }]) and\
         [llength $clock_left] clock pins over $clock_slew_limit ns at typical ([join $clock_left {, }])"
 }
 if {$antenna_nets || $markers} { utl::error FLW 88 "the touch-up leaves $antenna_nets antenna nets and $markers router violations" }
-lap "extraction"
+foreach corner {slow fast} {
+    if {[sta::worst_slack -corner $corner -min] < 0} {
+        utl::error FLW 85 "the touch-up leaves hold at [format %.3f [sta::worst_slack -corner $corner -min]] ns at $corner"
+    }
+}
