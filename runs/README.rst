@@ -389,6 +389,26 @@ thread count and stage times.
      - 0 router violations; not signed off
      - 83,070 cells without buffers, 7,180 flip-flops
      - s24_release.rst
+   * - s25
+     - 2f49944 / 231f774
+     - base: release 1.1, to GDS and sign-off: SIGNOFF PASS jd-base
+     - -0.097 placed; -0.160 after the tree; -0.367 global route after repair; +0.139 routed; +0.140 after the ECO; +0.143 final; sign-off +0.143
+     - -0.10; -0.16; -3.23; 0; 0; 0
+     - +0.112 / +0.051 sign-off
+     - 0
+     - 0 router violations, 0 antenna nets, sign-off DRC 0
+     - 80,197 cells without buffers, 7,039 flip-flops
+     - s25_release.rst
+   * - q09
+     - 2f49944 / 231f774, touch-up on a03cb99
+     - 64QAM revision of release 1.1, side by side with s25: SIGNOFF PASS jd-qam64
+     - +0.050 placed; +0.088 after the tree; -0.367 global route after repair; +0.061 routed; +0.027 after the ECO; +0.024 final; sign-off +0.024 ns
+     - 0; 0; -3.59; 0; 0; 0
+     - +0.088 / +0.052 sign-off
+     - 0
+     - 0 router violations, 0 antenna nets, sign-off DRC 0
+     - 83,070 cells without buffers, 7,180 flip-flops
+     - s25_release.rst
 
 Release 1.0
 -----------

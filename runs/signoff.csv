@@ -1,32 +1,32 @@
 name,figure,value
 jd-base,bench_slot_cycles,62560
-jd-base,cell_area_um2,1.38193e+06
+jd-base,cell_area_um2,1.42497e+06
 jd-base,core_area_um2,3.83834e+06
 jd-base,die_area_um2,3.92611e+06
-jd-base,excepted_endpoints,2500
+jd-base,excepted_endpoints,2738
 jd-base,exceptions,18
-jd-base,hold_slack_ns,0.022429
+jd-base,hold_slack_ns,0.050925
 jd-base,max_delays_ns,8
 jd-base,period_ns,8.138
-jd-base,power_mw,109.235
-jd-base,setup_slack_ns,0.026836
-jd-base,synth_cells,158929
-jd-base,timed_endpoints,29363
-jd-base,wire_length_um,5.62639e+06
+jd-base,power_mw,115.693
+jd-base,setup_slack_ns,0.142786
+jd-base,synth_cells,167373
+jd-base,timed_endpoints,31656
+jd-base,wire_length_um,5.99812e+06
 jd-qam64,bench_slot_cycles,62560
-jd-qam64,cell_area_um2,1.43804e+06
+jd-qam64,cell_area_um2,1.46451e+06
 jd-qam64,core_area_um2,3.83834e+06
 jd-qam64,die_area_um2,3.92611e+06
-jd-qam64,excepted_endpoints,2498
+jd-qam64,excepted_endpoints,2750
 jd-qam64,exceptions,18
-jd-qam64,hold_slack_ns,0.059847
+jd-qam64,hold_slack_ns,0.051596
 jd-qam64,max_delays_ns,8
 jd-qam64,period_ns,8.138
-jd-qam64,power_mw,107.887
-jd-qam64,setup_slack_ns,0.028283
-jd-qam64,synth_cells,173295
-jd-qam64,timed_endpoints,29966
-jd-qam64,wire_length_um,5.61341e+06
+jd-qam64,power_mw,115.859
+jd-qam64,setup_slack_ns,0.024019
+jd-qam64,synth_cells,173258
+jd-qam64,timed_endpoints,32266
+jd-qam64,wire_length_um,5.89827e+06
 jd-s05,bench_slot_cycles,62560
 jd-s05,cell_area_um2,1.32715e+06
 jd-s05,core_area_um2,3.83834e+06
