@@ -24,8 +24,8 @@ Views
 and its electrical touch-up (``flow/views.tcl``, and ``flow/views_sdc.tcl`` for the constraints).
 Each timing model is written in a session with only its own corner loaded, and without the
 block's assumed port driver. None of them is committed. The two scripts wrote all of them for
-the three corners from the final databases of runs s16 (base) and q04 (64QAM revision) of
-release 1.0 (``runs/s16_release.rst``). Release 1.0's models still held the sg13g2_buf_2
+the three corners from the final databases of runs s25 (base) and q09 (64QAM revision) of
+release 1.1 (``runs/s25_release.rst``). Release 1.0's models still held the sg13g2_buf_2
 driver in every input arc, since OpenSTA's ``set_drive 0`` leaves a driving cell in place: read
 on the base final database of release 1.0, the first input setup value at the fast corner fell
 from 0.3987 to 0.3733 ns and the hold value rose from 0.3001 to 0.3254 ns once the script skipped
@@ -114,9 +114,9 @@ TopMetal2 grid with TopVia2 at the crossings.
 * Feeding the block from one side only is not allowed. A strap fed from one end would drop
   about 1.7% by itself at the plan's power estimate.
 
-The workload draws 109.24 mW at the typical corner in the signed-off base of run s16 and
-107.89 mW in the 64QAM revision of run q04. Fed at the 672 crossings of each net, the static drop
-on the worse net is 0.22% in both (2.62 mV and 2.67 mV).
+The workload draws 115.69 mW at the typical corner in the signed-off base of run s25 and
+115.86 mW in the 64QAM revision of run q09. Fed at the 672 crossings of each net, the static drop
+on the worse net is 0.15% (1.82 mV) in the base and 0.15% (1.81 mV) in the revision.
 
 
 Clocks
@@ -141,14 +141,17 @@ each other, so the chip needs no skew balancing between them. The clock insertio
 the block is in the timing models.
 
 The block's clock budget is 2.2 ns of insertion and 0.25 ns of register skew on ``clk_jd`` at
-the slow corner, with the SRAM clocks 0.35 to 0.65 ns ahead of the register mean. The
-signed-off base of run s16 has 1.713 to 2.079 ns of insertion (skew 0.367 ns, over the budget)
-and SRAM advances of 0.471 to 0.585 ns at slow, and 0.774 to 1.009 ns at fast. The 64QAM
-revision of run q04 has 1.731 to 2.083 ns (skew 0.352 ns) and advances of 0.562 to 0.670 ns at
-slow. 48 and 29 registers are delayed on purpose by the ECO (useful skew, latest 2.331 ns and
-2.273 ns at slow); none is on a port path, and
-sign-off holds the registers on port paths within 300 ps of the mean arrival from which the port
-budgets count. The chip uses the insertion delay of the delivered timing models.
+the slow corner, with the SRAM clocks 0.35 to 0.65 ns ahead of the register mean. The signed-off
+base of run s25 has 1.842 to 2.136 ns of insertion (skew 0.294 ns, over the budget) and SRAM
+advances of 0.488 to 0.567 ns at slow, and 0.834 to 1.005 ns at fast. The 64QAM revision of run
+q09 has 1.740 to 2.451 ns (skew 0.711 ns), where one register,
+``u_sequencer.mf0_write_data[17]``, arrives at 2.451 ns and the next at 1.988 ns, and SRAM
+advances of 0.514 to 0.708 ns at slow, seven SRAM clock pins over the 0.65 ns of the budget. On
+``clk_ring`` the base has 0.607 to 0.939 ns at slow (skew 0.332 ns, over the budget). The ECO
+and the touch-up give a few registers a clock buffer of their own (clock trim and clock pin
+slew); none is on a port path, and sign-off holds the registers on port paths within 300 ps of
+the mean arrival from which the port budgets count. The chip uses the insertion delay of the
+delivered timing models.
 
 Metal fill and antennas
 =======================
@@ -156,9 +159,9 @@ Metal fill and antennas
 The block holds plain filler cells in its rows and no metal fill. Fill on Metal1 to TopMetal1
 over the block is left to the chip's fill step. Every net inside the block, including the nets
 at the SRAM pins, was checked with a strict copy of the kit's antenna deck on the GDS of the
-signed-off revisions of runs s16 and q04 (no diode counted unless it joins the gate below the
-metal in question): the base had no marker, and the 64QAM revision two gates at a ratio of
-200.8, under the 220 that the check allows.
+signed-off revisions of runs s25 and q09 (no diode counted unless it joins the gate below the
+metal in question): the base had 10 markers on two gates and the 64QAM revision none, none over
+the ratio of 220 that the check allows.
 
 
 Resets
@@ -244,9 +247,9 @@ The delivered files give the same budget as a delay from the clock's edge at the
 pin instead. An input delay is the budget plus that register's arrival, and an output delay is
 the budget less it. A ``-max`` delay takes the late arrival and a ``-min`` delay the early one,
 as the timer does with a reference pin. In the slow file of the base, for example, the ``ce_``
-inputs have ``-max 5.195`` (3.3 ns after the late arrival of 1.895 ns) and ``-min 1.714``. The
+inputs have ``-max 5.408`` (3.3 ns after the late arrival of 2.108 ns) and ``-min 1.907``. The
 arrivals contain the clock tree at the corner, so each corner has its own file. Each file lists
-its reference registers, and the arrivals of the release 1.0 databases are:
+its reference registers, and the arrivals of the release 1.1 databases are:
 
 .. list-table::
    :header-rows: 1
@@ -256,30 +259,30 @@ its reference registers, and the arrivals of the release 1.0 databases are:
      - corner
      - ``clk_jd`` early / late (ns)
      - ``clk_ring`` early / late (ns)
-   * - base (s16)
+   * - base (s25)
      - slow
-     - 1.714 / 1.895
-     - 0.524 / 0.580
-   * - base (s16)
+     - 1.907 / 2.108
+     - 0.629 / 0.695
+   * - base (s25)
      - typical
-     - 1.123 / 1.242
-     - 0.333 / 0.368
-   * - base (s16)
+     - 1.246 / 1.377
+     - 0.390 / 0.431
+   * - base (s25)
      - fast
-     - 0.783 / 0.866
-     - 0.222 / 0.245
-   * - qam64 (q04)
+     - 0.865 / 0.956
+     - 0.255 / 0.281
+   * - qam64 (q09)
      - slow
-     - 1.784 / 1.972
-     - 0.530 / 0.586
-   * - qam64 (q04)
+     - 1.762 / 1.947
+     - 0.644 / 0.712
+   * - qam64 (q09)
      - typical
-     - 1.178 / 1.301
-     - 0.336 / 0.371
-   * - qam64 (q04)
+     - 1.159 / 1.281
+     - 0.417 / 0.461
+   * - qam64 (q09)
      - fast
-     - 0.827 / 0.914
-     - 0.222 / 0.245
+     - 0.810 / 0.895
+     - 0.284 / 0.314
 
 The functional and shift files of one corner use the same registers and arrivals.
 
@@ -289,7 +292,7 @@ slack of each port group (``ce_``, ``llr_``, ``ring_`` and ``scan_`` inputs to r
 registers to outputs of each) with those of the flow's own constraints on the final database
 and the same SPEF. It fails when a group differs by more than 0.005 ns, when a group has no
 path (apart from the scan ports in the functional mode, which must have none), when a file is
-missing or when a session ends with an error. On the views of runs s16 and q04 it passed for all
+missing or when a session ends with an error. On the views of runs s25 and q09 it passed for all
 twelve files, with a largest difference of 0.0005 ns, which is the rounding of the figures to
 1 ps.
 
@@ -308,7 +311,7 @@ The block has eight scan chains. Chain n runs from ``scan_in[n]`` to ``scan_out[
      - length
    * - 0 to 6
      - ``clk_jd``
-     - 904 or 905 flip-flops each in the base (s16), 924 or 925 in the 64QAM revision (q04)
+     - 976 or 977 flip-flops each in the base (s25), 996 in the 64QAM revision (q09)
    * - 7
      - ``clk_ring``
      - the ring node's flip-flops, 205 in the base and 208 in the 64QAM revision
@@ -355,19 +358,27 @@ the sign-off command still runs and prints every check that they concern.
    * - item
      - figure and what it means for the chip
    * - clock skew
-     - Register skew on ``clk_jd`` of 0.367 ns at slow (budget 0.25 ns) and 0.234 ns at fast
-       (budget 0.15 ns) in the base of run s16, 0.352 ns at slow in the 64QAM revision of run
-       q04, where three SRAM clocks lead by up to 0.670 ns (budget 0.65 ns), after three
-       attempts (``signoff/pending``). Timing
-       sign-off uses the propagated clocks, so every slack that it reports includes the spread;
-       the chip sees only the insertion delay of the timing models at the ports.
+     - Register skew on ``clk_jd`` of 0.294 ns at slow (budget 0.25 ns) and 0.171 ns at fast
+       (budget 0.15 ns) in the base of run s25, and 0.711 ns at slow and 0.354 ns at fast in the
+       64QAM revision of run q09, where one register arrives at 2.451 ns (the next latest at
+       1.988 ns) and seven SRAM clock pins lead by up to 0.708 ns (budget 0.65 ns); 0.332 ns on
+       ``clk_ring`` in s25; after four attempts (``signoff/pending``). Timing sign-off uses the
+       propagated clocks, so every slack that it reports includes the spread; the chip sees only
+       the insertion delay of the timing models at the ports.
+   * - timing margin
+     - The base has the specification's margin (routed +0.139 ns before the ECO, sign-off setup
+       +0.143 ns). The 64QAM revision signs off at +0.024 ns at slow, under the +0.10 ns of
+       the margin, so a new layout of it can lose its verdict to the router's variation. No
+       effect on the delivered views, whose timing is that of the signed-off database.
+   * - start utilization
+     - 50.44% in the base's final netlist and 52.04% at the start of the 64QAM revision, against
+       53% plus or minus 0.5 points, on the frozen outline. No effect on the delivered views.
    * - mutant survivors
-     - Six mutants of the RTL survive the sign-off mutant check of run s16 and five that of q04
-       (the check passes its bars). All but one are proved equivalent by ``make mutant-proofs``;
-       one (``input_diagonal``)
-       differs only in words marked not valid, and its proof at the outputs is undecided. No
-       effect on the delivered views.
+     - Six mutants of the RTL survive the sign-off mutant check of run s25 and seven that of q09
+       (the check passes its bars). All but two are proved equivalent by ``make mutant-proofs``;
+       one (``input_diagonal``) differs only in words marked not valid, and its proof at the
+       outputs is undecided, and one inverts the reset term of the array's clock-gate enable and
+       has neither a test nor a proof. No effect on the delivered views.
    * - cell count
-     - 76,226 cells without buffers in the base (s16) against the plan's first estimate of
+     - 80,197 cells without buffers in the base (s25) against the plan's first estimate of
        31,500; the size limit of the specification is met. No effect on the delivered views.
-

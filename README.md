@@ -8,15 +8,14 @@ diagonal of the inverse for the MMSE bias and SINR, and sends 5-bit max-log LLRs
 16QAM in the `base` revision, 64QAM added in `qam64`) to the HARQ soft buffer. It is one flat block (`jd_top`) on IHP
 SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 
-![Routed base revision (run s15)](runs/pictures/s15_routed.png)
+![Routed base revision (run s25)](runs/pictures/s25_routed.png)
 
-The picture is the routed database of run s15 after its ECO and electrical touch-up (written by
-`save_image` in `flow/final.tcl`); run s16 of release 1.0 wrote the same picture byte for byte,
-from a final netlist equal to s15's byte for byte: factor banks in the north row, the matched-filter pair with
-`u_inv` in the south-west, the LLR pair with `u_piv` in the south-east, and the macro-free
-corridor between them with the `ce_` and `llr_` pins on the south edge. The 64QAM revision of
-the same run is `runs/pictures/q03_routed.png`, its congestion map at placement
-`runs/pictures/q03_congestion.png`; earlier pictures are in `runs/pictures/`.
+The picture is the routed database of run s25 of release 1.1 after its ECO and electrical
+touch-up (written by `save_image` in `flow/final.tcl`): factor banks in the north row, the
+matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the south-east,
+and the macro-free corridor between them with the `ce_` and `llr_` pins on the south edge. The
+64QAM revision of the same release is `runs/pictures/q09_routed.png`; earlier pictures are in
+`runs/pictures/`.
 
 The RTL was frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
 or a failing test. Since the freeze, commit eeaca08 rebuilt the vector buffer's selects as kept
@@ -48,72 +47,96 @@ copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
-Release 1.0 is commit d2e350c, tagged `v1.0`. Its figures come from runs s16 (base) and q04
-(64QAM revision): one uninterrupted `make release RELEASE_THREADS=7 SIGNOFF_ARGS=--record` on a
-clean checkout of d2e350c with an empty `build/`, which built both layouts side by side, ran
-both sign-off commands with the project's own checks, the gate-level LLR comparison and the views
-(record `runs/s16_release.rst`, table `runs/README.rst`). **Both revisions are signed off:
-SIGNOFF PASS for `jd-base` (29 checks) and SIGNOFF PASS for `jd-qam64` (30 checks)**, with both
-rows in `runs/signoff.csv`. Every figure of s16 and q04 equals that of the earlier runs s15 and
-q03 (`runs/s15_release.rst`), which ran the same RTL and flow in two parts. The own clock-budget
-check fails for both (register skew, `signoff/pending`), so `make signoff` and `make release` end
-with exit status 2; `signoff run --release` was not run, since items are pending.
-
-The RTL, constraints, flow and checks in `main` are no longer those of release 1.0. The tables
-below are release 1.0's. The layouts since then reached detailed routing and are not signed off:
-s20 and q05 (commit 8a120b9, `runs/s20_margin.rst`), s21 and q06 (bbd3c62) and s23 and q07
-(2f49944, `runs/s21_margin.rst`). Release 1.1 has not been built.
+Release 1.1 is commit a03cb99, tagged `v1.1`. Its figures come from runs s25 (base) and q09
+(64QAM revision) of one `make release RELEASE_THREADS=7 SIGNOFF_ARGS=--record` on a clean
+checkout of 231f774 with an empty `build/`, whose revision's touch-up and everything after it
+ran again on a03cb99 from a copy of that build folder, since the first touch-up left the
+revision's hold at -0.004 ns (record `runs/s25_release.rst`, table `runs/README.rst`).
+There the base's touch-up, run again on a03cb99, met hold and wrote a final database equal byte
+for byte to the signed-off one (its extraction differs only in the date line), so both
+signed-off layouts are those of a03cb99.
+**Both revisions are signed off: SIGNOFF PASS for `jd-base` (29 checks) and SIGNOFF PASS for
+`jd-qam64` (30 checks)**, with both rows in `runs/signoff.csv`. The own checks fail for both
+on the clock budget, the start utilization and the four-state run of the RTL
+(`signoff/pending`), so `make signoff` and `make release` end with exit status 2;
+`signoff run --release` was not run, since items are pending.
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots); sign-off `bench` 15 of 15 | s16 |
-| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.027 ns func slow, +3.197 ns shift slow; flow's extraction +0.027 ns after the ECO and the touch-up (routed -0.203 ns) | s16 |
-| placed WNS within 5% of the period | >= -0.41 ns | -0.184 ns placed, -0.154 ns after the tree | s16 |
-| hold, every corner | >= 0 | sign-off: +0.068 ns slow, +0.052 ns typical, +0.022 ns fast | s16 |
-| slew, capacitance, fanout limits | none over | sign-off `electrical` 19 of 19; the touch-up took seven buf_1 drivers to buf_2 and two scan flip-flops to sg13g2_sdfrbpq_2 | s16 |
-| utilization of the final netlist | 53% at the start | 48.57% of the free area for the netlist's cells on the final database | s16 |
-| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s16 |
-| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets; sign-off `antenna` and `routing` pass | s16 |
-| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,111 s) and `lvs` 11 of 11 (the kit's SRAMs as black boxes) | s16 |
-| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s16 |
-| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 904 or 905 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s16 |
-| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 76,226 without buffers at LANES = 4; sign-off `size` passes | s16 |
-| static IR drop | within 3% per rail | 0.22% (2.62 mV) on the worse net at the 672 feed points a net where the chip's TopMetal2 straps land | s16 |
-| power (workload) | none stated | 109.24 mW at typical | s16 |
-| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | insertion 2.079 ns, skew 0.367 ns (miss), advance 0.471 to 0.585 ns, 48 registers delayed on purpose (latest 2.331 ns); fast: skew 0.234 ns against 0.15 (miss) | s16 |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 0 markers | s16 |
-| four-state runs | no unknown at the outputs after reset | RTL and final netlist pass (2,020 cycles, 0 unknown samples) | s16 |
-| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` | s16 |
-| check against the RTL (`rtl`) | pass | sign-off `rtl` 7 of 7 on the final netlist (771 of 21,737 compare points on 20,000 random cycles, the rest by proof) | s16 |
-| gate-level simulation | every bench run | sign-off `gatesim` 22 of 22 | s16 |
-| pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s16 |
-| coverage | 90% of lines and branches | 99.87% lines, 99.55% branches | s16 |
-| mutants | 85% of all, 70% in control | 96.7% of all, 75.0% of control; six survivors, five proved equivalent by `make mutant-proofs` (17 of 17 proofs), 90 undecided (`signoff/pending`) | s16 |
+| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots); sign-off `bench` 15 of 15 | s25 |
+| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.143 ns func slow, +2.943 ns shift slow; flow's extraction +0.143 ns after the touch-up | s25 |
+| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns, ECO without setup repair | routed +0.139 ns (3 endpoints within 0.2 ns), sign-off +0.143 ns; the ECO still repairs setup (`signoff/pending`, timing_margin) | s25 |
+| placed WNS within 5% of the period | >= -0.41 ns | -0.097 ns placed, -0.160 ns after the tree | s25 |
+| hold, every corner | >= 0 | sign-off: +0.112 ns slow, +0.085 ns typical, +0.051 ns fast | s25 |
+| slew, capacitance, fanout limits | none over | sign-off `electrical` 19 of 19; the touch-up took 13 drivers one size up (the SRAM data-input drivers of `u_mf0` from buf_4 to buf_8) and gave one register clock pin a buffer of its own | s25 |
+| utilization of the final netlist | 53% at the start | 50.44% of the free area for the netlist's cells (miss, `signoff/pending`) | s25 |
+| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s25 |
+| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets; sign-off `antenna` and `routing` pass | s25 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,108 s) and `lvs` 11 of 11 (the kit's SRAMs as black boxes) | s25 |
+| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s25 |
+| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 976 or 977 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s25 |
+| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 80,197 without buffers at LANES = 4; sign-off `size` passes | s25 |
+| static IR drop | within 3% per rail | 0.15% (1.82 mV) on the worse net at the 672 feed points a net where the chip's TopMetal2 straps land | s25 |
+| power (workload) | none stated | 115.69 mW at typical (clock 42.24 mW, macros 12.43 mW) | s25 |
+| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | clk_jd: insertion 2.136 ns, skew 0.294 ns (miss), advance 0.488 to 0.567 ns; fast: skew 0.171 ns against 0.15 (miss); clk_ring skew 0.332 ns slow, 0.227 ns fast (miss) | s25 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 10 markers on 2 gates, none over 220 | s25 |
+| four-state runs | no unknown at the outputs after reset | final netlist passes (2,020 cycles, 0 unknown samples); the RTL run does not elaborate in Icarus Verilog 13 (`signoff/pending`, four_state_rtl) | s25 |
+| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` | s25 |
+| check against the RTL (`rtl`) | pass | sign-off `rtl` 7 of 7 on the final netlist (695 of 23,226 compare points on 20,000 random cycles, the rest by proof) | s25 |
+| gate-level simulation | every bench run | sign-off `gatesim` 22 of 22 | s25 |
+| pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s25 |
+| coverage | 90% of lines and branches | 99.87% lines, 99.78% branches | s25 |
+| mutants | 85% of all, 70% in control | 93.3% of all, 80.0% of control; survivors 12, 28, 90, 91, 98 and 111, all but 12 and 90 proved equivalent by `make mutant-proofs` (`signoff/pending`) | s25 |
 
 ### 64QAM revision
 
-Run q04 of release 1.0 (`runs/s16_release.rst`), the same `make release` as s16 on commit
-d2e350c. Its sign-off command gave **SIGNOFF PASS for `jd-qam64`** (30 checks passed;
-`runs/signoff.csv` holds its row).
+Run q09 of release 1.1 (`runs/s25_release.rst`). Its sign-off command gave **SIGNOFF PASS for
+`jd-qam64`** (30 checks passed; `runs/signoff.csv` holds its row).
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; sign-off `bench` passes (16 of 16) | q04 |
-| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` passes: +0.028 ns func slow, +3.492 ns shift slow; flow's extraction +0.024 ns after the touch-up (routed -0.227 ns) | q04 |
-| hold, every corner | >= 0 | sign-off: +0.113 ns slow, +0.060 ns fast | q04 |
-| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19 | q04 |
-| DRC / LVS | clean | sign-off `drc` 3 of 3 (4,839 s), `lvs` 11 of 11 | q04 |
-| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets | q04 |
-| pins, macros and outline | as `base` | sign-off `frozen` passes against the base's grid database; `check_pins` and `check_macros_frozen` pass against the base's final database | q04 |
-| cells | about 8% over `base` | 83,340 without buffers (base 76,226 of the same RTL and flow, +9.3%) | q04 |
-| utilization | 53% at the start | 50.99% at the start, 51.28% on the final database | q04 |
-| static IR drop | within 3% per rail | 0.22% (2.67 mV) on the worse net | q04 |
-| power (workload) | none stated | 107.89 mW at typical | q04 |
-| coverage, mutants | 90% lines and branches; 85% / 70% | 99.87% lines, 99.56% branches; 96.7% of all, 80.0% of control mutants; five survivors, four proved (`make mutant-proofs VARIANT=qam64`), 90 undecided | q04 |
-| check against the RTL, gate-level simulation | pass | `rtl` 7 of 7, `gatesim` 24 of 24 | q04 |
-| scan, four-state, SRAM antennas | own checks | scan shift through 8 chains, four-state RTL and netlist, strict SRAM antenna deck (2 gates at 200.8) pass | q04 |
-| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | insertion 2.083 ns, skew 0.352 ns (miss), advances 0.562 to 0.670 ns (three macros over, `signoff/pending`) | q04 |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: 11 of 11 runs, 71,418 words equal, same cycles; sequential equivalence with the enable tied low proved (13,918 of 13,918 points); signed-off final netlists of s16 and q04 (release 1.0): 11 of 11 runs, 71,418 words equal, cycle for cycle | `runs/qam64_regression.rst` (8e385ae; d2e350c) |
+| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; sign-off `bench` passes (16 of 16) | q09 |
+| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.024 ns func slow, +3.543 ns shift slow; flow's extraction +0.024 ns after the touch-up (routed +0.061 ns) | q09 |
+| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns | routed +0.061 ns (5 endpoints within 0.2 ns), after the ECO +0.027 ns, sign-off +0.024 ns (miss, `signoff/pending`, timing_margin) | q09 |
+| hold, every corner | >= 0 | sign-off: +0.088 ns slow, +0.094 ns typical, +0.052 ns fast | q09 |
+| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19; the touch-up took 10 drivers one size up, gave one clock pin a buffer of its own and put 7 hold cells on the SRAM data inputs | q09 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,970 s), `lvs` 11 of 11 | q09 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets | q09 |
+| pins, macros and outline | as `base` | sign-off `frozen` 3 of 3 against the base's grid database; `check_pins` and `check_macros_frozen` pass against the base's final database | q09 |
+| cells | about 8% over `base` | 83,070 without buffers (base 80,197 of the same RTL and flow, +3.6%) | q09 |
+| utilization | 53% at the start | 52.04% at the start (miss, `signoff/pending`), 52.28% on the final database | q09 |
+| static IR drop | within 3% per rail | 0.15% (1.81 mV) on the worse net | q09 |
+| power (workload) | none stated | 115.86 mW at typical (clock 42.53 mW, macros 12.40 mW) | q09 |
+| coverage, mutants | 90% lines and branches; 85% / 70% | 99.88% lines, 99.79% branches; 90.0% of all, 80.0% of control mutants; survivors 12, 19, 29, 90, 91, 98 and 110, all but 12 and 90 covered by `make mutant-proofs VARIANT=qam64` | q09 |
+| check against the RTL, gate-level simulation | pass | `rtl` 7 of 7 (696 of 23,644 compare points on random cycles), `gatesim` 24 of 24 | q09 |
+| scan, four-state, SRAM antennas | own checks | scan shift through 8 chains (7 of 996 flip-flops, 1 of 208), four-state netlist run, strict SRAM antenna deck (0 markers) pass; the four-state RTL run does not elaborate (`signoff/pending`) | q09 |
+| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | insertion 2.451 ns (miss) at one register, `u_sequencer.mf0_write_data[17]`, whose ECO clock trim was refused for hold and which the touch-up then gave a clock buffer (next latest 1.988 ns); skew 0.711 ns (miss); SRAM advance 0.514 to 0.708 ns, seven SRAM clock pins over 0.65 (`signoff/pending`) | q09 |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | gate level: the signed-off final netlists of s25 and q09, 11 of 11 runs, 71,418 words equal, cycle for cycle; RTL: the same on 2f49944; `make seq-equiv` (enable tied low) was undecided after 1,800 s on this RTL (proved in 403 s on release 1.0's), `signoff/pending` | `runs/s25_release.rst` |
+
+### Release 1.0
+
+Release 1.0 is commit d2e350c, tagged `v1.0`: `git checkout v1.0` and `make release
+RELEASE_THREADS=7 SIGNOFF_ARGS=--record` from an empty `build/` build it (runs s16 and q04,
+`runs/s16_release.rst`, SIGNOFF PASS for both, setup +0.027 ns and +0.028 ns, 109.24 mW and
+107.89 mW). A rebuild of it on a second machine of the same kind lost the 64QAM revision's
+verdict to router variation and to memory (`runs/s20_margin.rst`). Between the two releases:
+
+- RTL: the sequencer's issue decision, counter update, bank writes and stage-8 tree decode
+  (ea15840, 8a120b9), the lanes' b operands as Booth digits (8497915), per-lane copies of the
+  write-back shift, scaling shift and a operands (e5f9a60), `u_rsqrt`'s stage 3 cut to the bits
+  it reads (4c3743e), the pivot's clamp applied late (2954d7b, 82a81f0) and the lanes' rounding
+  constant decoded a stage ahead (2f49944). The schedule and every port are unchanged, cycle for
+  cycle (`make release-equiv`, `make lane-equiv`, the locked bench).
+- Flow: no hold repair on the global-route estimate (bbd3c62), the SRAM clock buffers in the
+  order of their names (e28e82a), and the electrical touch-up now also resizes drivers of load
+  pins over their limit, buffers register clock pins over 140 ps at typical and repairs hold on
+  its own extraction (231f774, a03cb99). Every stage counts the endpoints within 0.2 ns.
+- Constraints and views: reset bounds end at clocked pins, so the count of excepted endpoints
+  is a property of the netlist; `make views` writes an SDC for each mode and corner that stands
+  alone, checked by `make check-handoff-sdc`; timing models are written without the assumed
+  port driver (c5db1f3).
+- Checks and release: the utilization check is two-sided, and `make release` runs the two
+  sign-off runs one after the other to stay within the machine's memory.
 
 ## What is closed and what is open
 
@@ -142,6 +165,12 @@ Closed:
   (`runs/s21_margin.rst`). Since bbd3c62 global routing no longer repairs hold on its estimate
   of the clock wires, which in s20 put the register mean 0.45 ns later than the extraction and
   drove three needless delay cells onto the `ce_valid` input path.
+- Release 1.1 (commit a03cb99, tag `v1.1`), runs s25 and q09: SIGNOFF PASS for `jd-base`
+  (29 checks, setup +0.143 ns) and for `jd-qam64` (30 checks, setup +0.024 ns), each with
+  DRC, LVS, IR, the check against the RTL and gate-level simulation; the gate-level LLR
+  comparison of the two signed-off netlists passes (11 of 11 runs, 71,418 words), and the views of both were
+  written and their constraints checked (`runs/s25_release.rst`). The revision's touch-up and
+  what follows it ran again on a03cb99 from a copy of the release run's build folder.
 - Release 1.0 (commit d2e350c, tag `v1.0`), runs s16 and q04: one `make release` from an empty
   `build/` gave SIGNOFF PASS for `jd-base` (29 checks) and for `jd-qam64` (30 checks), each with
   DRC, LVS, IR, the check against the RTL and gate-level simulation; scan shift, utilization,
@@ -201,71 +230,60 @@ Closed:
   (`runs/mutant_proofs.rst`; both on commit 2f49944).
 
 Open:
-- Release 1.1 has not been built, and no layout of the present RTL is signed off. Its target is
-  a routed WNS of at least +0.10 ns at the slow corner before the ECO and a sign-off setup slack
-  of at least +0.10 ns in both revisions, so that the ECO repairs only hold and electrical
-  limits and router variation cannot change the verdict (`signoff/pending`, timing_margin).
-  First attempt, s20 and q05 (8a120b9, `runs/s20_margin.rst`): routed -0.547 and -0.860 ns.
-  Second attempt, s21 and q06 (bbd3c62, `runs/s21_margin.rst`): routed -0.131 ns (one endpoint;
-  8 within 0.2 ns) and +0.108 ns (one endpoint within 0.2 ns), the worst path of both a lane's
-  rounding-constant decode into the accumulator. Third attempt, s23 and q07 (2f49944):
-  routed +0.091 ns (base) and +0.105 ns (revision), no negative setup slack, six endpoints
-  within 0.2 ns each. The revision meets the routed half of the target; the base misses it by
-  0.009 ns on its accumulator's own feedback (`acc_re[0]` to `acc_re[27]` in lane 0), two bits of
-  one register that the tree clocks 0.29 ns apart (register skew 0.406 ns after the tree). The
-  first round of s23's ECO, without setup repair, kept setup at +0.090 ns and met hold (+0.129
-  ns slow, +0.044 ns fast), but q07's lost 0.46 ns of setup to the round's electrical repair
-  (-0.354 ns), so the ECO keeps its setup repair (commit 263bf3d) and the margin's condition of
-  an ECO without it is not met either. The rest of the ECO, the touch-up, sign-off and the
-  gate-level comparison did not run on these layouts, so the sign-off half has no figure of
-  the present RTL. A lane whose
-  operand registers drive at most eight loads placed the base at +0.011 ns but adds 0.080 mm2
-  of cells, so it was not taken; ABC's mapping against one required time for the whole
-  netlist, which leaves shallow cones area-recovered, was measured and left as it is (mapping
-  without area recovery: +80% area).
-- Detailed routing differed between two machines of the same kind from equal inputs and an
-  equal thread count. The rebuild of release 1.0 repeated synthesis, placement, the clock tree
-  and global routing to the digit, then routed the base with 54 antenna nets (s16: 50) at
+- The timing margin of the specification is met by the base and missed by the 64QAM revision
+  (`signoff/pending`, timing_margin). In release 1.1 the base routed at +0.139 ns and signed
+  off at +0.143 ns; the revision routed at +0.061 ns and lost 0.034 ns in the ECO, whose
+  capacitance repair put a buf_1 on 0.20 pF into the path from `scale_pre_shift[0]` to the
+  array's `entry[*].word[2]` registers, and signed off at +0.024 ns. The ECO keeps its setup repair,
+  since without it q07's electrical repair cost 0.46 ns (`runs/s21_margin.rst`). Attempts:
+  s20 and q05 (8a120b9) routed -0.547 and -0.860 ns; s21 and q06 (bbd3c62) -0.131 and +0.108
+  ns; s23 and q07 (2f49944) +0.091 and +0.105 ns; the release runs s24 and q08 (982b16b) -0.017
+  and +0.105 ns, and s25 and q09 +0.139 and +0.061 ns.
+- Detailed routing still differs between runs of equal inputs and thread count. The rebuild of
+  release 1.0 on a second machine of the same kind repeated synthesis, placement, the clock
+  tree and global routing to the digit, then routed the base with 54 antenna nets (s16: 50) at
   -0.171 ns (s16: -0.203 ns) and the revision with 31 (q04: 33) at -0.166 ns (q04: -0.227 ns),
-  and ended after the ECO at +0.011 ns (s16: +0.027 ns) and -0.057 ns (q04: +0.022 ns). A
-  cause of such divergence was found in the project's own clock-tree script, on this machine: it
-  created the SRAMs' clock buffers in the order of their object handles sorted as text, which
-  are memory addresses, so the order of those ten instances in the database could change from
-  run to run, and every later step that walks the database in its stored order could then
-  choose differently. The layouts of s23 and of the release run of 982b16b (equal netlist,
-  placement and thread count) had tree databases that differed only in that order, with equal
-  figures after the tree, then differed in hold after the global-route repair (+0.058 and
-  +0.055 ns at slow) and routed at +0.091 and -0.017 ns with 54 and 58 antenna nets. Since
-  commit e28e82a the script takes the SRAMs in the order of their names, and two tree runs from
-  the release run's placement wrote equal databases, byte for byte. The rebuild's own tree
-  database was not at hand, so that this was its cause too is likely but not shown. s15 and
-  s16 repeated to the digit, so there the addresses sorted alike. Release 1.1 (982b16b) was
-  built before this fix.
+  and ended after the ECO at +0.011 ns (s16: +0.027 ns) and -0.057 ns (q04: +0.022 ns). One
+  cause lay in the project's own clock-tree script: it created the SRAMs' clock buffers in the
+  order of their object handles sorted as text, which are memory addresses, so that their order
+  in the database could change from run to run, and s23 and s24 (equal netlist, placement and
+  thread count) routed at +0.091 and -0.017 ns from tree databases that differed only in that
+  order. Since commit e28e82a the script takes the SRAMs in the order of their names, and two
+  tree runs from s24's placement wrote equal databases, byte for byte. Release 1.1 (s25, with
+  the fix, on another machine of the same kind) then gave s24's figures to the digit through
+  global routing and routed at +0.139 ns against s24's -0.017 ns (revision: +0.061 against
+  q08's +0.105 ns), so the detailed route still varies by up to 0.16 ns from run to run, from
+  a cause outside the project's scripts that was not found. The margin is what protects the
+  verdict, and the revision does not have it yet.
+- The four-state run of the RTL does not elaborate in Icarus Verilog 13: `jd_sequencer.v`
+  indexes `lane_bank_select[b][l]` with two loop variables since commit ea15840
+  (`signoff/pending`, four_state_rtl). The run of the final netlist passes.
 - The start utilization misses 53% plus or minus 0.5 points (`signoff/pending`,
-  utilization_start): 50.99% for the 64QAM revision's netlist of q04 and 48.57% for the base's
-  final netlist of s16. The outline stays as frozen in this release.
+  utilization_start): 52.04% for the 64QAM revision's netlist of q09 and 50.44% for the base's
+  final netlist of s25. The outline stays as frozen in this release.
 - `make signoff` and `make release` end with exit status 2 for both revisions, from the
-  clock-budget and utilization checks of this list; `signoff run --release` was not run, since items are pending.
+  clock-budget, utilization and four-state checks of this list; `signoff run --release` was not
+  run, since items are pending.
 - The clock tree misses the skew budget after four attempts (`signoff/pending`, clock_skew):
-  0.367 ns at slow in s16 and 0.352 ns in q04 (0.25 allowed), 0.234 ns at fast (0.15); in q04
-  the later register mean also leaves three SRAM clocks up to 0.670 ns ahead (0.65 allowed).
-  Timing sign-off uses the propagated clocks and passes at every corner. The latest registers of
-  s16 sit in the matched-filter pin channel, fed round `u_mf1`. The fourth attempt (runs s17
-  to s19, `runs/s17_clock.rst`: pin-channel clock regions, a second leaf pass, a balance on the
-  routed extraction) removed that detour but ended at 0.289 and 0.301 ns with negative setup
-  slack (0.268 ns routed with the channel regions alone), and was taken out again: the flow in
-  `main` is that of release 1.0.
-- The ECO still needs two rounds and two antenna passes in its first round, and the touch-up
-  one more detailed route. Stage time to GDS: 11,285 s for the base and 12,283 s for the
-  revision in s16 and q04, side by side at seven threads each.
+  clk_jd 0.294 ns at slow in s25 and 0.711 ns in q09 (0.25 allowed), 0.171 ns at fast in s25
+  (0.15); clk_ring 0.332 ns at slow in s25, where one of its four branches arrives up to 0.31 ns
+  after the others (not investigated). Release 1.0 gave 0.367 ns (s16) and 0.352 ns (q04).
+  Timing sign-off uses the propagated clocks and passes at every corner. The fourth attempt
+  (runs s17 to s19, `runs/s17_clock.rst`: pin-channel clock regions, a second leaf pass, a
+  balance on the routed extraction) ended at 0.289 and 0.301 ns with negative setup slack and
+  was taken out again.
+- The ECO still needs two rounds, since its rounds count slew and capacitance misses that
+  only the touch-up takes, and the touch-up one or two more detailed routes. Stage time to GDS
+  in release 1.1: 9,319 s for the base and 11,076 s for the revision, side by side at seven
+  threads each (11,285 and 12,283 s in release 1.0).
 - The patched model still misses the numerics limits on three random high-SNR slots (review
   row M8).
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
-  undecided. Mutant 12 is new in the draw of the present RTL (CI of 2f49944: survivors 12, 28,
-  90, 91, 98 and 111): it inverts the reset term of the array's clock-gate enable, so that the
+  undecided. Mutant 12 is in the draw of the present RTL (sign-off of s25: survivors 12, 28, 90,
+  91, 98 and 111): it inverts the reset term of the array's clock-gate enable, so that the
   array's clock stops during reset and runs in every cycle after it, and it has neither a test
-  nor a proof yet (`signoff/pending`, mutant_survivors). The 64QAM revision's draw on 2f49944
-  (`make mutants VARIANT=qam64`: 90.0% of all, 80.0% of control) leaves 12 too.
+  nor a proof yet (`signoff/pending`, mutant_survivors). The 64QAM revision's draw (sign-off of
+  q09) leaves 12, 19, 29, 90, 91, 98 and 110 (90.0% of all, 80.0% of control).
 - The bench did not tell apart a faulty saturation flag of the scaling write-back at one
   quotient (run s04 record); a comparison against the former expressions found it.
 - Items that fail and are known stand in `signoff/pending` with their reason.
@@ -285,7 +303,9 @@ lock,design,bench,coverage,mutants` and the flow through placement (synthesis, f
 power grid, placement without the timing reweights and setup repair; each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
-`make power-sources`. A clean checkout took 11 min 9 s (commit 263bf3d, with an empty home folder, beside two ECO runs of seven threads each); 9 min 42 s for 85cee70 on an otherwise idle machine.
+`make power-sources`. A clean checkout with an empty home folder took 10 min 6 s for commit 231f774, beside the start of
+the release run, and 15 min 7 s for a03cb99 at low priority beside a sign-off run and the
+gate-level comparison.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
