@@ -304,8 +304,8 @@ power grid, placement without the timing reweights and setup repair; each stage 
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
 `make power-sources`. A clean checkout with an empty home folder took 10 min 6 s for commit 231f774, beside the start of
-the release run, and 15 min 7 s for a03cb99 at low priority beside a sign-off run and the
-gate-level comparison.
+the release run, 15 min 7 s for a03cb99 at low priority beside a sign-off run and the
+gate-level comparison, and 10 min 12 s for 290667b on an otherwise idle machine.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
