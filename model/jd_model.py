@@ -109,6 +109,28 @@ def half_exponent(exponent):
     return (exponent + 1) >> 1
 
 
+# From E = 9 on, the inverse, the pivot reciprocals and G keep more fraction bits than their
+# bounds in E alone would give (numerics section, formats and slot exponents).
+NARROW_FROM = 9
+
+
+def inverse_exponent(exponent):
+    """F: Dinv, S, T and s have f = F - 15."""
+    return exponent - 2 if exponent >= NARROW_FROM else exponent
+
+
+def pivot_exponent(exponent):
+    """P: pivot reciprocals r, X and its inner sums have f = P - 15."""
+    half = half_exponent(exponent)
+    return half - 1 if exponent >= NARROW_FROM else half
+
+
+def coupling_exponent(exponent):
+    """J: G has f = J - 13."""
+    half = half_exponent(exponent)
+    return half - 3 if exponent >= NARROW_FROM else half - 2
+
+
 # RECIPROCAL SQUARE ROOT
 
 RSQRT_INDEX_FIRST = 64
@@ -150,7 +172,7 @@ def rsqrt(value, scale):
 
 # FACTORIZATION
 
-def cholesky(d_matrix, half, flags):
+def cholesky(d_matrix, pivot_scale, flags):
     """Left-looking Cholesky of one block row; D lower triangle, f = -15."""
     k_codes = d_matrix[0].shape[0]
     c_re, c_im = zeros((k_codes, k_codes))
@@ -164,7 +186,7 @@ def cholesky(d_matrix, half, flags):
             pivot = 1
             flags.saturated = True
         pivots[j] = pivot
-        reciprocal = rsqrt(pivot, half)
+        reciprocal = rsqrt(pivot, pivot_scale)
         reciprocals[j] = reciprocal
         rows = np.arange(j + 1, k_codes)
         if len(rows):
@@ -172,15 +194,15 @@ def cholesky(d_matrix, half, flags):
             acc_im = (d_matrix[1][rows, j] << 15) - (c_im[rows, :j] @ c_re[j, :j] - c_re[rows, :j] @ c_im[j, :j])
             t_re[rows, j] = write_back(acc_re, 15, flags)
             t_im[rows, j] = write_back(acc_im, 15, flags)
-            c_re[rows, j] = write_back(t_re[rows, j] * reciprocal, 15 - half, flags)
-            c_im[rows, j] = write_back(t_im[rows, j] * reciprocal, 15 - half, flags)
+            c_re[rows, j] = write_back(t_re[rows, j] * reciprocal, 15 - pivot_scale, flags)
+            c_im[rows, j] = write_back(t_im[rows, j] * reciprocal, 15 - pivot_scale, flags)
         t_re[j, j] = pivot
-        c_re[j, j] = write_back(pivot * reciprocal, 15 - half, flags)
+        c_re[j, j] = write_back(pivot * reciprocal, 15 - pivot_scale, flags)
     return dict(C=(c_re, c_im), t=(t_re, t_im), d=pivots, r=reciprocals)
 
 
-def invert_factor(c_matrix, reciprocals, half, flags):
-    """X = C^-1 column by column, f = H - 15; also returns the rounded inner sums."""
+def invert_factor(c_matrix, reciprocals, pivot_scale, flags):
+    """X = C^-1 column by column, f = P - 15; also returns the rounded inner sums."""
     k_codes = len(reciprocals)
     x_re, x_im = zeros((k_codes, k_codes))
     inner_re, inner_im = zeros((k_codes, k_codes))
@@ -193,21 +215,21 @@ def invert_factor(c_matrix, reciprocals, half, flags):
             acc_im = int(c_re[i, ks] @ x_im[ks, j] + c_im[i, ks] @ x_re[ks, j])
             inner_re[i, j] = write_back(acc_re, 15, flags)
             inner_im[i, j] = write_back(acc_im, 15, flags)
-            x_re[i, j] = write_back(-(int(reciprocals[i]) * int(inner_re[i, j])), 15 - half, flags)
-            x_im[i, j] = write_back(-(int(reciprocals[i]) * int(inner_im[i, j])), 15 - half, flags)
+            x_re[i, j] = write_back(-(int(reciprocals[i]) * int(inner_re[i, j])), 15 - pivot_scale, flags)
+            x_im[i, j] = write_back(-(int(reciprocals[i]) * int(inner_im[i, j])), 15 - pivot_scale, flags)
     return dict(X=(x_re, x_im), inner=(inner_re, inner_im))
 
 
-def factor_inverse(x_matrix, exponent, half, flags):
-    """Dinv = X^H X, lower triangle, f = E - 15."""
+def factor_inverse(x_matrix, inverse, pivot_scale, flags):
+    """Dinv = X^H X, lower triangle, f = F - 15."""
     acc = matmul(hermitian_transpose(x_matrix), x_matrix)
-    return lower(write_back_complex(acc, 15 + exponent - 2 * half, flags))
+    return lower(write_back_complex(acc, 15 + inverse - 2 * pivot_scale, flags))
 
 
-def coupling(r1, d_inverse, exponent, half, flags):
-    """G = R1 Dinv, full, f = H - 13."""
+def coupling(r1, d_inverse, inverse, coupling_scale, flags):
+    """G = R1 Dinv, full, f = J - 13."""
     acc = matmul(r1, expand_hermitian(d_inverse))
-    return write_back_complex(acc, 17 + half - exponent, flags)
+    return write_back_complex(acc, 17 + coupling_scale - inverse, flags)
 
 
 def regularized(r0_upper, sigma2):
@@ -218,15 +240,18 @@ def regularized(r0_upper, sigma2):
     return (re, im)
 
 
-def schur(base, g_previous, r1, half, flags):
+def schur(base, g_previous, r1, coupling_scale, flags):
     """D_i = R0 + sigma^2 I - G_(i-1) R1^H, lower triangle, f = -15."""
-    acc = sub(shift_left(base, 13 - half), matmul(g_previous, hermitian_transpose(r1)))
-    return lower(write_back_complex(acc, 13 - half, flags))
+    acc = sub(shift_left(base, 13 - coupling_scale), matmul(g_previous, hermitian_transpose(r1)))
+    return lower(write_back_complex(acc, 13 - coupling_scale, flags))
 
 
 def factor(r0_upper, r1, sigma2, flags):
     exponent = slot_exponent(sigma2)
     half = half_exponent(exponent)
+    inverse = inverse_exponent(exponent)
+    pivot_scale = pivot_exponent(exponent)
+    coupling_scale = coupling_exponent(exponent)
     base = regularized(r0_upper, sigma2)
     rows = []
     g_previous = None
@@ -234,15 +259,15 @@ def factor(r0_upper, r1, sigma2, flags):
         if i == 0:
             d_matrix = (saturate16(base[0], flags), saturate16(base[1], flags))
         else:
-            d_matrix = schur(base, g_previous, r1, half, flags)
-        chol = cholesky(d_matrix, half, flags)
-        inv = invert_factor(chol["C"], chol["r"], half, flags)
-        d_inverse = factor_inverse(inv["X"], exponent, half, flags)
-        g_matrix = coupling(r1, d_inverse, exponent, half, flags)
+            d_matrix = schur(base, g_previous, r1, coupling_scale, flags)
+        chol = cholesky(d_matrix, pivot_scale, flags)
+        inv = invert_factor(chol["C"], chol["r"], pivot_scale, flags)
+        d_inverse = factor_inverse(inv["X"], inverse, pivot_scale, flags)
+        g_matrix = coupling(r1, d_inverse, inverse, coupling_scale, flags)
         rows.append(dict(D=d_matrix, C=chol["C"], t=chol["t"], d=chol["d"], r=chol["r"],
                          X=inv["X"], inner=inv["inner"], Dinv=d_inverse, G=g_matrix))
         g_previous = g_matrix
-    return dict(E=exponent, H=half, rows=rows)
+    return dict(E=exponent, H=half, F=inverse, P=pivot_scale, J=coupling_scale, rows=rows)
 
 
 def row_of(i):
@@ -253,8 +278,8 @@ def row_of(i):
 
 def substitute(factors, y, flags):
     """One field: y is (re, im) of shape (22, K), f = -12."""
-    half = factors["H"]
-    exponent = factors["E"]
+    half = factors["J"]
+    exponent = factors["F"]
     rows = factors["rows"]
     k_codes = y[0].shape[1]
     w = zeros((BLOCK_ROWS, k_codes))
@@ -290,7 +315,7 @@ def substitute(factors, y, flags):
 # DIAGONAL OF THE INVERSE
 
 def recursion(factors, flags):
-    half = factors["H"]
+    half = factors["J"]
     rows = factors["rows"]
     s_blocks = [None] * BLOCK_ROWS
     t_blocks = [None] * BLOCK_ROWS
@@ -407,7 +432,7 @@ def run_slot(slot, config):
     for i in range(BLOCK_ROWS):
         for k in range(k_codes):
             modulation = modulation_of(config["modulation"], k)
-            info = bias_sinr(int(inverse["s"][i, k]), slot["sigma2"], factors["E"], config["llr_scale"], modulation)
+            info = bias_sinr(int(inverse["s"][i, k]), slot["sigma2"], factors["F"], config["llr_scale"], modulation)
             gains[(i, k)] = info
             for f in range(2):
                 x = fields[f]["x"]
@@ -513,7 +538,8 @@ def dump(result, directory):
             handle.write(text + "\n")
 
     factors = result["factors"]
-    write("exponents.txt", f"E {factors['E']}\nH {factors['H']}\nsaturated {int(result['saturated'])}")
+    write("exponents.txt", f"E {factors['E']}\nH {factors['H']}\nF {factors['F']}\nP {factors['P']}\nJ {factors['J']}\n"
+          f"saturated {int(result['saturated'])}")
     for i, row in enumerate(factors["rows"]):
         for name in ("D", "C", "t", "X", "inner", "Dinv", "G"):
             write(f"{name}{i}.hex", format_complex(row[name]))

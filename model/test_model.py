@@ -35,6 +35,12 @@ CASES = [
 ]
 
 
+# Random channels of the same kind for every case above whose slot runs at E >= 8: the case's K, taps, SNR,
+# modulation field and LLR_SCALE with other seeds, judged by the same limits.
+RANDOM_FROM_EXPONENT = 8
+RANDOM_SEEDS = range(2000, 2024)
+
+
 class Tally:
     def __init__(self):
         self.passed = 0
@@ -193,7 +199,7 @@ def run_case(case, tally):
     slot = model.slot_from_words(model.slot_words(slot, seed & 255))
     config = dict(modulation=modulation_field, llr_scale=llr_scale)
     result = model.run_slot(slot, config)
-    exponent = result["factors"]["E"]
+    exponent = result["factors"]["F"]
 
     x_exact, s_exact = exact_detector(slot)
     x_reuse, s_reuse = reuse_detector(slot)
@@ -202,7 +208,7 @@ def run_case(case, tally):
 
     stack = np.concatenate
     figures = dict(
-        seed=seed, K=k_codes, taps=taps, snr=snr_db, scale=llr_scale, E=exponent,
+        seed=seed, K=k_codes, taps=taps, snr=snr_db, scale=llr_scale, E=result["factors"]["E"],
         reuse_db=error_db(stack(x_reuse), stack(x_exact)),
         fixed_db=error_db(stack(x_fixed), stack(x_reuse)),
         total_db=error_db(stack(x_fixed), stack(x_exact)),
@@ -242,6 +248,36 @@ def run_case(case, tally):
     return figures
 
 
+def run_random_channels(tally, rows, cases=CASES):
+    """Each case at E >= 8 again on RANDOM_SEEDS; returns one line of worst figures a case."""
+    summaries = []
+    for case, row in zip(cases, rows):
+        if row["E"] < RANDOM_FROM_EXPONENT:
+            continue
+        drawn = []
+        for seed in RANDOM_SEEDS:
+            before = tally.failed
+            figures = run_case((seed,) + tuple(case[1:]), tally)
+            figures["failed"] = tally.failed > before
+            drawn.append(figures)
+        summaries.append(dict(
+            case=case[0], K=case[1], taps=case[2], snr=case[3], scale=case[5],
+            E=f"{min(r['E'] for r in drawn)}-{max(r['E'] for r in drawn)}", slots=len(drawn),
+            missed=sum(r["failed"] for r in drawn),
+            total_db=max(r["total_db"] for r in drawn), reuse_db=max(r["reuse_db"] for r in drawn),
+            llr_mean=max(r["llr_mean"] for r in drawn), llr_max=max(r["llr_max"] for r in drawn),
+            sign=min(r["sign"] for r in drawn)))
+    return summaries
+
+
+def print_random(summaries):
+    print(f"random channels, seeds {RANDOM_SEEDS.start} to {RANDOM_SEEDS.stop - 1}, worst of each figure over the case's slots")
+    print("case  K taps  SNR scale     E slots missed  reuse_dB  total_dB  llr_mean  llr_max  sign")
+    for r in summaries:
+        print(f"{r['case']:4d} {r['K']:2d} {r['taps']:4d} {r['snr']:4.0f}  0x{r['scale']:02X} {r['E']:>5} {r['slots']:5d} {r['missed']:6d}"
+              f" {r['reuse_db']:9.1f} {r['total_db']:9.1f} {r['llr_mean']:9.3f} {r['llr_max']:8.3f} {r['sign']:.4f}")
+
+
 def print_figures(rows):
     print("seed  K taps  SNR scale  E  reuse_dB  fixed_dB  total_dB  s_reuse  s_fixed  llr_mean  llr_max  sign     sat   small")
     for r in rows:
@@ -252,11 +288,17 @@ def print_figures(rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fault", choices=["none", "truncate"], default=os.environ.get("JD_MODEL_FAULT", "none"),
-                        help="replace the write-back rounding to show that the checks fail")
+    parser.add_argument("--fault", choices=["none", "truncate", "bound-formats"],
+                        default=os.environ.get("JD_MODEL_FAULT", "none"),
+                        help="replace the write-back rounding, or take every format from its bound in E alone"
+                             " (F = E, P = J = H), to show that the checks fail")
     args = parser.parse_args()
     if args.fault == "truncate":
         model.round_shift = lambda value, shift: value >> shift
+    if args.fault == "bound-formats":
+        model.inverse_exponent = lambda exponent: exponent
+        model.pivot_exponent = model.half_exponent
+        model.coupling_exponent = model.half_exponent
 
     tally = Tally()
     rsqrt_worst = check_known_answers(tally)
@@ -264,6 +306,7 @@ def main():
     print(f"rsqrt worst error {rsqrt_worst:.3f} LSB, gain worst relative error {gain_worst:.2e}")
     rows = [run_case(case, tally) for case in CASES]
     print_figures(rows)
+    print_random(run_random_channels(tally, rows))
     print(f"{tally.passed} passed, {tally.failed} failed")
     sys.exit(1 if tally.failed else 0)
 

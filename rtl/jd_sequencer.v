@@ -298,13 +298,22 @@ module jd_sequencer #(
         end
     end
 
-    assign slot_exponent = exponent;
+    // SLOT FORMATS (numerics section, formats and slot exponents)
+    // From E = 9 on, Dinv, S, T and s have f = F - 15 with F = E - 2, the pivot reciprocals and X
+    // f = P - 15 with P = H - 1, and G f = J - 13 with J = H - 3. Below, F = E, P = H and J = H - 2.
+    wire       narrow = (exponent >= 4'd9);
+    wire [3:0] inverse_exponent = narrow ? exponent - 4'd2 : exponent;
+    wire [2:0] pivot_exponent = narrow ? half_exponent - 3'd1 : half_exponent;
+    wire [4:0] coupling_offset = narrow ? 5'd16 : 5'd15;   // 13 - J + H
+    wire [4:0] product_offset = narrow ? 5'd14 : 5'd15;    // 17 + J - H
 
-    wire [4:0] shift_13h = 5'd13 - {2'd0, half_exponent};
-    wire [3:0] shift_15h = 4'd15 - {1'b0, half_exponent};
-    wire [4:0] shift_f4 = 5'd15 + {1'b0, exponent} - {1'b0, half_exponent, 1'b0};
-    wire [4:0] shift_f5 = 5'd17 + {2'd0, half_exponent} - {1'b0, exponent};
-    wire [4:0] shift_s2 = 5'd15 - {1'b0, exponent};
+    assign slot_exponent = inverse_exponent;
+
+    wire [4:0] shift_13j = coupling_offset - {2'd0, half_exponent};
+    wire [3:0] shift_15p = 4'd15 - {1'b0, pivot_exponent};
+    wire [4:0] shift_f4 = 5'd15 + {1'b0, inverse_exponent} - {1'b0, pivot_exponent, 1'b0};
+    wire [4:0] shift_f5 = product_offset + {2'd0, half_exponent} - {1'b0, inverse_exponent};
+    wire [4:0] shift_s2 = 5'd15 - {1'b0, inverse_exponent};
 
     // STATE
     reg  [4:0] phase;
@@ -1403,7 +1412,7 @@ module jd_sequencer #(
             PH_F4: wb_shift_value = shift_f4;
             PH_F5: wb_shift_value = shift_f5;
             PH_S2: wb_shift_value = shift_s2;
-            default: wb_shift_value = shift_13h;
+            default: wb_shift_value = shift_13j;
         endcase
     end
 
@@ -2187,7 +2196,7 @@ module jd_sequencer #(
     assign array_direct_lanes = direct_serial ? (ALL_LANES & ({{(LANES-1){1'b0}}, 1'b1} << serial_lane)) : NO_LANES;
 
     // The shifts travel with the op, since tasks follow each other without a gap.
-    assign array_scale_shift = shift_15h;
+    assign array_scale_shift = shift_15p;
 
     // BUFFER HAZARD BITS
     // A pending bit clears three cycles before its write, because a read issued then
@@ -2728,7 +2737,7 @@ module jd_sequencer #(
     // real part of lane 0's result, clamped to at least 1.
     assign rsqrt_pivot = pivot_request ? array_lane_result[15:0] : 16'd0;
     assign rsqrt_clamp = pivot_request & array_pivot_clamped;
-    assign rsqrt_scale = pivot_request ? {1'b0, half_exponent} : 4'd0;
+    assign rsqrt_scale = pivot_request ? {1'b0, pivot_exponent} : 4'd0;
 
     // STATUS
     assign busy = (phase != PH_IDLE);
