@@ -4,7 +4,8 @@ Design review
 
 Rows R1 to R11 are faults found in the plan before design work, each with a failing case. Rows
 S1 to S4 are faults found later in the register ring, the loader, the crossings and the Cholesky
-step, and row L1 one found by the bench. The plan and this specification carry every fix.
+step, row L1 one found by the bench, and row A1 one found on random channels of the accuracy
+section. The plan and this specification carry every fix.
 
 The last column names the test or run that covers each row. Bench runs are given by their run
 name. Every bench run named here passes on the RTL. Rows that name a layout run (R9, R10, R11)
@@ -165,6 +166,22 @@ or a script that does not exist yet are covered only as far as the run records i
        those registers. The gated array clock runs during reset for the same reason.
      - ``reset_mid_load`` and ``reset_handshake``. Note that the bench sees such a fault only
        where it moves a 5-bit LLR, and one affected slot passed before the fix.
+   * - A1
+     - high
+     - Slots at E = 8 to 10 missed the accuracy limits on random channels of the accuracy
+       section's kind, whose table had been measured on its ten chosen seeds. With case 103's
+       parameters (K = 16, 6 taps, 25 dB, E = 10), 13 of the seeds 2000 to 2019 missed. Seed 2011
+       gave an error of x of −11.9 dB against a reuse error of −47.6 dB, a mean LLR error of 0.62
+       and sign agreement 0.9940. Dinv, S, T and s took their format from the bound 1/σ² and G
+       from 4 · 2^(E/2), so at E = 10 they kept 6 to 8 significant bits.
+     - The slot exponents F, P and J of the numerics section. From E = 9 on, Dinv, S, T and s
+       keep two more fraction bits, X and the pivot reciprocals one and G three, and below
+       E = 9 G keeps two. Only write-back shifts, the rsqrt scale of the pivots and the bias
+       stage's exponent change, so the schedule is unchanged. Both revisions use them in every
+       slot.
+     - ``python3 model/test_model.py``: 24 random channels for each case at E ≥ 8, 96 slots,
+       none missed (worst error of x −27.9 dB); ``--fault bound-formats`` (the earlier formats)
+       fails 39 checks. The locked bench against the regenerated cases.
 
 A weakness is listed with L1: the bench compares only the LLR words, so an error that does
 not move a 5-bit LLR goes unseen.

@@ -31,12 +31,15 @@ Formats and slot exponents
 --------------------------
 
 The loader clamps the header's ``sigma^2`` field to ``m_sigma`` in 32..32767 (f = -15).
-Two slot exponents follow from it:
+The slot exponents follow from it:
 
 .. code-block:: text
 
    E = 15 - floor(log2 m_sigma)      1..10, so that 1/sigma^2 <= 2^E
    H = (E + 1) >> 1                  ceil(E/2), 1..5
+   F = E - 2 for E >= 9, else E      1..8
+   P = H - 1 for E >= 9, else H      1..4
+   J = H - 3 for E >= 9, else H - 2  -1..2
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +51,32 @@ Two slot exponents follow from it:
      - -15
      - diagonal of R0 plus sigma^2 below 1
    * - X = C^-1, pivot reciprocals r, inner sums of X
-     - H - 15
-     - norm of X at most 2^(E/2)
+     - P - 15
+     - ``|X[i][j]|^2 <= Dinv[j][j]``
    * - G
-     - H - 13
-     - norm of G at most 4 * 2^(E/2)
+     - J - 13
+     - ``|G[j][k]|^2 < Dinv[k][k]``
    * - Dinv, S, T, diagonal s
-     - E - 15
-     - norm of the inverse at most 1/sigma^2
+     - F - 15
+     - largest diagonal entry s of the inverse, at most 1/sigma^2
    * - y, w, v, x
      - -12
      - y is the 12-bit link value times 2
+
+The entries of Dinv, S and T are bounded by the largest diagonal entry s of the slot's inverse,
+which is at most ``1/sigma^2 <= 2^E``, but they stay near the inverse of the diagonal of R0.
+So from E = 9 on, F keeps two more fraction bits than the bound ``1/sigma^2`` would give, and
+Dinv, S, T and s saturate where a symbol of the slot has ``s >= 2^(E-2)``, which is
+``u = sigma^2 s`` of at least 1/4 at the smallest ``sigma^2`` of the exponent and 1/2 at the
+largest: an SINR below 3 (4.8 dB) or 1 (0 dB). At E = 9 and 10 the SNR is above about 20 dB,
+so that takes a noise enhancement of 15 dB or more. Such a slot sets the saturation flag, as
+every saturation does. P and J take what that range leaves. A column of X has the squared
+norm ``Dinv[j][j]``, so ``|X[i][j]|^2 <= Dinv[j][j]``, and ``2^(2P) >= 2^F`` at every E. For
+G = R1 Dinv, ``|G[j][k]|^2 <= (R1 Dinv R1^H)[j][j] * Dinv[k][k]``, and the first factor is
+below ``B[j][j] < 1`` because the next row's Schur complement is positive definite, so
+``|G[j][k]| < 2^(F/2) <= 2^(J+2)``. A pivot reciprocal ``r_j = X[j][j]`` reaches the clamp of
+the reciprocal square root (32767, which sets no flag) only where ``1/d_j >= 2^(2P) >= 2^F``,
+so where the inverse's diagonal entry is beyond the range of Dinv as well.
 
 Matrices have K x K entries. ``D``, ``C``, ``X``, ``Dinv`` and ``S`` are stored as lower
 triangles (row >= column). When a full matrix is needed, the upper part is the conjugate
@@ -84,15 +102,15 @@ formed exactly (17 bits).
      - 
      - 
    * - F1, rows 1..3
-     - ``Di = wb((B << (13-H)) - G(i-1) R1^H, 13-H)``
-     - ``B << (13-H)``
-     - 13 - H
+     - ``Di = wb((B << (13-J)) - G(i-1) R1^H, 13-J)``
+     - ``B << (13-J)``
+     - 13 - J
    * - F2 pivot
      - ``d_j = max(1, wb((Re D[j][j] << 15) - sum_{k<j} |C[j][k]|^2, 15))``
      - ``Re D[j][j] << 15``
      - 15
    * - F2 reciprocal
-     - ``r_j = rsqrt(d_j)`` with scale H
+     - ``r_j = rsqrt(d_j)`` with scale P
      - 
      - 
    * - F2 column, i > j
@@ -100,13 +118,13 @@ formed exactly (17 bits).
      - ``D[i][j] << 15``
      - 15
    * - F2 column, i > j
-     - ``C[i][j] = wb(t_i * r_j, 15-H)``
+     - ``C[i][j] = wb(t_i * r_j, 15-P)``
      - 
-     - 15 - H
+     - 15 - P
    * - F2 diagonal
-     - ``C[j][j] = wb(d_j * r_j, 15-H)``
+     - ``C[j][j] = wb(d_j * r_j, 15-P)``
      - 
-     - 15 - H
+     - 15 - P
    * - F3 diagonal
      - ``X[j][j] = r_j``
      - 
@@ -116,17 +134,17 @@ formed exactly (17 bits).
      - 
      - 15
    * - F3, i > j
-     - ``X[i][j] = wb(-(r_i * p), 15-H)``
+     - ``X[i][j] = wb(-(r_i * p), 15-P)``
      - 
-     - 15 - H
+     - 15 - P
    * - F4
-     - ``Dinv = wb(X^H X, 15+E-2H)``
+     - ``Dinv = wb(X^H X, 15+F-2P)``
      - 
-     - 15 + E - 2H (14 or 15)
+     - 15 + F - 2P, which is 15 + E - 2H (14 or 15)
    * - F5 (full)
-     - ``G = wb(R1 Dinv, 17+H-E)``
+     - ``G = wb(R1 Dinv, 17+J-F)``
      - 
-     - 17 + H - E (12 to 17)
+     - 17 + J - F (11 to 15)
 
 The pivot is clamped to 1 when the rounded value is below 1, and the clamp sets the
 saturation flag. The diagonal ``C[j][j]`` is never read by a later step, and the engine
@@ -147,23 +165,24 @@ Both fields use the same steps. ``Dinv_i`` and ``G_i`` stand for those of row
      - result
      - n of wb
    * - S1
-     - ``w(0) = y(0)``, ``w(i) = wb((y(i) << (13-H)) - G(i-1) w(i-1), 13-H)``
-     - 13 - H
+     - ``w(0) = y(0)``, ``w(i) = wb((y(i) << (13-J)) - G(i-1) w(i-1), 13-J)``
+     - 13 - J
    * - S2
-     - ``v(i) = wb(Dinv_i w(i), 15-E)`` (full Dinv)
-     - 15 - E
+     - ``v(i) = wb(Dinv_i w(i), 15-F)`` (full Dinv)
+     - 15 - F
    * - S3
-     - ``x(21) = v(21)``, ``x(i) = wb((v(i) << (13-H)) - G_i^H x(i+1), 13-H)``
-     - 13 - H
+     - ``x(21) = v(21)``, ``x(i) = wb((v(i) << (13-J)) - G_i^H x(i+1), 13-J)``
+     - 13 - J
    * - R1 (full)
-     - ``T(i) = wb(S(i+1) G_i, 13-H)`` (full S)
-     - 13 - H
+     - ``T(i) = wb(S(i+1) G_i, 13-J)`` (full S)
+     - 13 - J
    * - R2 (lower)
-     - ``S(21) = Dinv_3``, ``S(i) = wb((Dinv_i << (13-H)) + T(i)^H G_i, 13-H)``
-     - 13 - H
+     - ``S(21) = Dinv_3``, ``S(i) = wb((Dinv_i << (13-J)) + T(i)^H G_i, 13-J)``
+     - 13 - J
 
 The diagonal entry that feeds the bias stage is ``s(i)[k] = Re S(i)[k][k]``
-(f = E - 15).
+(f = F - 15). Every write-back shift of the engine is between 7 and 15, and each is a slot
+constant.
 
 Reciprocal square root
 ----------------------
@@ -254,14 +273,14 @@ The latency is fixed at 4 cycles: an input with ``in_valid`` high in cycle t giv
      - 16
      - unsigned, f = S - 15, 0..32767
 
-The engine uses the unit for the pivots with ``in_scale = H`` and the bias stage with
+The engine uses the unit for the pivots with ``in_scale = P`` and the bias stage with
 ``in_scale = 1``. Their requests never overlap, and ``jd_top`` ORs them, so each requester
 holds ``rsqrt_value`` and ``rsqrt_scale`` at zero while its ``rsqrt_valid`` is low. Both
 see every result, and each takes only the results of its own requests.
 
 Measured over every input and every scale from 1 to 15 whose exact result is below 32767,
 the result is within 1.12 LSB of ``1/sqrt(x)``. It is within 1.06 LSB for scales 2 and
-above, which covers the pivots. The RTL adds the rounding constant of stage 4 as
+above, which covers the pivots from E = 3 on. The RTL adds the rounding constant of stage 4 as
 ``2^(k+16)`` before one shift by ``k + 17``, which gives the same result.
 
 Bias and SINR
@@ -277,8 +296,8 @@ gain.
 
 .. code-block:: text
 
-   p    = m_sigma * s                                   s signed, f = E - 15
-   u    = min(max((p + 2^(14-E)) >> (15-E), 1), 32256)  f = -15
+   p    = m_sigma * s                                   s signed, f = F - 15
+   u    = min(max((p + 2^(14-F)) >> (15-F), 1), 32256)  f = -15
    beta = 32768 - u                                     512..32767, f = -15
    n    = (14 - floor(log2 u)) >> 1                     0..7
    v    = u << 2n                                       8192..32767
@@ -414,7 +433,7 @@ fourth cycle during this phase.
    * - bias_diagonal
      - in
      - 16
-     - ``s(i)[k]``, signed, f = E - 15
+     - ``s(i)[k]``, signed, f = F - 15
    * - bias_x0, bias_x1
      - in
      - 32
@@ -422,7 +441,7 @@ fourth cycle during this phase.
    * - slot_exponent
      - in
      - 4
-     - E
+     - F
    * - slot_sigma2
      - in
      - 16
@@ -561,9 +580,9 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x20
      - 6
      - -80.3
-     - -41.7
-     - 1.1e-3
-     - 0.24 / 0.72
+     - -48.7
+     - 6.6e-04
+     - 0.24 / 0.56
      - 1.0000
    * - 16
      - 12
@@ -571,9 +590,9 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x10
      - 8
      - -68.0
-     - -26.9
-     - 8.3e-3
-     - 0.36 / 2.17
+     - -33.8
+     - 5.8e-03
+     - 0.25 / 1.64
      - 0.9996
    * - 16
      - 6
@@ -581,9 +600,9 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x01
      - 10
      - -185.8
-     - -27.4
-     - 5.5e-3
-     - 0.41 / 1.96
+     - -41.4
+     - 1.8e-03
+     - 0.26 / 0.77
      - 1.0000
    * - 16
      - 16
@@ -591,9 +610,9 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x20
      - 4
      - -96.7
-     - -53.3
-     - 3.8e-4
-     - 0.22 / 0.54
+     - -59.4
+     - 2.5e-04
+     - 0.22 / 0.52
      - 1.0000
    * - 8
      - 16
@@ -601,9 +620,9 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x20
      - 7
      - -121.8
-     - -45.8
-     - 1.6e-3
-     - 0.10 / 0.88
+     - -52.2
+     - 1.2e-03
+     - 0.09 / 0.80
      - 1.0000
    * - 5
      - 10
@@ -611,8 +630,8 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x40
      - 5
      - -118.5
-     - -57.8
-     - 6.9e-4
+     - -64.2
+     - 3.7e-04
      - 0.12 / 0.55
      - 1.0000
    * - 3
@@ -621,9 +640,9 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x04
      - 8
      - -236.7
-     - -51.7
-     - 2.0e-3
-     - 0.18 / 0.59
+     - -54.4
+     - 2.0e-03
+     - 0.18 / 0.58
      - 1.0000
    * - 2
      - 16
@@ -631,9 +650,9 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0xFF
      - 5
      - -135.8
-     - -59.7
-     - 4.8e-4
-     - 0.02 / 0.66
+     - -65.8
+     - 2.8e-04
+     - 0.02 / 0.58
      - 1.0000
    * - 1
      - 1
@@ -642,7 +661,7 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 6
      - exact
      - -80.0
-     - 4.9e-6
+     - 4.9e-06
      - 0.01 / 0.48
      - 1.0000
    * - 12
@@ -651,23 +670,73 @@ The figures below are printed by ``python3 model/test_model.py``:
      - 0x02
      - 10
      - -87.0
-     - -31.2
-     - 8.6e-3
-     - 0.32 / 1.74
+     - -45.2
+     - 1.4e-03
+     - 0.19 / 0.76
+     - 1.0000
+
+Each case whose slot runs at E >= 8 is run again on 24 other channels of the same kind (seeds
+2000 to 2023, the case's K, taps, SNR, modulation and LLR_SCALE), and each of these slots is
+judged by the same limits. The table gives the worst of each figure over the case's 24 slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (K, taps, SNR, LLR_SCALE)
+     - E
+     - slots that miss a limit
+     - worst reuse error of x (dB)
+     - worst fixed-point error of x (dB)
+     - worst relative error of s
+     - worst mean / worst LLR error
+     - lowest LLR sign agreement
+   * - 16, 12, 18 dB, 0x10
+     - 8
+     - 0 of 24
+     - -37.6
+     - -34.0
+     - 3.6e-02
+     - 0.26 / 2.19
+     - 1.0000
+   * - 16, 6, 25 dB, 0x01
+     - 10
+     - 0 of 24
+     - -33.2
+     - -27.9
+     - 7.7e-02
+     - 0.35 / 1.79
+     - 1.0000
+   * - 3, 4, 20 dB, 0x04
+     - 8
+     - 0 of 24
+     - -136.0
+     - -51.2
+     - 2.5e-03
+     - 0.21 / 0.63
+     - 1.0000
+   * - 12, 8, 30 dB, 0x02
+     - 10
+     - 0 of 24
+     - -62.6
+     - -42.9
+     - 2.9e-03
+     - 0.21 / 1.02
      - 1.0000
 
 The reuse error is the distance between the two floating-point variants, relative to the
 exact solution. The fixed-point error is that of the model against the reuse variant.
-LLR errors are against the unrounded floating-point LLR clamped to +-15, so rounding to
-integers alone gives a mean of 0.25. Sign agreement counts the LLRs whose reference
-magnitude is at least 1. The test fails when the error of x exceeds -20 dB, the mean LLR
+LLR errors are against the unrounded floating-point LLR of the exact solution, clamped to
++-15, so rounding to integers alone gives a mean of 0.25. Sign agreement counts the LLRs whose
+reference magnitude is at least 1. The test fails when the model's error of x against the
+exact solution exceeds -20 dB, the mean LLR
 error exceeds 0.45, the worst LLR error exceeds 2.5, sign agreement falls below 0.999,
 any write-back saturates, the reciprocal square root is more than 1.15 LSB off, or a
 rounding of known value comes out wrong. The test also checks the gain ``P * 2^(12-h)``
 against ``(a/4) LLR_SCALE / u`` (worst relative error 5.1e-4).
 
-Reuse of row 3 costs nothing measurable at these channels, since the factor rows converge
-within a few rows. The fixed-point error grows with E because Dinv, S and T keep their
-exponent from the bound ``1/sigma^2`` while their entries stay near the inverse of the
-diagonal of R0, so at high SNR they use only the lower bits of their mantissa. Slots with
-E = 8 to 10 therefore show an error of x near -27 dB and the largest LLR errors.
+Reuse of row 3 costs little at these channels, since the factor rows converge within a few
+rows. The fixed-point error grows with E, because the inverse and G are held in formats that
+must cover the slot's largest diagonal entry of the inverse (up to ``1/sigma^2``) while their
+entries stay near the inverse of the diagonal of R0. The formats F, P and J keep two, one and
+three more fraction bits than E and H give from E = 9 on, and G two more below, so slots with
+E = 8 to 10 show an error of x of -28 dB or better on these channels.

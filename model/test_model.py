@@ -265,6 +265,7 @@ def run_random_channels(tally, rows, cases=CASES):
             E=f"{min(r['E'] for r in drawn)}-{max(r['E'] for r in drawn)}", slots=len(drawn),
             missed=sum(r["failed"] for r in drawn),
             total_db=max(r["total_db"] for r in drawn), reuse_db=max(r["reuse_db"] for r in drawn),
+            fixed_db=max(r["fixed_db"] for r in drawn), s_fixed=max(r["s_fixed"] for r in drawn),
             llr_mean=max(r["llr_mean"] for r in drawn), llr_max=max(r["llr_max"] for r in drawn),
             sign=min(r["sign"] for r in drawn)))
     return summaries
@@ -272,10 +273,11 @@ def run_random_channels(tally, rows, cases=CASES):
 
 def print_random(summaries):
     print(f"random channels, seeds {RANDOM_SEEDS.start} to {RANDOM_SEEDS.stop - 1}, worst of each figure over the case's slots")
-    print("case  K taps  SNR scale     E slots missed  reuse_dB  total_dB  llr_mean  llr_max  sign")
+    print("case  K taps  SNR scale     E slots missed  reuse_dB  fixed_dB  total_dB  s_fixed  llr_mean  llr_max  sign")
     for r in summaries:
         print(f"{r['case']:4d} {r['K']:2d} {r['taps']:4d} {r['snr']:4.0f}  0x{r['scale']:02X} {r['E']:>5} {r['slots']:5d} {r['missed']:6d}"
-              f" {r['reuse_db']:9.1f} {r['total_db']:9.1f} {r['llr_mean']:9.3f} {r['llr_max']:8.3f} {r['sign']:.4f}")
+              f" {r['reuse_db']:9.1f} {r['fixed_db']:9.1f} {r['total_db']:9.1f} {r['s_fixed']:8.1e} {r['llr_mean']:9.3f}"
+              f" {r['llr_max']:8.3f} {r['sign']:.4f}")
 
 
 def print_figures(rows):
