@@ -212,15 +212,16 @@ are not covered yet.
        agreement 0.9988. Seed 202 (22 dB, E = 9): −22.2 dB, 0.68 / 6.67, 0.9913. The model's x
        with the exact s gave 0.31 / 2.78 and 0.65 / 6.67, so the error came from x. The note said
        that the engine was unchanged and that only the bias stage and demapper read the enable.
-     - Q10: a 64QAM slot (enable set and a code 1x) keeps two more fraction bits in G at every E
-       and in Dinv, S, T and s at E ≥ 9, by other write-back shifts only. The bits of G cost no
-       range, because \|G[j][k]\| < 2^(E/2). Other slots keep the ``base`` shifts, and Q7 lists
-       the sequencer as a reader of the bit. Seeds 201 and 202 now give −41.1 dB, 0.20 / 1.21,
-       1.0000 and −34.4 dB, 0.24 / 1.84, 1.0000.
-     - ``python3 model/test_model.py``: seeds 201 to 205 pass, the 20 ``base`` case files are
-       reproduced byte for byte, range check of Q10 on the 17 ``base`` slots. Bad inputs:
-       ``--fault base-engine`` fails 201 and 202, ``--fault qam64-engine`` fails every ``base``
-       case, ``--fault qam64-coupling`` fails the range check.
+     - Q10 and row A1: every slot of both revisions takes the formats F, P and J of the numerics
+       section, which keep more fraction bits in Dinv, S, T, s, X and G than E and H alone give.
+       Only write-back shifts change, and the engine reads neither the enable nor the codes.
+       Seeds 201 and 202 now give −44.0 dB, 0.19 / 0.96, 1.0000 and −39.2 dB, 0.20 / 1.08,
+       1.0000.
+     - ``python3 model/test_model.py`` in the revision's copy: seeds 201 to 205 pass, the 20
+       ``base`` case files are reproduced byte for byte, the range check of G on the 17 ``base``
+       slots with every code 64QAM, and 96 random channels of the accuracy section's cases with
+       every code 64QAM. Bad inputs: ``--fault bound-formats`` fails 95 checks, among them every
+       case's word comparison, ``--fault coupling-bit`` fails the range check.
    * - M2
      - medium
      - The ``base`` bench never compares the LLRs of a slot whose configuration is unknown
@@ -276,13 +277,13 @@ are not covered yet.
      - Planned: ``workload`` of the ``base`` regression on ``qam64``.
    * - M8
      - medium
-     - Of 16 random 64QAM slots from 18 to 28 dB, seeds 301, 303 and 305 (K = 16, 9 or 10 taps,
-       26 to 28 dB, E = 10) miss the limits with the formats of Q10 (worst LLR error 4.47, 3.06
-       and 5.79). The floating-point detector that reuses row 3 already gives 3.78 and 3.11 for
-       301 and 305 (reuse error of x −29.0 and −32.2 dB).
+     - Of 16 random 64QAM slots from 18 to 28 dB, seeds 301 and 305 (K = 16, 9 or 10 taps, 26
+       to 28 dB, E = 10) miss the limits (worst LLR error 4.47 and 4.32). The floating-point
+       detector that reuses row 3 already gives 3.78 and 3.11 (reuse error of x −29.0 and
+       −32.2 dB).
      - None yet. The misses come from the reuse of row 3, and factoring more rows would change
        the schedule. They stay in the test as misses.
-     - ``python3 model/test_model.py``, random 64QAM slots (13 pass, 3 fail).
+     - ``python3 model/test_model.py``, random 64QAM slots (14 pass, 2 fail).
    * - M9
      - medium
      - Q7 has the bench write every accepted ``llr_`` word to a file for the regression

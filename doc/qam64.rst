@@ -5,16 +5,15 @@
 The ``qam64`` revision adds 64QAM to the demapper. A 64QAM symbol gives six LLRs, three for
 each of I and Q, and they fill all six 5-bit fields of the LLR word that ``base`` already writes
 per symbol and field. The bias stage gains a third gain constant, a second threshold constant and
-one more bit of shift, and the demapper gains the 64QAM metrics. The engine keeps its steps and
-its schedule, but a slot that demaps 64QAM uses other write-back shifts in some of them, so that
-G and the inverse keep two more fraction bits. The ring gets a writable enable bit, CONTROL[1],
-which is taken into the snapshot of each slot like the rest of the configuration. The loader,
-the macros and the ``llr_`` link are unchanged.
+one more bit of shift, and the demapper gains the 64QAM metrics. The engine keeps its steps, its
+schedule and the formats of the numerics section in every slot (Q10). The ring gets a writable
+enable bit, CONTROL[1], which is taken into the snapshot of each slot like the rest of the
+configuration. The loader, the macros and the ``llr_`` link are unchanged.
 
 This note is the specification of that change. The bit-exact reference is ``model/jd_model.py``
-(``qam64_metrics``, the 64QAM branches of ``bias_sinr`` and ``demap``, and the exponents ``F``
-and ``J`` of ``factor``). The RTL is not changed yet. It will be a patch in ``eco/`` on the frozen
-``base``, built in the same outline with the same pins and macros.
+with the revision's model patch (``qam64_metrics`` and the 64QAM branches of ``bias_sinr`` and
+``demap``). The RTL is a patch in ``eco/`` on ``base``, built in the same outline with the same
+pins and macros.
 
 We number the decisions (Q1 to Q10) so that the patch, the bench and the review can refer to them.
 
@@ -129,7 +128,7 @@ Gain, threshold and shift
 =========================
 
 **Q3.** The bias stage keeps ``u``, ``beta``, ``n``, ``r`` and ``g`` exactly as in ``base``, with
-the exponent F of Q10 in place of E. For a 64QAM code it uses a gain constant one bit larger
+the exponent F of the numerics section, as in ``base``. For a 64QAM code it uses a gain constant one bit larger
 than round(2¹⁸·a/4), and a shift one larger:
 
 .. code-block:: text
@@ -316,12 +315,12 @@ Enable bit
 * With the bit clear, codes 10 and 11 are 16QAM, as in ``base``. Nothing is counted or flagged,
   because an event here would change the EVENTS reads of the ``base`` regression.
 
-**Q7.** Rule for identical LLRs. The enable bit and the modulation codes are read by the
-sequencer, the bias stage and the demapper. A slot is a 64QAM slot when its snapshot has
-CONTROL[1] set and at least one of its K codes has modulation 10 or 11. For every other slot:
+**Q7.** Rule for identical LLRs. The enable bit and the modulation codes are read by the bias
+stage and the demapper, and the engine reads neither, so every value of the engine and the
+exponent passed to the bias stage are those of ``base`` in every slot (Q10). A slot is a 64QAM
+slot when its snapshot has CONTROL[1] set and at least one of its K codes has modulation 10 or
+11. For every other slot:
 
-* the sequencer uses the ``base`` write-back shifts (``F = E`` and ``J = H`` in Q10), so every
-  value of the engine and the exponent passed to the bias stage are those of ``base``;
 * every code maps as in ``base`` (00 to QPSK, the others to 16QAM);
 * the bias stage uses the constants 46,341 and 20,724, the threshold constant 41,449 and
   ``h = 27 - e - 2n``;
@@ -409,17 +408,12 @@ modulations, and the ``base`` demapper gets 1,016 of them wrong. The other rows 
      - about 20
      -
      - 2
-   * - added in ``jd_sequencer`` (64QAM slot decode, ``F`` and ``J``, shift selects of Q10),
-       estimate
-     - about 50
-     -
-     - 1
 
 The ``base`` figures agree with ``make unit-cells``, which gives 4,369 cells plus 331 buffers and
 50,715 µm² for the demapper. Most of the 112 added flip-flops hold 3T and 5T (29 and 30), the
 middle metric (34) and fields 4 and 5 (20).
 
-The change adds about 5,800 cells (5,700 without the sequencer), 7.2% of the 80,063 cells of the flat ``base`` netlist. The
+The change adds about 5,700 cells, 7.1% of the 80,063 cells of the flat ``base`` netlist. The
 outline's allowance of 8% (1.08 × 1.150 mm²) is about 6,400 cells, so the margin is only about
 600 cells. The area is less tight. The added cells come to about 0.063 mm² with the demapper's
 flip-flops as scan cells, against the outline's allowance of 0.092 mm², and the utilization of
@@ -427,8 +421,7 @@ the final netlist is (1.150 + 0.063) / 2.361 = 51.4% against the 53% target.
 
 The ``qam64`` flow runs the whole chain from synthesis, as ``base`` does. It starts from the
 ``base`` floorplan (outline, pins, macros and power grid) and places the patched netlist afresh,
-and its ECO rounds work on its own routed database. The sequencer change of Q10 sits in the MAC
-band, outside the corridor, which a fresh placement handles without a special step.
+and its ECO rounds work on its own routed database.
 
 The floorplan puts a partial blockage of 80% maximum density over the corridor, from 735.57 to
 1,690.40 µm in x and 11.34 to 824.80 µm in y. Measured on the routed ``base`` run s08b (RTL
@@ -458,82 +451,31 @@ eeaca08), the corridor holds the following, and the 0.056 mm² of the demapper f
 Detector formats of 64QAM slots
 ===============================
 
-**Q10.** The error of ``x`` grows with E, because Dinv, S and T take their exponent from the
-bound 1/σ² while their entries stay near the inverse of the diagonal of R0 (numerics section,
-accuracy). For 64QAM that error matters at E = 9 and 10, which is the normal case and not a
-corner. E ≤ 8 needs a σ² field of at least 128, and with the test channel (diagonal of R0 about
-0.4) that means an SNR below about 20 dB, so every 64QAM slot above about 20 dB runs at E = 9 or
-10. The decision spacing of 64QAM is 2a = 0.31 against 0.63 for 16QAM, so the same error of x
-moves 64QAM LLRs across a boundary where 16QAM ones stay.
+**Q10.** The decision spacing of 64QAM is 2a = 0.31 against 0.63 for 16QAM, so the same error of
+x moves 64QAM LLRs across a boundary where 16QAM ones stay. 64QAM runs at E = 9 or 10 above about
+20 dB, which is its normal case and not a corner: E ≤ 8 needs a σ² field of at least 128, and
+with the test channel (diagonal of R0 about 0.4) that means an SNR below about 20 dB. There the
+formats of the numerics section keep two more fraction bits in Dinv, S, T and s, one more in X
+and the pivot reciprocals, and three more in G than E and H alone would give.
 
-A 64QAM slot (Q7) therefore uses two more exponents in place of E and H in some steps:
-
-.. code-block:: text
-
-   F = E - 2 for E >= 9, else E        Dinv, S, T and s have f = F - 15
-   J = H - 2                           G has f = J - 13
-
-Every other slot uses F = E and J = H, which are the ``base`` formats. The engine changes only
-the shift of the write-back in the steps that read or write these values:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - n of wb in ``base``
-     - n of wb
-   * - F1, rows 1..3
-     - 13 − H
-     - 13 − J
-   * - F4
-     - 15 + E − 2H
-     - 15 + F − 2H
-   * - F5
-     - 17 + H − E
-     - 17 + J − F
-   * - S1, S3, R1, R2
-     - 13 − H
-     - 13 − J
-   * - S2
-     - 15 − E
-     - 15 − F
-
-The bias stage takes F on its ``slot_exponent`` input, so u = (p + 2^(14−F)) >> (15−F). F2, F3
-and the pivot scale H are unchanged. All shifts stay between 7 and 15 and fit the lanes' 5-bit
-write-back shift. They are slot constants like today's, and the schedule does not change. The
-sequencer gets ``config_qam64`` and the modulation codes of the slot's snapshot to decide whether
-the slot is a 64QAM slot. The snapshot is in place long before F4 of row 0, the first step that
-uses F or J, because that step follows the whole load.
-
-The two bits of G cost no range. For each entry of G = R1·Dinv, \|G[j][k]\|² is at most
-(R1·Dinv·R1ᴴ)[j][j] · Dinv[k][k]. The first factor is below the diagonal of R0 + σ²I, so below 1,
-and Dinv[k][k] ≤ 1/σ² ≤ 2^E. So \|G[j][k]\| < 2^(E/2) ≤ 2^H, which is the range of f = H − 15.
-The bound of the numerics section (4 · 2^(E/2)) is one for the norm, which is why it leaves two
-bits unused.
-
-The two bits of the inverse do cost range. Every entry of Dinv, S and T is bounded by the largest
-diagonal entry s of the slot's inverse. So at E ≥ 9 they saturate only when a symbol of the slot
-has s ≥ 2^(E−2), which is u = σ²s ≥ 1/4 at the smallest σ² of the exponent and u ≥ 1/2 at the
-largest, an SINR below 3 (4.8 dB) or 1 (0 dB). At an SNR above about 20 dB that takes noise
-enhancement of 15 dB or more. Such a slot sets the saturation flag, as every saturation does.
-
-The model test checks both statements on the 17 committed ``base`` slots, each run again with the
-enable set and every code 64QAM. The largest entry of G stays below 2^(E/2), except in the
-slots whose R is not positive definite, which saturate in ``base`` already. The saturation flag
-is set exactly where ``base`` sets it (``edge`` slots 0 to 2). No slot of the cases that passes
-in ``base`` has s ≥ 2^(E−2) at E ≥ 9, so saturation of the inverse alone is not exercised.
+The revision uses those formats in every slot, as ``base`` does, so a 64QAM slot needs no
+formats of its own and the engine does not read the enable or the codes. On the random channels
+of the accuracy section's cases at E ≥ 8 with every code 64QAM (24 seeds each, 96 slots), no slot
+misses a limit (worst error of x −27.8 dB, worst LLR error 2.23, sign agreement 1.0000). The
+saturation that the formats allow at E ≥ 9 (a symbol with s ≥ 2^(E−2)) is the same for every
+modulation.
 
 
 Verification
 ============
 
-The model changes are in ``model/jd_model.py`` (64QAM branches, formats of Q10),
+The model changes are in ``model/jd_model.py`` (64QAM branches),
 ``model/jd_channel.py`` (64QAM symbols for generated slots) and ``model/gen_cases.py`` (the case
 ``qam64``). The configuration line of a case already has the enable in bit 0, and ``read_case``
 now passes it on. ``python3 model/gen_cases.py`` writes the 20 ``base`` case files byte for byte
 as committed (checked with ``cmp``), and the intermediate values of all 17 ``base`` slots
-(``jd_model.py`` dumps) are unchanged. Slots 0, 1 and 2 of ``qam64`` are 64QAM slots and use the
-formats of Q10, slot 3 has the enable clear, and in slot 4 every LLR is at ±15 with either format.
+(``jd_model.py`` dumps) are unchanged. Slots 0, 1 and 2 of ``qam64`` are 64QAM slots at E = 9 or
+10, slot 3 has the enable clear, and in slot 4 every LLR is at ±15.
 
 .. list-table:: tests/cases/qam64
    :header-rows: 1
@@ -607,27 +549,30 @@ formats of Q10, slot 3 has the enable clear, and in slot 4 every LLR is at ±15 
    * - every slot of the committed ``base`` cases and of ``qam64`` reproduced word for word, and
        every ``base`` slot without a code 1x unchanged with the enable set
      - pass, 22 slots
-   * - every ``base`` slot again with the enable set and every code 64QAM: G below 2^(E/2) and
-       G's format holds that bound, saturation only where ``base`` saturates or s ≥ 2^(E−2) (Q10)
+   * - every ``base`` slot again with the enable set and every code 64QAM: G below 2^(F/2) and
+       G's format holds that bound, saturation exactly where the slot with its own codes
+       saturates
      - pass, 17 slots
    * - five 64QAM slots against the floating-point detector, with the limits of the numerics
        section
      - 5 pass (below)
+   * - the random channels of the accuracy section's cases at E ≥ 8 again with every code
+       64QAM, 24 seeds each, same limits
+     - 96 pass (Q10)
    * - 16 random 64QAM slots from 18 to 28 dB, same limits
-     - 13 pass, 3 fail (below)
+     - 14 pass, 2 fail (below)
 
-The whole test gives 236 checks passed and 7 failed, all of them in three of the random slots.
+The whole test gives 1,197 checks passed and 6 failed, all of them in two of the random slots.
 
 The new checks were seen to fail on faulty models: ``--fault qam64-rule`` (codes 1x always
 64QAM) fails the enable rule and the word comparison of ``small``, ``edge`` and ``qam64``, and
 ``--fault qam64-metric`` (the outermost sign metric off by T) fails the exact metric check, the
-constellation point error (1.565) and the word comparison of ``qam64``. For Q10,
-``--fault qam64-engine`` (the formats of Q10 in every slot) fails the word comparison of all five
-``base`` cases and of ``qam64``, ``--fault base-engine`` (the ``base`` formats in every slot)
-fails seeds 201 and 202 as in the table below and 12 of the 16 random slots, and
-``--fault qam64-coupling`` (three bits in G) fails the range check of G on every ``base`` slot.
+constellation point error (1.565) and the word comparison of ``qam64``. For the formats,
+``--fault bound-formats`` (F = E, P = J = H in every slot) fails 95 checks, among them the word
+comparison of every case and random channels of every case at E ≥ 8, and ``--fault coupling-bit``
+(one more bit in G) fails the range check of G on every ``base`` slot.
 
-.. list-table:: 64QAM slots against the floating-point detector, ``base`` formats and formats of Q10
+.. list-table:: 64QAM slots against the floating-point detector
    :header-rows: 1
 
    * - seed
@@ -646,59 +591,53 @@ fails seeds 201 and 202 as in the table below and 12 of the 16 random slots, and
      - 24
      - 0x08
      - 10
-     - −30.9, −41.1
-     - 0.35 / 2.84, 0.20 / 1.21
-     - 0.9988, 1.0000
-     - fail (worst, sign agreement), pass
+     - −44.0
+     - 0.19 / 0.96
+     - 1.0000
+     - pass
    * - 202
      - 16
      - 9
      - 22
      - 0x10
      - 9
-     - −22.2, −34.4
-     - 0.68 / 6.67, 0.24 / 1.84
-     - 0.9913, 1.0000
-     - fail (mean, worst, sign agreement), pass
+     - −39.2
+     - 0.20 / 1.08
+     - 1.0000
+     - pass
    * - 203
      - 8
      - 6
      - 30
      - 0x02
      - 10
-     - −37.4, −47.5
-     - 0.24 / 1.26, 0.20 / 0.77
-     - 1.0000, 1.0000
-     - pass, pass
+     - −49.8
+     - 0.20 / 0.75
+     - 1.0000
+     - pass
    * - 204
      - 4
      - 12
      - 27
      - 0x04
      - 10
-     - −40.1, −50.9
-     - 0.16 / 1.31, 0.12 / 0.65
-     - 1.0000, 1.0000
-     - pass, pass
+     - −52.7
+     - 0.12 / 0.59
+     - 1.0000
+     - pass
    * - 205
      - 12
      - 8
      - 20
      - 0x10
      - 8
-     - −40.7, −47.2
-     - 0.19 / 1.29, 0.17 / 0.83
-     - 1.0000, 1.0000
-     - pass, pass
-
-With the ``base`` formats seeds 201 and 202 failed. The error did not come from the demapper.
-Taking the floating-point max-log LLR of the model's own ``x`` and the exact ``s`` gave the same
-errors (0.31 / 2.78 for seed 201, 0.65 / 6.67 for seed 202), and the exact ``x`` with the model's
-``s`` gave 0.01 / 0.11 and 0.01 / 0.17. Both seeds pass with the formats of Q10, seed 202 with the
-least margin (worst error 1.84 against 2.5).
+     - −47.2
+     - 0.17 / 0.83
+     - 1.0000
+     - pass
 
 The random slots have 8 to 16 codes, 4 to 16 taps, an SNR from 18 to 28 dB and E from 8 to 10.
-Thirteen pass. Three fail, and the test keeps them as misses:
+Fourteen pass. Two fail, and the test keeps them as misses:
 
 .. list-table:: random 64QAM slots that fail
    :header-rows: 1
@@ -719,37 +658,25 @@ Thirteen pass. Three fail, and the test keeps them as misses:
      - 28
      - 10
      - −29.0
-     - −26.9
-     - 0.49 / 4.47
-     - 0.9987
+     - −26.2
+     - 0.51 / 4.47
+     - 0.9982
      - 3.78
-   * - 303
-     - 16
-     - 10
-     - 26
-     - 10
-     - −37.7
-     - −30.8
-     - 0.35 / 3.06
-     - 0.9995
-     - 1.59
    * - 305
      - 16
      - 10
      - 26
      - 10
      - −32.2
-     - −29.1
-     - 0.53 / 5.79
-     - 0.9978
+     - −30.7
+     - 0.46 / 4.32
+     - 0.9980
      - 3.11
 
-These misses come mainly from the reuse of row 3, not from the formats. The floating-point
-detector that factors rows 0 to 3 only, as the block does, already exceeds the worst-error limit
-for seeds 301 and 305, and for seed 303 it gives 1.59 of the 3.06. At 26 to 28 dB with 9 or 10
-taps the factor rows have not converged by row 3. The ``base`` cases never showed this, because
-the same error of x stays within the 16QAM spacing. Before the change of Q10, 12 of the 16 random
-slots failed.
+These misses come from the reuse of row 3, not from the formats. The floating-point detector
+that factors rows 0 to 3 only, as the block does, already exceeds the worst-error limit for both
+seeds. At 26 to 28 dB with 9 or 10 taps the factor rows have not converged by row 3. The ``base``
+cases do not show this, because the same error of x stays within the 16QAM spacing.
 
 The ``base`` bench needs these changes to run on ``qam64``, none of which changes an LLR
 check:
@@ -773,14 +700,14 @@ Open points
 * The labels of Q1 are assumed, not taken from the standard's table. If the standard labels the
   eight levels with another Gray code, not only the signs and the field order but the metrics of
   Q2 change.
-* Three of 16 random 64QAM slots at 26 to 28 dB miss the accuracy limits, mainly because rows 4
-  to 21 reuse the factors of row 3. We have no design for this yet. Factoring more rows changes
+* Two of 16 random 64QAM slots at 26 to 28 dB miss the accuracy limits, because rows 4 to 21
+  reuse the factors of row 3. We have no design for this yet. Factoring more rows changes
   the schedule and the slot figure, and must still leave every other slot as in ``base``.
-* The saturation of the inverse that Q10 adds (a symbol with s ≥ 2^(E−2) at E ≥ 9) is derived
-  but not exercised by any committed case.
-* The cells of the bias stage, the ring and the sequencer are estimates. The first synthesis of
-  the patch replaces them, and the count margin is only about 600 cells.
+* The saturation of the inverse that the formats allow (a symbol with s ≥ 2^(E−2) at E ≥ 9,
+  numerics section) is derived but not exercised by any committed case.
+* The cells of the bias stage and the ring are estimates. The first synthesis of the patch
+  replaces them, and the count margin is only about 600 cells.
 * The metric path is timed only as a synthesized sketch. The first ``qam64`` synthesis times it,
   and Q8 says what an added stage costs.
-* The bench changes of Q7 and Q8 (word file, slot figures per revision) are not written yet, and
-  neither is the RTL of Q10.
+* The word file of Q7 is not written by the bench; ``make regression-compare`` binds a tap to it
+  from outside (design review, row M9).

@@ -17,18 +17,19 @@ Model patch
 
 ``qam64_model.patch`` adds 64QAM to the reference model (``model/``) and the case ``qam64`` to
 ``tests/cases/``. With the slot's 64QAM enable bit clear the patched model reproduces every
-committed base case byte for byte. Its own test still misses the numerics limits on three random
-16-code slots at 26 to 28 dB (review row M8), so the patch stays out of the base tree, whose
-model test must pass. In the copy of commit 89426e2, ``python3 model/test_model.py`` gives
-236 checks passed and 7 failed, all in seeds 301, 303 and 305, and exits with 1.
+committed base case byte for byte, and the factorization, substitution and recursion are those
+of the base in every slot. Its own test still misses the numerics limits on two random 16-code
+slots at 26 to 28 dB (review row M8), so the patch stays out of the base tree, whose model test
+must pass. In the copy of commit dbf0315, ``python3 model/test_model.py`` gives 1,197 checks
+passed and 6 failed, all in seeds 301 and 305, and exits with 1.
 
 
 RTL and testbench patch
 -----------------------
 
-``qam64_rtl.patch`` changes four units and the wiring between them. The port list of ``jd_top``
-is that of ``base``, and no unit gains a pipeline stage, so the slot schedule and the latency of
-the demapper (23 cycles) are unchanged.
+``qam64_rtl.patch`` changes three units. ``jd_top``, ``jd_sequencer`` and the other units are
+those of ``base``, and no unit gains a pipeline stage, so the slot schedule, the engine's formats
+and the latency of the demapper (23 cycles) are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +44,9 @@ the demapper (23 cycles) are unchanged.
    * - ``jd_bias_sinr``
      - Gain and threshold constant 20,225 and h one larger for 64QAM (Q3). Codes 10 and 11 are
        64QAM only while the slot's enable is set, and 16QAM otherwise.
-   * - ``jd_sequencer``
-     - A slot whose snapshot has the enable set and a code 10 or 11 among its K codes uses the
-       write-back shifts of Q10 (F and J) in F1, F4, F5, S1, S2, S3, R1 and R2, and passes F to
-       the bias stage. The decision is taken with the slot's codes at ``slot_start``.
    * - ``jd_ring``
      - CONTROL[1] staged and committed, carried in bit 41 of the snapshot word. REVISION reads
        0x0002.
-   * - ``jd_top``
-     - The snapshot's enable and modulation codes also go to the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +61,7 @@ the demapper (23 cycles) are unchanged.
      - reads 0, writes ignored
      - qam64_enable, staged, reset 0, read back from the staged set
 
-The patch declares no array in ``jd_sequencer`` and leaves ``jd_mac_array`` as it is, so the
+The patch leaves ``jd_sequencer`` and ``jd_mac_array`` as they are, so the
 packed register arrays of ``base`` (``runs/rtl_names.rst``) stay as they are. Its two new arrays in
 ``jd_demapper`` (``field0_middle``, ``field1_middle``) have two entries each, like the demapper's
 other four. Read alone by read_verilog with ``-mem2reg`` and by read_slang followed by ``memory``,
@@ -106,9 +101,9 @@ With the ``qam64`` run the bench has twelve runs, the most that the sign-off com
   Before the change the same command failed ``workload`` and ``qam64``, which found no
   ``tests/cases/qam64.*`` in the ``base`` checkout.
 
-Every 64QAM slot of the case ``qam64`` is above 20 dB, so it runs at E = 9 or 10 and uses both
-formats of Q10. The case ``qam64_low`` (in the RTL patch) adds 64QAM slots at E = 8, 6 and 2,
-where F = E and only G keeps two more bits, and reaches J = -1 at E = 2. It is written by
+Every 64QAM slot of the case ``qam64`` is above 20 dB, so it runs at E = 9 or 10, where
+F = E - 2, P = H - 1 and J = H - 3 (numerics section). The case ``qam64_low`` (in the RTL patch)
+adds 64QAM slots at E = 8, 6 and 2, where F = E, P = H and J = H - 2, down to J = -1 at E = 2. It is written by
 ``eco/gen_qam64_cases.py`` with the functions of ``model/gen_cases.py``, so it runs in a tree
 with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``).
 
@@ -117,8 +112,8 @@ n) is the only 64QAM code among the K, so the sixteen slots put the single 64QAM
 position once. The other active codes are QPSK or 16QAM, and the codes past K are random. The
 slots run at E = 6, 8, 9 and 10 in turn, with LLR scales from 0x02 to 0x10 chosen so that fewer
 than 80% of the LLRs clamp. In every 64QAM slot of the cases ``qam64`` and ``qam64_low``, codes
-0 and 1 are both 64QAM, so a fault that hides any one code from ``qam64_search`` in
-``jd_sequencer`` changes no slot of those cases. The ``qam64`` run checks that each slot of the case has exactly one code 10 or 11 among its K with the enable set,
+0 and 1 are both 64QAM, so only this case has a 64QAM code alone at positions 2 to 15. The
+``qam64`` run checks that each slot of the case has exactly one code 10 or 11 among its K with the enable set,
 and that the sixteen positions are all present. The run's watchdog is 10 ms, up from 6 ms, because
 the case adds 136 codes of slot time.
 
@@ -126,8 +121,8 @@ the case adds 136 codes of slot time.
 Results
 -------
 
-``make qam64-bench THREADS=4`` on commit 05ebd9a, whose ``base`` has the packed register arrays of
-4347e90 (the copy holds 05ebd9a with both patches):
+``make qam64-bench THREADS=4`` on commit aaab74e, whose ``base`` has the formats F, P and J of the
+numerics section (the copy holds aaab74e with both patches):
 
 .. list-table::
    :header-rows: 1
@@ -161,17 +156,15 @@ Results
      - 8
    * - ``test=qam64``
      - pass
-     - 17
+     - 33
 
 The sign-off command reports ``design`` and ``bench`` as passed and ``lock`` as not applicable,
 because the copy has no reference folder beside it. ``make qam64-bench`` therefore runs
 ``signoff lock`` on the checkout first, which passed. The K = 16 slot with every code 64QAM took
 62,560 cycles as the first slot after ``rst_jd_n`` and 62,559 as the next one, the same as
 ``base``, so the figure ``bench_slot_cycles`` is 62,560 against the limit of 82,944. The ``goals``
-check itself was not run. The eleven ``base`` runs checked the same numbers of slots and LLR words
-as the ``base`` bench of the regression comparison on 05ebd9a (``runs/qam64_regression.rst``), except
-``workload``, which adds the two 64QAM slots. The runs took 22.0 s of simulation together. The
-table is the same as that of the run on 5cacbfa, before the packed arrays.
+check itself was not run. The slot counts are those of the run on 05ebd9a, except ``test=qam64``,
+which holds the case ``qam64_single`` as well (17 slots then, 33 now).
 
 Each new part of the bench was seen to fail on a faulty copy of the revision's RTL, one fault per
 copy, in the runs named in the last column. The copies were made from commit 89426e2, whose
@@ -188,14 +181,10 @@ copy, in the runs named in the last column. The copies were made from commit 894
      - ``workload``, ``qam64``
    * - codes 10 and 11 always 64QAM in ``jd_bias_sinr``, enable ignored
      - ``traffic`` seed 1, ``qam64``
-   * - ``base`` write-back formats in every slot (``jd_sequencer``)
-     - ``workload``, ``qam64``
    * - snapshot takes the staged enable in place of the committed one (``jd_ring``)
      - ``qam64`` (the header 400 ns before the COMMIT)
    * - ``rst_ring_n`` does not clear the staged enable (``jd_ring``)
      - ``qam64`` (CONTROL read after the reset)
-   * - ``base`` shifts of G in 64QAM slots at E <= 8 (``jd_sequencer``)
-     - ``qam64`` (slot 5 of ``qam64_low``, E = 2); ``workload`` passed
 
 A copy in which ``rst_ring_n`` does not clear the committed enable passed every run. No port can
 show that fault, because the same reset returns every modulation code to QPSK, and a slot then
@@ -204,14 +193,11 @@ reads the enable only after a COMMIT, which copies the staged bit.
 Single 64QAM code
 ~~~~~~~~~~~~~~~~~
 
-A copy of the patched RTL in which ``qam64_search`` reads bit 5 of ``config_modulation`` (code 2)
-as 0 passed all twelve runs of the bench without ``qam64_single``. The same copy with the
-case failed the ``qam64`` run on slot 2 of ``qam64_single``, while the unchanged RTL passed it.
-We repeated this for every position, with one copy for each code p = 0 to 15 in which
-``qam64_search`` reads bit 2p + 1 as 0, running only ``qam64``. Each copy failed, and its first
-LLR mismatch was in slot p of ``qam64_single``. On the unchanged RTL, ``make qam64-bench
-THREADS=2`` passed ``design`` (14 items) and ``bench`` (16 items, ``bench_slot_cycles`` 62,560),
-and the ``qam64`` run checked 33 slots and 13,332 LLR words in 7 ms of simulated time.
+The bias stage and the demapper decode the modulation of each symbol's own code, so the case
+``qam64_single`` puts a lone 64QAM code at each of the sixteen positions. On ``aaab74e``,
+``make qam64-bench THREADS=4`` passed ``design`` (14 items) and ``bench`` (16 items,
+``bench_slot_cycles`` 62,560), and the ``qam64`` run checked 33 slots and 13,332 LLR words. Every
+other run checked the slots of the table under Results.
 
 The two checks of the case's shape failed as expected on a copy whose slot 2 had codes 0 and 2 at
 64QAM and whose slot 3 had its 64QAM code moved from code 3 to code 2.
@@ -386,13 +372,11 @@ The function checks passed on both commits:
 Open points
 -----------
 
-* The three random 64QAM slots of row M8 still miss the numerics limits in the model test.
+* The two random 64QAM slots of row M8 still miss the numerics limits in the model test.
 * The word file of Q7 is not written. The sign-off command does not accept a testbench that
   writes files, so the ``llr_`` words of the two revisions would have to be compared from lines
   printed to the run logs.
 * The revision's register ``config_qam64`` on ``clk_jd`` now loads from the snapshot word, so the
   layout configuration must list it among the targets of the snapshot crossing.
-* Coverage and gate-level simulation were not run on the revision. Of the sign-off's mutants,
-  only the one in ``qam64_search`` described under Results was run again here.
 * The faulty copies and the unit cell counts above predate the packed arrays of 4347e90 and were
   not made again on them.
