@@ -225,8 +225,10 @@ waiting for the next header.
 * It stays low while the block waits for the slot's configuration and while it computes, and
   rises when the computation ends. The LLR drain of that slot is still running then, and the next
   slot can load during it.
-* The configuration is current about 20 cycles after the header is taken (at most 25 when no
-  reset intervenes), so a slot of 25 or more words never waits for it.
+* The configuration is current about 20 cycles after the header is taken, and at most 25 when
+  no reset intervenes and the previous header was taken at least 300 ns before, so such a slot
+  of 25 or more words never waits for it. After a closer header it is current within 60 cycles,
+  because the earlier snapshot handshake ends first.
 * Through a slot's header, R0, R1 and matched-filter words ``ce_ready`` stays high, so a slot
   offered without gaps is taken in exactly L(K) consecutive cycles.
 
@@ -242,7 +244,8 @@ Words that do not fit a slot are handled as follows.
      - The partial slot is dropped and counted in EVENTS[3:0]. The new header starts a slot.
    * - more than L(K) words
      - The slot is processed. The surplus words wait while it computes and are then taken and
-       discarded up to the next ``ce_first``. The slot is counted once in EVENTS[7:4].
+       discarded up to the next ``ce_first``. The slot is counted once in EVENTS[7:4], when the
+       first surplus word is taken.
    * - header with K = 0 or K > 16
      - The header and the words after it are discarded up to the next ``ce_first``. It is counted
        in EVENTS[3:0]. If it cuts a partial slot short, that slot is counted as well.
@@ -272,7 +275,9 @@ LLR link
 Each word holds the LLRs of one symbol. The slot's 44K words come in the order of field 0,
 symbols n = i·K + k for i = 0 .. 21 and k = 0 .. K−1, and then field 1 in the same order. QPSK
 fills fields 0 and 1 (I bit, Q bit). 16QAM fills fields 0 to 3 (I sign, Q sign, I amplitude,
-Q amplitude). Unused fields are 0. A positive LLR means that bit 0 is more likely, and every
+Q amplitude). Unused fields are 0. Which bit of the bit pattern of TS 25.223 each field carries,
+and the rotation of the matched-filter outputs that this assumes, is given under the LLR word
+table of the numerics section (and of the 64QAM note for 64QAM). A positive LLR means that bit 0 is more likely, and every
 LLR lies in −15 .. +15.
 
 While ``llr_ready`` is high the block sends one word every cycle from the first word of a slot
@@ -314,7 +319,9 @@ data word. Every other frame, and every word when the node is not aligned, is pa
 unchanged.
 
 The node aligns to frames by idle cycles. After ``rst_ring_n`` it executes no frame until it
-has seen an idle cycle, and a header followed by an idle cycle is not a frame. The forwarding
+has seen an idle cycle, and a header followed by an idle cycle is not a frame. A header for this
+node that is followed by an idle cycle is passed on with done set, and nothing is executed. The
+forwarding
 register has no reset, so ``ring_out_valid`` and ``ring_out_data`` are unknown after power-up
 until the first ``clk_ring`` edge.
 
@@ -396,8 +403,9 @@ write with bit 0 clear does nothing. The block never uses the staged set, so a s
 see a configuration that is only partly written.
 
 STATUS, EVENTS and APPLIED are copies of counters and tags on ``clk_jd``. The copy is refreshed
-every six ``clk_ring`` cycles, and a read returns the ``clk_jd`` state of 130 to 430 ns earlier,
-all fields from the same ``clk_jd`` cycle. The counters are cleared by ``rst_jd_n`` only. A slot
+every six ``clk_ring`` cycles, and a read returns the ``clk_jd`` state of 130 to 430 ns before
+the ``clk_ring`` edge that samples the read frame's data word, all fields from the same ``clk_jd``
+cycle. The counters are cleared by ``rst_jd_n`` only. A slot
 is completed when the block has written its last LLR to the buffer, and busy is high from the
 start of its computation until then.
 
@@ -465,11 +473,14 @@ Reset of ``clk_ring`` alone
 
 The node's decoder and registers are reset, and it passes every ring word on unchanged while it
 is in reset. A frame meant for it during the reset is passed on with done clear and is not
-executed, so the host must repeat it.
+executed, so the host must repeat it. A frame for this node whose header was passed on before
+``rst_ring_n`` fell comes back with done set but is not executed, and a read then returns its own
+data word. A word of such a frame that is forwarded at the edge where the reset falls can be
+corrupt. The host repeats every frame that is in flight when it asserts the reset.
 
 * The staged and committed sets return to their reset values and the commit count to 0.
   STATUS, EVENTS and APPLIED read 0 until the next status refresh, which restores the
-  ``clk_jd`` values within 450 ns of the end of the reset.
+  ``clk_jd`` values within 450 ns after ``rst_ring_n`` rises.
 * A slot that is computing keeps the configuration that it took. The next slot takes the reset
   values unless the host commits a new set first.
 * A snapshot requested during the reset is completed after it, with the reset values. One that
@@ -492,7 +503,8 @@ Requests that meet
      - The running slot keeps its snapshot. The new set applies from the next header.
    * - COMMIT close to a header
      - A COMMIT executed before the header is taken applies to that slot. One executed more than
-       200 ns after it applies to the next slot. In between the order is free, and APPLIED[11:8]
+       200 ns after it applies to the next slot, or more than 460 ns after it when the previous
+       header was taken less than 300 ns before. In between the order is free, and APPLIED[11:8]
        shows which set the slot took. A COMMIT in the same ``clk_ring`` cycle as the snapshot is
        not in it.
    * - a second header before the first snapshot arrived
@@ -502,7 +514,9 @@ Requests that meet
    * - LLR buffers still draining when the next slot's demapping is due
      - Demapping waits until the last word has been taken.
    * - ring access during ``rst_ring_n``
-     - Passed on unchanged, not executed.
+     - Passed on unchanged, not executed. A frame whose header was passed on before the reset
+       fell comes back with done set but is not executed, and a word forwarded at the edge where
+       the reset falls can be corrupt, so the host repeats every frame in flight.
    * - STATUS or EVENTS read while a slot completes
      - The read returns the state either before or after the completion, never a mix. The new
        values are readable within 450 ns.

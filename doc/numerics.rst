@@ -24,8 +24,8 @@ Ties therefore round towards plus infinity. The accumulator is 40 bits per compo
 holds every sum of this page without overflow. Since the sum is exact, the order of the
 products, the split between lanes and adder tree, and any partial sum handed between
 modes (kept wide) never change a result. A write-back that saturates sets the slot's
-saturation flag. So does a Cholesky pivot that is clamped (see below). Nothing else in
-the datapath sets it.
+saturation flag. Saturation of D0 = sat16(B) also sets it, and so does a Cholesky pivot that
+is clamped (see below). Nothing else in the datapath sets it.
 
 Formats and slot exponents
 --------------------------
@@ -378,6 +378,20 @@ buffer. Each field is 5 bits two's complement, field 0 in bits 4..0:
      - I amplitude
      - Q amplitude
      - 0
+
+The fields carry the bits of the patterns of TS 25.223, Spreading and modulation (TDD), section
+5A.2 (1.28 Mcps option), as follows:
+
+* QPSK: field 0 carries the first bit of the pair and field 1 the second. The standard puts the
+  pairs on the axes (00 to +j, 01 to +1, 10 to -1, 11 to -j in section 5.2.1.1; section 5A.2.1 is
+  taken to use the same table), so this assumes matched-filter outputs turned by -45 degrees
+  (multiplied by ``exp(-j pi/4)``), which puts 00 at (+, +), 01 at (+, -), 10 at (-, +) and 11 at
+  (-, -).
+* 16QAM: fields 0 to 3 carry bits 1 to 4 of the pattern in the order I sign, Q sign, I amplitude,
+  Q amplitude, with bit 0 on the positive side and on the inner level, and the matched-filter
+  outputs are taken unturned. The 16QAM table of section 5A.2 was not at hand, so this order and
+  orientation are assumed and must be checked against it before the HARQ side fixes its bit
+  order.
 
 Bits 31..30 are written as 0, and ``jd_llr_out`` sets them on the link. Clamping to +-15
 is the normal function of the 5-bit format, so it sets no flag. No arithmetic in the bias

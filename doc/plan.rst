@@ -152,7 +152,8 @@ There are always four factor banks, and column c of every stored matrix is in ba
 up to four consecutive columns are read from four different banks in one cycle. LANES can
 therefore be 3 or 4. Five lanes would put two lanes on one bank in every group of columns and
 need either a column buffer in every lane or an eleventh macro, so five is excluded. At three
-lanes the slot takes about 84,400 cycles, over the budget, so LANES = 4. The first synthesis
+lanes a K = 16 slot takes 83,051 cycles (83,048 as the first slot after ``rst_jd_n``), over the
+budget, so LANES = 4. The first synthesis
 counts the block at both values, and the schedule below recomputes the budget.
 
 

@@ -282,6 +282,12 @@ QPSK and 16QAM is exactly that of the interface specification.
 
 A positive LLR means that bit 0 is the more likely.
 
+For 64QAM, fields 0 to 5 carry the six bits of the pattern of TS 25.223, section 5A.2.4, in the
+order I sign, Q sign, I amplitude, Q amplitude, I middle, Q middle, with the labels of Q1 and the
+matched-filter outputs taken unturned. Both the order and the labels are assumed (Q1), and must be
+checked against that section before the HARQ side fixes its bit order. QPSK and 16QAM are given
+under the LLR word table of the numerics section.
+
 
 Enable bit
 ==========

@@ -356,12 +356,16 @@ SRAM models. Four factor rows, two fields of 22 block rows, 21 recursion steps.
 
 The main terms follow from the map. R1 takes K * ceil(K/LANES) * K cycles a block row
 (1,024 and 1,536), R2 takes (K + 1) cycles for each of its sum over r of (floor(r/LANES) + 1)
-groups (680 and 867) plus the hand-over, S1 takes K * ceil(K/LANES) and S3
-ceil(K/LANES) * (K + LANES) cycles a block row.
+groups (680 and 867) plus the hand-over, and S1 takes K * ceil(K/LANES) cycles a block row. S3
+takes the sum over its groups of (K + the group's lanes) cycles a block row, which is
+ceil(K/LANES) * (K + LANES) when LANES divides K: 80 at LANES = 4, and 5 * 19 + 17 = 112 at
+LANES = 3, where the last group has one lane (the table's 4,706 is 2 cycles more than
+2 * 21 * 112).
 
 With channel estimation always valid and the HARQ buffer always ready, a K = 16 slot at
 LANES = 4 takes exactly 62,560 cycles from its first accepted input word to its last accepted
-LLR word when it is the first slot after ``rst_jd_n``, and exactly 62,559 cycles otherwise. The
+LLR word, counted from the ``clk_jd`` edge that takes the header to the edge that takes the last
+LLR word, when it is the first slot after ``rst_jd_n``, and exactly 62,559 cycles otherwise. The
 one cycle comes from the bias stage, which takes a symbol every fourth cycle and is not
 realigned between slots, so its cadence starts from the reset state only in the first slot.
 The schedule does not depend on the data, so these counts hold for every K = 16 slot, and the
@@ -370,4 +374,5 @@ longer count is 25% under the 82,944 of a slot and 16% under the 10% margin line
 The sum of the engine total, the load (745 words at one a cycle), the LLR drain (704 words
 after ``slot_done``) and about 20 cycles through the bias stage and the output gives 61,852, so
 708 cycles of the slot are not in the table. At LANES = 3 the same sum gives 82,340 cycles, and
-with the same difference about 83,050, over the slot.
+a K = 16 slot takes 83,051 cycles (83,048 as the first slot after ``rst_jd_n``), over the slot;
+these are the counts of the bench's ``workload`` run on the RTL with LANES = 3.

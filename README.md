@@ -55,11 +55,14 @@ revision's hold at -0.004 ns (record `runs/s25_release.rst`, table `runs/README.
 There the base's touch-up, run again on a03cb99, met hold and wrote a final database equal byte
 for byte to the signed-off one (its extraction differs only in the date line), so both
 signed-off layouts are those of a03cb99.
-**Both revisions are signed off: SIGNOFF PASS for `jd-base` (29 checks) and SIGNOFF PASS for
-`jd-qam64` (30 checks)**, with both rows in `runs/signoff.csv`. The own checks fail for both
-on the clock budget, the start utilization and the four-state run of the RTL
-(`signoff/pending`), so `make signoff` and `make release` end with exit status 2;
-`signoff run --release` was not run, since items are pending.
+**Neither revision is signed off.** The sign-off command gave SIGNOFF PASS for `jd-base` (29
+checks) and SIGNOFF PASS for `jd-qam64` (30 checks), with both rows in `runs/signoff.csv`, the
+revision's from a rerun of its touch-up and later steps on a copy of the build folder. The own
+checks fail for both on the clock budget, the start utilization and the four-state run of the
+RTL, so `make signoff` and `make release` end with exit status 2, and clock_skew,
+timing_margin, utilization_start, four_state_rtl, seq_equiv_enable_low, mutant_survivors and
+cell_count stay in `signoff/pending`; `signoff run --release` was not run, since items are
+pending.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -147,7 +150,7 @@ Closed:
   the cell count by unit, the clock budget and the chip's TopMetal2 straps over the block.
 - Bit-exact reference model (`model/`) with its own floating-point test and the case
   generator for `tests/cases/`.
-- Full RTL in `rtl/`, LANES = 4. Three lanes would take about 83,050 cycles a slot, over the
+- Full RTL in `rtl/`, LANES = 4. Three lanes would take 83,051 cycles a slot, over the
   budget (schedule, slot budget).
 - Top-level bench (`tb/jd_tb.sv`, eleven runs), passing on the RTL, with the slot time
   checked exactly. Coverage and mutants run in CI. Six of the seven surviving mutants are
