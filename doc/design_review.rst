@@ -181,7 +181,8 @@ or a script that does not exist yet are covered only as far as the run records i
        slot.
      - ``python3 model/test_model.py``: 24 random channels for each case at E ≥ 8, 96 slots,
        none missed (worst error of x −27.9 dB); ``--fault bound-formats`` (the earlier formats)
-       fails 39 checks. The locked bench against the regenerated cases.
+       fails 39 checks. The locked bench against the regenerated cases; a copy of the RTL with
+       the earlier formats fails all 11 of its runs.
 
 A weakness is listed with L1: the bench compares only the LLR words, so an error that does
 not move a 5-bit LLR goes unseen.

@@ -24,8 +24,13 @@ regression-compare-gates: qam64-src
 regression-compare-selftest:
 	scripts/regression_compare_selftest.sh -j $(COMPARE_JOBS) -o $(COMPARE_OUT)/selftest
 
+# The MAC lane and the sequencer are the same files in both revisions, so they are cut and compared at their pins;
+# the script fails if either file differs.
+SEQ_EQUIV_SAME ?= rtl/jd_mac_lane.v rtl/jd_sequencer.v
+
 seq-equiv: qam64-src
-	scripts/seq_equiv.sh -t $(SEQ_EQUIV_TIMEOUT) -o $(COMPARE_OUT)/seq_equiv -s $(QAM64_SRC)
+	scripts/seq_equiv.sh -t $(SEQ_EQUIV_TIMEOUT) $(addprefix -i ,$(SEQ_EQUIV_SAME)) -o $(COMPARE_OUT)/seq_equiv \
+	    -s $(QAM64_SRC)
 
 # MAC LANE AGAINST RELEASE 1.0
 # Every signed 16-bit pair through the Booth functions, then the lane against release 1.0's lane with

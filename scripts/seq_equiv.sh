@@ -8,8 +8,9 @@ gold=$root
 gate=
 tie="u_ring.staged_qam64"
 cut=
-usage="usage: seq_equiv.sh [-o OUT] [-t SECONDS] [-r GOLD_ROOT] [-n] [-c MODULE] -s GATE_ROOT"
-while getopts "o:t:r:s:nc:" option; do
+same=
+usage="usage: seq_equiv.sh [-o OUT] [-t SECONDS] [-r GOLD_ROOT] [-n] [-c MODULE] [-i FILE] -s GATE_ROOT"
+while getopts "o:t:r:s:nc:i:" option; do
     case $option in
         o) out=$OPTARG ;;
         t) limit=$OPTARG ;;
@@ -17,6 +18,7 @@ while getopts "o:t:r:s:nc:" option; do
         s) gate=$OPTARG ;;
         n) tie= ;;
         c) cut="$cut $OPTARG" ;;
+        i) same="$same $OPTARG" ;;
         *) echo "$usage"; exit 2 ;;
     esac
 done
@@ -35,6 +37,14 @@ for file in "$gold/design.json" "$gate/design.json" "$sram/RM_IHPSG13_1P_512x32_
 done
 gold=$(cd "$gold" && pwd)
 gate=$(cd "$gate" && pwd)
+
+# -i FILE cuts the module of FILE (rtl/NAME.v holds module NAME) in both copies, which is sound only while FILE is
+# the same in both trees; a file that differs fails the proof before it starts.
+for file in $same; do
+    cmp -s "$gold/$file" "$gate/$file" ||
+        { echo "seq-equiv: FAIL, $file differs between $gold and $gate, so its module cannot be cut"; exit 1; }
+    cut="$cut $(basename "$file" .v)"
+done
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 rm -f "$out"/*.ys "$out"/*.log "$out"/*.txt
