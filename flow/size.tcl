@@ -81,11 +81,15 @@ proc snapshot {} {
 # Drivers are searched with 3% more wire capacitance than sign-off's factor of each corner. Sign-off's extraction read
 # 300.8 fF at a buf_1 (limit 300) that the flow's read below the limit in s15.
 set cap_scale $corner_cap_scale
-set corner_cap_scale [concat {*}[lmap {corner scale} $cap_scale { list $corner [expr {$scale * 1.03}] }]]
-read_corner_spefs $build/eco/$top.spef
-set drivers [violating_drivers]
-set corner_cap_scale $cap_scale
-read_corner_spefs $build/eco/$top.spef
+proc search_drivers {spef} {
+    set ::corner_cap_scale [concat {*}[lmap {corner scale} $::cap_scale { list $corner [expr {$scale * 1.03}] }]]
+    read_corner_spefs $spef
+    set found [violating_drivers]
+    set ::corner_cap_scale $::cap_scale
+    read_corner_spefs $spef
+    return $found
+}
+set drivers [search_drivers $build/eco/$top.spef]
 
 # Register clock pins over sign-off's clock slew limit (150 ps at typical), read with a margin in a session of the
 # typical corner (flow/clock_pin_slew.tcl). In s24 the tree left one register on a branch net 400 um from its buffer
@@ -120,15 +124,18 @@ remove_fillers
 set before [snapshot]
 global_route -start_incremental
 set resized 0
-foreach name $drivers {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    set next [stronger $master]
-    if {$next eq {}} { puts "electrical touch-up: $name ($master) has no stronger cell of its kind" ; continue }
-    replace_cell $name $next
-    puts "electrical touch-up: $name $master -> $next"
-    incr resized
+proc resize_drivers {names} {
+    foreach name $names {
+        set inst [$::block findInst $name]
+        set master [[$inst getMaster] getName]
+        set next [stronger $master]
+        if {$next eq {}} { puts "electrical touch-up: $name ($master) has no stronger cell of its kind" ; continue }
+        replace_cell $name $next
+        puts "electrical touch-up: $name $master -> $next"
+        incr ::resized
+    }
 }
+resize_drivers $drivers
 set clock_buffers 0
 foreach pin $clock_pins {
     if {![regexp {^(.*)/(\w+)$} $pin -> name term]} { utl::error FLW 97 "cannot read the clock pin $pin" }
@@ -222,6 +229,26 @@ proc extract_result {} {
 set rerouted [reroute_changed $before]
 extract_result
 
+# DRIVERS LEFT OVER
+# Legalising the resized cells and routing their nets again can put a neighbour over its limit: in s26 place40420, a
+# buf_1 of the same placement group as three of the five resized buffers, read over its limit only after the reroute.
+# Each such driver takes its stronger cell in one more pass with the same legalisation, reroute and extraction, for
+# at most two passes.
+set driver_passes 0
+for {set left [search_drivers $build/size/$top.spef]} {[llength $left] && $driver_passes < 2} \
+        {set left [search_drivers $build/size/$top.spef]} {
+    incr driver_passes
+    puts "electrical touch-up: pass [expr {$driver_passes + 1}] for [join $left {, }]"
+    remove_fillers
+    set before [snapshot]
+    global_route -start_incremental
+    resize_drivers $left
+    detailed_placement
+    check_placement
+    incr rerouted [reroute_changed $before]
+    extract_result
+}
+
 # HOLD
 # The touch-up's reroute moves hold by a few picoseconds, and the ECO can leave hold at +0.001 ns on an SRAM data input
 # (hold time 0.87 ns at slow): q09's touch-up took it to -0.004 ns. Hold is therefore repaired once more here, on the
@@ -246,7 +273,7 @@ if {[lindex [lsort -real $hold_before] 0] < 0} {
 
 set antenna_nets [check_antennas -report_file $build/size/antennas.txt]
 set markers [regexp -all -line {^\s*violation type:} [read [open $build/size/drc.rpt]]]
-puts $figures "cells_resized $resized\nnets_rerouted $rerouted\nantenna_violating_nets $antenna_nets\nrouter_drc $markers"
+puts $figures "cells_resized $resized\ndriver_passes $driver_passes\nnets_rerouted $rerouted\nantenna_violating_nets $antenna_nets\nrouter_drc $markers"
 foreach corner {slow fast} hold $hold_before {
     puts $figures "hold_worst_slack_${corner}_before_hold_repair [format %.3f $hold]"
 }
