@@ -409,6 +409,26 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets, sign-off DRC 0
      - 83,070 cells without buffers, 7,180 flip-flops
      - s25_release.rst
+   * - s26
+     - 5ec0761 / aaab74e, touch-up on 1020f87
+     - base, formats F, P and J: to GDS and sign-off, SIGNOFF PASS jd-base
+     - -0.035 placed; +0.009 after the tree; -0.698 global route after repair; -0.086 routed; +0.066 after the ECO; +0.063 final; sign-off +0.063
+     - -0.07; 0; -4.12; -0.20; 0; 0
+     - +0.045 / +0.023 sign-off
+     - 0
+     - 0 router violations, 0 antenna nets, sign-off DRC 0
+     - 78,748 cells without buffers, 7,039 flip-flops
+     - s26_release.rst
+   * - q10
+     - 5ec0761 / aaab74e, touch-up on 1020f87
+     - 64QAM revision of the same RTL, side by side with s26: to GDS; sign-off not run
+     - +0.015 placed; -0.016 after the tree; -0.273 global route after repair; +0.028 routed; +0.064 after the ECO; +0.064 final
+     - 0; -0.02; -3.22; 0; 0; 0
+     - +0.094 / +0.040 final
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 84,714 cells without buffers, 7,179 flip-flops
+     - s26_release.rst
 
 Release 1.0
 -----------

@@ -1,18 +1,18 @@
 name,figure,value
 jd-base,bench_slot_cycles,62560
-jd-base,cell_area_um2,1.42497e+06
+jd-base,cell_area_um2,1.41424e+06
 jd-base,core_area_um2,3.83834e+06
 jd-base,die_area_um2,3.92611e+06
 jd-base,excepted_endpoints,2738
 jd-base,exceptions,18
-jd-base,hold_slack_ns,0.050925
+jd-base,hold_slack_ns,0.023228
 jd-base,max_delays_ns,8
 jd-base,period_ns,8.138
-jd-base,power_mw,115.693
-jd-base,setup_slack_ns,0.142786
-jd-base,synth_cells,167373
+jd-base,power_mw,118.021
+jd-base,setup_slack_ns,0.062917
+jd-base,synth_cells,164475
 jd-base,timed_endpoints,31656
-jd-base,wire_length_um,5.99812e+06
+jd-base,wire_length_um,5.94021e+06
 jd-qam64,bench_slot_cycles,62560
 jd-qam64,cell_area_um2,1.46451e+06
 jd-qam64,core_area_um2,3.83834e+06
