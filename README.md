@@ -8,13 +8,13 @@ diagonal of the inverse for the MMSE bias and SINR, and sends 5-bit max-log LLRs
 16QAM in the `base` revision, 64QAM added in `qam64`) to the HARQ soft buffer. It is one flat block (`jd_top`) on IHP
 SG13G2 with ten 512x32 SRAM macros, clocked at 122.88 MHz.
 
-![Routed base revision (run s25)](runs/pictures/s25_routed.png)
+![Routed base revision (run s26)](runs/pictures/s26_routed.png)
 
-The picture is the routed database of run s25 of release 1.1 after its ECO and electrical
+The picture is the routed database of run s26 (RTL 5ec0761) after its ECO and electrical
 touch-up (written by `save_image` in `flow/final.tcl`): factor banks in the north row, the
 matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the south-east,
 and the macro-free corridor between them with the `ce_` and `llr_` pins on the south edge. The
-64QAM revision of the same release is `runs/pictures/q09_routed.png`; earlier pictures are in
+64QAM revision of the same RTL is `runs/pictures/q10_routed.png`; earlier pictures are in
 `runs/pictures/`.
 
 The RTL was frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
@@ -42,79 +42,100 @@ shift and each lane multiplier its own copy of the a operand; 4c3743e keeps in `
 `u_rsqrt`'s normalization; 2f49944 decodes the lanes' rounding constant a stage ahead. The same
 proofs and the bench pass on each.
 
+Commit 5ec0761 mends the numerics after slots at E = 8 to 10 missed the specification's
+accuracy limits on random channels (design review, row A1): from E = 9 on, the inverse, the pivot
+reciprocals and G keep two, one and three more fraction bits, and G two more below (the slot
+exponents F, P and J of the numerics section). Only write-back shifts, the pivots' reciprocal
+square-root scale and the bias stage's exponent change, so the schedule and every port are
+unchanged, cycle for cycle, while the LLRs change: the committed cases were written anew by the
+model, and the locked bench checks the RTL against them. The 64QAM revision takes the same
+formats in every slot, so its patch no longer touches the sequencer. `make release-equiv`, which
+proves the RTL equal to release 1.0's, therefore runs at commit a03cb99 (release 1.1) and not on
+the present RTL.
+
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
 copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
-Release 1.1 is commit a03cb99, tagged `v1.1`. Its figures come from runs s25 (base) and q09
-(64QAM revision) of one `make release RELEASE_THREADS=7 SIGNOFF_ARGS=--record` on a clean
-checkout of 231f774 with an empty `build/`, whose revision's touch-up and everything after it
-ran again on a03cb99 from a copy of that build folder, since the first touch-up left the
-revision's hold at -0.004 ns (record `runs/s25_release.rst`, table `runs/README.rst`).
-There the base's touch-up, run again on a03cb99, met hold and wrote a final database equal byte
-for byte to the signed-off one (its extraction differs only in the date line), so both
-signed-off layouts are those of a03cb99.
-**Neither revision is signed off.** The sign-off command gave SIGNOFF PASS for `jd-base` (29
-checks) and SIGNOFF PASS for `jd-qam64` (30 checks), with both rows in `runs/signoff.csv`, the
-revision's from a rerun of its touch-up and later steps on a copy of the build folder. The own
-checks fail for both on the clock budget, the start utilization and the four-state run of the
-RTL, so `make signoff` and `make release` end with exit status 2, and clock_skew,
-timing_margin, utilization_start, four_state_rtl, seq_equiv_enable_low, mutant_survivors and
-cell_count stay in `signoff/pending`; `signoff run --release` was not run, since items are
-pending.
+The present RTL is that of commit 5ec0761 (the formats F, P and J) and the flow that of 1020f87.
+Their figures come from runs s26 (base) and q10 (64QAM revision), record `runs/s26_release.rst`,
+table `runs/README.rst`. `make release RELEASE_THREADS=7 SIGNOFF_ARGS=--record` ran on a clean
+checkout of aaab74e with an empty `build/`; the base's touch-up stopped there on one driver that
+its reroute had put over its capacitance limit, so the release's later steps did not run. Commit
+1020f87 gives the touch-up more passes for such drivers, and on 1020f87, in the same build folder,
+the base's touch-up and GDS, the revision's touch-up and GDS (still inside the release run), the
+base's sign-off run with `--record` and its own checks, and the revision's own checks by hand ran;
+every stage before the touch-up kept its checksum.
+**Neither revision is signed off.** The sign-off command gave `SIGNOFF PASS jd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` for s26, and its row in `runs/signoff.csv` is renewed; the revision's sign-off run did not run (its row there is still q09's). The own checks fail for the base on the clock budget, the start utilization and the four-state run of the RTL, and for the revision on the clock budget and the four-state run of the RTL, so `make signoff` ends with exit status 2, and clock_skew, timing_margin, utilization_start, four_state_rtl, mutant_survivors and cell_count stay in `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots); sign-off `bench` 15 of 15 | s25 |
-| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.143 ns func slow, +2.943 ns shift slow; flow's extraction +0.143 ns after the touch-up | s25 |
-| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns, ECO without setup repair | routed +0.139 ns (3 endpoints within 0.2 ns), sign-off +0.143 ns; the ECO still repairs setup (`signoff/pending`, timing_margin) | s25 |
-| placed WNS within 5% of the period | >= -0.41 ns | -0.097 ns placed, -0.160 ns after the tree | s25 |
-| hold, every corner | >= 0 | sign-off: +0.112 ns slow, +0.085 ns typical, +0.051 ns fast | s25 |
-| slew, capacitance, fanout limits | none over | sign-off `electrical` 19 of 19; the touch-up took 13 drivers one size up (the SRAM data-input drivers of `u_mf0` from buf_4 to buf_8) and gave one register clock pin a buffer of its own | s25 |
-| utilization of the final netlist | 53% at the start | 50.44% of the free area for the netlist's cells (miss, `signoff/pending`) | s25 |
-| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s25 |
-| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets; sign-off `antenna` and `routing` pass | s25 |
-| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,108 s) and `lvs` 11 of 11 (the kit's SRAMs as black boxes) | s25 |
-| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s25 |
-| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 976 or 977 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s25 |
-| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 80,197 without buffers at LANES = 4; sign-off `size` passes | s25 |
-| static IR drop | within 3% per rail | 0.15% (1.82 mV) on the worse net at the 672 feed points a net where the chip's TopMetal2 straps land | s25 |
-| power (workload) | none stated | 115.69 mW at typical (clock 42.24 mW, macros 12.43 mW) | s25 |
-| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | clk_jd: insertion 2.136 ns, skew 0.294 ns (miss), advance 0.488 to 0.567 ns; fast: skew 0.171 ns against 0.15 (miss); clk_ring skew 0.332 ns slow, 0.227 ns fast (miss) | s25 |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 10 markers on 2 gates, none over 220 | s25 |
-| four-state runs | no unknown at the outputs after reset | final netlist passes (2,020 cycles, 0 unknown samples); the RTL run does not elaborate in Icarus Verilog 13 (`signoff/pending`, four_state_rtl) | s25 |
-| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` | s25 |
-| check against the RTL (`rtl`) | pass | sign-off `rtl` 7 of 7 on the final netlist (695 of 23,226 compare points on 20,000 random cycles, the rest by proof) | s25 |
-| gate-level simulation | every bench run | sign-off `gatesim` 22 of 22 | s25 |
-| pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s25 |
-| coverage | 90% of lines and branches | 99.87% lines, 99.78% branches | s25 |
-| mutants | 85% of all, 70% in control | 93.3% of all, 80.0% of control; survivors 12, 28, 90, 91, 98 and 111, all but 12 and 90 proved equivalent by `make mutant-proofs` (`signoff/pending`) | s25 |
+| slot time at K = 16 | at most 82,944 cycles | 62,560 cycles (62,559 for later slots); sign-off `bench` 15 of 15 | s26 |
+| clk_jd period, slow corner 1.08 V 125 C, max RC, 5% OCV | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.063 ns func slow (`u_mac_array.lane[2].u_lane.a_re[13]` to `p_rr[26]`), +2.742 ns shift slow; flow's extraction +0.063 ns after the touch-up | s26 |
+| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns, ECO without setup repair | routed -0.086 ns (27 endpoints within 0.2 ns), after the ECO +0.066 ns, final +0.063 ns (miss, `signoff/pending`, timing_margin) | s26 |
+| placed WNS within 5% of the period | >= -0.41 ns | -0.035 ns placed, +0.009 ns after the tree | s26 |
+| hold, every corner | >= 0 | sign-off: +0.045 ns slow, +0.041 ns typical, +0.023 ns fast (all at `u_mf1` data input 7) | s26 |
+| slew, capacitance, fanout limits | none over | sign-off `electrical` 19 of 19; the touch-up took 6 drivers one size up, one of them in a second pass | s26 |
+| utilization of the final netlist | 53% at the start | 50.14% of the free area for the netlist's cells (miss, `signoff/pending`) | s26 |
+| outline | 3:2, long edge south, die at most 3,926,110 um2 | die 2,426.76 x 1,617.84 um (3,926,109 um2), core 2,406.24 x 1,595.16 um, frozen | s26 |
+| routing | no overflow, no DRC | 0 overflow; 0 router violations and 0 antenna nets after the ECO; sign-off `antenna` and `routing` pass | s26 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 862 KLayout rules, 5,495 s) and `lvs` 11 of 11 (the kit's SRAMs as black boxes) | s26 |
+| signals / grid layers | Metal1-Metal5 / Metal5 + TopMetal1, none on TopMetal2 | as required; sign-off `routing` and `grid` pass | s26 |
+| scan | full scan, 8 chains, none mixing clocks | 8 chains (7 of 976 or 977 flops on clk_jd, 1 of 205 on clk_ring); `make scan-shift` passes on the final netlist | s26 |
+| cells | planned 31,500 (locked size limit 63,000 x 1.5) | 78,748 without buffers at LANES = 4; sign-off `size` passes | s26 |
+| static IR drop | within 3% per rail | 0.20% (2.44 mV) on VDD and 0.13% on VSS at the 672 feed points a net where the chip's TopMetal2 straps land | s26 |
+| power (workload) | none stated | 118.02 mW at typical (clock 43.26 mW, macros 12.43 mW) | s26 |
+| clock budget (specification) | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns at slow | clk_jd: insertion 2.100 ns, skew 0.412 ns (miss), advance 0.510 to 0.628 ns; fast: skew 0.249 ns against 0.15 (miss); clk_ring skew 0.320 ns slow, 0.196 ns fast (miss) | s26 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 10 markers on 2 gates, none over 220 | s26 |
+| four-state runs | no unknown at the outputs after reset | final netlist passes (2,020 cycles, 0 unknown samples); the RTL run does not elaborate in Icarus Verilog 13 (`signoff/pending`, four_state_rtl) | s26 |
+| crossings, equivalence, structure | pass | sign-off passes `crossings`, `equiv`, `structure` | s26 |
+| check against the RTL (`rtl`) | pass | sign-off `rtl` 7 of 7 on the final netlist | s26 |
+| gate-level simulation | every bench run | sign-off `gatesim` 22 of 22 | s26 |
+| pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s26 |
+| coverage | 90% of lines and branches | 99.79% lines, 99.68% branches | s26 |
+| mutants | 85% of all, 70% in control | 90.0% of all, 80.0% of control; survivors 12, 19, 29, 90, 91, 98 and 111, all but 12 and 90 proved equivalent by `make mutant-proofs` (`signoff/pending`) | s26 |
+| accuracy (numerics section) | error of x <= -20 dB, mean / worst LLR error <= 0.45 / 2.5, sign agreement >= 0.999 | ten cases and 96 random channels at E >= 8: worst error of x -27.9 dB, worst LLR error 2.19, sign agreement 0.9996 (`python3 model/test_model.py`) | model |
 
 ### 64QAM revision
 
-Run q09 of release 1.1 (`runs/s25_release.rst`). Its sign-off command gave **SIGNOFF PASS for
-`jd-qam64`** (30 checks passed; `runs/signoff.csv` holds its row).
+Run q10 (`runs/s26_release.rst`). It is laid out to GDS on the base's grid database with the outline, pins and macros frozen; its sign-off run did not run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; sign-off `bench` passes (16 of 16) | q09 |
-| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.024 ns func slow, +3.543 ns shift slow; flow's extraction +0.024 ns after the touch-up (routed +0.061 ns) | q09 |
-| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns | routed +0.061 ns (5 endpoints within 0.2 ns), after the ECO +0.027 ns, sign-off +0.024 ns (miss, `signoff/pending`, timing_margin) | q09 |
-| hold, every corner | >= 0 | sign-off: +0.088 ns slow, +0.094 ns typical, +0.052 ns fast | q09 |
-| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19; the touch-up took 10 drivers one size up, gave one clock pin a buffer of its own and put 7 hold cells on the SRAM data inputs | q09 |
-| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 4,970 s), `lvs` 11 of 11 | q09 |
-| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets | q09 |
-| pins, macros and outline | as `base` | sign-off `frozen` 3 of 3 against the base's grid database; `check_pins` and `check_macros_frozen` pass against the base's final database | q09 |
-| cells | about 8% over `base` | 83,070 without buffers (base 80,197 of the same RTL and flow, +3.6%) | q09 |
-| utilization | 53% at the start | 52.04% at the start (miss, `signoff/pending`), 52.28% on the final database | q09 |
-| static IR drop | within 3% per rail | 0.15% (1.81 mV) on the worse net | q09 |
-| power (workload) | none stated | 115.86 mW at typical (clock 42.53 mW, macros 12.40 mW) | q09 |
-| coverage, mutants | 90% lines and branches; 85% / 70% | 99.88% lines, 99.79% branches; 90.0% of all, 80.0% of control mutants; survivors 12, 19, 29, 90, 91, 98 and 110, all but 12 and 90 covered by `make mutant-proofs VARIANT=qam64` | q09 |
-| check against the RTL, gate-level simulation | pass | `rtl` 7 of 7 (696 of 23,644 compare points on random cycles), `gatesim` 24 of 24 | q09 |
-| scan, four-state, SRAM antennas | own checks | scan shift through 8 chains (7 of 996 flip-flops, 1 of 208), four-state netlist run, strict SRAM antenna deck (0 markers) pass; the four-state RTL run does not elaborate (`signoff/pending`) | q09 |
-| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | insertion 2.451 ns (miss) at one register, `u_sequencer.mf0_write_data[17]`, whose ECO clock trim was refused for hold and which the touch-up then gave a clock buffer (next latest 1.988 ns); skew 0.711 ns (miss); SRAM advance 0.514 to 0.708 ns, seven SRAM clock pins over 0.65 (`signoff/pending`) | q09 |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | gate level: the signed-off final netlists of s25 and q09, 11 of 11 runs, 71,418 words equal, cycle for cycle; RTL: the same on 2f49944; `make seq-equiv` (enable tied low) was undecided after 1,800 s on this RTL (proved in 403 s on release 1.0's), `signoff/pending` | `runs/s25_release.rst` |
+| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; `make qam64-bench` passes (16 of 16) | q10 |
+| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | flow's extraction +0.064 ns after the touch-up (routed +0.028 ns); the sign-off run did not run | q10 |
+| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns | routed +0.028 ns (6 endpoints within 0.2 ns), after the ECO +0.064 ns (miss, `signoff/pending`, timing_margin) | q10 |
+| hold, every corner | >= 0 | flow's extraction +0.094 ns slow, +0.040 ns fast after the touch-up | q10 |
+| slew, capacitance, fanout | none over | the touch-up took 6 drivers one size up (one in a second pass) and gave 5 register clock pins a buffer of their own; none left over on the flow's extraction | q10 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets after the ECO | q10 |
+| pins, macros and outline | as `base` | `check_pins` (143 pins, identical shapes and positions) and `check_macros_frozen` (10 macros) pass against the base's final database | q10 |
+| cells | about 8% over `base` | 84,714 without buffers (base 78,748, +7.6%) | q10 |
+| utilization | 53% at the start | 52.53% at the start, 52.74% on the final database (pass) | q10 |
+| scan, four-state | own checks | scan shift through 8 chains (7 of 995 or 996 flip-flops, 1 of 208) and the four-state netlist run pass; the four-state RTL run does not elaborate (`signoff/pending`) | q10 |
+| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.505 ns (miss) at the matched-filter write registers of `u_sequencer`, skew 0.679 ns slow and 0.525 ns fast (miss); SRAM advance 0.487 to 0.572 ns; clk_ring insertion 1.013 ns against 1.0 (miss) (`signoff/pending`) | q10 |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal (aaab74e); `make seq-equiv` PASS in 286 s, 10,579 of 10,579 equivalences (8d6a542); the gate-level comparison of the final netlists did not run | q10 |
+| accuracy, 64QAM slots | the numerics section's limits | 96 random channels of the accuracy section's cases with every code 64QAM: none missed; 14 of 16 random 64QAM slots at 18 to 28 dB pass, seeds 301 and 305 miss, where the floating-point reuse variant already misses (review row M8) | model |
+
+### Release 1.1
+
+Release 1.1 is commit a03cb99, tagged `v1.1`, with the RTL of 2f49944 and the formats before
+5ec0761: `git checkout v1.1` and `make release RELEASE_THREADS=7 SIGNOFF_ARGS=--record` from an
+empty `build/` build it. Its runs s25 and q09 (`runs/s25_release.rst`) gave SIGNOFF PASS for
+`jd-base` (29 checks: setup +0.143 ns, hold +0.112 / +0.085 / +0.051 ns, DRC 0, 115.69 mW) and
+for `jd-qam64` (30 checks: setup +0.024 ns, 115.86 mW), the revision's from a rerun of its
+touch-up and later steps on a03cb99 from a copy of the build folder, with the own checks failing
+on the clock budget, the start utilization and the four-state run of the RTL. Between release
+1.1 and the present:
+
+- RTL: the formats F, P and J in both revisions (5ec0761); the revision's patch no longer
+  touches the sequencer. The LLRs change, the schedule and the ports do not.
+- Model and cases: the model follows, its test draws random channels for each case at E >= 8,
+  and the committed cases' LLR words were written anew.
+- Flow: the touch-up takes up to two more passes for drivers that its reroute puts over their
+  limits (1020f87).
+- Checks: `make seq-equiv` cuts the MAC lane and the sequencer, which both revisions share, and
+  checks that they are the same files (e509e80).
 
 ### Release 1.0
 
@@ -149,12 +170,16 @@ Closed:
   notes (`doc/integration.rst`). The outline is frozen in the specification, which also gives
   the cell count by unit, the clock budget and the chip's TopMetal2 straps over the block.
 - Bit-exact reference model (`model/`) with its own floating-point test and the case
-  generator for `tests/cases/`.
+  generator for `tests/cases/`. The test also draws 24 random channels for each case of the
+  accuracy section at E >= 8 and judges them by the section's limits (96 slots, none missed,
+  worst error of x -27.9 dB; with `--fault bound-formats`, the formats before 5ec0761, 39
+  checks fail).
 - Full RTL in `rtl/`, LANES = 4. Three lanes would take 83,051 cycles a slot, over the
   budget (schedule, slot budget).
 - Top-level bench (`tb/jd_tb.sv`, eleven runs), passing on the RTL, with the slot time
-  checked exactly. Coverage and mutants run in CI. Six of the seven surviving mutants are
-  proved equivalent by `make mutant-proofs` (`runs/mutant_proofs.rst`).
+  checked exactly. Coverage and mutants run in CI. Five of the seven surviving mutants of the
+  present RTL (19, 29, 91, 98, 111) are proved equivalent by `make mutant-proofs`
+  (`runs/mutant_proofs.rst`); 90 is proved only for its valid words, 12 not at all.
 - Constraints by mode (`flow/jd_func.sdc`, `flow/jd_shift.sdc`) and the flow from synthesis
   to GDS: floorplan, power grid, placement with setup repair, clock tree with the SRAM clocks
   ahead of the registers, cloned array gates and balanced branches, global routing with repair,
@@ -168,6 +193,12 @@ Closed:
   (`runs/s21_margin.rst`). Since bbd3c62 global routing no longer repairs hold on its estimate
   of the clock wires, which in s20 put the register mean 0.45 ns later than the extraction and
   drove three needless delay cells onto the `ce_valid` input path.
+- The present RTL (5ec0761) and flow (1020f87), runs s26 and q10: both revisions laid out to
+  GDS side by side, and SIGNOFF PASS for `jd-base` (29 checks: setup +0.063 ns, hold +0.023 ns
+  at fast, DRC 0, LVS, IR 0.20%, 118.02 mW), with the own checks and the revision's own checks
+  (`runs/s26_release.rst`). The numerics mend is checked by the model test (random channels),
+  the locked bench against the regenerated cases, `make regression-compare` and `make
+  seq-equiv`.
 - Release 1.1 (commit a03cb99, tag `v1.1`), runs s25 and q09: SIGNOFF PASS for `jd-base`
   (29 checks, setup +0.143 ns) and for `jd-qam64` (30 checks, setup +0.024 ns), each with
   DRC, LVS, IR, the check against the RTL and gate-level simulation; the gate-level LLR
@@ -197,7 +228,9 @@ Closed:
 - The 64QAM revision as a patch (`eco/`): RTL and testbench (`make qam64-bench`, 12 runs
   with a K = 16 all-64QAM workload at 62,560 cycles), the LLR comparison against the base with
   the enable clear (`make regression-compare`, seen to fail on one changed bit) and its
-  sequential equivalence proof (`make seq-equiv`), the revision's flow start on the base's grid
+  sequential equivalence proof (`make seq-equiv`, with the MAC lane and the sequencer, the same
+  files in both revisions, cut: PASS in 286 s, 10,579 of 10,579 equivalences on the RTL of
+  5ec0761), the revision's flow start on the base's grid
   database with pin and macro comparisons (`make check-pins`, `make check-macros`) and its
   sign-off configuration (`signoff/jd_qam64.toml`, with `build/qam64/signoff.json` naming the
   patched bench, cases and model). Review rows M1 to M11. The comparison also passes on the
@@ -214,7 +247,8 @@ Closed:
   netlist, SPEF and Liberty, and compares the worst slack of the `ce_`, `llr_`, `ring_` and
   `scan_` port groups with the flow's own constraints; it passes for all twelve files of s16
   and q04 within 0.0005 ns and failed on a changed budget (`doc/integration.rst`).
-- Equivalence with release 1.0: `make release-equiv` proves the RTL of both revisions
+- Equivalence with release 1.0, up to release 1.1 (it runs at commit a03cb99; the numerics of
+  5ec0761 change the LLRs by design): `make release-equiv` proves the RTL of both revisions
   equivalent to release 1.0's at the ports (commit 2f49944: 10,282 and 10,960 equivalences, the lanes cut out), and
   `make lane-equiv` proves the MAC lane against release 1.0's (all 2^32 operand pairs of the
   Booth product by simulation, then 160 + 908 equivalences, commit 2f49944). Both were seen to
@@ -230,18 +264,23 @@ Closed:
 - `make check-utilization` holds the start utilization within 53% plus or minus 0.5 points. It
   fails on the present outline (pending below).
 - `make mutant-proofs` follows the restructured sequencer: 17 of 17 proofs for each revision
-  (`runs/mutant_proofs.rst`; both on commit 2f49944).
+  (`runs/mutant_proofs.rst`; both on commit 2f49944), and 17 of 17 for the base on the RTL of
+  5ec0761.
 
 Open:
-- The timing margin of the specification is met by the base and missed by the 64QAM revision
-  (`signoff/pending`, timing_margin). In release 1.1 the base routed at +0.139 ns and signed
-  off at +0.143 ns; the revision routed at +0.061 ns and lost 0.034 ns in the ECO, whose
-  capacitance repair put a buf_1 on 0.20 pF into the path from `scale_pre_shift[0]` to the
-  array's `entry[*].word[2]` registers, and signed off at +0.024 ns. The ECO keeps its setup repair,
-  since without it q07's electrical repair cost 0.46 ns (`runs/s21_margin.rst`). Attempts:
-  s20 and q05 (8a120b9) routed -0.547 and -0.860 ns; s21 and q06 (bbd3c62) -0.131 and +0.108
-  ns; s23 and q07 (2f49944) +0.091 and +0.105 ns; the release runs s24 and q08 (982b16b) -0.017
-  and +0.105 ns, and s25 and q09 +0.139 and +0.061 ns.
+- The 64QAM revision of the present RTL (run q10) is laid out to GDS, and its own checks ran
+  (utilization, pins, macros, scan shift, four-state, clock budget), but its sign-off run, its
+  strict SRAM antenna deck, its views and the gate-level LLR comparison on the final netlists
+  did not run: they come after the base's sign-off run, for the machine's memory, and the
+  session ended first. `make signoff VARIANT=qam64` and `make release-compare` run them.
+- The timing margin of the specification is missed by both revisions of the present RTL
+  (`signoff/pending`, timing_margin): s26 routed at -0.086 ns and q10 at +0.028 ns, on the MAC
+  lanes' product, Booth-digit and initial-value registers, the cones of release 1.0's rebuild.
+  In release 1.1 the base routed at +0.139 ns and the revision at +0.061 ns. The ECO keeps its
+  setup repair, since without it q07's electrical repair cost 0.46 ns (`runs/s21_margin.rst`).
+  Attempts: s20 and q05 (8a120b9) routed -0.547 and -0.860 ns; s21 and q06 (bbd3c62) -0.131 and
+  +0.108 ns; s23 and q07 (2f49944) +0.091 and +0.105 ns; the release runs s24 and q08 (982b16b)
+  -0.017 and +0.105 ns, s25 and q09 +0.139 and +0.061 ns, s26 and q10 -0.086 and +0.028 ns.
 - Detailed routing still differs between runs of equal inputs and thread count. The rebuild of
   release 1.0 on a second machine of the same kind repeated synthesis, placement, the clock
   tree and global routing to the digit, then routed the base with 54 antenna nets (s16: 50) at
@@ -261,32 +300,39 @@ Open:
 - The four-state run of the RTL does not elaborate in Icarus Verilog 13: `jd_sequencer.v`
   indexes `lane_bank_select[b][l]` with two loop variables since commit ea15840
   (`signoff/pending`, four_state_rtl). The run of the final netlist passes.
-- The start utilization misses 53% plus or minus 0.5 points (`signoff/pending`,
-  utilization_start): 52.04% for the 64QAM revision's netlist of q09 and 50.44% for the base's
-  final netlist of s25. The outline stays as frozen in this release.
-- `make signoff` and `make release` end with exit status 2 for both revisions, from the
-  clock-budget, utilization and four-state checks of this list; `signoff run --release` was not
-  run, since items are pending.
+- The start utilization misses 53% plus or minus 0.5 points in the base (`signoff/pending`,
+  utilization_start): 50.14% for the base's final netlist of s26; the revision's q10 starts at
+  52.53% and passes. The outline stays as frozen.
+- `make signoff` ends with exit status 2, from the clock-budget, utilization and four-state
+  checks of this list, and the release run of the present RTL stopped at the base's touch-up
+  (fixed by 1020f87); `signoff run --release` was not run, since items are pending.
 - The clock tree misses the skew budget after four attempts (`signoff/pending`, clock_skew):
-  clk_jd 0.294 ns at slow in s25 and 0.711 ns in q09 (0.25 allowed), 0.171 ns at fast in s25
-  (0.15); clk_ring 0.332 ns at slow in s25, where one of its four branches arrives up to 0.31 ns
-  after the others (not investigated). Release 1.0 gave 0.367 ns (s16) and 0.352 ns (q04).
+  clk_jd 0.412 ns at slow in s26 and 0.679 ns in q10 (0.25 allowed), 0.249 ns at fast in s26
+  (0.15); clk_ring 0.320 ns at slow in s26, where one of its four branches arrives up to 0.15 ns
+  after the others (not investigated); q10's matched-filter write registers arrive at 2.505 ns,
+  over the insertion budget of 2.2 ns. Release 1.1 gave 0.294 ns (s25) and 0.711 ns (q09),
+  release 1.0 0.367 ns (s16) and 0.352 ns (q04).
   Timing sign-off uses the propagated clocks and passes at every corner. The fourth attempt
   (runs s17 to s19, `runs/s17_clock.rst`: pin-channel clock regions, a second leaf pass, a
   balance on the routed extraction) ended at 0.289 and 0.301 ns with negative setup slack and
   was taken out again.
-- The ECO still needs two rounds, since its rounds count slew and capacitance misses that
-  only the touch-up takes, and the touch-up one or two more detailed routes. Stage time to GDS
-  in release 1.1: 9,319 s for the base and 11,076 s for the revision, side by side at seven
-  threads each (11,285 and 12,283 s in release 1.0).
-- The patched model still misses the numerics limits on three random high-SNR slots (review
-  row M8).
+- The ECO still needs one or two rounds, since its rounds count slew and capacitance misses
+  that only the touch-up takes, and the touch-up two or three more detailed routes. Stage times
+  to GDS of s26 and q10 are in `runs/s26_release.rst` (ECO 3,882 and 6,850 s, touch-up 3,415
+  and 3,709 s); release 1.1 took 9,319 s and 11,076 s to GDS side by side at seven threads each.
+- The patched model still misses the numerics limits on two random high-SNR 64QAM slots
+  (seeds 301 and 305, review row M8), where the floating-point detector that reuses row 3 misses
+  already.
+- `python3 model/jd_model.py tests/cases/edge SLOT DIR` fails for slots 1 to 4: `read_case` of
+  the base model takes the length word's saturation bits (case `edge`) as part of the count. The
+  model test and the case generator do not use it; the patched model reads the count alone. Not
+  fixed.
 - Mutant 90 (`input_diagonal`) differs only in words marked not valid; its proof is
-  undecided. Mutant 12 is in the draw of the present RTL (sign-off of s25: survivors 12, 28, 90,
-  91, 98 and 111): it inverts the reset term of the array's clock-gate enable, so that the
-  array's clock stops during reset and runs in every cycle after it, and it has neither a test
-  nor a proof yet (`signoff/pending`, mutant_survivors). The 64QAM revision's draw (sign-off of
-  q09) leaves 12, 19, 29, 90, 91, 98 and 110 (90.0% of all, 80.0% of control).
+  undecided. Mutant 12 is in the draw of the present RTL (make mutants and the sign-off of s26:
+  survivors 12, 19, 29, 90, 91, 98 and 111, 90.0% of all, 80.0% of control): it inverts the reset
+  term of the array's clock-gate enable, so that the array's clock stops during reset and runs in
+  every cycle after it, and it has neither a test nor a proof yet (`signoff/pending`,
+  mutant_survivors). The others are proved by `make mutant-proofs` (17 of 17 on the present RTL).
 - The bench did not tell apart a faulty saturation flag of the scaling write-back at one
   quotient (run s04 record); a comparison against the former expressions found it.
 - Items that fail and are known stand in `signoff/pending` with their reason.
@@ -308,7 +354,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 supply), `signoff run --early` on the placed database, `scripts/check_floorplan.tcl` and
 `make power-sources`. A clean checkout with an empty home folder took 10 min 6 s for commit 231f774, beside the start of
 the release run, 15 min 7 s for a03cb99 at low priority beside a sign-off run and the
-gate-level comparison, and 10 min 12 s for 290667b on an otherwise idle machine.
+gate-level comparison, 10 min 12 s for 290667b on an otherwise idle machine, and 11 min 20 s for e509e80 at the lowest
+priority beside two layout runs.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
