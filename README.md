@@ -114,7 +114,7 @@ Run q10 (`runs/s26_release.rst`). It is laid out to GDS on the base's grid datab
 | utilization | 53% at the start | 52.53% at the start, 52.74% on the final database (pass) | q10 |
 | scan, four-state | own checks | scan shift through 8 chains (7 of 995 or 996 flip-flops, 1 of 208) and the four-state netlist run pass; the four-state RTL run does not elaborate (`signoff/pending`) | q10 |
 | clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.505 ns (miss) at the matched-filter write registers of `u_sequencer`, skew 0.679 ns slow and 0.525 ns fast (miss); SRAM advance 0.487 to 0.572 ns; clk_ring insertion 1.013 ns against 1.0 (miss) (`signoff/pending`) | q10 |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal (aaab74e); `make seq-equiv` PASS in 286 s, 10,579 of 10,579 equivalences (8d6a542); the gate-level comparison of the final netlists did not run | q10 |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal (aaab74e); `make seq-equiv` PASS in 286 s, 10,579 of 10,579 equivalences (e509e80); the gate-level comparison of the final netlists did not run | q10 |
 | accuracy, 64QAM slots | the numerics section's limits | 96 random channels of the accuracy section's cases with every code 64QAM: none missed; 14 of 16 random 64QAM slots at 18 to 28 dB pass, seeds 301 and 305 miss, where the floating-point reuse variant already misses (review row M8) | model |
 
 ### Release 1.1
