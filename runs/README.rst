@@ -421,12 +421,12 @@ thread count and stage times.
      - s26_release.rst
    * - q10
      - 5ec0761 / aaab74e, touch-up on 1020f87
-     - 64QAM revision of the same RTL, side by side with s26: to GDS; sign-off not run
-     - +0.015 placed; -0.016 after the tree; -0.273 global route after repair; +0.028 routed; +0.064 after the ECO; +0.064 final
+     - 64QAM revision of the same RTL, side by side with s26: to GDS and sign-off, SIGNOFF PASS jd-qam64
+     - +0.015 placed; -0.016 after the tree; -0.273 global route after repair; +0.028 routed; +0.064 after the ECO; +0.064 final; sign-off +0.064
      - 0; -0.02; -3.22; 0; 0; 0
-     - +0.094 / +0.040 final
+     - +0.094 / +0.040 sign-off
      - 0
-     - 0 router violations, 0 antenna nets
+     - 0 router violations, 0 antenna nets, sign-off DRC 0
      - 84,714 cells without buffers, 7,179 flip-flops
      - s26_release.rst
 

@@ -23,8 +23,12 @@ the floorplan reads for the pin order, differs in other sections, and the floorp
 again and wrote a database equal byte for byte to the first (SHA-256 ``9f1d6d6e...``), so no
 later stage ran again. There ``make final VARIANT=base`` ran the base's touch-up and GDS, and the
 revision's chain, still inside the release run, reached its touch-up after the move and ran it on
-1020f87 as well. The base's sign-off run and own checks then ran on 1020f87, and the revision's own
-checks by hand; the revision's sign-off run did not run.
+1020f87 as well. The base's sign-off run and own checks then ran on 1020f87, the revision's own
+checks by hand, and beside the base's sign-off run the gate-level LLR comparison of the two final
+netlists. From 22:25 UTC the checkout was moved to ba18741, whose changes after 1020f87 are in the
+README, the pending list and the run records only, so no stage ran again; there, in the same build
+folder, the revision's sign-off run with its own checks ran, and beside it the views of both
+revisions with the check of their constraints.
 
 Figures below were read from the build folders (``build/VARIANT/STAGE/timing.txt``,
 ``route.txt``, ``eco.txt``, ``size.txt``, ``time.txt``), from the sign-off reports and from the
@@ -240,8 +244,8 @@ Own checks
      - pin order pass (141 pins)
      - pass against the base's final database (143 pins, 10 macros)
    * - SRAM-net antennas, strict deck
-     - pass, 10 markers on 2 gates, none over 220
-     - not run
+     - pass, 10 markers on 2 gates, none over 220 (ratio 200.4 at most)
+     - pass, 40 markers on 8 gates, none over 220 (ratio 217.8 at most)
    * - clock budget, slow
      - clk_jd insertion 2.100 ns, skew 0.412 ns (fail), SRAM advance 0.510 to 0.628 ns; clk_ring
        skew 0.320 ns (fail)
@@ -249,11 +253,12 @@ Own checks
        clk_ring insertion 1.013 ns (fail)
    * - clock budget, fast
      - clk_jd skew 0.249 ns, clk_ring 0.196 ns (fail)
-     - clk_jd skew 0.525 ns (fail)
+     - clk_jd insertion 1.340 ns against 1.200 (fail), skew 0.525 ns (fail)
 
-The revision's own checks ran by hand (``make check-utilization-start check-utilization
+The revision's own checks ran first by hand (``make check-utilization-start check-utilization
 check-pins check-macros clock-budget four-state scan-shift VARIANT=qam64``) beside the base's
-sign-off run; its strict SRAM antenna deck did not run.
+sign-off run, and then all of them, the strict SRAM antenna deck with them, inside ``make signoff
+VARIANT=qam64`` beside its sign-off command, with the same figures.
 
 Function and numerics
 ---------------------
@@ -294,14 +299,53 @@ branches, mutants 90% of all and 80% of control, ``rtl`` 7 of 7 (51 of 51 output
 ``runs/signoff.csv``. The tree of that run with its own checks peaked at 25.4 GiB (the sign-off
 command itself 8.3 GiB), with the gate-level comparison (three jobs) beside it.
 
+Sign-off of the revision
+------------------------
+
+``make signoff VARIANT=qam64 BASE_READY=1 THREADS=12 SIGNOFF_ARGS=--record`` on ba18741, 22:25 to
+23:51 UTC (5,140 s, exit status 2 from the own checks beside it at two threads, which fail on the
+clock budget and the four-state run of the RTL; DRC took 5,113 s of the sign-off command's run),
+gave::
+
+    SIGNOFF PASS jd-qam64: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.064234 ns (func, slow; ``u_mac_array.lane[3].u_lane.init_held[0]_reg`` to
+``init_re[36]``), +1.935 ns typical and +2.762 ns fast, hold +0.094 ns slow (``u_loader.write_data_high[7]_reg``
+to ``u_mf1.u_macro/A_DIN[7]``), +0.080 ns typical and +0.040 ns fast (``u_mac_array.lane[2].u_lane.a_re[13]_reg``
+to the scan input of ``u_sequencer.operand_stage[133]``), DRC 0 of 862 rules, LVS 11 of 11, IR
+0.13% (1.53 mV, VDD) and 0.20% (2.44 mV, VSS), 117.63 mW at typical on the workload (clock
+43.88 mW, macros 12.42 mW), 84,712 cells (at most 94,500), coverage 99.87% of lines and 99.79%
+of branches, mutants 90% of all and 80% of control (survivors 12, 19, 29, 90, 91, 98 and 110, the
+revision's numbering of the base's 111), ``rtl`` 7 of 7 (51 of 51 outputs, 6,453 of
+7,154 next states proved, 0 differences in 64 random runs of 20,000 cycles), ``gatesim`` 24 of
+24, ``frozen`` 3 of 3 against the base (pins, pin order and outline unchanged), 2,748 excepted endpoints of
+32,260. Its ``--record`` renewed the ``jd-qam64`` rows of ``runs/signoff.csv``. The tree of that run
+with its own checks peaked at 28.6 GiB (the sign-off command itself 9.6 GiB), with the views'
+sessions beside it.
+
+Gate-level comparison and views
+-------------------------------
+
+``scripts/regression_compare.sh -j 3 -e 1 -o build/compare/gates -R build/base/final/jd_top.v -S
+build/qam64/final/jd_top.v -s build/qam64/src`` (the command of ``make release-compare`` with three
+jobs in place of two) ran on 1020f87 beside the base's sign-off run, 20:20 to 21:28 UTC (4,106 s,
+5.6 GiB): the base's bench on the base's final netlist and the revision's bench with the 64QAM
+enable clear on the revision's final netlist, both in Verilator with cell models that
+``scripts/regression_cells.py`` writes from the functions of the kit's typical Liberty (no
+delays), gave equal LLR words in every run::
+
+    regression-compare: PASS, 11 of 11 runs, 71418 words compared
+
+``make views`` and ``make check-handoff-sdc`` ran for the base (22:26 to 22:40 UTC) and the
+revision (22:40 to 23:06 UTC) on ba18741, one corner a session: GDS, abstract LEF, netlist, and
+for each of the slow, typical and fast corners a SPEF, a Liberty model and an SDC of each mode.
+Both checks passed (``hand-off SDC: PASS, 6 files, largest difference 0.0005 ns, tolerance
+0.005 ns``). The models carry each corner's own delays: the revision's ``llr_valid`` output at
+its smallest load is 2.425 ns after the clock in the slow model, 1.567 ns in the typical and
+1.088 ns in the fast one.
+
 Not done
 --------
 
-- The revision's sign-off run, its strict SRAM antenna deck, the views of both revisions and the
-  gate-level LLR comparison of the two final netlists did not run. They follow the base's
-  sign-off run, for the machine's memory (two sign-off runs side by side exceed it,
-  ``s20_margin.rst``), and the session ended first; the comparison was started beside the base's
-  sign-off run and stopped unfinished. The ``jd-qam64`` rows of ``runs/signoff.csv`` are still
-  those of q09.
 - The timing margin is missed by both revisions (pending).
 

@@ -65,9 +65,12 @@ checkout of aaab74e with an empty `build/`; the base's touch-up stopped there on
 its reroute had put over its capacitance limit, so the release's later steps did not run. Commit
 1020f87 gives the touch-up more passes for such drivers, and on 1020f87, in the same build folder,
 the base's touch-up and GDS, the revision's touch-up and GDS (still inside the release run), the
-base's sign-off run with `--record` and its own checks, and the revision's own checks by hand ran;
-every stage before the touch-up kept its checksum.
-**Neither revision is signed off.** The sign-off command gave `SIGNOFF PASS jd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` for s26, and its row in `runs/signoff.csv` is renewed; the revision's sign-off run did not run (its row there is still q09's). The own checks fail for the base on the clock budget, the start utilization and the four-state run of the RTL, and for the revision on the clock budget and the four-state run of the RTL, so `make signoff` ends with exit status 2, and clock_skew, timing_margin, utilization_start, four_state_rtl, mutant_survivors and cell_count stay in `signoff/pending`.
+base's sign-off run with `--record` and its own checks, the revision's own checks by hand and the
+gate-level LLR comparison of both final netlists ran; every stage before the touch-up kept its
+checksum. The revision's sign-off run with `--record` and its own checks, and the views of both
+revisions with the check of their constraints, then ran in the same build folder on ba18741,
+whose changes after 1020f87 are in this README, the pending list and the run records only.
+**Neither revision is signed off.** The sign-off command gave `SIGNOFF PASS jd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` for s26 and `SIGNOFF PASS jd-qam64: 30 passed; not applicable: rebuilt, levels, faults, record` for q10, and both rows in `runs/signoff.csv` are renewed. The own checks fail for the base on the clock budget, the start utilization and the four-state run of the RTL, and for the revision on the clock budget and the four-state run of the RTL, so `make signoff` ends with exit status 2 for both; neither verdict comes from one `make release` on a clean checkout (the release run stopped at the base's touch-up, above); and clock_skew, timing_margin, utilization_start, four_state_rtl, mutant_survivors and cell_count stay in `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -99,22 +102,28 @@ every stage before the touch-up kept its checksum.
 
 ### 64QAM revision
 
-Run q10 (`runs/s26_release.rst`). It is laid out to GDS on the base's grid database with the outline, pins and macros frozen; its sign-off run did not run.
+Run q10 (`runs/s26_release.rst`). It is laid out to GDS on the base's grid database with the outline, pins and macros frozen; the sign-off command gave `SIGNOFF PASS jd-qam64` (30 checks), and its own checks fail on the clock budget and the four-state run of the RTL.
 
 | target | required | measured | run |
 |---|---|---|---|
 | slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; `make qam64-bench` passes (16 of 16) | q10 |
-| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | flow's extraction +0.064 ns after the touch-up (routed +0.028 ns); the sign-off run did not run | q10 |
-| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns | routed +0.028 ns (6 endpoints within 0.2 ns), after the ECO +0.064 ns (miss, `signoff/pending`, timing_margin) | q10 |
-| hold, every corner | >= 0 | flow's extraction +0.094 ns slow, +0.040 ns fast after the touch-up | q10 |
-| slew, capacitance, fanout | none over | the touch-up took 6 drivers one size up (one in a second pass) and gave 5 register clock pins a buffer of their own; none left over on the flow's extraction | q10 |
-| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets after the ECO | q10 |
-| pins, macros and outline | as `base` | `check_pins` (143 pins, identical shapes and positions) and `check_macros_frozen` (10 macros) pass against the base's final database | q10 |
-| cells | about 8% over `base` | 84,714 without buffers (base 78,748, +7.6%) | q10 |
+| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.064 ns func slow (`u_mac_array.lane[3].u_lane.init_held[0]` to `init_re[36]`); flow's extraction +0.064 ns after the touch-up | q10 |
+| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns | routed +0.028 ns (6 endpoints within 0.2 ns), after the ECO +0.064 ns, sign-off +0.064 ns (miss, `signoff/pending`, timing_margin) | q10 |
+| hold, every corner | >= 0 | sign-off: +0.094 ns slow, +0.080 ns typical, +0.040 ns fast | q10 |
+| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19; the touch-up took 6 drivers one size up (one in a second pass) and gave 5 register clock pins a buffer of their own | q10 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets after the ECO; sign-off `antenna` and `routing` pass | q10 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 862 KLayout rules, 5,113 s) and `lvs` 11 of 11 | q10 |
+| static IR drop | within 3% per rail | 0.13% (1.53 mV) on VDD and 0.20% (2.44 mV) on VSS | q10 |
+| power (workload) | none stated | 117.63 mW at typical (clock 43.88 mW, macros 12.42 mW) | q10 |
+| pins, macros and outline | as `base` | sign-off `frozen` 3 of 3; `check_pins` (143 pins, identical shapes and positions) and `check_macros_frozen` (10 macros) pass against the base's final database | q10 |
+| cells | about 8% over `base` | 84,714 without buffers (base 78,748, +7.6%); sign-off `size` counts 84,712 | q10 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 40 markers on 8 gates, none over 220 (217.8 at most) | q10 |
+| check against the RTL, gate-level simulation | pass | sign-off `rtl` 7 of 7 and `gatesim` 24 of 24 on the final netlist | q10 |
+| coverage, mutants | 90% of lines and branches; 85% of all, 70% in control | 99.87% lines, 99.79% branches; 90.0% of all, 80.0% of control (survivors 12, 19, 29, 90, 91, 98, 110) | q10 |
 | utilization | 53% at the start | 52.53% at the start, 52.74% on the final database (pass) | q10 |
 | scan, four-state | own checks | scan shift through 8 chains (7 of 995 or 996 flip-flops, 1 of 208) and the four-state netlist run pass; the four-state RTL run does not elaborate (`signoff/pending`) | q10 |
 | clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.505 ns (miss) at the matched-filter write registers of `u_sequencer`, skew 0.679 ns slow and 0.525 ns fast (miss); SRAM advance 0.487 to 0.572 ns; clk_ring insertion 1.013 ns against 1.0 (miss) (`signoff/pending`) | q10 |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal (aaab74e); `make seq-equiv` PASS in 286 s, 10,579 of 10,579 equivalences (e509e80); the gate-level comparison of the final netlists did not run | q10 |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal (aaab74e); `make seq-equiv` PASS in 286 s, 10,579 of 10,579 equivalences (e509e80); final netlists of s26 and q10: 11 of 11 runs, 71,418 words equal (the command of `make release-compare`, 1020f87) | q10 |
 | accuracy, 64QAM slots | the numerics section's limits | 96 random channels of the accuracy section's cases with every code 64QAM: none missed; 14 of 16 random 64QAM slots at 18 to 28 dB pass, seeds 301 and 305 miss, where the floating-point reuse variant already misses (review row M8) | model |
 
 ### Release 1.1
@@ -194,9 +203,11 @@ Closed:
   of the clock wires, which in s20 put the register mean 0.45 ns later than the extraction and
   drove three needless delay cells onto the `ce_valid` input path.
 - The present RTL (5ec0761) and flow (1020f87), runs s26 and q10: both revisions laid out to
-  GDS side by side, and SIGNOFF PASS for `jd-base` (29 checks: setup +0.063 ns, hold +0.023 ns
-  at fast, DRC 0, LVS, IR 0.20%, 118.02 mW), with the own checks and the revision's own checks
-  (`runs/s26_release.rst`). The numerics mend is checked by the model test (random channels),
+  GDS side by side, SIGNOFF PASS for `jd-base` (29 checks: setup +0.063 ns, hold +0.023 ns
+  at fast, DRC 0, LVS, IR 0.20%, 118.02 mW) and for `jd-qam64` (30 checks: setup +0.064 ns,
+  hold +0.040 ns at fast, DRC 0, LVS, IR 0.20%, 117.63 mW), each with its own checks; the
+  gate-level LLR comparison of the two final netlists passes (11 of 11 runs, 71,418 words), and
+  the views of both were written and their constraints checked (`runs/s26_release.rst`). The numerics mend is checked by the model test (random channels),
   the locked bench against the regenerated cases, `make regression-compare` and `make
   seq-equiv`.
 - Release 1.1 (commit a03cb99, tag `v1.1`), runs s25 and q09: SIGNOFF PASS for `jd-base`
@@ -239,14 +250,14 @@ Closed:
 - Register names kept through synthesis, so that the check against the RTL proves every
   register (`runs/rtl_names.rst`).
 - Hand-off views: `make views` writes GDS, abstract LEF, netlist, SPEF and Liberty for the slow,
-  typical and fast corners (one corner a session), written for both signed-off revisions of s16
-  and q04 by `make release`. It now also writes an SDC for each mode and corner that stands
+  typical and fast corners (one corner a session), written for both revisions of s16 and q04 by
+  `make release`, and of s26 and q10 by `make views`. It now also writes an SDC for each mode and corner that stands
   alone (`flow/views_sdc.tcl`): port budgets as figures against that corner's mean clock
   arrival, the test pins held as the mode holds them, no sourced script and no flow variable.
   `make check-handoff-sdc` reads each file in a fresh OpenSTA session with only the delivered
   netlist, SPEF and Liberty, and compares the worst slack of the `ce_`, `llr_`, `ring_` and
   `scan_` port groups with the flow's own constraints; it passes for all twelve files of s16
-  and q04 within 0.0005 ns and failed on a changed budget (`doc/integration.rst`).
+  and q04, and of s26 and q10, within 0.0005 ns and failed on a changed budget (`doc/integration.rst`).
 - Equivalence with release 1.0, up to release 1.1 (it runs at commit a03cb99; the numerics of
   5ec0761 change the LLRs by design): `make release-equiv` proves the RTL of both revisions
   equivalent to release 1.0's at the ports (commit 2f49944: 10,282 and 10,960 equivalences, the lanes cut out), and
@@ -268,13 +279,9 @@ Closed:
   5ec0761.
 
 Open:
-- The 64QAM revision of the present RTL (run q10) is laid out to GDS, and its own checks ran
-  (utilization, pins, macros, scan shift, four-state, clock budget), but its sign-off run, its
-  strict SRAM antenna deck, its views and the gate-level LLR comparison on the final netlists
-  did not run: they come after the base's sign-off run, for the machine's memory, and the
-  session ended first. `make signoff VARIANT=qam64` and `make release-compare` run them.
 - The timing margin of the specification is missed by both revisions of the present RTL
-  (`signoff/pending`, timing_margin): s26 routed at -0.086 ns and q10 at +0.028 ns, on the MAC
+  (`signoff/pending`, timing_margin): s26 routed at -0.086 ns and q10 at +0.028 ns and signed
+  off at +0.063 and +0.064 ns, on the MAC
   lanes' product, Booth-digit and initial-value registers, the cones of release 1.0's rebuild.
   In release 1.1 the base routed at +0.139 ns and the revision at +0.061 ns. The ECO keeps its
   setup repair, since without it q07's electrical repair cost 0.46 ns (`runs/s21_margin.rst`).
@@ -303,9 +310,11 @@ Open:
 - The start utilization misses 53% plus or minus 0.5 points in the base (`signoff/pending`,
   utilization_start): 50.14% for the base's final netlist of s26; the revision's q10 starts at
   52.53% and passes. The outline stays as frozen.
-- `make signoff` ends with exit status 2, from the clock-budget, utilization and four-state
-  checks of this list, and the release run of the present RTL stopped at the base's touch-up
-  (fixed by 1020f87); `signoff run --release` was not run, since items are pending.
+- `make signoff` ends with exit status 2 for both revisions, from the clock-budget,
+  utilization and four-state checks of this list, and the release run of the present RTL
+  stopped at the base's touch-up (fixed by 1020f87), so the verdicts of s26 and q10 come from
+  the later steps run in that release run's build folder, not from one `make release`;
+  `signoff run --release` was not run, since items are pending.
 - The clock tree misses the skew budget after four attempts (`signoff/pending`, clock_skew):
   clk_jd 0.412 ns at slow in s26 and 0.679 ns in q10 (0.25 allowed), 0.249 ns at fast in s26
   (0.15); clk_ring 0.320 ns at slow in s26, where one of its four branches arrives up to 0.15 ns
