@@ -24,9 +24,10 @@ regression-compare-gates: qam64-src
 regression-compare-selftest:
 	scripts/regression_compare_selftest.sh -j $(COMPARE_JOBS) -o $(COMPARE_OUT)/selftest
 
-# The MAC lane and the sequencer are the same files in both revisions, so they are cut and compared at their pins;
-# the script fails if either file differs.
-SEQ_EQUIV_SAME ?= rtl/jd_mac_lane.v rtl/jd_sequencer.v
+# The MAC lane is the same file in both revisions, so it is cut and compared at its pins; the script fails if the
+# file differs. The sequencer differs (the revision's formats at E = 10 with the enable set) and is proved with the
+# rest of the block, with the enable tied to 0.
+SEQ_EQUIV_SAME ?= rtl/jd_mac_lane.v
 
 seq-equiv: qam64-src
 	scripts/seq_equiv.sh -t $(SEQ_EQUIV_TIMEOUT) $(addprefix -i ,$(SEQ_EQUIV_SAME)) -o $(COMPARE_OUT)/seq_equiv \

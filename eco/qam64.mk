@@ -6,7 +6,7 @@ QAM64_SRC := build/qam64/src
 QAM64_PATCHES := eco/qam64_model.patch eco/qam64_rtl.patch
 QAM64_BENCH_CONFIG := eco/jd_qam64_bench.toml
 
-.PHONY: qam64-src qam64-bench
+.PHONY: qam64-src qam64-bench qam64-model-test
 
 qam64-src:
 	rm -rf $(QAM64_SRC)
@@ -34,3 +34,8 @@ qam64-src:
 qam64-bench: qam64-src
 	signoff lock
 	cd $(QAM64_SRC) && signoff run $(QAM64_BENCH_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CURDIR)/build/signoff/qam64_bench
+
+# The revision's model test, in the copy: the base's checks and the 64QAM ones, among them the format draws
+# (JD_MODEL_JOBS processes, 4 unless set).
+qam64-model-test: qam64-src
+	cd $(QAM64_SRC) && python3 model/test_model.py
