@@ -40,7 +40,8 @@ qam64-bench: qam64-src
 qam64-model-test: qam64-src
 	cd $(QAM64_SRC) && python3 model/test_model.py
 
-# The formats of 64QAM slots at E = 10 tried on the model test's format draws (64QAM note, Q10); about 15 minutes
-# at four processes.
+# The formats of 64QAM slots at E = 10 tried on the model test's format draws (64QAM note, Q10), or on draws of
+# 200 slots from the generator seeds in SWEEP_SEEDS; about 15 minutes for 400 slots at four processes.
+SWEEP_SEEDS ?=
 qam64-format-sweep: qam64-src
-	cd $(QAM64_SRC) && python3 eco/qam64_format_sweep.py
+	cd $(QAM64_SRC) && python3 eco/qam64_format_sweep.py $(SWEEP_SEEDS)

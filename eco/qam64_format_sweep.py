@@ -1,6 +1,6 @@
 """Formats of 64QAM slots at E = 10, tried on the model test's format draws.
 
-Run in the revision's copy (make qam64-format-sweep). For each set of offsets (dF, dP, dJ) against the formats of the
+Run in the revision's copy (make qam64-format-sweep, SWEEP_SEEDS for other draws of 200 slots each). For each set of offsets (dF, dP, dJ) against the formats of the
 numerics section, every 64QAM slot at E = 10 takes F = E - 2 - dF, P = H - 1 - dP and J = H - 3 - dJ, and each slot of
 the draws is judged as the model test judges it (judge_format_slot). The first set gives the numerics section's
 formats, the set (1, 1, 2) those of the revision (64QAM note, Q10). It prints one line a set: slots that saturate,
@@ -61,8 +61,10 @@ def largest(drawn):
 
 
 def main():
-    drawn = [(seed, case) for count, seed in test.FORMAT_DRAWS for case in test.random_qam64_cases(count, seed)]
-    draws = ", ".join(f"random_qam64_cases({count}, {seed})" for count, seed in test.FORMAT_DRAWS)
+    # Generator seeds on the command line replace the model test's draws, 200 slots each.
+    chosen = [(200, int(seed)) for seed in sys.argv[1:]] or list(test.FORMAT_DRAWS)
+    drawn = [(seed, case) for count, seed in chosen for case in test.random_qam64_cases(count, seed)]
+    draws = ", ".join(f"random_qam64_cases({count}, {seed})" for count, seed in chosen)
     print(f"format sweep on {len(drawn)} slots ({draws}), offsets against the numerics section's formats in 64QAM"
           " slots at E = 10")
     print("  dF dP dJ   F  P  J  saturated  miss_reuse  miss_exact  worst_formats_dB_at_E10")
