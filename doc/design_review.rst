@@ -193,7 +193,8 @@ not move a 5-bit LLR goes unseen.
 
 Rows M1 to M7 are faults found in the 64QAM note (``qam64.rst``) and its model before the patch
 was written, each with its failing case. Row M8 was found by the model test while M1 was fixed,
-and rows M9 to M11 while the RTL patch and its bench were written.
+rows M9 to M11 while the RTL patch and its bench were written, and row M12 on random 64QAM
+slots drawn from other generator seeds.
 The note carries every fix, and Q1 to Q10 below are its decisions. Rows that name a planned run
 are not covered yet.
 
@@ -283,8 +284,11 @@ are not covered yet.
        detector that reuses row 3 already gives 3.78 and 3.11 (reuse error of x −29.0 and
        −32.2 dB).
      - None yet. The misses come from the reuse of row 3, and factoring more rows would change
-       the schedule. They stay in the test as misses.
-     - ``python3 model/test_model.py``, random 64QAM slots (14 pass, 2 fail).
+       the schedule. They stay in the test as misses. Row M12 found slots that miss through the
+       formats as well; with its formats 301 and 305 still miss through the reuse, and 303 now
+       misses by 0.27 where neither the reuse variant nor the formats alone miss.
+     - ``python3 model/test_model.py``, random 64QAM slots (13 pass, 3 fail); the format draws
+       give 36 of 400 slots that miss through the reuse alone.
    * - M9
      - medium
      - Q7 has the bench write every accepted ``llr_`` word to a file for the regression
@@ -309,3 +313,29 @@ are not covered yet.
        buffers against 77,331 for the base (``make synth VARIANT=qam64``).
      - The size check of the revision's sign-off run: 84,712 cells in run q10, under the limit of
        94,500.
+   * - M12
+     - high
+     - The formats of M1 and A1 still made 64QAM slots at E = 10 miss the limits where the
+       floating-point reuse variant meets them. Of 400 random 64QAM slots of M8's kind from the
+       generator seeds 4242 and 9191, 17 missed against the reuse variant, all at E = 10 with 12
+       or 16 codes; seed 402 of the first draw (K = 16, 7 taps, 26 dB) gave an error of x of
+       −25.4 dB against it and a worst LLR error of 4.00, where the reuse variant's own worst
+       error was 0.61. Dinv, S and T kept 8 to 9 significant bits and G about 10. M8's note that
+       its misses came from the reuse, not the formats, had been measured on 16 slots.
+     - A 64QAM slot (enable set and a code 10 or 11 among its K) at E = 10 takes F = 7, P = 3 and
+       J = 0 (Q10), set by the sequencer at the slot's start; a pivot reciprocal at its clamp
+       then saturates the slot. Write-back shifts, the reciprocal scale and the bias stage's
+       exponent change, and no cycle or port. A first version took the formats wherever the
+       enable was set, and case 103's parameters with seed 5026 (QPSK, s up to 155) saturated,
+       so slots without a 64QAM code keep the numerics section's formats. 3 of the 400 slots
+       still miss against the reuse variant (worst LLR errors 2.56 to 2.68) and 4 miss against
+       the exact solution where neither the formats nor the reuse variant alone misses; the
+       ranges leave no further bit (``make qam64-format-sweep``). They stay in the test as
+       misses.
+     - ``make qam64-model-test``: the format draws (393 of 400 pass; ``--fault
+       no-fine-formats`` fails 21), the formats at E = 8 to 10, case ``qam64`` slots 5 and 6
+       in the bench (``make qam64-bench``), and copies of the RTL without the enable, without
+       the K limit or without the clamp's flag (each fails one run). ``make seq-equiv`` (PASS,
+       10,579 equivalences; a sequencer that takes the formats without the enable fails) and
+       ``make regression-compare`` with the enable clear (11 of 11 runs, 71,418 words), both on
+       833d415 (``runs/q11_formats.rst``).

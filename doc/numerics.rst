@@ -41,6 +41,9 @@ The slot exponents follow from it:
    P = H - 1 for E >= 9, else H      1..4
    J = H - 3 for E >= 9, else H - 2  -1..2
 
+The 64QAM revision keeps these in every slot but a 64QAM slot at E = 10, which takes F = 7,
+P = 3 and J = 0 (64QAM note, Q10).
+
 .. list-table::
    :header-rows: 1
 
@@ -181,8 +184,8 @@ Both fields use the same steps. ``Dinv_i`` and ``G_i`` stand for those of row
      - 13 - J
 
 The diagonal entry that feeds the bias stage is ``s(i)[k] = Re S(i)[k][k]``
-(f = F - 15). Every write-back shift of the engine is between 7 and 15, and each is a slot
-constant.
+(f = F - 15). Every write-back shift of the engine is between 7 and 15 (8 to 16 in the formats
+of a 64QAM slot at E = 10), and each is a slot constant.
 
 Reciprocal square root
 ----------------------
@@ -752,5 +755,17 @@ Reuse of row 3 costs little at these channels, since the factor rows converge wi
 rows. The fixed-point error grows with E, because the inverse and G are held in formats that
 must cover the slot's largest diagonal entry of the inverse (up to ``1/sigma^2``) while their
 entries stay near the inverse of the diagonal of R0. The formats F, P and J keep two, one and
-three more fraction bits than E and H give from E = 9 on, and G two more below, so slots with
-E = 8 to 10 show an error of x of -28 dB or better on these channels.
+three more fraction bits than E and H give from E = 9 on, and G two more below. On the 96
+random channels above, the worst error of x is -33.0 dB at E = 8 and -27.9 dB at E = 10. Other
+channels of the same kind go lower: case 103's parameters with the channel seed 5026 give
+-25.3 dB at E = 10, with every LLR limit met (worst LLR error 0.78). So these figures do not
+bound the error of x at E = 8 to 10; the test judges the limits, and its QPSK and 16QAM slots
+meet them.
+
+For 64QAM slots, whose decision spacing is half that of 16QAM, the 64QAM revision gives a 64QAM
+slot at E = 10 formats with more fraction bits (64QAM note, Q10). On the revision's format
+draws, 400 random 64QAM slots from 18 to 28 dB (``make qam64-model-test``, on commit 833d415), the worst
+error of x against the exact solution is -28.6 dB at E = 8, -26.0 dB at E = 9 and -23.6 dB at
+E = 10 (medians -44.0, -46.0 and -50.1 dB), and against the reuse variant -28.6, -33.7 and
+-31.2 dB. 43 of the 400 slots (11%) miss a limit against the exact solution: 36 through the reuse
+of row 3 alone, 2 through the formats alone, 1 through both, and 4 where neither alone misses.

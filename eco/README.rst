@@ -18,18 +18,21 @@ Model patch
 ``qam64_model.patch`` adds 64QAM to the reference model (``model/``) and the case ``qam64`` to
 ``tests/cases/``. With the slot's 64QAM enable bit clear the patched model reproduces every
 committed base case byte for byte, and the factorization, substitution and recursion are those
-of the base in every slot. Its own test still misses the numerics limits on two random 16-code
-slots at 26 to 28 dB (review row M8), so the patch stays out of the base tree, whose model test
-must pass. In the copy of commit dbf0315, ``python3 model/test_model.py`` gives 1,197 checks
-passed and 6 failed, all in seeds 301 and 305, and exits with 1.
+of the base in every slot but a 64QAM slot at E = 10, which takes the formats of the 64QAM
+note's Q10. Its own test still misses the numerics limits on three random 16-code slots at 26 to
+28 dB (review row M8) and on 7 of the 400 slots of its format draws (review row M12), so the
+patch stays out of the base tree, whose model test must pass. ``make qam64-model-test`` runs it
+in the copy: on commit 833d415 gives 1,992 checks passed and 12 failed and exits with 1.
+``make qam64-format-sweep`` tries other formats of those slots on the same draws
+(``qam64_format_sweep.py``, which runs in the copy).
 
 
 RTL and testbench patch
 -----------------------
 
-``qam64_rtl.patch`` changes three units. ``jd_top``, ``jd_sequencer`` and the other units are
-those of ``base``, and no unit gains a pipeline stage, so the slot schedule, the engine's formats
-and the latency of the demapper (23 cycles) are unchanged.
+``qam64_rtl.patch`` changes five units; the other units are those of ``base``. No unit gains a
+pipeline stage, so the slot schedule and the latency of the demapper (23 cycles) are unchanged,
+and the engine's formats change only in a 64QAM slot at E = 10.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +50,13 @@ and the latency of the demapper (23 cycles) are unchanged.
    * - ``jd_ring``
      - CONTROL[1] staged and committed, carried in bit 41 of the snapshot word. REVISION reads
        0x0002.
+   * - ``jd_sequencer``
+     - Inputs ``slot_qam64`` and ``slot_wide_codes``. At the slot's start the register ``fine``
+       is set where the enable is set, one of codes 0 to K − 1 is 10 or 11 and E = 10; it selects
+       F = 7, P = 3 and J = 0 for the write-back shifts, the pivots' reciprocal scale and the bias
+       stage's exponent, and a pivot reciprocal of 32767 then sets the saturation flag (Q10).
+   * - ``jd_top``
+     - Passes the committed enable and the odd bits of the modulation field to the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +71,8 @@ and the latency of the demapper (23 cycles) are unchanged.
      - reads 0, writes ignored
      - qam64_enable, staged, reset 0, read back from the staged set
 
-The patch leaves ``jd_sequencer`` and ``jd_mac_array`` as they are, so the
-packed register arrays of ``base`` (``runs/rtl_names.rst``) stay as they are. Its two new arrays in
+The patch leaves ``jd_mac_array`` as it is and adds to ``jd_sequencer`` one register and no
+array, so the packed register arrays of ``base`` (``runs/rtl_names.rst``) stay as they are. Its two new arrays in
 ``jd_demapper`` (``field0_middle``, ``field1_middle``) have two entries each, like the demapper's
 other four. Read alone by read_verilog with ``-mem2reg`` and by read_slang followed by ``memory``,
 the patched demapper has the same 348 register bits under the same names in both, as the ``base``
@@ -78,8 +88,8 @@ The testbench keeps its eleven ``base`` runs and their seeds. Its changes are:
   unstalled K = 16 slot must take exactly 62,560 cycles as the first slot after a reset and
   62,559 later. ``FIGURE slot_cycles`` is the most of the two 64QAM slots, and the ``base`` slots'
   figure is printed on a line of its own.
-* The new run ``qam64`` sends the five slots of the case ``qam64`` (enable set, set, set, clear,
-  set in consecutive slots), the three of ``qam64_low`` and the sixteen of ``qam64_single``, the
+* The new run ``qam64`` sends the seven slots of the case ``qam64`` (enable set, set, set, clear,
+  set, set, set in consecutive slots), the three of ``qam64_low`` and the sixteen of ``qam64_single``, the
   ``small`` and ``pair`` slots
   without a code 10 or 11 with the enable set, a COMMIT that clears the enable while a 64QAM
   slot computes, three headers around a COMMIT of the enable (one 400 ns after the header, which
@@ -102,7 +112,11 @@ With the ``qam64`` run the bench has twelve runs, the most that the sign-off com
   ``tests/cases/qam64.*`` in the ``base`` checkout.
 
 Every 64QAM slot of the case ``qam64`` is above 20 dB, so it runs at E = 9 or 10, where
-F = E - 2, P = H - 1 and J = H - 3 (numerics section). The case ``qam64_low`` (in the RTL patch)
+F = E - 2, P = H - 1 and J = H - 3 (numerics section) at E = 9 and F = 7, P = 3 and J = 0 at
+E = 10 (64QAM note, Q10). Slot 5 is a 64QAM slot at E = 10 whose pivot of 400 puts its
+reciprocal at the clamp, so the slot saturates; slot 6 has the same kind of inputs with the
+enable set and codes 10 only past its K, so it keeps the formats of the numerics section and
+does not saturate. The case ``qam64_low`` (in the RTL patch)
 adds 64QAM slots at E = 8, 6 and 2, where F = E, P = H and J = H - 2, down to J = -1 at E = 2. It is written by
 ``eco/gen_qam64_cases.py`` with the functions of ``model/gen_cases.py``, so it runs in a tree
 with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``).
@@ -110,7 +124,8 @@ with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``)
 The same script writes the case ``qam64_single``. Its slot n has K = n + 1, and its last code (code
 n) is the only 64QAM code among the K, so the sixteen slots put the single 64QAM code at each
 position once. The other active codes are QPSK or 16QAM, and the codes past K are random. The
-slots run at E = 6, 8, 9 and 10 in turn, with LLR scales from 0x02 to 0x10 chosen so that fewer
+slots run at E = 6, 8, 9 and 10 in turn (at E = 10, slots 0, 4, 8 and 12 take the formats of Q10
+only through their last code), with LLR scales from 0x02 to 0x10 chosen so that fewer
 than 80% of the LLRs clamp. In every 64QAM slot of the cases ``qam64`` and ``qam64_low``, codes
 0 and 1 are both 64QAM, so only this case has a 64QAM code alone at positions 2 to 15. The
 ``qam64`` run checks that each slot of the case has exactly one code 10 or 11 among its K with the enable set,
