@@ -460,8 +460,8 @@ Detector formats of 64QAM slots
 
 **Q10.** The decision spacing of 64QAM is 2a = 0.31 against 0.63 for 16QAM, so the same error of
 x moves 64QAM LLRs across a boundary where 16QAM ones stay, and at 20 to 28 dB the LLRs are
-steep: at 25 dB and LLR_SCALE 0x10 an LLR near a boundary moves by about 2 for an error of 0.01
-in x. 64QAM runs at E = 9 or 10 above about 20 dB, which is its normal case and not a corner:
+steep: at an SINR of 25 dB and LLR_SCALE 0x10 an LLR near a boundary moves by about 2 for an
+error of 0.01 in x. 64QAM runs at E = 9 or 10 above about 20 dB, which is its normal case and not a corner:
 E ≤ 8 needs a σ² field of at least 128, and with the test channel (diagonal of R0 about 0.4)
 that means an SNR below about 20 dB.
 
@@ -484,8 +484,8 @@ A 64QAM slot at E = 10 therefore takes formats of its own:
 
 The sequencer sets this at the slot's start from the snapshot's enable, the odd bits of the
 modulation field of codes 0 to K − 1 and E. The write-back shifts become 13 (F1, S1, S3, R1 and
-R2), 12 (F2 column and F3), 15 (F3 inner sum), 16 (F4), 10 (F5) and 8 (S2); the reciprocal square
-root takes scale 3 and the bias stage F = 7. No step, cycle or port changes. Every other slot,
+R2), 12 (C in F2 and X in F3), 16 (F4), 10 (F5) and 8 (S2), while the pivots, t and the inner sums
+keep 15; the reciprocal square root takes scale 3 and the bias stage F = 7. No step, cycle or port changes. Every other slot,
 also one with the enable set and no code 10 or 11 among its K, keeps the formats of the numerics
 section and so the LLRs of ``base`` (Q7).
 
