@@ -205,6 +205,26 @@ A copy in which ``rst_ring_n`` does not clear the committed enable passed every 
 show that fault, because the same reset returns every modulation code to QPSK, and a slot then
 reads the enable only after a COMMIT, which copies the staged bit.
 
+Formats of 64QAM slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+On 833d415, whose sequencer takes the formats of the 64QAM note's Q10 in 64QAM slots at E = 10,
+the bench (run in a copy with the same patches, ``-j 8``) passed ``design`` (14 items) and
+``bench`` (16 items, ``bench_slot_cycles`` 62,560) in 58 s. Three copies of that RTL with one
+fault each in ``jd_sequencer`` each failed one run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run that failed
+   * - the formats taken without the enable (by the codes and E alone)
+     - ``slot_length`` (case ``edge`` slot 11, a base slot at E = 10 with codes 10 and 11)
+   * - the search for a code 10 or 11 over all 16 codes instead of codes 0 to K − 1
+     - ``qam64`` (case ``qam64`` slot 6)
+   * - a pivot reciprocal at its clamp not counted as a saturation
+     - ``qam64`` (the EVENTS read after case ``qam64`` slot 5)
+
 Single 64QAM code
 ~~~~~~~~~~~~~~~~~
 
