@@ -429,6 +429,16 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets, sign-off DRC 0
      - 84,714 cells without buffers, 7,179 flip-flops
      - s26_release.rst
+   * - q11
+     - 833d415 / 1020f87, sign-off on d2f423c
+     - 64QAM revision with the formats of 64QAM slots at E = 10, alone at twelve threads on s26's grid database: to GDS and sign-off, SIGNOFF PASS jd-qam64
+     - -0.046 placed; +0.043 after the tree; -0.348 global route after repair; +0.050 routed; +0.053 after the ECO; +0.053 final; sign-off +0.053
+     - -0.05; 0; -2.51; 0; 0; 0
+     - +0.107 / +0.027 sign-off
+     - 0
+     - 0 router violations, 0 antenna nets, sign-off DRC 0
+     - 84,955 cells without buffers, 7,180 flip-flops
+     - q11_formats.rst
 
 Release 1.0
 -----------

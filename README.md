@@ -48,29 +48,42 @@ reciprocals and G keep two, one and three more fraction bits, and G two more bel
 exponents F, P and J of the numerics section). Only write-back shifts, the pivots' reciprocal
 square-root scale and the bias stage's exponent change, so the schedule and every port are
 unchanged, cycle for cycle, while the LLRs change: the committed cases were written anew by the
-model, and the locked bench checks the RTL against them. The 64QAM revision takes the same
-formats in every slot, so its patch no longer touches the sequencer. `make release-equiv`, which
-proves the RTL equal to release 1.0's, therefore runs at commit a03cb99 (release 1.1) and not on
-the present RTL.
+model, and the locked bench checks the RTL against them. `make release-equiv`, which proves the
+RTL equal to release 1.0's, therefore runs at commit a03cb99 (release 1.1) and not on the
+present RTL.
+
+Commit 833d415 gives a 64QAM slot at E = 10 formats of its own in the 64QAM revision (review row
+M12; 64QAM note, Q10), after random 64QAM slots drawn with other generator seeds missed the
+accuracy limits through the formats of 5ec0761, where the floating-point detector with the same
+reuse of row 3 meets them (17 of 400). Where the slot's enable is set and one of its K codes is
+10 or 11, the sequencer takes F = 7, P = 3 and J = 0 at E = 10 (one, one and two fraction bits
+more), and a pivot reciprocal at its clamp then saturates the slot; every other slot keeps the
+formats of the numerics section. The base's RTL, LLRs and layout are unchanged, the schedule and
+every port of the revision are unchanged, cycle for cycle, and the revision's patch touches
+`jd_sequencer` and `jd_top` again. The same 400 slots now give 3 misses against the floating-point
+variant and 4 more against the exact solution where neither the formats nor the reuse alone
+misses; they stay in the revision's model test as misses.
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
 copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
-The present RTL is that of commit 5ec0761 (the formats F, P and J) and the flow that of 1020f87.
-Their figures come from runs s26 (base) and q10 (64QAM revision), record `runs/s26_release.rst`,
-table `runs/README.rst`. `make release RELEASE_THREADS=7 SIGNOFF_ARGS=--record` ran on a clean
-checkout of aaab74e with an empty `build/`; the base's touch-up stopped there on one driver that
-its reroute had put over its capacitance limit, so the release's later steps did not run. Commit
-1020f87 gives the touch-up more passes for such drivers, and on 1020f87, in the same build folder,
-the base's touch-up and GDS, the revision's touch-up and GDS (still inside the release run), the
-base's sign-off run with `--record` and its own checks, the revision's own checks by hand and the
-gate-level LLR comparison of both final netlists ran; every stage before the touch-up kept its
-checksum. The revision's sign-off run with `--record` and its own checks, and the views of both
-revisions with the check of their constraints, then ran in the same build folder on ba18741,
-whose changes after 1020f87 are in this README, the pending list and the run records only.
-**Neither revision is signed off.** The sign-off command gave `SIGNOFF PASS jd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` for s26 and `SIGNOFF PASS jd-qam64: 30 passed; not applicable: rebuilt, levels, faults, record` for q10, and both rows in `runs/signoff.csv` are renewed. The own checks fail for the base on the clock budget, the start utilization and the four-state run of the RTL, and for the revision on the clock budget and the four-state run of the RTL, so `make signoff` ends with exit status 2 for both; neither verdict comes from one `make release` on a clean checkout (the release run stopped at the base's touch-up, above); and clock_skew, timing_margin, utilization_start, four_state_rtl, mutant_survivors and cell_count stay in `signoff/pending`.
+The base's RTL is that of commit 5ec0761 (the formats F, P and J), the revision's that of its
+patches of 833d415 (the formats of 64QAM slots at E = 10), and the flow that of 1020f87. The
+base's figures come from run s26, record `runs/s26_release.rst`; the revision's from run q11,
+record `runs/q11_formats.rst`; table `runs/README.rst`. For s26, `make release
+RELEASE_THREADS=7 SIGNOFF_ARGS=--record` ran on a clean checkout of aaab74e with an empty
+`build/`; the base's touch-up stopped there on one driver that its reroute had put over its
+capacitance limit, so the release's later steps did not run. Commit 1020f87 gives the touch-up
+more passes for such drivers, and on 1020f87, in the same build folder, the base's touch-up and
+GDS, its sign-off run with `--record` and its own checks ran; every stage before the touch-up
+kept its checksum. Run q11 is the revision's chain alone (`make final VARIANT=qam64
+BASE_READY=1 THREADS=12` on a clean checkout of 833d415, in a build folder that held a copy of
+s26's `build/base`), then its sign-off run with `--record` and its own checks (`make signoff
+VARIANT=qam64 BASE_READY=1 THREADS=12 SIGNOFF_ARGS=--record`) on d2f423c, whose changes after
+833d415 leave the revision's RTL and every flow input as they were, so no stage ran again.
+**Neither revision is signed off.** The sign-off command gave `SIGNOFF PASS jd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` for s26 and `SIGNOFF PASS jd-qam64: 30 passed; not applicable: rebuilt, levels, faults, record` for q11, and both rows in `runs/signoff.csv` are renewed. The own checks fail for the base on the clock budget, the start utilization and the four-state run of the RTL, and for the revision on the clock budget, the start utilization and the four-state run of the RTL, so `make signoff` ends with exit status 2 for both; neither verdict comes from one `make release` on a clean checkout; and clock_skew, timing_margin, utilization_start, four_state_rtl, mutant_survivors and cell_count stay in `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -102,29 +115,32 @@ whose changes after 1020f87 are in this README, the pending list and the run rec
 
 ### 64QAM revision
 
-Run q10 (`runs/s26_release.rst`). It is laid out to GDS on the base's grid database with the outline, pins and macros frozen; the sign-off command gave `SIGNOFF PASS jd-qam64` (30 checks), and its own checks fail on the clock budget and the four-state run of the RTL.
+Run q11 (`runs/q11_formats.rst`), the revision's RTL of 833d415 (the formats of 64QAM slots at
+E = 10). It is laid out to GDS on the base's grid database of s26 with the outline, pins and
+macros frozen; the sign-off command gave `SIGNOFF PASS jd-qam64` (30 checks), and its own checks fail on the clock budget, the start utilization and the four-state run of the RTL. The figures of q10 (the revision's RTL of 5ec0761, SIGNOFF PASS
+jd-qam64, 30 checks) are in `runs/s26_release.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; `make qam64-bench` passes (16 of 16) | q10 |
-| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.064 ns func slow (`u_mac_array.lane[3].u_lane.init_held[0]` to `init_re[36]`); flow's extraction +0.064 ns after the touch-up | q10 |
-| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns | routed +0.028 ns (6 endpoints within 0.2 ns), after the ECO +0.064 ns, sign-off +0.064 ns (miss, `signoff/pending`, timing_margin) | q10 |
-| hold, every corner | >= 0 | sign-off: +0.094 ns slow, +0.080 ns typical, +0.040 ns fast | q10 |
-| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19; the touch-up took 6 drivers one size up (one in a second pass) and gave 5 register clock pins a buffer of their own | q10 |
-| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets after the ECO; sign-off `antenna` and `routing` pass | q10 |
-| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 862 KLayout rules, 5,113 s) and `lvs` 11 of 11 | q10 |
-| static IR drop | within 3% per rail | 0.13% (1.53 mV) on VDD and 0.20% (2.44 mV) on VSS | q10 |
-| power (workload) | none stated | 117.63 mW at typical (clock 43.88 mW, macros 12.42 mW) | q10 |
-| pins, macros and outline | as `base` | sign-off `frozen` 3 of 3; `check_pins` (143 pins, identical shapes and positions) and `check_macros_frozen` (10 macros) pass against the base's final database | q10 |
-| cells | about 8% over `base` | 84,714 without buffers (base 78,748, +7.6%); sign-off `size` counts 84,712 | q10 |
-| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 40 markers on 8 gates, none over 220 (217.8 at most) | q10 |
-| check against the RTL, gate-level simulation | pass | sign-off `rtl` 7 of 7 and `gatesim` 24 of 24 on the final netlist | q10 |
-| coverage, mutants | 90% of lines and branches; 85% of all, 70% in control | 99.87% lines, 99.79% branches; 90.0% of all, 80.0% of control (survivors 12, 19, 29, 90, 91, 98, 110) | q10 |
-| utilization | 53% at the start | 52.53% at the start, 52.74% on the final database (pass) | q10 |
-| scan, four-state | own checks | scan shift through 8 chains (7 of 995 or 996 flip-flops, 1 of 208) and the four-state netlist run pass; the four-state RTL run does not elaborate (`signoff/pending`) | q10 |
-| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.505 ns (miss) at the matched-filter write registers of `u_sequencer`, skew 0.679 ns slow and 0.525 ns fast (miss); SRAM advance 0.487 to 0.572 ns; clk_ring insertion 1.013 ns against 1.0 (miss) (`signoff/pending`) | q10 |
-| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal (aaab74e); `make seq-equiv` PASS in 286 s, 10,579 of 10,579 equivalences (e509e80); final netlists of s26 and q10: 11 of 11 runs, 71,418 words equal (the command of `make release-compare`, 1020f87) | q10 |
-| accuracy, 64QAM slots | the numerics section's limits | 96 random channels of the accuracy section's cases with every code 64QAM: none missed; 14 of 16 random 64QAM slots at 18 to 28 dB pass, seeds 301 and 305 miss, where the floating-point reuse variant already misses (review row M8) | model |
+| slot time at K = 16, every code 64QAM | at most 82,944 cycles | 62,560 cycles; `make qam64-bench` passes (16 of 16) | 833d415 |
+| clk_jd period, slow corner | 8.138 ns, WNS >= 0 at sign-off | sign-off `slack` 39 of 39: +0.053 ns func slow (`u_mac_array.lane[1].u_lane.init_held[17]` to `init_im[33]`), +3.396 ns shift slow; flow's extraction +0.053 ns after the touch-up | q11 |
+| timing margin (specification) | routed WNS >= +0.10 ns before the ECO, sign-off setup >= +0.10 ns | routed +0.050 ns (13 endpoints within 0.2 ns), after the ECO +0.053 ns, sign-off +0.053 ns (miss, `signoff/pending`, timing_margin) | q11 |
+| hold, every corner | >= 0 | sign-off: +0.107 ns slow, +0.085 ns typical, +0.027 ns fast | q11 |
+| slew, capacitance, fanout | none over | sign-off `electrical` 19 of 19; the touch-up took 10 drivers one size up in one pass | q11 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna nets after the ECO; sign-off `antenna` and `routing` pass | q11 |
+| DRC / LVS | clean | sign-off `drc` 3 of 3 (0 violations, 5,454 s) and `lvs` 11 of 11 | q11 |
+| static IR drop | within 3% per rail | 0.12% (1.48 mV) on VDD and 0.16% (1.96 mV) on VSS at the feed points of the chip's TopMetal2 straps | q11 |
+| power (workload) | none stated | 116.84 mW at typical (clock 43.01 mW, macros 12.42 mW) | q11 |
+| pins, macros and outline | as `base` | sign-off `frozen` 3 of 3; `check_pins` and `check_macros_frozen` (10 macros) pass against the base's final database | q11 |
+| cells | about 8% over `base` | 84,955 without buffers (base 78,748, +7.9%); sign-off `size`: 0 cell types with no Liberty and no [[macro]] entry ; 84953 cells (at most 94500), buffers and ties aside; 63000 planned | q11 |
+| SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 0 markers | q11 |
+| check against the RTL, gate-level simulation | pass | sign-off `rtl` 7 of 7 and `gatesim` 24 of 24 on the final netlist | q11 |
+| coverage, mutants | 90% of lines and branches; 85% of all, 70% in control | 99.88% lines, 99.79% branches; 90.0% of all, 80.0% of control (survivors 12, 19, 29, 90, 91, 98, 110) | q11 |
+| utilization | 53% at the start | 52.45% at the start (miss, 0.05 points under the band; q10 52.53%), 52.64% on the final database (pass) | q11 |
+| scan, four-state | own checks | scan shift through 8 chains (7 of 996 flip-flops on clk_jd, 1 of 208 on clk_ring) and the four-state netlist run pass (2,020 cycles, 0 unknown samples); the four-state RTL run does not elaborate (`signoff/pending`) | q11 |
+| clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.134 ns at most, skew 0.299 ns at slow and 0.160 ns at fast (miss; 0.25 and 0.15 allowed); SRAM advance 0.478 to 0.573 ns; clk_ring insertion 0.808 ns, skew 0.131 and 0.087 ns (`signoff/pending`, clock_skew; q10: clk_jd 0.679 and 0.525 ns, insertion 2.505 ns) | q11 |
+| LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal, and `make seq-equiv` PASS in 263 s, 10,579 of 10,579 equivalences with the sequencer in the proof (833d415, `runs/q11_formats.rst`); final netlists of s26 and q11 not compared (those of s26 and q10 were: 11 of 11 runs, 71,418 words equal), the sign-off's `rtl` check proves q11's against its RTL | q11 |
+| accuracy, 64QAM slots | the numerics section's limits | format draws, 400 random 64QAM slots at 18 to 28 dB (generator seeds 4242 and 9191): 43 miss against the exact solution, 36 through the reuse of row 3 alone, 2 through the formats alone, 1 through both and 4 through neither alone; 3 miss against the floating-point reuse variant (17 in the formats of 5ec0761; review row M12). Worst error of x -28.6, -26.0 and -23.6 dB at E = 8, 9 and 10. 96 random channels of the accuracy section's cases with every code 64QAM: none missed; 13 of 16 random 64QAM slots pass (301 and 305 miss through the reuse, 303 through neither alone; review row M8). `make qam64-model-test`: 1,992 passed, 12 failed | model, 833d415 |
 
 ### Release 1.1
 
@@ -137,14 +153,17 @@ touch-up and later steps on a03cb99 from a copy of the build folder, with the ow
 on the clock budget, the start utilization and the four-state run of the RTL. Between release
 1.1 and the present:
 
-- RTL: the formats F, P and J in both revisions (5ec0761); the revision's patch no longer
-  touches the sequencer. The LLRs change, the schedule and the ports do not.
+- RTL: the formats F, P and J in both revisions (5ec0761), and in the revision the formats of
+  64QAM slots at E = 10 (9b2e212, 833d415), so that its patch touches the sequencer again. The
+  LLRs change, the schedule and the ports do not.
 - Model and cases: the model follows, its test draws random channels for each case at E >= 8,
-  and the committed cases' LLR words were written anew.
+  and the committed cases' LLR words were written anew; the revision's model test adds the
+  format draws of 400 random 64QAM slots, and case `qam64` two slots at E = 10.
 - Flow: the touch-up takes up to two more passes for drivers that its reroute puts over their
   limits (1020f87).
-- Checks: `make seq-equiv` cuts the MAC lane and the sequencer, which both revisions share, and
-  checks that they are the same files (e509e80).
+- Checks: `make seq-equiv` cuts the MAC lane, which both revisions share, and checks that it is
+  the same file (e509e80; the sequencer was cut too until 206dae0); `make qam64-model-test` and
+  `make qam64-format-sweep` run the revision's model test and the sweep of Q10 in the copy.
 
 ### Release 1.0
 
@@ -202,14 +221,18 @@ Closed:
   (`runs/s21_margin.rst`). Since bbd3c62 global routing no longer repairs hold on its estimate
   of the clock wires, which in s20 put the register mean 0.45 ns later than the extraction and
   drove three needless delay cells onto the `ce_valid` input path.
-- The present RTL (5ec0761) and flow (1020f87), runs s26 and q10: both revisions laid out to
-  GDS side by side, SIGNOFF PASS for `jd-base` (29 checks: setup +0.063 ns, hold +0.023 ns
-  at fast, DRC 0, LVS, IR 0.20%, 118.02 mW) and for `jd-qam64` (30 checks: setup +0.064 ns,
-  hold +0.040 ns at fast, DRC 0, LVS, IR 0.20%, 117.63 mW), each with its own checks; the
-  gate-level LLR comparison of the two final netlists passes (11 of 11 runs, 71,418 words), and
-  the views of both were written and their constraints checked (`runs/s26_release.rst`). The numerics mend is checked by the model test (random channels),
+- The base's RTL (5ec0761) and flow (1020f87), run s26: laid out to GDS beside q10, SIGNOFF
+  PASS for `jd-base` (29 checks: setup +0.063 ns, hold +0.023 ns at fast, DRC 0, LVS, IR 0.20%,
+  118.02 mW) with its own checks; the views were written and their constraints checked
+  (`runs/s26_release.rst`). The numerics mend is checked by the model test (random channels),
   the locked bench against the regenerated cases, `make regression-compare` and `make
   seq-equiv`.
+- The revision's RTL of 833d415 (formats of 64QAM slots at E = 10), run q11: laid out to GDS
+  on s26's grid database (11,206 s at twelve threads), SIGNOFF PASS for `jd-qam64` (30 checks: setup +0.053 ns, hold +0.027 ns at fast, DRC 0, LVS, 116.84 mW) with its own checks, and its views written and their constraints checked (`runs/q11_formats.rst`).
+  The revision's RTL of 5ec0761, run q10, gave SIGNOFF PASS for `jd-qam64` (30 checks: setup
+  +0.064 ns, hold +0.040 ns at fast, DRC 0, LVS, IR 0.20%, 117.63 mW), the gate-level LLR
+  comparison of the s26 and q10 final netlists passed (11 of 11 runs, 71,418 words), and its
+  views were written and checked (`runs/s26_release.rst`).
 - Release 1.1 (commit a03cb99, tag `v1.1`), runs s25 and q09: SIGNOFF PASS for `jd-base`
   (29 checks, setup +0.143 ns) and for `jd-qam64` (30 checks, setup +0.024 ns), each with
   DRC, LVS, IR, the check against the RTL and gate-level simulation; the gate-level LLR
@@ -239,25 +262,29 @@ Closed:
 - The 64QAM revision as a patch (`eco/`): RTL and testbench (`make qam64-bench`, 12 runs
   with a K = 16 all-64QAM workload at 62,560 cycles), the LLR comparison against the base with
   the enable clear (`make regression-compare`, seen to fail on one changed bit) and its
-  sequential equivalence proof (`make seq-equiv`, with the MAC lane and the sequencer, the same
-  files in both revisions, cut: PASS in 286 s, 10,579 of 10,579 equivalences on the RTL of
-  5ec0761), the revision's flow start on the base's grid
+  sequential equivalence proof (`make seq-equiv`, with the MAC lane, the same file in both
+  revisions, cut and the sequencer in the proof: PASS in 263 s, 10,579 of 10,579 equivalences on
+  833d415; a sequencer that takes the 64QAM formats without the enable fails it), the formats
+  of 64QAM slots at E = 10 (833d415) with the model test's format draws (`make
+  qam64-model-test`) and the sweep of other formats (`make qam64-format-sweep`), the revision's flow start on the base's grid
   database with pin and macro comparisons (`make check-pins`, `make check-macros`) and its
   sign-off configuration (`signoff/jd_qam64.toml`, with `build/qam64/signoff.json` naming the
-  patched bench, cases and model). Review rows M1 to M11. The comparison also passes on the
+  patched bench, cases and model). Review rows M1 to M12. The comparison also passes on the
   signed-off final netlists of s16 and q04, and the revision's bench sends a slot with a single 64QAM code
   at each position (case `qam64_single`).
 - Register names kept through synthesis, so that the check against the RTL proves every
   register (`runs/rtl_names.rst`).
 - Hand-off views: `make views` writes GDS, abstract LEF, netlist, SPEF and Liberty for the slow,
   typical and fast corners (one corner a session), written for both revisions of s16 and q04 by
-  `make release`, and of s26 and q10 by `make views`. It now also writes an SDC for each mode and corner that stands
+  `make release`, of s26 and q10 by `make views`, and of q11 by `make views` beside its sign-off
+  run. It now also writes an SDC for each mode and corner that stands
   alone (`flow/views_sdc.tcl`): port budgets as figures against that corner's mean clock
   arrival, the test pins held as the mode holds them, no sourced script and no flow variable.
   `make check-handoff-sdc` reads each file in a fresh OpenSTA session with only the delivered
   netlist, SPEF and Liberty, and compares the worst slack of the `ce_`, `llr_`, `ring_` and
   `scan_` port groups with the flow's own constraints; it passes for all twelve files of s16
-  and q04, and of s26 and q10, within 0.0005 ns and failed on a changed budget (`doc/integration.rst`).
+  and q04, of s26 and q10, and of q11 (1,087 s with the views), within 0.0005 ns and failed on a
+  changed budget (`doc/integration.rst`).
 - Equivalence with release 1.0, up to release 1.1 (it runs at commit a03cb99; the numerics of
   5ec0761 change the LLRs by design): `make release-equiv` proves the RTL of both revisions
   equivalent to release 1.0's at the ports (commit 2f49944: 10,282 and 10,960 equivalences, the lanes cut out), and
@@ -280,8 +307,8 @@ Closed:
 
 Open:
 - The timing margin of the specification is missed by both revisions of the present RTL
-  (`signoff/pending`, timing_margin): s26 routed at -0.086 ns and q10 at +0.028 ns and signed
-  off at +0.063 and +0.064 ns, on the MAC
+  (`signoff/pending`, timing_margin): s26 routed at -0.086 ns and q11 at +0.050 ns and signed
+  off at +0.063 and +0.053 ns (q10 routed at +0.028 ns), on the MAC
   lanes' product, Booth-digit and initial-value registers, the cones of release 1.0's rebuild.
   In release 1.1 the base routed at +0.139 ns and the revision at +0.061 ns. The ECO keeps its
   setup repair, since without it q07's electrical repair cost 0.46 ns (`runs/s21_margin.rst`).
@@ -307,14 +334,20 @@ Open:
 - The four-state run of the RTL does not elaborate in Icarus Verilog 13: `jd_sequencer.v`
   indexes `lane_bank_select[b][l]` with two loop variables since commit ea15840
   (`signoff/pending`, four_state_rtl). The run of the final netlist passes.
-- The start utilization misses 53% plus or minus 0.5 points in the base (`signoff/pending`,
-  utilization_start): 50.14% for the base's final netlist of s26; the revision's q10 starts at
-  52.53% and passes. The outline stays as frozen.
+- The start utilization misses 53% plus or minus 0.5 points in both revisions
+  (`signoff/pending`, utilization_start): 50.14% for the base's final netlist of s26, and 52.45%
+  for the revision's q11 start, 0.05 points under the band (q10 started at 52.53% and passed).
+  The outline stays as frozen.
 - `make signoff` ends with exit status 2 for both revisions, from the clock-budget,
-  utilization and four-state checks of this list, and the release run of the present RTL
-  stopped at the base's touch-up (fixed by 1020f87), so the verdicts of s26 and q10 come from
-  the later steps run in that release run's build folder, not from one `make release`;
-  `signoff run --release` was not run, since items are pending.
+  utilization and four-state checks of this list, and the release run of the base's present RTL
+  stopped at its touch-up (fixed by 1020f87), so the verdict of s26 comes from the later steps
+  run in that release run's build folder and that of q11 from the revision's chain alone, not
+  from one `make release`; `signoff run --release` was not run, since items are pending.
+- For q11, the gate-level LLR comparison with s26's final netlist (`make
+  regression-compare-gates`) was not run; that of q10 is of the revision's earlier RTL. The
+  revision's RTL with the enable clear is compared with the base's by `make
+  regression-compare` and `make seq-equiv` (833d415), and the final netlist of q11 with its RTL by
+  the sign-off's `rtl` check.
 - The clock tree misses the skew budget after four attempts (`signoff/pending`, clock_skew):
   clk_jd 0.412 ns at slow in s26 and 0.679 ns in q10 (0.25 allowed), 0.249 ns at fast in s26
   (0.15); clk_ring 0.320 ns at slow in s26, where one of its four branches arrives up to 0.15 ns
@@ -329,9 +362,14 @@ Open:
   that only the touch-up takes, and the touch-up two or three more detailed routes. Stage times
   to GDS of s26 and q10 are in `runs/s26_release.rst` (ECO 3,882 and 6,850 s, touch-up 3,415
   and 3,709 s); release 1.1 took 9,319 s and 11,076 s to GDS side by side at seven threads each.
-- The patched model still misses the numerics limits on two random high-SNR 64QAM slots
-  (seeds 301 and 305, review row M8), where the floating-point detector that reuses row 3 misses
-  already.
+- The patched model still misses the numerics limits on random high-SNR 64QAM slots: of the
+  400 slots of the format draws, 36 through the reuse of row 3 alone (review row M8), 3 against
+  the floating-point reuse variant (worst LLR errors 2.56 to 2.68, review row M12) and 4 where
+  neither the formats nor the reuse variant alone misses; of the 16 random slots, 301 and 305
+  (the reuse) and 303 (neither alone). Within 16-bit words and the schedule, the sweep of Q10
+  found no format that removes them; one more bit in G (J = -1) gives fewer misses against the
+  exact solution (104 against 116 of 1,400 slots) and was not taken, since the revision's layout
+  of the chosen formats had started.
 - `python3 model/jd_model.py tests/cases/edge SLOT DIR` fails for slots 1 to 4: `read_case` of
   the base model takes the length word's saturation bits (case `edge`) as part of the count. The
   model test and the case generator do not use it; the patched model reads the count alone. Not
