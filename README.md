@@ -14,8 +14,8 @@ The picture is the routed database of run s26 (RTL 5ec0761) after its ECO and el
 touch-up (written by `save_image` in `flow/final.tcl`): factor banks in the north row, the
 matched-filter pair with `u_inv` in the south-west, the LLR pair with `u_piv` in the south-east,
 and the macro-free corridor between them with the `ce_` and `llr_` pins on the south edge. The
-64QAM revision of the same RTL is `runs/pictures/q10_routed.png`; earlier pictures are in
-`runs/pictures/`.
+64QAM revision's run q11 (its RTL of 833d415) is `runs/pictures/q11_routed.png`; earlier pictures are
+in `runs/pictures/`.
 
 The RTL was frozen at commit bc1b682. Later RTL changes need a reason from a report, a review
 or a failing test. Since the freeze, commit eeaca08 rebuilt the vector buffer's selects as kept
