@@ -144,7 +144,7 @@ under ``scripts/peak_memory.py``:
 
    SIGNOFF PASS jd-qam64: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Per check: ``slack`` 39 items, setup +0.053 ns func slow (0.052558 ns (at least 0), u_mac_array.lane[1].u_lane.init_held[17]_reg/Q to u_mac_array.lane[1].u_lane.init_im[33]_reg/D), shift slow +3.396 ns; hold +0.107 / +0.085 / +0.027 ns at slow / typical / fast; ``drc`` 0 violations (5,454 s); ``lvs`` 11 of 11; ``ir``: 0.12% (1.48 mV) on VDD and 0.16% (1.96 mV) on VSS at the feed points of the chip's TopMetal2 straps; power 116.84 mW at typical (clock 43.01, macros 12.42); ``size``: 0 cell types with no Liberty and no [[macro]] entry ; 84953 cells (at most 94500), buffers and ties aside; 63000 planned; coverage 99.88% lines and 99.79% branches; mutants 90.0% of all and 80.0% of control, survivors 12, 19, 29, 90, 91, 98, 110; ``rtl`` 7 of 7; ``gatesim`` 24 of 24; ``frozen`` 3 of 3. ``--record`` renewed the ``jd-qam64`` rows of ``runs/signoff.csv``. Memory: signoff-qam64 FAIL, exit 2, 5483 s, tree 30.24 GiB, single 10.14 GiB (/opt/eda/bin/python3 -I -B -c import sys; sys.path.insert(0, sys.argv.pop(1)); from signoff.cli impo)
+Per check: ``slack`` 39 items, setup +0.053 ns func slow (0.052558 ns (at least 0), u_mac_array.lane[1].u_lane.init_held[17]_reg/Q to u_mac_array.lane[1].u_lane.init_im[33]_reg/D), shift slow +3.396 ns; hold +0.107 / +0.085 / +0.027 ns at slow / typical / fast; ``drc`` 0 violations (5,454 s); ``lvs`` 11 of 11; ``ir``: 0.12% (1.48 mV) on VDD and 0.16% (1.96 mV) on VSS at the feed points of the chip's TopMetal2 straps; power 116.84 mW at typical (clock 43.01, macros 12.42); ``size`` 84,953 cells without buffers and ties (at most 94,500); coverage 99.88% lines and 99.79% branches; mutants 90.0% of all and 80.0% of control, survivors 12, 19, 29, 90, 91, 98, 110; ``rtl`` 7 of 7; ``gatesim`` 24 of 24; ``frozen`` 3 of 3. ``--record`` renewed the ``jd-qam64`` rows of ``runs/signoff.csv``. Memory: signoff-qam64 FAIL, exit 2, 5483 s, tree 30.24 GiB, single 10.14 GiB (/opt/eda/bin/python3 -I -B -c import sys; sys.path.insert(0, sys.argv.pop(1)); from signoff.cli impo)
 
 Its own checks, beside it: ``check_macros_frozen`` and ``check_pins`` PASS against the base's
 final database; the start utilization FAIL (52.45% against 52.50% to 53.50%; q10 started at

@@ -132,7 +132,7 @@ jd-qam64, 30 checks) are in `runs/s26_release.rst`.
 | static IR drop | within 3% per rail | 0.12% (1.48 mV) on VDD and 0.16% (1.96 mV) on VSS at the feed points of the chip's TopMetal2 straps | q11 |
 | power (workload) | none stated | 116.84 mW at typical (clock 43.01 mW, macros 12.42 mW) | q11 |
 | pins, macros and outline | as `base` | sign-off `frozen` 3 of 3; `check_pins` and `check_macros_frozen` (10 macros) pass against the base's final database | q11 |
-| cells | about 8% over `base` | 84,955 without buffers (base 78,748, +7.9%); sign-off `size`: 0 cell types with no Liberty and no [[macro]] entry ; 84953 cells (at most 94500), buffers and ties aside; 63000 planned | q11 |
+| cells | about 8% over `base` | 84,955 without buffers (base 78,748, +7.9%); sign-off `size` counts 84,953 without buffers and ties (at most 94,500) | q11 |
 | SRAM-net antennas, strict deck | ratio at most 220 on Metal, no other marker | pass on the GDS: 0 markers | q11 |
 | check against the RTL, gate-level simulation | pass | sign-off `rtl` 7 of 7 and `gatesim` 24 of 24 on the final netlist | q11 |
 | coverage, mutants | 90% of lines and branches; 85% of all, 70% in control | 99.88% lines, 99.79% branches; 90.0% of all, 80.0% of control (survivors 12, 19, 29, 90, 91, 98, 110) | q11 |
