@@ -21,8 +21,11 @@ def modulation_field(codes):
 
 
 # slot: K, taps, SNR dB, modulation codes (2 bits per code), LLR_SCALE
+# The last slot is the accuracy test's channel seed 302 at E = 10 with a short channel, whose LLRs are steep enough
+# to show the precision of Dinv and G (numerics section, accuracy).
 def workload(rng):
-    return [(16, 16, 13.0, [1] * 16, 0x20), (16, 12, 11.0, [1] * 16, 0x20), (16, 9, 15.0, [1] * 16, 0x20)]
+    return [(16, 16, 13.0, [1] * 16, 0x20), (16, 12, 11.0, [1] * 16, 0x20), (16, 9, 15.0, [1] * 16, 0x20),
+            (16, 5, 26.0, [1] * 16, 0x04, dict(channel_seed=302))]
 
 
 def small(rng):
@@ -103,6 +106,8 @@ def generate(name, seed, builder):
             slot = random_slot(np.random.default_rng(special["random_seed"]), k_codes, special["sigma2_field"])
         elif "pivots" in special:
             slot = pivot_slot(rng, special["sigma2_field"], special["pivots"], special["coupling"])
+        elif "channel_seed" in special:
+            slot, _ = channel.make_slot(np.random.default_rng(special["channel_seed"]), k_codes, taps, snr_db, modulations)
         else:
             slot, _ = channel.make_slot(rng, k_codes, taps, snr_db, modulations)
             slot["sigma2_field"] = special.get("sigma2_field", slot["sigma2_field"])

@@ -128,7 +128,13 @@ def pivot_exponent(exponent):
 def coupling_exponent(exponent):
     """J: G has f = J - 13."""
     half = half_exponent(exponent)
-    return half - 3 if exponent >= NARROW_FROM else half - 2
+    return half - 6 if exponent >= NARROW_FROM else half - 2
+
+
+def row_exponent(inverse, pivots):
+    """F_i of one factor row: Dinv_i has f = F_i - 15, from the row's smallest pivot."""
+    smallest = max(int(np.min(pivots)), 1)
+    return min(inverse, 17 - (smallest.bit_length() - 1))
 
 
 # RECIPROCAL SQUARE ROOT
@@ -261,11 +267,12 @@ def factor(r0_upper, r1, sigma2, flags):
         else:
             d_matrix = schur(base, g_previous, r1, coupling_scale, flags)
         chol = cholesky(d_matrix, pivot_scale, flags)
+        row_inverse = row_exponent(inverse, chol["d"])
         inv = invert_factor(chol["C"], chol["r"], pivot_scale, flags)
-        d_inverse = factor_inverse(inv["X"], inverse, pivot_scale, flags)
-        g_matrix = coupling(r1, d_inverse, inverse, coupling_scale, flags)
+        d_inverse = factor_inverse(inv["X"], row_inverse, pivot_scale, flags)
+        g_matrix = coupling(r1, d_inverse, row_inverse, coupling_scale, flags)
         rows.append(dict(D=d_matrix, C=chol["C"], t=chol["t"], d=chol["d"], r=chol["r"],
-                         X=inv["X"], inner=inv["inner"], Dinv=d_inverse, G=g_matrix))
+                         X=inv["X"], inner=inv["inner"], Dinv=d_inverse, G=g_matrix, F=row_inverse))
         g_previous = g_matrix
     return dict(E=exponent, H=half, F=inverse, P=pivot_scale, J=coupling_scale, rows=rows)
 
@@ -279,7 +286,6 @@ def row_of(i):
 def substitute(factors, y, flags):
     """One field: y is (re, im) of shape (22, K), f = -12."""
     half = factors["J"]
-    exponent = factors["F"]
     rows = factors["rows"]
     k_codes = y[0].shape[1]
     w = zeros((BLOCK_ROWS, k_codes))
@@ -297,9 +303,9 @@ def substitute(factors, y, flags):
 
     # block diagonal
     for i in range(BLOCK_ROWS):
-        d_inverse = expand_hermitian(rows[row_of(i)]["Dinv"])
-        product = matmul(d_inverse, (w[0][i][:, None], w[1][i][:, None]))
-        v[0][i], v[1][i] = write_back_complex((product[0][:, 0], product[1][:, 0]), 15 - exponent, flags)
+        row = rows[row_of(i)]
+        product = matmul(expand_hermitian(row["Dinv"]), (w[0][i][:, None], w[1][i][:, None]))
+        v[0][i], v[1][i] = write_back_complex((product[0][:, 0], product[1][:, 0]), 15 - row["F"], flags)
 
     # backward
     x[0][BLOCK_ROWS - 1] = v[0][BLOCK_ROWS - 1]
@@ -314,16 +320,32 @@ def substitute(factors, y, flags):
 
 # DIAGONAL OF THE INVERSE
 
+def recursion_initial(d_inverse, offset, shift):
+    """Initial value of S(i) in R2 less the write-back's rounding constant 2^(shift-1). Where Dinv_i is finer than
+    S by offset bits, it enters shifted by shift - offset, with 2^(offset-1) added to the real part before the shift
+    and 2^(shift-offset-1) to both parts after it (numerics section, substitution and recursion)."""
+    if offset == 0:
+        return shift_left(d_inverse, shift)
+    low = shift - offset
+    re = (d_inverse[0] << low) + (1 << (low - 1))
+    im = (d_inverse[1] << low) + (1 << (low - 1)) - (1 << (shift - 1))
+    return (re, im)
+
+
 def recursion(factors, flags):
     half = factors["J"]
     rows = factors["rows"]
     s_blocks = [None] * BLOCK_ROWS
     t_blocks = [None] * BLOCK_ROWS
-    s_blocks[BLOCK_ROWS - 1] = rows[FACTOR_ROWS - 1]["Dinv"]
+    inverse = factors["F"]
+    last = rows[FACTOR_ROWS - 1]
+    s_blocks[BLOCK_ROWS - 1] = lower(write_back_complex(recursion_initial(last["Dinv"], inverse - last["F"], 13 - half),
+                                                        13 - half, flags))
     for i in range(BLOCK_ROWS - 2, -1, -1):
-        g = rows[row_of(i)]["G"]
+        row = rows[row_of(i)]
+        g = row["G"]
         t_blocks[i] = write_back_complex(matmul(expand_hermitian(s_blocks[i + 1]), g), 13 - half, flags)
-        acc = add(shift_left(rows[row_of(i)]["Dinv"], 13 - half), matmul(hermitian_transpose(t_blocks[i]), g))
+        acc = add(recursion_initial(row["Dinv"], inverse - row["F"], 13 - half), matmul(hermitian_transpose(t_blocks[i]), g))
         s_blocks[i] = lower(write_back_complex(acc, 13 - half, flags))
     diagonal = np.array([np.diag(s[0]) for s in s_blocks], dtype=np.int64)
     return dict(S=s_blocks, T=t_blocks, s=diagonal)
@@ -538,7 +560,8 @@ def dump(result, directory):
             handle.write(text + "\n")
 
     factors = result["factors"]
-    write("exponents.txt", f"E {factors['E']}\nH {factors['H']}\nF {factors['F']}\nP {factors['P']}\nJ {factors['J']}\n"
+    row_formats = " ".join(str(row["F"]) for row in factors["rows"])
+    write("exponents.txt", f"E {factors['E']}\nH {factors['H']}\nF {factors['F']}\nF_rows {row_formats}\nP {factors['P']}\nJ {factors['J']}\n"
           f"saturated {int(result['saturated'])}")
     for i, row in enumerate(factors["rows"]):
         for name in ("D", "C", "t", "X", "inner", "Dinv", "G"):

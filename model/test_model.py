@@ -155,6 +155,10 @@ def check_known_answers(tally):
     tally.check(int(model.write_back(1 << 40, 15, flags)) == 32767 and flags.saturated, "write-back saturates and flags")
     tally.check(model.slot_exponent(32) == 10 and model.slot_exponent(32767) == 1, "slot exponent range")
     tally.check([model.half_exponent(e) for e in (1, 2, 9, 10)] == [1, 1, 5, 5], "H = ceil(E/2)")
+    formats = [(model.inverse_exponent(e), model.pivot_exponent(e), model.coupling_exponent(e)) for e in (8, 9, 10)]
+    tally.check(formats == [(8, 4, 2), (7, 4, -1), (8, 4, -1)], f"formats F, P, J at E = 8 to 10: {formats}")
+    rows = [model.row_exponent(8, np.array([pivot, 32767])) for pivot in (0, 1, 511, 512, 4096, 32767)]
+    tally.check(rows == [8, 8, 8, 8, 5, 3], f"row formats F_i from the smallest pivot: {rows}")
     tally.check(model.rsqrt(8192, 1) == 32767, "rsqrt saturates at 2.0 with scale 1")
     tally.check(model.rsqrt(32767, 0) == 32767, "rsqrt(1) saturates with scale 0")
     tally.check(model.rsqrt(0, 15) == model.rsqrt(1, 15), "rsqrt clamps 0 to 1")

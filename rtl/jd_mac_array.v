@@ -32,6 +32,7 @@ module jd_mac_array #(
     input  wire [2:0]         init_source,
     input  wire               init_conj,
     input  wire               init_diagonal,
+    input  wire [3:0]         init_offset,
     input  wire               scale_capture,
 
     input  wire               load_valid,
@@ -176,7 +177,10 @@ module jd_mac_array #(
         endcase
     end
 
-    wire [15:0] init_add = init_diagonal ? sigma2 : 16'd0;
+    // The diagonal of R0 takes sigma^2. An initial value init_offset bits finer than its sum enters shifted by that
+    // much less, so the write-back's rounding constant goes into its real part here, ahead of the shift.
+    wire [15:0] round_add = (init_offset == 4'd0) ? 16'd0 : (16'd1 << (init_offset - 4'd1));
+    wire [15:0] init_add = init_diagonal ? sigma2 : round_add;
 
     // ADDER TREE
     wire [39:0] accumulator_re [0:LANES-1];

@@ -94,6 +94,7 @@ module jd_sequencer #(
     output wire [2:0]         array_init_source,
     output wire               array_init_conj,
     output wire               array_init_diagonal,
+    output wire [3:0]         array_init_offset,
     output wire               array_scale_capture,
     output wire               array_load_valid,
     output wire [4:0]         array_load_entry,
@@ -299,21 +300,19 @@ module jd_sequencer #(
     end
 
     // SLOT FORMATS (numerics section, formats and slot exponents)
-    // From E = 9 on, Dinv, S, T and s have f = F - 15 with F = E - 2, the pivot reciprocals and X
-    // f = P - 15 with P = H - 1, and G f = J - 13 with J = H - 3. Below, F = E, P = H and J = H - 2.
+    // From E = 9 on, S, T and s have f = F - 15 with F = E - 2, the pivot reciprocals and X
+    // f = P - 15 with P = H - 1, and G f = J - 13 with J = H - 6. Below, F = E, P = H and J = H - 2.
+    // Dinv of factor row i takes its own F_i (row formats below).
     wire       narrow = (exponent >= 4'd9);
     wire [3:0] inverse_exponent = narrow ? exponent - 4'd2 : exponent;
     wire [2:0] pivot_exponent = narrow ? half_exponent - 3'd1 : half_exponent;
-    wire [4:0] coupling_offset = narrow ? 5'd16 : 5'd15;   // 13 - J + H
-    wire [4:0] product_offset = narrow ? 5'd14 : 5'd15;    // 17 + J - H
+    wire [4:0] coupling_offset = narrow ? 5'd19 : 5'd15;   // 13 - J + H
+    wire [4:0] product_offset = narrow ? 5'd11 : 5'd15;    // 17 + J - H
 
     assign slot_exponent = inverse_exponent;
 
     wire [4:0] shift_13j = coupling_offset - {2'd0, half_exponent};
     wire [3:0] shift_15p = 4'd15 - {1'b0, pivot_exponent};
-    wire [4:0] shift_f4 = 5'd15 + {1'b0, inverse_exponent} - {1'b0, pivot_exponent, 1'b0};
-    wire [4:0] shift_f5 = product_offset + {2'd0, half_exponent} - {1'b0, inverse_exponent};
-    wire [4:0] shift_s2 = 5'd15 - {1'b0, inverse_exponent};
 
     // STATE
     reg  [4:0] phase;
@@ -331,6 +330,18 @@ module jd_sequencer #(
 
     wire [1:0] block_factor = factor_row(block);
     wire [1:0] previous_factor = factor_row(block - 5'd1);
+
+    // ROW FORMATS
+    // Dinv of factor row i has f = F_i - 15 with F_i = min(F, 17 - floor(log2 d)) from the row's smallest pivot d,
+    // which bounds the row's range. S takes Dinv(i) shifted by F - F_i less in R2.
+    reg  [3:0][3:0] row_inverse;
+
+    wire [3:0] factor_inverse = row_inverse[row];
+    wire [3:0] block_inverse = row_inverse[block_factor];
+    wire [4:0] shift_f4 = 5'd15 + {1'b0, factor_inverse} - {1'b0, pivot_exponent, 1'b0};
+    wire [4:0] shift_f5 = product_offset + {2'd0, half_exponent} - {1'b0, factor_inverse};
+    wire [4:0] shift_s2 = 5'd15 - {1'b0, block_inverse};
+    wire [3:0] recursion_offset = inverse_exponent - block_inverse;
 
     // BUFFER HAZARDS
     // A pending entry waits for a lane or scaled result, a loading entry for the preload.
@@ -1404,6 +1415,9 @@ module jd_sequencer #(
 
     // Shifts by phase
     reg [4:0] wb_shift_value;
+    wire      recursion_init = (phase == PH_R2) | (phase == PH_S21);
+    wire [3:0] init_offset_value = recursion_init ? recursion_offset : 4'd0;
+    wire [4:0] round_shift_value = wb_shift_value - {1'b0, init_offset_value};
 
     always @(*) begin
         case (phase)
@@ -1591,6 +1605,49 @@ module jd_sequencer #(
             pivot_factor <= record_row_factor[8];
             pivot_next_row <= (record_column[8] != last);
         end
+    end
+
+    // Smallest pivot of the row so far, then the row's format. A clamped pivot counts as 1.
+    reg  [15:0] row_pivot;
+    reg  [1:0]  row_pivot_factor;
+    reg         row_pivot_valid;
+    wire [15:0] pivot_word = array_lane_result[15:0];
+    wire        pivot_low = array_pivot_clamped | pivot_word[15] | (pivot_word == 16'd0);
+    wire [15:0] pivot_floor = pivot_low ? 16'd1 : pivot_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_pivot <= 16'h7FFF;
+            row_pivot_factor <= 2'd0;
+            row_pivot_valid <= 1'b0;
+        end else begin
+            row_pivot_valid <= pivot_request;
+            if (pivot_request) begin
+                row_pivot_factor <= record_row_factor[8];
+                if ((record_column[8] == 4'd0) || (pivot_floor < row_pivot))
+                    row_pivot <= pivot_floor;
+            end
+        end
+    end
+
+    reg [3:0] row_position;
+
+    always @(*) begin : row_search
+        integer b;
+        row_position = 4'd0;
+        for (b = 0; b < 15; b = b + 1) begin
+            if (row_pivot[b])
+                row_position = b[3:0];
+        end
+    end
+
+    wire [4:0] row_bound = 5'd17 - {1'b0, row_position};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            row_inverse <= {4{4'd1}};
+        else if (row_pivot_valid)
+            row_inverse[row_pivot_factor] <= (row_bound < {1'b0, inverse_exponent}) ? row_bound[3:0] : inverse_exponent;
     end
 
     // Reciprocal kept for the copy of X
@@ -2046,7 +2103,7 @@ module jd_sequencer #(
     assign array_mf1_data = mf1_data;
 
     // OPERAND-STAGE PIPELINE
-    localparam OPERAND_BITS = 5 * LANES + 25;
+    localparam OPERAND_BITS = 5 * LANES + 29;
 
     wire [OPERAND_BITS-1:0] operand_word = {
         op_issue ? op_lane_valid : NO_LANES,
@@ -2062,8 +2119,9 @@ module jd_sequencer #(
         op_init_source,
         op_init_conj,
         op_init_diagonal,
+        init_offset_value,
         op_issue & op_scale_capture,
-        wb_shift_value,
+        round_shift_value,
         p_issue,
         {p_entry_half, p_entry},
         p_source
@@ -2099,6 +2157,7 @@ module jd_sequencer #(
         array_init_source,
         array_init_conj,
         array_init_diagonal,
+        array_init_offset,
         array_scale_capture,
         array_round_shift,
         array_load_valid,

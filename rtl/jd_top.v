@@ -218,6 +218,7 @@ module jd_top #(
     wire [2:0]           array_init_source;
     wire                 array_init_conj;
     wire                 array_init_diagonal;
+    wire [3:0]           array_init_offset;
     wire                 array_scale_capture;
     wire                 array_load_valid;
     wire [4:0]           array_load_entry;
@@ -323,6 +324,7 @@ module jd_top #(
         .array_init_source           (array_init_source),
         .array_init_conj             (array_init_conj),
         .array_init_diagonal         (array_init_diagonal),
+        .array_init_offset           (array_init_offset),
         .array_scale_capture         (array_scale_capture),
         .array_load_valid            (array_load_valid),
         .array_load_entry            (array_load_entry),
@@ -392,6 +394,7 @@ module jd_top #(
         .init_source           (array_init_source),
         .init_conj             (array_init_conj),
         .init_diagonal         (array_init_diagonal),
+        .init_offset           (array_init_offset),
         .scale_capture         (array_scale_capture),
         .load_valid            (array_load_valid),
         .load_entry            (array_load_entry),
