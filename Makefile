@@ -6,7 +6,7 @@ MUTANT_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)
 
-.PHONY: all release ci ci-parallel model-test cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
+.PHONY: all release ci ci-parallel model-test format-draws cases bench mutants early check-floorplan signoff own-checks four-state scan-shift \
 	check-utilization check-pins power-sources views check-handoff-sdc clean
 
 all: place
@@ -14,6 +14,11 @@ all: place
 # MODEL AND CASES
 model-test:
 	python3 model/test_model.py
+
+# Random slots of the 64QAM note's kind in QPSK and 16QAM, 4,000 in all, against the reuse variant and the exact
+# solution (numerics section, accuracy). Outside CI for its time; JD_MODEL_JOBS processes, 4 unless set.
+format-draws:
+	python3 model/format_draws.py
 
 cases:
 	python3 model/gen_cases.py

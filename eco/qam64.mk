@@ -6,7 +6,7 @@ QAM64_SRC := build/qam64/src
 QAM64_PATCHES := eco/qam64_model.patch eco/qam64_rtl.patch
 QAM64_BENCH_CONFIG := eco/jd_qam64_bench.toml
 
-.PHONY: qam64-src qam64-bench qam64-model-test qam64-format-sweep
+.PHONY: qam64-src qam64-bench qam64-model-test qam64-format-draws
 
 qam64-src:
 	rm -rf $(QAM64_SRC)
@@ -40,8 +40,7 @@ qam64-bench: qam64-src
 qam64-model-test: qam64-src
 	cd $(QAM64_SRC) && python3 model/test_model.py
 
-# The formats of 64QAM slots at E = 10 tried on the model test's format draws (64QAM note, Q10), or on draws of
-# 200 slots from the generator seeds in SWEEP_SEEDS; about 15 minutes for 400 slots at four processes.
-SWEEP_SEEDS ?=
-qam64-format-sweep: qam64-src
-	cd $(QAM64_SRC) && python3 eco/qam64_format_sweep.py $(SWEEP_SEEDS)
+# The format draws of the numerics section in the copy, 64QAM slots with the enable set included (JD_MODEL_JOBS
+# processes, 4 unless set; about 6,000 slots).
+qam64-format-draws: qam64-src
+	cd $(QAM64_SRC) && python3 model/format_draws.py
