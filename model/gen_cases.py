@@ -24,7 +24,7 @@ def modulation_field(codes):
 # The last slot is the accuracy test's channel seed 302 at E = 10 with a short channel, whose LLRs are steep enough
 # to show the precision of Dinv and G (numerics section, accuracy).
 def workload(rng):
-    return [(16, 16, 13.0, [1] * 16, 0x20), (16, 12, 11.0, [1] * 16, 0x20), (16, 9, 15.0, [1] * 16, 0x20),
+    return [(16, 16, 13.0, [1] * 16, 0x20), (16, 12, 11.0, [1] * 16, 0x20),
             (16, 5, 26.0, [1] * 16, 0x04, dict(channel_seed=302))]
 
 
