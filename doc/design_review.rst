@@ -330,12 +330,25 @@ are not covered yet.
        so slots without a 64QAM code keep the numerics section's formats. 3 of the 400 slots
        still miss against the reuse variant (worst LLR errors 2.56 to 2.68) and 4 miss against
        the exact solution where neither the formats nor the reuse variant alone misses; the
-       ranges leave no further bit (``make qam64-format-sweep``). They stay in the test as
-       misses.
-     - ``make qam64-model-test``: the format draws (393 of 400 pass; ``--fault
-       no-fine-formats`` fails 21), the formats at E = 8 to 10, case ``qam64`` slots 5 and 6
-       in the bench (``make qam64-bench``), and copies of the RTL without the enable, without
-       the K limit or without the clamp's flag (each fails one run). ``make seq-equiv`` (PASS,
-       10,579 equivalences; a sequencer that takes the formats without the enable fails) and
-       ``make regression-compare`` with the enable clear (11 of 11 runs, 71,418 words), both on
-       833d415 (``runs/q11_formats.rst``).
+       ranges leave no further bit. These formats were replaced in both revisions by row M13.
+     - The format draws of 833d415 (393 of 400 passed), run q11 (``runs/q11_formats.rst``).
+   * - M13
+     - high
+     - The formats of M12 saturated ordinary 64QAM slots: of 4,000 random slots of M8's kind from
+       generator seeds that chose no format, 8 saturated (16 codes, 4 to 12 taps, 26 to 28 dB),
+       where the numerics section's formats and the reuse variant met the limits. QPSK and 16QAM
+       slots of the same kind at E = 10 missed against the reuse variant in both revisions, for
+       example channel seed 302 (K = 16, 5 taps, 26 dB, every code 16QAM, LLR_SCALE 0x04): error
+       of x −20.5 dB, worst LLR error 3.21. Formats fixed by E cannot hold both the range of the
+       ill-conditioned slots and the precision of the others.
+     - Dinv of factor row i takes F_i = min(F, 17 − floor(log2 d)) from the row's smallest pivot d,
+       and G takes J = H − 6 from E = 9 on; S, T, s and the pivot reciprocals keep their formats,
+       in both revisions. On 10,812 factor rows at E = 10 the largest diagonal of Dinv(i) was at
+       most 3.68 times the inverse of the row's smallest pivot, and the largest G 0.95. Of 2,000
+       slots a modulation from seeds 7001 to 7010, none saturates, and 5 QPSK, 17 16QAM and 13
+       64QAM slots still miss against the reuse variant, 6, 17 and 9 more against the exact
+       solution where neither alone misses. They stay in the draws as failures.
+     - ``make format-draws`` and ``make qam64-format-draws`` (``--fault slot-formats``, the formats
+       before, fails 172 of the base's 4,000 checks, against 45); the known answers of the row
+       formats in ``make model-test``; channel seed 302 in case ``workload`` and seeds 406 and 402
+       in case ``qam64`` in both benches.

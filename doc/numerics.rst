@@ -39,10 +39,11 @@ The slot exponents follow from it:
    H = (E + 1) >> 1                  ceil(E/2), 1..5
    F = E - 2 for E >= 9, else E      1..8
    P = H - 1 for E >= 9, else H      1..4
-   J = H - 3 for E >= 9, else H - 2  -1..2
+   J = H - 6 for E >= 9, else H - 2  -1..2
+   F_i = min(F, 17 - floor(log2 d_min))   factor row i, d_min its smallest pivot (at least 1)
 
-The 64QAM revision keeps these in every slot but a 64QAM slot at E = 10, which takes F = 7,
-P = 3 and J = 0 (64QAM note, Q10).
+Both revisions use these in every slot. F_i is set when the last pivot of factor row i is known,
+before the row's F4.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +59,11 @@ P = 3 and J = 0 (64QAM note, Q10).
      - ``|X[i][j]|^2 <= Dinv[j][j]``
    * - G
      - J - 13
-     - ``|G[j][k]|^2 < Dinv[k][k]``
-   * - Dinv, S, T, diagonal s
+     - ``|G[j][k]|^2 < Dinv[k][k]`` below E = 9, measured below 0.95 from E = 9 on
+   * - Dinv of factor row i
+     - F_i - 15
+     - largest diagonal entry of Dinv(i), measured below 3.68 / d_min
+   * - S, T, diagonal s
      - F - 15
      - largest diagonal entry s of the inverse, at most 1/sigma^2
    * - y, w, v, x
@@ -141,13 +145,13 @@ formed exactly (17 bits).
      - 
      - 15 - P
    * - F4
-     - ``Dinv = wb(X^H X, 15+F-2P)``
+     - ``Dinv = wb(X^H X, 15+F_i-2P)``
      - 
-     - 15 + F - 2P, which is 15 + E - 2H (14 or 15)
+     - 15 + F_i - 2P
    * - F5 (full)
-     - ``G = wb(R1 Dinv, 17+J-F)``
+     - ``G = wb(R1 Dinv, 17+J-F_i)``
      - 
-     - 17 + J - F (11 to 15)
+     - 17 + J - F_i
 
 The pivot is clamped to 1 when the rounded value is below 1, and the clamp sets the
 saturation flag. The diagonal ``C[j][j]`` is never read by a later step, and the engine
@@ -171,8 +175,8 @@ Both fields use the same steps. ``Dinv_i`` and ``G_i`` stand for those of row
      - ``w(0) = y(0)``, ``w(i) = wb((y(i) << (13-J)) - G(i-1) w(i-1), 13-J)``
      - 13 - J
    * - S2
-     - ``v(i) = wb(Dinv_i w(i), 15-F)`` (full Dinv)
-     - 15 - F
+     - ``v(i) = wb(Dinv_i w(i), 15-F_i)`` (full Dinv, F_i of row ``min(i, 3)``)
+     - 15 - F_i
    * - S3
      - ``x(21) = v(21)``, ``x(i) = wb((v(i) << (13-J)) - G_i^H x(i+1), 13-J)``
      - 13 - J
@@ -180,12 +184,19 @@ Both fields use the same steps. ``Dinv_i`` and ``G_i`` stand for those of row
      - ``T(i) = wb(S(i+1) G_i, 13-J)`` (full S)
      - 13 - J
    * - R2 (lower)
-     - ``S(21) = Dinv_3``, ``S(i) = wb((Dinv_i << (13-J)) + T(i)^H G_i, 13-J)``
+     - ``S(21) = wb(I(Dinv_3), 13-J)``, ``S(i) = wb(I(Dinv_i) + T(i)^H G_i, 13-J)``
      - 13 - J
 
+Dinv_i enters R2 as ``I(Dinv_i)``, shifted to the format of S. With n = 13 - J and
+D = F - F_i, ``I = Dinv_i << n`` for D = 0. For D >= 1 the entry is shifted by m = n - D, and the
+write-back's rounding constant is split: the real part takes ``2^(D-1)`` before the shift, and
+both parts ``2^(m-1)`` after it, so ``I = ((Re + 2^(D-1)) << m) + 2^(m-1) + j ((Im << m) + 2^(m-1))``
+less the ``2^(n-1)`` that ``wb`` adds. The real part therefore rounds with an extra
+``2^(m-1-n)`` of an LSB and the imaginary part lacks ``2^(n-1) - 2^(m-1)``.
+
 The diagonal entry that feeds the bias stage is ``s(i)[k] = Re S(i)[k][k]``
-(f = F - 15). Every write-back shift of the engine is between 7 and 15 (8 to 16 in the formats
-of a 64QAM slot at E = 10), and each is a slot constant.
+(f = F - 15). Every write-back shift of the engine is between 7 and 17; those of F4, F5, S2 and the
+initial shift of R2 depend on the factor row, the others are slot constants.
 
 Reciprocal square root
 ----------------------
@@ -752,20 +763,58 @@ rounding of known value comes out wrong. The test also checks the gain ``P * 2^(
 against ``(a/4) LLR_SCALE / u`` (worst relative error 5.1e-4).
 
 Reuse of row 3 costs little at these channels, since the factor rows converge within a few
-rows. The fixed-point error grows with E, because the inverse and G are held in formats that
-must cover the slot's largest diagonal entry of the inverse (up to ``1/sigma^2``) while their
-entries stay near the inverse of the diagonal of R0. The formats F, P and J keep two, one and
-three more fraction bits than E and H give from E = 9 on, and G two more below. On the 96
-random channels above, the worst error of x is -33.0 dB at E = 8 and -27.9 dB at E = 10. Other
-channels of the same kind go lower: case 103's parameters with the channel seed 5026 give
--25.3 dB at E = 10, with every LLR limit met (worst LLR error 0.78). So these figures do not
-bound the error of x at E = 8 to 10; the test judges the limits, and its QPSK and 16QAM slots
-meet them.
+rows. The fixed-point error grows with E, because S and T must cover the slot's largest diagonal
+entry of the inverse (up to ``1/sigma^2``) while most entries stay near the inverse of the
+diagonal of R0. Dinv takes the format of its own factor row, which keeps the fraction bits that a
+well-conditioned row leaves, and G keeps three more from E = 9 on. The two tables above were
+measured on commit 5ec0761, before the row formats; on commit 38cd45c the same test gives
+none missed, a worst error of x of -31.1 dB and a worst LLR error of 1.82 on the 96 random
+channels, and case 103 -46.7 dB (``python3 model/test_model.py``, 546 passed).
 
-For 64QAM slots, whose decision spacing is half that of 16QAM, the 64QAM revision gives a 64QAM
-slot at E = 10 formats with more fraction bits (64QAM note, Q10). On the revision's format
-draws, 400 random 64QAM slots from 18 to 28 dB (``make qam64-model-test``, on commit 833d415), the worst
-error of x against the exact solution is -28.6 dB at E = 8, -26.0 dB at E = 9 and -23.6 dB at
-E = 10 (medians -44.0, -46.0 and -50.1 dB), and against the reuse variant -28.6, -33.7 and
--31.2 dB. 43 of the 400 slots (11%) miss a limit against the exact solution: 36 through the reuse
-of row 3 alone, 2 through the formats alone, 1 through both, and 4 where neither alone misses.
+The format draws (``make format-draws``, ``model/format_draws.py``) judge 2,000 random slots of
+the 64QAM note's kind in each modulation (K of 8, 12 or 16, 4 to 16 taps, 18 to 28 dB, LLR_SCALE
+0x04, 0x08 or 0x10, generator seeds 7001 to 7010) against the floating-point reuse variant for the
+formats and against the exact solution for the limits. The 64QAM revision adds every code 64QAM
+with the enable set (``make qam64-format-draws``). On commit 8a7a561:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - slots at E = 8 / 9 / 10
+     - saturated
+     - miss through the formats
+     - through the reuse of row 3 alone
+     - through both
+     - through neither alone
+     - worst error of x (dB)
+   * - QPSK
+     - 634 / 387 / 979
+     - 0
+     - 5
+     - 35
+     - 0
+     - 6
+     - -22.5
+   * - 16QAM
+     - 594 / 426 / 980
+     - 0
+     - 16
+     - 120
+     - 1
+     - 17
+     - -23.2
+   * - 64QAM
+     - 587 / 432 / 981
+     - 0
+     - 13
+     - 124
+     - 0
+     - 9
+     - -23.3
+
+Every miss through the formats is at E = 10. With the formats before the row formats
+(``--fault slot-formats``) the base's draws miss through the formats in 28 QPSK and 102 16QAM
+slots. The misses through the reuse of row 3 are about 6% of the slots in every modulation. The
+``base`` cases of the accuracy section do not show this. The draws fail on every miss through the
+formats and on every miss where neither alone misses, and these stay as listed failures.

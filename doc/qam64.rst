@@ -5,9 +5,8 @@
 The ``qam64`` revision adds 64QAM to the demapper. A 64QAM symbol gives six LLRs, three for
 each of I and Q, and they fill all six 5-bit fields of the LLR word that ``base`` already writes
 per symbol and field. The bias stage gains a third gain constant, a second threshold constant and
-one more bit of shift, and the demapper gains the 64QAM metrics. The engine keeps its steps and
-its schedule in every slot, and the formats of the numerics section in every slot but a 64QAM
-slot at E = 10, which keeps more fraction bits (Q10). The ring gets a writable
+one more bit of shift, and the demapper gains the 64QAM metrics. The engine keeps its steps, its
+schedule and the formats of the numerics section in every slot (Q10). The ring gets a writable
 enable bit, CONTROL[1], which is taken into the snapshot of each slot like the rest of the
 configuration. The loader, the macros and the ``llr_`` link are unchanged.
 
@@ -324,8 +323,7 @@ Enable bit
 
 **Q7.** Rule for identical LLRs. A slot is a 64QAM slot when its snapshot has CONTROL[1] set and
 at least one of its K codes has modulation 10 or 11. The bias stage and the demapper read the
-enable bit and the codes, and the engine reads them only to take the formats of Q10 in a 64QAM
-slot at E = 10. For every other slot:
+enable bit and the codes, and the engine does not read them. For every other slot:
 
 * every value of the engine and the exponent passed to the bias stage are those of ``base``;
 * every code maps as in ``base`` (00 to QPSK, the others to 16QAM);
@@ -461,159 +459,18 @@ Detector formats of 64QAM slots
 **Q10.** The decision spacing of 64QAM is 2a = 0.31 against 0.63 for 16QAM, so the same error of
 x moves 64QAM LLRs across a boundary where 16QAM ones stay, and at 20 to 28 dB the LLRs are
 steep: at an SINR of 25 dB and LLR_SCALE 0x10 an LLR near a boundary moves by about 2 for an
-error of 0.01 in x. 64QAM runs at E = 9 or 10 above about 20 dB, which is its normal case and not a corner:
-E ≤ 8 needs a σ² field of at least 128, and with the test channel (diagonal of R0 about 0.4)
-that means an SNR below about 20 dB.
+error of 0.01 in x. 64QAM runs at E = 9 or 10 above about 20 dB, which is its normal case and not
+a corner.
 
-From E = 9 on, the formats of the numerics section keep two more fraction bits in Dinv, S, T and
-s, one more in X and the pivot reciprocals, and three more in G than E and H alone would give.
-At E = 10 that still leaves Dinv, S and T 8 to 9 significant bits where their entries stay near
-the inverse of the diagonal of R0 (about 2.5), and G about 10 where its entries stay below 0.5
-in a range of 16. The Schur complement ``D = B - G R1^H`` and the step ``v = Dinv w`` pass these
-roundings on to x. On the format draws of the model test (below), 17 of 400 random 64QAM slots
-missed a limit against the floating-point reuse variant in these formats, all at E = 10 with 12
-or 16 codes, with worst LLR errors up to 4.00.
-
-A 64QAM slot at E = 10 therefore takes formats of its own:
-
-.. code-block:: text
-
-   F = E - 3 = 7      Dinv, S, T and s: f = -8, one fraction bit more
-   P = H - 2 = 3      X, its inner sums and the pivot reciprocals: f = -12, one more
-   J = H - 5 = 0      G: f = -13, two more
-
-The sequencer sets this at the slot's start from the snapshot's enable, the odd bits of the
-modulation field of codes 0 to K − 1 and E. The write-back shifts become 13 (F1, S1, S3, R1 and
-R2), 12 (C in F2 and X in F3), 16 (F4), 10 (F5) and 8 (S2), while the pivots, t and the inner sums
-keep 15; the reciprocal square root takes scale 3 and the bias stage F = 7. No step, cycle or port changes. Every other slot,
-also one with the enable set and no code 10 or 11 among its K, keeps the formats of the numerics
-section and so the LLRs of ``base`` (Q7).
-
-The formats hold Dinv, S, T and s up to 128, X up to 8 and G up to 4, and a pivot reciprocal
-reaches the clamp of ``jd_rsqrt`` (32767, that is 8) for a pivot at or below 512 (f = −15, 1/64).
-A slot saturates where a symbol has s ≥ 128, which is u = σ² s of at least 1/8 at the smallest
-σ² of E = 10 and 1/4 at the largest: an SINR below 7 (8.5 dB) or 3 (4.8 dB), against 3 and 1
-in the numerics section's formats. Such a slot sets the saturation flag. Since 2P = 6 is below
-F = 7, a pivot reciprocal can reach its clamp where Dinv does not saturate, so in these formats
-the sequencer counts a reciprocal of 32767 as a saturation (case ``qam64``, slot 5). G's bound of
-the numerics section, ``|G| < 2^(F/2)``, is about 11.3, above G's range of 4, so G is held by the
-measured coupling and not by that bound. On the slots at E = 10 of the format draws, in the
-numerics section's formats, ``make qam64-format-sweep`` finds |Dinv| up to 97.7, |S| and |T| up
-to 126.4, |X| up to 7.19, |G| up to 0.506 and the smallest pivot 633 (f = −15). S thus comes
-within 2% of its range. On the 1,000 other slots the figures at E = 10 are 88.8, 105.4, 6.99, 0.779
-and 671, and at E = 9 |S| and |T| reach 101.6, beyond the 64 that F = 6 would hold there, so E = 9
-keeps the numerics section's formats.
-
-The sweep tried other offsets against the numerics section's formats on the same 400 slots and on
-1,000 slots of five other draws of the same kind (``make qam64-format-sweep`` and ``make
-qam64-format-sweep SWEEP_SEEDS="1111 2222 3333 5555 6666"``, commit 45a9375, 321 s and 1,023 s at
-three processes). A saturated slot counts as a miss against both references:
-
-.. list-table:: Formats of 64QAM slots at E = 10 (saturated / against the reuse variant / against the exact solution)
-   :header-rows: 1
-
-   * - offsets (dF, dP, dJ)
-     - F, P, J
-     - format draws, 400 slots
-     - seeds 1111, 2222, 3333, 5555, 6666, 1,000 slots
-   * - 0, 0, 0 (numerics section)
-     - 8, 4, 2
-     - 0 / 17 / 46
-     - 0 / 47 / 97
-   * - 1, 0, 0
-     - 7, 4, 2
-     - 0 / 10 / 43
-     - 0 / 24 / 91
-   * - 0, 0, 2
-     - 8, 4, 0
-     - 0 / 12 / 44
-     - 0 / 23 / 88
-   * - 1, 0, 2
-     - 7, 4, 0
-     - 0 / 3 / 41
-     - 0 / 5 / 72
-   * - 1, 1, 0
-     - 7, 3, 2
-     - 0 / 7 / 42
-     - 0 / 17 / 82
-   * - 1, 1, 1
-     - 7, 3, 1
-     - 0 / 1 / 41
-     - 0 / 4 / 70
-   * - 1, 1, 2 (chosen)
-     - 7, 3, 0
-     - 0 / 3 / 43
-     - 0 / 1 / 73
-   * - 1, 1, 3
-     - 7, 3, −1
-     - 0 / 1 / 38
-     - 0 / 2 / 66
-   * - 1, 2, 2
-     - 7, 2, 0
-     - 23 / 23 / 54
-     - 67 / 67 / 125
-   * - 2, 1, 2
-     - 6, 3, 0
-     - 5 / 6 / 42
-     - 11 / 11 / 74
-
-The formats chosen are the row (1, 1, 2), which was picked on the 1,000 slots of the other
-draws, where it gave the fewest misses against the reuse variant. One more bit in G (1, 1, 3)
-gives about as many (3 against 4 of the 1,400 slots) and fewer against the exact solution (104
-against 116) with half of G's range (2, against a largest |G| of 0.779); it was found after the
-layout of the chosen formats had started and is not taken (open points). One more bit in F
-(2, 1, 2) or P (1, 2, 2) saturates slots.
-Where the rest of the error arises was not measured; D, C, t and the pivots keep f = −15 in every
-slot, set by the format of the inputs, and no slot exponent changes them.
-
-Results of the format draws (``make qam64-model-test``, on commit 833d415): with the 64QAM formats 43 of
-the 400 slots miss a limit against the exact solution, 36 of them through the reuse of row 3
-alone, 2 through the formats alone (cases 402 and 364 of the two draws, worst LLR error 2.56 and
-2.59 against the reuse variant's 2.5 limit), 1 through both (case 386 of draw 4242), and 4 where
-neither the formats nor the reuse variant alone misses but the model misses against the exact
-solution (worst LLR errors 2.62 to 3.36, one of them at E = 8, where nothing changed). With the
-numerics section's formats (``--fault no-fine-formats``) 46 miss, 17 against the reuse variant.
-The test fails on the 3 slots that miss against the reuse variant and on the 4 of the last kind,
-and keeps them as misses.
-
-.. list-table:: Format draws, 400 random 64QAM slots, model against the exact solution
-   :header-rows: 1
-
-   * - E
-     - slots
-     - worst / median error of x (dB)
-     - worst error of x against the reuse variant (dB)
-     - slots that miss
-     - by the formats / the reuse / both / neither alone
-   * - 8
-     - 127
-     - −28.6 / −44.0
-     - −28.6
-     - 3
-     - 0 / 2 / 0 / 1
-   * - 9
-     - 73
-     - −26.0 / −46.0
-     - −33.7
-     - 3
-     - 0 / 3 / 0 / 0
-   * - 10
-     - 200
-     - −23.6 / −50.1
-     - −31.2
-     - 37
-     - 2 / 31 / 1 / 3
-   * - 10, numerics section's formats
-     - 200
-     - −22.6 / −44.1
-     - −24.0
-     - 40
-     - 5 / 20 / 12 / 3
-
-The saturation that the formats allow (a symbol with s ≥ 2^(E−2) at E = 9, s ≥ 128 in a 64QAM
-slot at E = 10) is flagged in every slot; case ``qam64`` slot 5 exercises the flag of the
-reciprocal's clamp.
-
+A 64QAM slot takes the formats of the numerics section, with the row formats of Dinv and the G
+of J = H - 6 from E = 9 on, exactly as every other slot. Formats of their own, fixed by E, cannot
+hold both the range of ill-conditioned slots (16 codes and a short channel, where the inverse's
+diagonal reaches 135 to 229 and pivots fall to 256) and the precision of the others, so the engine
+does not read the enable or the codes. The accuracy figures of 64QAM slots are those of the format
+draws in the numerics section (accuracy): none of 2,000 random 64QAM slots saturates, 13 miss
+against the reuse variant, all at E = 10, and 9 more against the exact solution where neither the
+formats nor the reuse alone misses. Case ``qam64`` holds channel seeds 406 and 402 (slots 5 and 6),
+the first a slot whose inverse reaches 135, the second one whose LLRs are steep.
 
 Verification
 ============
@@ -624,8 +481,8 @@ The model changes are in ``model/jd_model.py`` (64QAM branches),
 now passes it on. ``python3 model/gen_cases.py`` writes the 20 ``base`` case files byte for byte
 as committed (checked with ``cmp``), and the intermediate values of all 17 ``base`` slots
 (``jd_model.py`` dumps) are unchanged. Slots 0, 1 and 2 of ``qam64`` are 64QAM slots at E = 9 or
-10, slot 3 has the enable clear, in slot 4 every LLR is at ±15, and slots 5 and 6 hold a pivot
-of 400 at E = 10 (Q10).
+10, slot 3 has the enable clear, in slot 4 every LLR is at ±15, and slots 5 and 6 are channel
+seeds 406 and 402 at E = 10 (Q10).
 
 .. list-table:: tests/cases/qam64
    :header-rows: 1
@@ -713,13 +570,12 @@ of 400 at E = 10 (Q10).
    * - every slot of the committed ``base`` cases and of ``qam64`` reproduced word for word, and
        every ``base`` slot without a code 1x unchanged with the enable set
      - pass, 22 slots
-   * - the formats F, P and J at E = 8 to 10 with the enable clear and set (Q10)
+   * - the formats F, P and J at E = 8 to 10 and the row formats of Dinv (Q10)
      - pass
-   * - every ``base`` slot again with the enable set and every code 64QAM: G below 2^(F/2) and
-       G's format holds that bound, or at E = 10 G below its range of 4; saturation exactly where
-       the slot with its own codes saturates, or at E = 10 only where that slot comes within 5%
-       of a range of Q10
-     - pass, 17 slots
+   * - every ``base`` slot again with the enable set and every code 64QAM: G within its format
+       unless the slot saturates, and saturation exactly where the slot with its own codes
+       saturates
+     - pass
    * - five 64QAM slots against the floating-point detector, with the limits of the numerics
        section
      - 5 pass (below)
@@ -728,13 +584,9 @@ of 400 at E = 10 (Q10).
      - 96 pass (Q10)
    * - 16 random 64QAM slots from 18 to 28 dB, same limits
      - 13 pass, 3 fail (below)
-   * - format draws: 400 random 64QAM slots of the same kind from the generator seeds 4242 and
-       9191, each against the reuse variant (the formats) and against the exact solution (the
-       limits), with the cause of every miss (Q10)
-     - 393 pass, 7 fail (Q10)
-
-The whole test (``make qam64-model-test``, on commit 833d415) gives 1,992 checks passed and 12 failed: 5
-in three of the 16 random slots and 7 in the format draws.
+The whole test (``make qam64-model-test``, on commit 8a7a561) gives 1,206 checks passed and 2
+failed, in random slots 301 and 305. The format draws of all three modulations run apart
+(``make qam64-format-draws``, numerics section, accuracy): 5,933 of 6,000 checks pass.
 
 The new checks were seen to fail on faulty models: ``--fault qam64-rule`` (codes 1x always
 64QAM) fails the enable rule and the word comparison of ``small``, ``edge`` and ``qam64``, and
@@ -742,9 +594,9 @@ The new checks were seen to fail on faulty models: ``--fault qam64-rule`` (codes
 constellation point error (1.565) and the word comparison of ``qam64``. For the formats,
 ``--fault bound-formats`` (F = E, P = J = H in every slot) fails 95 checks, among them the word
 comparison of every case and random channels of every case at E ≥ 8, and ``--fault coupling-bit``
-(one more bit in G) fails the range check of G on every ``base`` slot. ``--fault
-no-fine-formats`` (the numerics section's formats in 64QAM slots at E = 10 too) fails the check
-of the formats, the word comparison of ``qam64`` and 21 checks of the format draws.
+(one more bit in G) fails the range check of G on every ``base`` slot. The format
+draws with ``--fault slot-formats`` (the formats before the row formats) fail more checks than
+without.
 
 .. list-table:: 64QAM slots against the floating-point detector
    :header-rows: 1
@@ -811,8 +663,7 @@ of the formats, the word comparison of ``qam64`` and 21 checks of the format dra
      - pass
 
 The random slots have 8 to 16 codes, 4 to 16 taps, an SNR from 18 to 28 dB and E from 8 to 10.
-Thirteen pass. Three fail, and the test keeps them as misses (in the numerics section's formats,
-before Q10 gave 64QAM slots their own, 301 and 305 failed and 303 passed):
+Thirteen pass. Three fail, and the test keeps them as misses:
 
 .. list-table:: random 64QAM slots that fail
    :header-rows: 1
@@ -890,19 +741,15 @@ Open points
   eight levels with another Gray code, not only the signs and the field order but the metrics of
   Q2 change.
 * About one in ten random 64QAM slots from 18 to 28 dB misses the accuracy limits, most of them
-  (36 of the 43 of the format draws) because rows 4 to 21 reuse the factors of row 3. We have no
+  (124 of 2,000 in the format draws) because rows 4 to 21 reuse the factors of row 3. We have no
   design for this yet. Factoring more rows changes the schedule and the slot figure, and must
   still leave every other slot as in ``base``.
-* The formats of Q10 still leave 3 of the 400 slots of the format draws outside the limits
-  against the reuse variant (worst LLR errors 2.56 to 2.68), and 4 more miss against the exact
-  solution where neither the formats nor the reuse variant alone misses. Within 16-bit words
-  and the schedule no slot exponent was found that removes them (Q10, the sweep).
-* G could keep one more bit (J = −1, row (1, 1, 3) of the sweep): on the 1,400 slots of the
-  sweep it gives 104 misses against the exact solution against 116, at half of G's range. It
-  needs a new layout of the revision and was not taken.
-* The ranges of Q10 are set from 678 slots at E = 10; a 64QAM slot at E = 10 with a symbol
-  below an SINR of 3 to 7 saturates, and so does one whose coupling gives |G| ≥ 4, which no
-  draw came near.
+* The formats still leave 13 of 2,000 random 64QAM slots outside the limits against the reuse
+  variant, all at E = 10, and 9 more miss against the exact solution where neither the formats
+  nor the reuse variant alone misses (numerics section, accuracy).
+* The row formats and G's range rest on measured bounds (Dinv(i) below 3.68 / d_min and |G|
+  below 0.95 on 10,820 factor rows at E = 10 of the floating-point detector (27 draws of 200 slots, a script not in the tree)), not on a proof. A slot beyond them saturates and
+  sets the flag.
 * The saturation of the inverse that the formats allow at E = 9 (a symbol with s ≥ 2^(E−2),
   numerics section) is derived but not exercised by any committed case.
 * The cells of the bias stage and the ring are estimates. The first synthesis of the patch

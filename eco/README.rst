@@ -18,13 +18,12 @@ Model patch
 ``qam64_model.patch`` adds 64QAM to the reference model (``model/``) and the case ``qam64`` to
 ``tests/cases/``. With the slot's 64QAM enable bit clear the patched model reproduces every
 committed base case byte for byte, and the factorization, substitution and recursion are those
-of the base in every slot but a 64QAM slot at E = 10, which takes the formats of the 64QAM
-note's Q10. Its own test still misses the numerics limits on three random 16-code slots at 26 to
-28 dB (review row M8) and on 7 of the 400 slots of its format draws (review row M12), so the
-patch stays out of the base tree, whose model test must pass. ``make qam64-model-test`` runs it
-in the copy: on commit 833d415 gives 1,992 checks passed and 12 failed and exits with 1.
-``make qam64-format-sweep`` tries other formats of those slots on the same draws
-(``qam64_format_sweep.py``, which runs in the copy).
+of the base in every slot. Its own test still misses the numerics limits on two random 16-code
+slots at 26 to 28 dB (review row M8), so the patch stays out of the base tree, whose model test
+must pass. ``make qam64-model-test`` runs it in the copy: on commit 8a7a561 it gives 1,206 checks
+passed and 2 failed and exits with 1.
+``make qam64-format-draws`` runs the format draws of the numerics section in the copy, with
+64QAM slots.
 
 
 RTL and testbench patch

@@ -52,25 +52,26 @@ model, and the locked bench checks the RTL against them. `make release-equiv`, w
 RTL equal to release 1.0's, therefore runs at commit a03cb99 (release 1.1) and not on the
 present RTL.
 
-Commit 833d415 gives a 64QAM slot at E = 10 formats of its own in the 64QAM revision (review row
-M12; 64QAM note, Q10), after random 64QAM slots drawn with other generator seeds missed the
-accuracy limits through the formats of 5ec0761, where the floating-point detector with the same
-reuse of row 3 meets them (17 of 400). Where the slot's enable is set and one of its K codes is
-10 or 11, the sequencer takes F = 7, P = 3 and J = 0 at E = 10 (one, one and two fraction bits
-more), and a pivot reciprocal at its clamp then saturates the slot; every other slot keeps the
-formats of the numerics section. The base's RTL, LLRs and layout are unchanged, the schedule and
-every port of the revision are unchanged, cycle for cycle, and the revision's patch touches
-`jd_sequencer` and `jd_top` again. The same 400 slots now give 3 misses against the floating-point
-variant and 4 more against the exact solution where neither the formats nor the reuse alone
-misses; they stay in the revision's model test as misses.
+Commit 833d415 gave 64QAM slots at E = 10 formats of their own in the revision. They saturated
+ordinary 16-code slots with short channels, and QPSK and 16QAM slots with 16 codes at 24 to 28 dB
+still missed the LLR limits through the formats in both revisions. Commits 38cd45c and 8a7a561
+replace them in both revisions: Dinv of each factor row takes its own exponent F_i from the row's
+smallest pivot, S, T and s keep the slot's F, and G keeps three more fraction bits from E = 9 on
+(numerics section, formats and slot exponents). The revision's patches no longer touch
+`jd_sequencer` or `jd_top`. The schedule and every port are unchanged, cycle for cycle (both benches
+at 62,560 cycles), and the LLRs of slots at E >= 5 change, so the committed cases were written anew.
+**The present RTL is not laid out.** The tables below are of s26 (RTL 5ec0761) and q11 (RTL 833d415);
+both revisions need a new layout on the base's grid database and a new sign-off.
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
 copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
-The base's RTL is that of commit 5ec0761 (the formats F, P and J), the revision's that of its
-patches of 833d415 (the formats of 64QAM slots at E = 10), and the flow that of 1020f87. The
+The layouts below are of earlier RTL: the base's of commit 5ec0761 (the formats F, P and J), the
+revision's of its patches of 833d415 (the formats of 64QAM slots at E = 10), and the flow of 1020f87.
+The present RTL (38cd45c and later) has run only the benches, the model tests and the comparisons
+named in the accuracy rows. The
 base's figures come from run s26, record `runs/s26_release.rst`; the revision's from run q11,
 record `runs/q11_formats.rst`; table `runs/README.rst`. For s26, `make release
 RELEASE_THREADS=7 SIGNOFF_ARGS=--record` ran on a clean checkout of aaab74e with an empty
@@ -111,7 +112,7 @@ VARIANT=qam64 BASE_READY=1 THREADS=12 SIGNOFF_ARGS=--record`) on d2f423c, whose 
 | pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s26 |
 | coverage | 90% of lines and branches | 99.79% lines, 99.68% branches | s26 |
 | mutants | 85% of all, 70% in control | 90.0% of all, 80.0% of control; survivors 12, 19, 29, 90, 91, 98 and 111, all but 12 and 90 proved equivalent by `make mutant-proofs` (`signoff/pending`) | s26 |
-| accuracy (numerics section) | error of x <= -20 dB, mean / worst LLR error <= 0.45 / 2.5, sign agreement >= 0.999 | ten cases and 96 random channels at E >= 8: worst error of x -27.9 dB, worst LLR error 2.19, sign agreement 0.9996 (`python3 model/test_model.py`) | model |
+| accuracy (numerics section) | error of x <= -20 dB, mean / worst LLR error <= 0.45 / 2.5, sign agreement >= 0.999 | ten cases and 96 random channels at E >= 8: none missed, worst error of x -31.1 dB, worst LLR error 1.82 (`python3 model/test_model.py`, 546 passed); format draws (`make format-draws`, 2,000 slots a modulation at 18 to 28 dB, generator seeds 7001 to 7010): QPSK 5 and 16QAM 17 slots miss against the reuse variant (the formats, all at E = 10; 28 and 102 before, `--fault slot-formats`), 6 and 17 miss against the exact solution where neither alone misses, 35 and 121 through the reuse of row 3 (miss, review row M13) | model, 8a7a561 |
 
 ### 64QAM revision
 
@@ -140,7 +141,7 @@ jd-qam64, 30 checks) are in `runs/s26_release.rst`.
 | scan, four-state | own checks | scan shift through 8 chains (7 of 996 flip-flops on clk_jd, 1 of 208 on clk_ring) and the four-state netlist run pass (2,020 cycles, 0 unknown samples); the four-state RTL run does not elaborate (`signoff/pending`) | q11 |
 | clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.134 ns at most, skew 0.299 ns at slow and 0.160 ns at fast (miss; 0.25 and 0.15 allowed); SRAM advance 0.478 to 0.573 ns; clk_ring insertion 0.808 ns, skew 0.131 and 0.087 ns (`signoff/pending`, clock_skew; q10: clk_jd 0.679 and 0.525 ns, insertion 2.505 ns) | q11 |
 | LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL: `make regression-compare` 11 of 11 runs, 71,418 words equal, and `make seq-equiv` PASS in 263 s, 10,579 of 10,579 equivalences with the sequencer in the proof (833d415, `runs/q11_formats.rst`); final netlists of s26 and q11 not compared (those of s26 and q10 were: 11 of 11 runs, 71,418 words equal), the sign-off's `rtl` check proves q11's against its RTL | q11 |
-| accuracy, 64QAM slots | the numerics section's limits | format draws, 400 random 64QAM slots at 18 to 28 dB (generator seeds 4242 and 9191): 43 miss against the exact solution, 36 through the reuse of row 3 alone, 2 through the formats alone, 1 through both and 4 through neither alone; 3 miss against the floating-point reuse variant (17 in the formats of 5ec0761; review row M12). Worst error of x -28.6, -26.0 and -23.6 dB at E = 8, 9 and 10. 96 random channels of the accuracy section's cases with every code 64QAM: none missed; 13 of 16 random 64QAM slots pass (301 and 305 miss through the reuse, 303 through neither alone; review row M8). `make qam64-model-test`: 1,992 passed, 12 failed | model, 833d415 |
+| accuracy, 64QAM slots | the numerics section's limits | `make qam64-format-draws`, the same draws with every code 64QAM and the enable set: no slot saturates; 13 miss against the reuse variant (all at E = 10), 9 against the exact solution where neither alone misses, 124 through the reuse of row 3 (miss, review row M13); 5,933 of 6,000 checks pass. `make qam64-model-test`: 1,206 passed, 2 failed (random slots 301 and 305, worst LLR errors 3.47 and 3.16) | model, 8a7a561 |
 
 ### Release 1.1
 
@@ -163,7 +164,7 @@ on the clock budget, the start utilization and the four-state run of the RTL. Be
   limits (1020f87).
 - Checks: `make seq-equiv` cuts the MAC lane, which both revisions share, and checks that it is
   the same file (e509e80; the sequencer was cut too until 206dae0); `make qam64-model-test` and
-  `make qam64-format-sweep` run the revision's model test and the sweep of Q10 in the copy.
+  `make qam64-format-draws` run the revision's model test and its format draws in the copy.
 
 ### Release 1.0
 
@@ -266,7 +267,7 @@ Closed:
   revisions, cut and the sequencer in the proof: PASS in 263 s, 10,579 of 10,579 equivalences on
   833d415; a sequencer that takes the 64QAM formats without the enable fails it), the formats
   of 64QAM slots at E = 10 (833d415) with the model test's format draws (`make
-  qam64-model-test`) and the sweep of other formats (`make qam64-format-sweep`), the revision's flow start on the base's grid
+  qam64-model-test`; replaced in 38cd45c and 8a7a561 by the row formats of both revisions), the revision's flow start on the base's grid
   database with pin and macro comparisons (`make check-pins`, `make check-macros`) and its
   sign-off configuration (`signoff/jd_qam64.toml`, with `build/qam64/signoff.json` naming the
   patched bench, cases and model). Review rows M1 to M12. The comparison also passes on the
@@ -306,6 +307,14 @@ Closed:
   5ec0761.
 
 Open:
+- The present RTL (38cd45c and later, the row formats of Dinv and the finer G in both revisions) is not laid
+  out or signed off. Each revision needs a new layout on the base's grid database with the outline, pins and
+  macros frozen, a new sign-off, and the comparison of the two final netlists with the enable clear.
+- Random slots of the 64QAM note's kind still miss the accuracy limits through the formats at E = 10 (review
+  row M13): of 2,000 slots a modulation, 5 QPSK, 17 16QAM and 13 64QAM miss against the reuse variant, and 6,
+  17 and 9 against the exact solution where neither the formats nor the reuse alone misses. About 6% of the
+  slots miss through the reuse of row 3 (35, 121 and 124). These stay in `make format-draws` and
+  `make qam64-format-draws` as listed failures.
 - The timing margin of the specification is missed by both revisions of the present RTL
   (`signoff/pending`, timing_margin): s26 routed at -0.086 ns and q11 at +0.050 ns and signed
   off at +0.063 and +0.053 ns (q10 routed at +0.028 ns), on the MAC
