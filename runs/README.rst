@@ -439,6 +439,16 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets, sign-off DRC 0
      - 84,955 cells without buffers, 7,180 flip-flops
      - q11_formats.rst
+   * - n01
+     - 38cd45c, 8a7a561, 38a8ce1
+     - row formats of Dinv and finer G in both revisions: benches, model tests, format draws and the regression comparison only, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - n01_row_formats.rst
 
 Release 1.0
 -----------
