@@ -584,7 +584,7 @@ seeds 406 and 402 at E = 10 (Q10).
      - 96 pass (Q10)
    * - 16 random 64QAM slots from 18 to 28 dB, same limits
      - 13 pass, 3 fail (below)
-The whole test (``make qam64-model-test``, on commit 8a7a561) gives 1,206 checks passed and 2
+The whole test (``make qam64-model-test``, on commit 92f9636) gives 1,203 checks passed and 2
 failed, in random slots 301 and 305. The format draws of all three modulations run apart
 (``make qam64-format-draws``, numerics section, accuracy): 5,933 of 6,000 checks pass.
 

@@ -20,7 +20,7 @@ Model patch
 committed base case byte for byte, and the factorization, substitution and recursion are those
 of the base in every slot. Its own test still misses the numerics limits on two random 16-code
 slots at 26 to 28 dB (review row M8), so the patch stays out of the base tree, whose model test
-must pass. ``make qam64-model-test`` runs it in the copy: on commit 8a7a561 it gives 1,206 checks
+must pass. ``make qam64-model-test`` runs it in the copy: on commit 92f9636 it gives 1,203 checks
 passed and 2 failed and exits with 1.
 ``make qam64-format-draws`` runs the format draws of the numerics section in the copy, with
 64QAM slots.

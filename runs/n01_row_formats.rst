@@ -38,9 +38,9 @@ On the machine of the usual kind (15 cores, 47 GiB), no layout running.
      - 38cd45c
      - 546 passed, 0 failed; 96 random channels at E >= 8: none missed, worst error of x
        -31.1 dB, worst LLR error 1.82
-   * - ``make qam64-model-test`` (the copy's test run by hand, before the workload change)
-     - 8a7a561
-     - 1,206 passed, 2 failed (random slots 301 and 305, worst LLR errors 3.47 and 3.16)
+   * - ``make qam64-model-test``
+     - 92f9636
+     - 1,203 passed, 2 failed (random slots 301 and 305, worst LLR errors 3.47 and 3.16)
    * - ``make format-draws`` (``JD_MODEL_JOBS=14``)
      - 8a7a561
      - 3,955 passed, 45 failed; with ``--fault slot-formats`` 3,828 passed, 172 failed

@@ -142,7 +142,7 @@ jd-qam64, 30 checks) are in `runs/s26_release.rst`.
 | scan, four-state | own checks | scan shift through 8 chains (7 of 996 flip-flops on clk_jd, 1 of 208 on clk_ring) and the four-state netlist run pass (2,020 cycles, 0 unknown samples); the four-state RTL run does not elaborate (`signoff/pending`) | q11 |
 | clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.134 ns at most, skew 0.299 ns at slow and 0.160 ns at fast (miss; 0.25 and 0.15 allowed); SRAM advance 0.478 to 0.573 ns; clk_ring insertion 0.808 ns, skew 0.131 and 0.087 ns (`signoff/pending`, clock_skew; q10: clk_jd 0.679 and 0.525 ns, insertion 2.505 ns) | q11 |
 | LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | RTL of 38a8ce1: `make regression-compare` 11 of 11 runs, 71,418 words equal, and `make seq-equiv` PASS in 260 s, 10,690 of 10,690 equivalences with only the MAC lane cut (`runs/n01_row_formats.rst`); final netlists not compared, since the present RTL is not laid out (those of s26 and q10 were: 11 of 11 runs, 71,418 words equal) | 38a8ce1 |
-| accuracy, 64QAM slots | the numerics section's limits | `make qam64-format-draws`, the same draws with every code 64QAM and the enable set: no slot saturates; 13 miss against the reuse variant (all at E = 10), 9 against the exact solution where neither alone misses, 124 through the reuse of row 3 (miss, review row M13); 5,933 of 6,000 checks pass. `make qam64-model-test`: 1,206 passed, 2 failed (random slots 301 and 305, worst LLR errors 3.47 and 3.16) | model, 8a7a561 |
+| accuracy, 64QAM slots | the numerics section's limits | `make qam64-format-draws`, the same draws with every code 64QAM and the enable set: no slot saturates; 13 miss against the reuse variant (all at E = 10), 9 against the exact solution where neither alone misses, 124 through the reuse of row 3 (miss, review row M13); 5,933 of 6,000 checks pass. `make qam64-model-test`: 1,203 passed, 2 failed (random slots 301 and 305, worst LLR errors 3.47 and 3.16) | model, 8a7a561 |
 
 ### Release 1.1
 
