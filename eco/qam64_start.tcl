@@ -51,9 +51,12 @@ foreach net [$base getNets] {
 }
 
 # The base keeps the corridor below 80% density for this revision's demapper logic, so the reserve is left out here.
-foreach blockage [$base getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
-}
+# The pin channels' blockages stay (their density differs from the reserve's, flow/floorplan.tcl).
+set reserves [lmap blockage [$base getBlockages] {
+    expr {[$blockage getMaxDensity] == 100 - $corridor_whitespace ? $blockage : [continue]}
+}]
+if {[llength $reserves] != 1} { utl::error FLW 60 "the base's start has [llength $reserves] corridor reserves, not one" }
+odb::dbBlockage_destroy [lindex $reserves 0]
 
 # The netlist has no supply ports, so the supply nets and pins are made here before the DEF fills in their shapes.
 foreach net [$base getNets] {

@@ -56,6 +56,7 @@ set halo 40.0
 set pin_channel 100.0                         ;# between two macro edges whose pins face each other
 set pin_halo 10.0                             ;# rows kept from the macros in such a channel
 set pin_channel_groups {west}                 ;# stacks whose pin channel gets rows: the matched-filter pair
+set pin_channel_density 50                    ;# percent, most that global placement puts in such a channel
 set macro_gap 40.0                            ;# between neighbouring macros whose pins do not face
 set corridor_min 500.0                        ;# macro-free width in the south centre
 set mac_band_min 250.0                        ;# between the halos of the north row and of u_inv and u_piv
@@ -106,7 +107,7 @@ set chip_top_grid {TopMetal2 75.6 18.9}       ;# the chip's straps over the bloc
 # PLACEMENT
 set place_density 0.60
 set place_timing_driven [expr {[info exists ::env(JD_TIMING_DRIVEN)] ? $::env(JD_TIMING_DRIVEN) : 1}]
-set timing_reweights {60 30}                  ;# overflow percentages at which timing-driven placement reweights nets
+set timing_reweights {60 30 15}                 ;# overflow percentages at which timing-driven placement reweights nets
 set routing_layers Metal2-Metal5
 set top_routing_layer Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

@@ -248,15 +248,24 @@ foreach group $pin_channel_groups {
                     [[lindex $rows 0] getOrient] HORIZONTAL $sites $site_dbu
             }
         }
+        # Both macros' pin nets leave the channel along it, on Metal3 and Metal5, and share its tracks with the nets of
+        # the logic placed there. Global placement is held to pin_channel_density there (the blockage is dropped before
+        # legalisation, as the corridor's is).
+        create_blockage -region [lmap v [list $channel_left $channel_bottom $channel_right $channel_top] {
+            expr {$v / double($channel_dbu)}
+        }] -max_density $pin_channel_density
     }
 }
-puts "pin channels: $channel_rows rows added within $pin_halo um of facing pin edges"
+puts "pin channels: $channel_rows rows added within $pin_halo um of facing pin edges, placement density at most $pin_channel_density%"
 
 # CORRIDOR RESERVE
 # A partial blockage over the corridor keeps whitespace for the 64QAM demapper logic of the final revision.
 set corridor_box [list \
     [expr {$margin_x + [lindex [spot [named west 0]] 0] + [lindex [spot [named west 0]] 2] + $halo}] $margin_y \
     [expr {$margin_x + [lindex [spot [named east 0]] 0] - $halo}] [expr {$margin_y + $stack_top + $halo}]]
+if {100 - $corridor_whitespace == $pin_channel_density} {
+    utl::error FLW 23 "the corridor reserve and the pin channels need different densities: the 64QAM revision drops only the reserve"
+}
 create_blockage -region $corridor_box -max_density [expr {100 - $corridor_whitespace}]
 
 # PIN ORDER

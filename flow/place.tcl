@@ -136,7 +136,8 @@ if {$place_setup_repair} {
 lap "repair_design"
 
 # DETAILED PLACEMENT
-# The legaliser takes a partial blockage as a hard one, so the corridor reserve is dropped once global placement has honoured it.
+# The legaliser takes a partial blockage as a hard one, so the corridor reserve and the pin channels' blockages are dropped
+# once global placement has honoured them.
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
 }
