@@ -4,7 +4,8 @@ Whole sign-off run on the routed GDS of s05
 ``signoff run signoff/jd.toml -D variant=s05 -j 6 --record`` on the routed GDS of run s05
 (frozen RTL bc1b682, flow of 09dadf4), with the configuration of commit 88afc7b, both modes
 (func, shift) and the slow, typical and fast corners. The run took 5,468 s; DRC was the
-longest check (about 1,300 s). Its figures are in ``runs/signoff.csv`` (rows ``jd-s05``).
+longest check (about 1,300 s). Its figures are those below; ``runs/signoff.csv`` holds only the rows of the
+present revisions, ``jd-base`` and ``jd-qam64``, since s05's layout is not one that the flow builds now.
 
 Verdict: SIGNOFF FAIL, 24 checks passed; failed equiv, rtl and crossings; open slack and
 electrical.
