@@ -1,7 +1,7 @@
 # Bayreuth-JD block: simulation, flow, sign-off and hand-off views.
 SHELL := /bin/bash
 VARIANT ?= base
-THREADS ?= 8
+THREADS ?= 7
 MUTANT_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/jd.toml
 BUILD := build/$(VARIANT)

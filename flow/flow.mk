@@ -1,5 +1,5 @@
 VARIANT ?= base
-THREADS ?= 8
+THREADS ?= 7
 BUILD ?= build/$(VARIANT)
 DESIGN_JSON ?= design.json
 TIMING_DRIVEN ?= 1
