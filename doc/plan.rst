@@ -376,7 +376,12 @@ Pins facing south means the macro's own orientation (R0), since the kit's macros
 signal pins on one long edge. Pins facing north is the mirror about the x axis (MX).
 
 In the pin channel of the matched-filter pair, rows come back to within 10 µm of both pin
-edges, so that the drivers and capture registers of the SRAM pins stand next to them. The LLR
+edges, so that the drivers and capture registers of the SRAM pins stand next to them. Both
+macros' pin nets leave the channel along it on Metal3 and Metal5, so a partial placement
+blockage of 50% over the channel keeps other logic out of it during global placement, and is
+dropped before legalisation. Without it, the channel's rows held 51 to 74% cell area after the
+clock tree, and global routing overflowed at its east end (run s27); with it, they held 14 to
+33% once placed (run s28). The LLR
 pair's channel has no rows. It is closed at the east edge, and with rows there placement put
 unrelated logic deep inside it, whose nets were then routed round ``u_llr0``.
 

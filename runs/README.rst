@@ -449,6 +449,46 @@ thread count and stage times.
      - not run
      - not run
      - n01_row_formats.rst
+   * - s27
+     - 38cd45c / 3b05c64
+     - base at eight threads: placement, clock tree, first global route (stopped: 58 overflow at the matched-filter pin channel's east end)
+     - -0.741 placed; -0.943 after the tree
+     - -7.30; not read
+     - +0.063 slow, +0.050 fast after the tree
+     - 58
+     - not run
+     - channel rows 51 to 74% cell area
+     - s27_channel.rst
+   * - q12
+     - 38cd45c / 3b05c64
+     - 64QAM revision on s27's grid database: placement, clock tree, global route (0 overflow), stopped in detailed routing when the flow changed
+     - -0.209 placed; -0.242 after the tree
+     - -0.39; not read
+     - +0.094 slow, +0.051 fast after the tree
+     - 0
+     - not run
+     - channel rows 23 to 61%
+     - s27_channel.rst
+   * - s28
+     - 38cd45c / 30b3011, 75d2a11
+     - base with the pin-channel blockage and a third timing reweight: to the ECO
+     - +0.049 placed; +0.091 after the tree; -0.489 global route after repair; -0.002 routed; +0.117 after the ECO's first round
+     - 0; 0; -4.91; -0.002; 0
+     - +0.032 / +0.020 after the ECO's first round
+     - 0
+     - 0 router violations, 0 antenna nets after the ECO's first round
+     - channel rows 14 to 33%
+     - s27_channel.rst
+   * - q13
+     - 38cd45c / 75d2a11
+     - 64QAM revision on s28's grid database: to the ECO
+     - -0.399 placed; -0.457 after the tree; -0.336 global route after repair; -0.031 routed
+     - -1.14; not read; -4.31; not read
+     - -0.010 / -0.191 routed
+     - 0
+     - 0 router violations, 53 antenna nets before the ECO
+     -
+     - s27_channel.rst
 
 Release 1.0
 -----------

@@ -1,0 +1,191 @@
+Runs s27 and s28: global routing congestion at the matched-filter pin channel
+============================================================================
+
+The present RTL (the row formats of 38cd45c) had not been laid out. On commit 3b05c64, ``make
+signoff`` from a clean checkout stopped in the base's route stage with GRT-0116 (global routing
+finished with congestion) after 1,523 s, so neither revision was signed off. This record gives
+the reproduction (s27, with the revision's chain beside it, q12), the cause, the change of commit
+30b3011, and the layouts and sign-off on it (s28, q13).
+
+All runs on the machine of the usual kind (15 cores, 47 GiB). Commands are from the project's
+root with ``build/`` a link to a folder outside the checkout.
+
+Reproduction: s27 and q12
+-------------------------
+
+s27: ``make cts THREADS=8`` on 3b05c64 (the thread count of ``make signoff`` then), then the
+route stage's own steps up to and including the first global route, from a scratch copy of
+``flow/route.tcl`` with ``-allow_congestion`` added and the trial route's congestion map
+appended, at four threads. q12: ``make route VARIANT=qam64 BASE_READY=1 THREADS=7`` on s27's
+grid database, beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - s27 (base)
+     - q12 (64QAM revision)
+   * - synthesis
+     - 171 s
+     - 208 s
+   * - placement
+     - 1,086 s; WNS -0.741 ns, TNS -7.30 ns, 127 endpoints within 0.2 ns
+     - 1,190 s; WNS -0.209 ns, TNS -0.39 ns
+   * - trial global route of the placed database (``make trial-route``, four threads)
+     - 0 overflow, 225 s; Metal2 59.6%, Metal3 64.1%, Metal4 21.3%, Metal5 28.6% of the
+       resource
+     - not run
+   * - clock tree
+     - 575 s; WNS -0.943 ns, hold +0.063 / +0.050 ns (slow / fast)
+     - 525 s; WNS -0.242 ns, hold +0.094 / +0.051 ns
+   * - first global route after the clock tree
+     - 58 overflow (Metal2 1, Metal3 18, Metal4 3, Metal5 36), 2,148 s of extra iterations
+       after 714 s of pin access
+     - 0 overflow, 121 s; stopped in detailed routing when the flow changed
+
+The worst placed path of s27 is the reciprocal square root's input cone: from
+``u_bias_sinr.rsqrt_value[9]`` (and lane 0's result with the sequencer's ``pivot_request``,
+which ``in_raw_value`` ORs with it) through the normalization and the seed table to
+``u_rsqrt.stage1_square[9]``. Its gates stood from (1,426, 340) to (2,151, 1,055) um: the OR
+with the pivot's side was placed by the pivot's sources, 700 um from ``u_bias_sinr``.
+
+Cause of the overflow. The global router's report lists 34 cells, all at x 626 to 677 um and
+y 230 to 353 um: the east end of the pin channel between ``u_mf0`` and ``u_mf1``, where the
+channel's rows end in the macros' halo. Their nets are the macros' read data
+(``mf0_b_read_data``, ``mf1_b_read_data``), the logic placed in the channel (``u_loader``,
+``u_ring``, ``u_sequencer.mf0_data``) and clock leaves. The cell area of the channel's rows
+(y 247 to 328 um) in 40 um bins along x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - x 80 to 720 um
+     - x 720 to 760 um
+   * - s27 after the tree (3b05c64)
+     - 51 to 74% (13 of 16 bins over 60%)
+     - 46%
+   * - q12 after the tree (3b05c64)
+     - 23 to 61%
+     - 60%
+   * - s28 placed (30b3011)
+     - 14 to 33%
+     - 42%
+
+Both macros' pin nets leave the channel along it, on Metal3 and Metal5, the layers of every
+overflow; the trial route of the placed database had no overflow, and the clock tree's
+buffers, the repairs and the macro antenna diodes took the rest.
+
+Change (commit 30b3011)
+-----------------------
+
+* ``flow/floorplan.tcl``: a partial placement blockage over each pin channel, with
+  ``pin_channel_density`` 50%. Global placement honours it; ``flow/place.tcl`` drops it before
+  legalisation with the corridor reserve. ``eco/qam64_start.tcl`` keeps it and drops only the
+  corridor reserve, found by its density (the floorplan stops if the two densities are equal).
+* ``flow/config.tcl``: a third timing reweight of global placement at 15% overflow
+  (``timing_reweights {60 30 15}``).
+
+Two placements at seven threads, side by side, judged the second change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - reweights
+     - time
+     - WNS
+     - TNS
+     - endpoints within 0.2 ns
+   * - blockage alone
+     - 60, 30
+     - 1,159 s
+     - -0.313 ns (``u_sequencer.pivot_request`` to ``u_rsqrt.stage1_high[3]``)
+     - -0.78 ns
+     - 150
+   * - blockage and third reweight (s28)
+     - 60, 30, 15
+     - 1,206 s
+     - +0.049 ns
+     - 0
+     - 226
+
+The first was stopped after placement. Commit 75d2a11 makes seven threads the default of
+``make``, the count of these runs and of ``make release``, so that ``make signoff`` repeats them
+(the flow repeats exactly only at a pinned thread count).
+
+Run s28: the base
+-----------------
+
+``make final THREADS=7`` on 75d2a11 (the placement and clock tree of the run above, whose
+inputs equal those of 75d2a11 by checksum).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan, grid
+     - 127 s, 24 s, 7 s
+     - ``pin channels: 16 rows added within 10.0 um of facing pin edges, placement density at
+       most 50%``
+   * - placement
+     - 1,206 s
+     - WNS +0.049 ns, TNS 0, 226 endpoints within 0.2 ns
+   * - clock tree
+     - 520 s
+     - WNS +0.091 ns, hold +0.106 / +0.050 ns (slow / fast); register skew 0.386 ns at slow and
+       0.265 ns at fast, SRAM advance 0.513 to 0.561 ns at slow
+   * - routing
+     - 4,608 s (pin access 469 s, detailed route 3,295 s)
+     - first global route 0 overflow (119 s; Metal2 61.6%, Metal3 65.6%, Metal4 22.4%, Metal5
+       28.9%); after the repairs -0.489 ns (478 endpoints within 0.2 ns) and 0 overflow; 462
+       diodes; detailed route 0 router violations, 53 antenna nets; extracted WNS -0.002 ns
+       (``u_mac_array.lane[0].u_lane.result[14]`` to ``u_rsqrt.stage1_seed[2]``), 1 endpoint
+       within 0.2 ns, hold -0.049 / -0.104 ns
+   * - ECO, round 1
+     - 3,262 s (the laps of its log, extraction included)
+     - 170 cells added, 3,305 nets rerouted, 587 diodes, 0 antenna nets, 0 router violations;
+       WNS +0.117 ns (1 endpoint within 0.2 ns), hold +0.032 / +0.020 ns, 0 slew and 3
+       capacitance misses, so a second round followed
+   * - ECO, round 2
+     - running
+     - running
+
+The specification's timing margin (routed WNS of at least +0.10 ns before the ECO) is missed by
+0.102 ns, on one endpoint: the cone of the reciprocal square root's input, which decided the
+placement above.
+
+Run q13: the 64QAM revision
+---------------------------
+
+``make final VARIANT=qam64 BASE_READY=1 THREADS=7`` on 75d2a11, on s28's grid database, beside
+s28 from its route stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, start on the base's grid database
+     - 186 s, 39 s
+     -
+   * - placement
+     - 1,218 s
+     - WNS -0.399 ns (``u_bias_sinr.rsqrt_value[5]`` to ``u_rsqrt.stage1_high[5]``), TNS
+       -1.14 ns, 192 endpoints within 0.2 ns
+   * - clock tree
+     - 577 s
+     - WNS -0.457 ns (``u_demapper.product_threshold[1]`` to ``u_demapper.metric_sign[22]``),
+       hold +0.066 / +0.052 ns
+   * - routing
+     - 5,214 s
+     - first global route 0 overflow; after the repairs -0.336 ns and 0 overflow; 455 diodes;
+       detailed route 0 router violations, 53 antenna nets; extracted WNS -0.031 ns
+       (``u_sequencer.inner[1]`` to ``u_sequencer.p_stream_half``), 22 endpoints within 0.2 ns,
+       hold -0.010 / -0.191 ns
+   * - ECO
+     - running
+     - first round running

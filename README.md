@@ -60,19 +60,39 @@ smallest pivot, S, T and s keep the slot's F, and G keeps three more fraction bi
 (numerics section, formats and slot exponents). The revision's patches no longer touch
 `jd_sequencer` or `jd_top`. The schedule and every port are unchanged, cycle for cycle (both benches
 at 62,560 cycles), and the LLRs of slots at E >= 5 change, so the committed cases were written anew.
-**The present RTL is not laid out.** The tables below are of s26 (RTL 5ec0761) and q11 (RTL 833d415);
-both revisions need a new layout on the base's grid database and a new sign-off.
+**The present RTL is laid out to the ECO, not to GDS, and not signed off** (runs s28 and q13 below);
+the tables are of s26 (RTL 5ec0761) and q11 (RTL 833d415).
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
 copy of the tree. The base stays as it is and builds without it.
 
 ## Targets and measured results
 
+### Present layouts (runs s28 and q13, not signed off)
+
+Record `runs/s27_channel.rst`. On 3b05c64 the base's route stage stopped with GRT-0116: placement
+had filled the rows of the matched-filter pin channel to 51 to 74% cell area, and the first global
+route after the clock tree left 58 overflow on Metal3 and Metal5 at the channel's east end, where
+both macros' pin nets leave it (run s27). Since commit 30b3011 a partial placement blockage holds
+global placement to 50% there, and global placement reweights nets for timing a third time, at 15%
+overflow. `make` runs seven threads by default (75d2a11), the count of these runs and of `make
+release`. On the present RTL and flow (75d2a11), at seven threads:
+
+| figure | base, run s28 | 64QAM revision, run q13 |
+|---|---|---|
+| placed WNS at slow | +0.049 ns (TNS 0) | -0.399 ns (TNS -1.14 ns) |
+| after the clock tree | +0.091 ns, hold +0.106 / +0.050 ns | -0.457 ns, hold +0.066 / +0.052 ns |
+| global route | 0 overflow, first and after the repairs (-0.489 ns) | 0 overflow, first and after the repairs (-0.336 ns) |
+| detailed route | 0 router violations, 53 antenna nets | 0 router violations, 53 antenna nets |
+| routed WNS at slow (specification: at least +0.10 ns) | -0.002 ns, 1 endpoint within 0.2 ns (miss) | -0.031 ns, 22 endpoints within 0.2 ns (miss) |
+| ECO | first round: +0.117 ns, hold +0.032 / +0.020 ns, 0 antenna nets, 0 router violations, 3 capacitance misses; second round running | first round running |
+| touch-up, GDS, sign-off | not run | not run |
+
 The layouts below are of earlier RTL: the base's of commit 5ec0761 (the formats F, P and J), the
 revision's of its patches of 833d415 (the formats of 64QAM slots at E = 10), and the flow of 1020f87.
 The present RTL (38cd45c and later) has run only the benches, the model tests, the format draws, the
 regression comparison and the equivalence proof (`runs/n01_row_formats.rst`). A clean-checkout `.ci/run`
-of 38a8ce1 with an empty home folder passed in 12 min 15 s (mutants 2 of 2, survivors 12, 29, 90, 91, 98, 111). The
+of 38a8ce1 with an empty home folder passed in 12 min 15 s (mutants 2 of 2, survivors 12, 29, 90, 91, 98, 111), and one of the tree of fc3c239 (the flow of 30b3011) in 13 min 23 s beside two layout runs. The
 base's figures come from run s26, record `runs/s26_release.rst`; the revision's from run q11,
 record `runs/q11_formats.rst`; table `runs/README.rst`. For s26, `make release
 RELEASE_THREADS=7 SIGNOFF_ARGS=--record` ran on a clean checkout of aaab74e with an empty
@@ -308,9 +328,12 @@ Closed:
   5ec0761.
 
 Open:
-- The present RTL (38cd45c and later, the row formats of Dinv and the finer G in both revisions) is not laid
-  out or signed off. Each revision needs a new layout on the base's grid database with the outline, pins and
-  macros frozen, a new sign-off, and the comparison of the two final netlists with the enable clear.
+- The present RTL (38cd45c and later, the row formats of Dinv and the finer G in both revisions) is not
+  signed off. Runs s28 and q13 (flow of 30b3011) routed both revisions with no overflow and no router
+  violation and reached the ECO; the touch-up, GDS, both sign-off runs with their own checks, and the
+  comparison of the two final netlists with the enable clear are still to run (`make signoff`, then
+  `make signoff VARIANT=qam64`, and `make regression-compare-gates`). Until then `runs/signoff.csv`
+  holds the figures of s26 and q11, and the sign-off's `record` check compares against them.
 - Random slots of the 64QAM note's kind still miss the accuracy limits through the formats at E = 10 (review
   row M13): of 2,000 slots a modulation, 5 QPSK, 17 16QAM and 13 64QAM miss against the reuse variant, and 6,
   17 and 9 against the exact solution where neither the formats nor the reuse alone misses. About 6% of the
@@ -348,8 +371,10 @@ Open:
   (`signoff/pending`, utilization_start): 50.14% for the base's final netlist of s26, and 52.45%
   for the revision's q11 start, 0.05 points under the band (q10 started at 52.53% and passed).
   The outline stays as frozen.
-- `make signoff` ends with exit status 2 for both revisions, from the clock-budget,
-  utilization and four-state checks of this list, and the release run of the base's present RTL
+- `make signoff` has not run to its end on the present RTL: on 3b05c64 it stopped in the base's
+  route stage (run s27, above), and s28 and q13 had reached the ECO when this record's runs ended.
+  On s26 and q11 it ended with exit status 2 for both revisions, from the clock-budget,
+  utilization and four-state checks of this list, and the release run of the base's RTL of s26
   stopped at its touch-up (fixed by 1020f87), so the verdict of s26 comes from the later steps
   run in that release run's build folder and that of q11 from the revision's chain alone, not
   from one `make release`; `signoff run --release` was not run, since items are pending.
