@@ -157,6 +157,12 @@ The specification's timing margin (routed WNS of at least +0.10 ns before the EC
 0.102 ns, on one endpoint: the cone of the reciprocal square root's input, which decided the
 placement above.
 
+``make trial-route THREADS=1`` on s28's placed database (``flow/trial_route.tcl``, which writes
+both pictures) routed it globally with 0 overflow (Metal2 59.7%, Metal3 63.2%, Metal4 20.7%,
+Metal5 27.5%): ``pictures/s28_placed.png`` shows the sparse rows of the channel between
+``u_mf1`` and ``u_mf0``, and ``pictures/s28_congestion_placed.png`` is the router's map (each
+global-routing cell in the colour of its fullest layer, green empty, yellow half, red full).
+
 Run q13: the 64QAM revision
 ---------------------------
 
