@@ -471,22 +471,22 @@ thread count and stage times.
      - s27_channel.rst
    * - s28
      - 38cd45c / 30b3011, 75d2a11
-     - base with the pin-channel blockage and a third timing reweight: to the ECO
-     - +0.049 placed; +0.091 after the tree; -0.489 global route after repair; -0.002 routed; +0.117 after the ECO's first round
+     - base with the pin-channel blockage and a third timing reweight: through the ECO; the touch-up stopped (FLW-0099, 3 clock pins at 0.143 to 0.144 ns against 0.140)
+     - +0.049 placed; +0.091 after the tree; -0.489 global route after repair; -0.002 routed; +0.119 after the ECO and in the touch-up
      - 0; 0; -4.91; -0.002; 0
-     - +0.032 / +0.020 after the ECO's first round
+     - +0.087 / +0.052 in the touch-up
      - 0
-     - 0 router violations, 0 antenna nets after the ECO's first round
+     - 0 router violations, 0 antenna nets after the ECO
      - channel rows 14 to 33%
      - s27_channel.rst
    * - q13
      - 38cd45c / 75d2a11
-     - 64QAM revision on s28's grid database: to the ECO
-     - -0.399 placed; -0.457 after the tree; -0.336 global route after repair; -0.031 routed
-     - -1.14; not read; -4.31; not read
-     - -0.010 / -0.191 routed
+     - 64QAM revision on s28's grid database: through the ECO; touch-up running when the runs ended
+     - -0.399 placed; -0.457 after the tree; -0.336 global route after repair; -0.031 routed; +0.001 after the ECO
+     - -1.14; not read; -4.31; not read; 0
+     - +0.015 / +0.037 after the ECO
      - 0
-     - 0 router violations, 53 antenna nets before the ECO
+     - 0 router violations, 0 antenna nets after the ECO
      -
      - s27_channel.rst
 

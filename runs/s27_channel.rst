@@ -5,7 +5,7 @@ The present RTL (the row formats of 38cd45c) had not been laid out. On commit 3b
 signoff`` from a clean checkout stopped in the base's route stage with GRT-0116 (global routing
 finished with congestion) after 1,523 s, so neither revision was signed off. This record gives
 the reproduction (s27, with the revision's chain beside it, q12), the cause, the change of commit
-30b3011, and the layouts and sign-off on it (s28, q13).
+30b3011, and the layouts on it (s28, q13), which did not reach sign-off.
 
 All runs on the machine of the usual kind (15 cores, 47 GiB). Commands are from the project's
 root with ``build/`` a link to a folder outside the checkout.
@@ -150,8 +150,17 @@ inputs equal those of 75d2a11 by checksum).
        WNS +0.117 ns (1 endpoint within 0.2 ns), hold +0.032 / +0.020 ns, 0 slew and 3
        capacitance misses, so a second round followed
    * - ECO, round 2
-     - running
-     - running
+     - 1,880 s (laps); the stage 5,180 s
+     - WNS +0.119 ns (1 endpoint within 0.2 ns), hold +0.081 / +0.035 ns, 0 slew and 3
+       capacitance misses, 0 antenna nets, 0 router violations
+   * - touch-up (``flow/size.tcl``)
+     - 1,816 s, stopped with FLW-0099
+     - 4 drivers resized, 0 over their limits after it, 22 nets rerouted, 0 antenna nets, 0
+       router violations; setup +0.119 ns, hold +0.087 / +0.052 ns, no hold buffer. Of 7,104
+       register clock pins, 3 were over the flow's 0.140 ns at typical; after 2 clock buffers 3
+       still were (``u_rsqrt.stage2_error[6]`` 0.144 ns, ``u_rsqrt.stage1_square[9]`` 0.143 ns,
+       ``u_sequencer.record_shift[35]`` 0.143 ns), so the stage stopped and wrote no final
+       database. GDS and sign-off did not run.
 
 The specification's timing margin (routed WNS of at least +0.10 ns before the ECO) is missed by
 0.102 ns, on one endpoint: the cone of the reciprocal square root's input, which decided the
@@ -192,6 +201,10 @@ s28 from its route stage on.
        detailed route 0 router violations, 53 antenna nets; extracted WNS -0.031 ns
        (``u_sequencer.inner[1]`` to ``u_sequencer.p_stream_half``), 22 endpoints within 0.2 ns,
        hold -0.010 / -0.191 ns
-   * - ECO
-     - running
-     - first round running
+   * - ECO (two rounds)
+     - 6,670 s
+     - after round 1 WNS -0.036 ns, hold -0.017 / -0.010 ns; after round 2 WNS +0.001 ns, hold
+       +0.015 / +0.037 ns, 0 slew and 3 capacitance misses, 0 antenna nets, 0 router violations
+   * - touch-up
+     - running when this record's runs ended
+     - 

@@ -60,7 +60,7 @@ smallest pivot, S, T and s keep the slot's F, and G keeps three more fraction bi
 (numerics section, formats and slot exponents). The revision's patches no longer touch
 `jd_sequencer` or `jd_top`. The schedule and every port are unchanged, cycle for cycle (both benches
 at 62,560 cycles), and the LLRs of slots at E >= 5 change, so the committed cases were written anew.
-**The present RTL is laid out to the ECO, not to GDS, and not signed off** (runs s28 and q13 below);
+**The present RTL is laid out through the ECO, not to GDS, and not signed off** (runs s28 and q13 below);
 the tables are of s26 (RTL 5ec0761) and q11 (RTL 833d415).
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
@@ -85,8 +85,9 @@ release`. On the present RTL and flow (75d2a11), at seven threads:
 | global route | 0 overflow, first and after the repairs (-0.489 ns) | 0 overflow, first and after the repairs (-0.336 ns) |
 | detailed route | 0 router violations, 53 antenna nets | 0 router violations, 53 antenna nets |
 | routed WNS at slow (specification: at least +0.10 ns) | -0.002 ns, 1 endpoint within 0.2 ns (miss) | -0.031 ns, 22 endpoints within 0.2 ns (miss) |
-| ECO | first round: +0.117 ns, hold +0.032 / +0.020 ns, 0 antenna nets, 0 router violations, 3 capacitance misses; second round running | first round running |
-| touch-up, GDS, sign-off | not run | not run |
+| ECO (two rounds) | +0.119 ns, hold +0.081 / +0.035 ns, 0 antenna nets, 0 router violations, 3 capacitance misses left to the touch-up; 5,180 s | +0.001 ns, hold +0.015 / +0.037 ns, 0 antenna nets, 0 router violations, 3 capacitance misses; 6,670 s |
+| touch-up (`flow/size.tcl`) | stopped with FLW-0099 after 1,816 s: drivers over their limits 0 (4 resized), setup +0.119 ns, hold +0.087 / +0.052 ns, but 3 register clock pins over the flow's 0.140 ns at typical after 2 clock buffers (`u_rsqrt.stage2_error[6]` 0.144 ns, `u_rsqrt.stage1_square[9]` 0.143 ns, `u_sequencer.record_shift[35]` 0.143 ns) | running when this record's runs ended |
+| GDS, sign-off | not run | not run |
 
 The layouts below are of earlier RTL: the base's of commit 5ec0761 (the formats F, P and J), the
 revision's of its patches of 833d415 (the formats of 64QAM slots at E = 10), and the flow of 1020f87.
@@ -330,7 +331,9 @@ Closed:
 Open:
 - The present RTL (38cd45c and later, the row formats of Dinv and the finer G in both revisions) is not
   signed off. Runs s28 and q13 (flow of 30b3011) routed both revisions with no overflow and no router
-  violation and reached the ECO; the touch-up, GDS, both sign-off runs with their own checks, and the
+  violation and ran the ECO. The base's touch-up stopped with FLW-0099: three register clock pins stay
+  over the flow's own 0.140 ns slew bar at typical (0.143 to 0.144 ns) after its clock buffers, so
+  `make signoff` stops there now. That bar, the revision's touch-up, GDS, both sign-off runs with their own checks, and the
   comparison of the two final netlists with the enable clear are still to run (`make signoff`, then
   `make signoff VARIANT=qam64`, and `make regression-compare-gates`). Until then `runs/signoff.csv`
   holds the figures of s26 and q11, and the sign-off's `record` check compares against them.
@@ -372,7 +375,8 @@ Open:
   for the revision's q11 start, 0.05 points under the band (q10 started at 52.53% and passed).
   The outline stays as frozen.
 - `make signoff` has not run to its end on the present RTL: on 3b05c64 it stopped in the base's
-  route stage (run s27, above), and s28 and q13 had reached the ECO when this record's runs ended.
+  route stage (run s27, above); on 75d2a11 it stops in the base's touch-up (run s28, FLW-0099, three
+  clock pins at 0.143 to 0.144 ns against the flow's 0.140 ns).
   On s26 and q11 it ended with exit status 2 for both revisions, from the clock-budget,
   utilization and four-state checks of this list, and the release run of the base's RTL of s26
   stopped at its touch-up (fixed by 1020f87), so the verdict of s26 comes from the later steps
