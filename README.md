@@ -93,7 +93,7 @@ The layouts below are of earlier RTL: the base's of commit 5ec0761 (the formats 
 revision's of its patches of 833d415 (the formats of 64QAM slots at E = 10), and the flow of 1020f87.
 The present RTL (38cd45c and later) has run only the benches, the model tests, the format draws, the
 regression comparison and the equivalence proof (`runs/n01_row_formats.rst`). A clean-checkout `.ci/run`
-of 38a8ce1 with an empty home folder passed in 12 min 15 s (mutants 2 of 2, survivors 12, 29, 90, 91, 98, 111), and one of the tree of fc3c239 (the flow of 30b3011) in 13 min 23 s beside two layout runs. The
+of 38a8ce1 with an empty home folder passed in 12 min 15 s (mutants 2 of 2, survivors 12, 29, 90, 91, 98, 111), one of the tree of fc3c239 (the flow of 30b3011) in 13 min 23 s beside two layout runs, and one of b52d334 in 13 min 53 s beside the revision's touch-up. The
 base's figures come from run s26, record `runs/s26_release.rst`; the revision's from run q11,
 record `runs/q11_formats.rst`; table `runs/README.rst`. For s26, `make release
 RELEASE_THREADS=7 SIGNOFF_ARGS=--record` ran on a clean checkout of aaab74e with an empty
