@@ -137,27 +137,78 @@ proc resize_drivers {names} {
 }
 resize_drivers $drivers
 set clock_buffers 0
-foreach pin $clock_pins {
-    if {![regexp {^(.*)/(\w+)$} $pin -> name term]} { utl::error FLW 97 "cannot read the clock pin $pin" }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-    if {$inst eq "NULL"} { utl::error FLW 98 "no instance in the database for the clock pin $pin" }
-    set clock [$inst findITerm $term]
-    set feed [$clock getNet]
-    lassign [lrange [$clock getAvgXY] 1 2] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_slew_buffer] clock_slew_[incr clock_buffers]]
-    $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [$buffer getName]_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    $clock disconnect
-    $clock connect $net
-    puts "electrical touch-up: $pin gets its own clock buffer [$buffer getName]"
+set clock_drivers 0
+# A register clock pin over the bar gets a buffer of its own beside it. Where two or more pins of one net are over it,
+# the net's driver is weak for the whole net (in s28 a sg13g2_buf_4 balance buffer read 0.134 ns on its own output
+# and its three registers 0.136 ns before the touch-up, 0.143 ns after it): that driver takes the next stronger cell
+# of its kind, which moves the clock of all its registers together, and each pin gets a buffer of its own only where
+# its driver has no stronger cell.
+proc fix_clock_pins {pins} {
+    set nets {}
+    foreach pin $pins {
+        if {![regexp {^(.*)/(\w+)$} $pin -> name term]} { utl::error FLW 97 "cannot read the clock pin $pin" }
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} { utl::error FLW 98 "no instance in the database for the clock pin $pin" }
+        set clock [$inst findITerm $term]
+        dict lappend nets [[$clock getNet] getName] [list $pin $clock]
+    }
+    dict for {name entries} $nets {
+        set net [$::block findNet $name]
+        set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+        if {[llength $entries] > 1 && [llength $drivers] == 1} {
+            set driver [[lindex $drivers 0] getInst]
+            set master [[$driver getMaster] getName]
+            set next [stronger $master]
+            if {$next ne {}} {
+                replace_cell [$driver getName] $next
+                puts "electrical touch-up: clock driver [$driver getName] $master -> $next for [llength $entries] pins"
+                incr ::clock_drivers
+                continue
+            }
+        }
+        foreach entry $entries {
+            lassign $entry pin clock
+            set feed [$clock getNet]
+            lassign [lrange [$clock getAvgXY] 1 2] x y
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_slew_buffer] \
+                clock_slew_[incr ::clock_buffers]]
+            $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
+            $buffer setPlacementStatus PLACED
+            set own [odb::dbNet_create $::block [$buffer getName]_out]
+            $own setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $own
+            $clock disconnect
+            $clock connect $own
+            puts "electrical touch-up: $pin gets its own clock buffer [$buffer getName]"
+        }
+    }
 }
-detailed_placement
-check_placement
+fix_clock_pins $clock_pins
+
+# Legalisation moves only the cells that were resized or added: the others are locked around detailed_placement, so
+# that no net of an untouched cell is routed again. In s28, where every cell could move, two of those three registers
+# stand within 40 um of a new clock buffer. Should the locked legalisation fail, every cell may move.
+proc legalise_changed {before} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    if {$failed} {
+        puts "electrical touch-up: legalisation with [llength $locked] cells locked failed ($message); every cell may move"
+        detailed_placement
+    }
+    check_placement
+}
+legalise_changed $before
 
 # Wires of every net on a cell that was resized, added or moved are taken out and routed again.
 proc reroute_changed {before} {
@@ -229,22 +280,25 @@ proc extract_result {} {
 set rerouted [reroute_changed $before]
 extract_result
 
-# DRIVERS LEFT OVER
+# LEFT OVER
 # Legalising the resized cells and routing their nets again can put a neighbour over its limit: in s26 place40420, a
 # buf_1 of the same placement group as three of the five resized buffers, read over its limit only after the reroute.
-# Each such driver takes its stronger cell in one more pass with the same legalisation, reroute and extraction, for
-# at most two passes.
+# Drivers and register clock pins over their bars after a pass get one more pass with the same legalisation, reroute
+# and extraction, for at most two more passes.
 set driver_passes 0
-for {set left [search_drivers $build/size/$top.spef]} {[llength $left] && $driver_passes < 2} \
-        {set left [search_drivers $build/size/$top.spef]} {
+while {$driver_passes < 2} {
+    set left [search_drivers $build/size/$top.spef]
+    set clock_left [clock_pins_over_slew $build/size/final.odb $build/size/$top.spef \
+        $build/size/clock_pins_pass[expr {$driver_passes + 1}].txt]
+    if {![llength $left] && ![llength $clock_left]} break
     incr driver_passes
-    puts "electrical touch-up: pass [expr {$driver_passes + 1}] for [join $left {, }]"
+    puts "electrical touch-up: pass [expr {$driver_passes + 1}] for [join [concat $left $clock_left] {, }]"
     remove_fillers
     set before [snapshot]
     global_route -start_incremental
     resize_drivers $left
-    detailed_placement
-    check_placement
+    fix_clock_pins $clock_left
+    legalise_changed $before
     incr rerouted [reroute_changed $before]
     extract_result
 }
@@ -264,8 +318,7 @@ if {[lindex [lsort -real $hold_before] 0] < 0} {
     set cells [llength [$block getInsts]]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
-    detailed_placement
-    check_placement
+    legalise_changed $before
     lap "hold repair ($hold_buffers cells)"
     incr rerouted [reroute_changed $before]
     extract_result
@@ -285,7 +338,7 @@ foreach corner {slow fast} {
 }
 set left [violating_drivers]
 set clock_left [clock_pins_over_slew $build/size/final.odb $build/size/$top.spef $build/size/clock_pins_after.txt]
-puts $figures "clock_buffers $clock_buffers"
+puts $figures "clock_buffers $clock_buffers\nclock_drivers_resized $clock_drivers"
 puts $figures "drivers_over_limits_after [llength $left]"
 puts $figures "clock_pins_over_slew_after [llength $clock_left]"
 close $figures
