@@ -284,10 +284,18 @@ extract_result
 # Legalising the resized cells and routing their nets again can put a neighbour over its limit: in s26 place40420, a
 # buf_1 of the same placement group as three of the five resized buffers, read over its limit only after the reroute.
 # Drivers and register clock pins over their bars after a pass get one more pass with the same legalisation, reroute
-# and extraction, for at most two more passes.
+# and extraction, for at most two more passes. A driver without a stronger cell of its kind (an SRAM's output, read
+# over its limit only with the search's 3% in q13) gets no pass, since a pass would change nothing; the check at the
+# end, with sign-off's factors, decides on it.
+proc resizable {names} {
+    lmap name $names {
+        set master [[$::block findInst $name] getMaster]
+        expr {![$master isBlock] && [stronger [$master getName]] ne {} ? $name : [continue]}
+    }
+}
 set driver_passes 0
 while {$driver_passes < 2} {
-    set left [search_drivers $build/size/$top.spef]
+    set left [resizable [search_drivers $build/size/$top.spef]]
     set clock_left [clock_pins_over_slew $build/size/final.odb $build/size/$top.spef \
         $build/size/clock_pins_pass[expr {$driver_passes + 1}].txt]
     if {![llength $left] && ![llength $clock_left]} break
