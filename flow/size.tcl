@@ -36,7 +36,10 @@ proc violating_drivers {} {
                 if {$found eq "NULL"} { utl::error FLW 89 "no instance in the database for the violating pin $inst/$pin" }
                 set iterm [$found findITerm $pin]
                 if {$iterm eq "NULL"} { utl::error FLW 95 "no pin $pin on $inst" }
-                if {[$iterm isOutputSignal]} {
+                if {[$iterm isOutputSignal] && [[$found getMaster] isBlock]} {
+                    # An SRAM's output, which has no stronger cell, is named with its pin.
+                    dict set names [$found getName]/$pin 1
+                } elseif {[$iterm isOutputSignal]} {
                     dict set names [$found getName] 1
                 } elseif {[$iterm getNet] ne "NULL"} {
                     # A load over its own slew limit: an SRAM's data input holds 0.595 ns at slow, tighter than the
@@ -124,8 +127,38 @@ remove_fillers
 set before [snapshot]
 global_route -start_incremental
 set resized 0
+# An SRAM output over its capacitance or slew limit gets a buffer beside its pin, which then drives the output's wire
+# and loads: in q13 the search read u_inv's A_DOUT[20] over its 64 fF with its 200 um wire to one register, and its
+# read path held 1.09 ns of setup and 1.93 ns of hold slack for the buffer's delay.
+set block_output_buffer sg13g2_buf_2
+set block_buffers 0
+proc buffer_block_output {entry} {
+    if {![regexp {^(.*)/([^/]+)$} $entry -> name term]} { utl::error FLW 81 "cannot read the block output $entry" }
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 82 "no instance in the database for the block output $entry" }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 83 "no net on the block output $entry" }
+    set net [$iterm getNet]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::block_output_buffer] \
+        block_output_[incr ::block_buffers]]
+    $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
+    $buffer setPlacementStatus PLACED
+    set own [odb::dbNet_create $::block [$buffer getName]_in]
+    $own setSigType SIGNAL
+    $iterm disconnect
+    $iterm connect $own
+    [$buffer findITerm A] connect $own
+    [$buffer findITerm X] connect $net
+    puts "electrical touch-up: $entry gets a buffer beside its pin, [$buffer getName]"
+}
+
 proc resize_drivers {names} {
     foreach name $names {
+        if {[string first / $name] >= 0} {
+            buffer_block_output $name
+            continue
+        }
         set inst [$::block findInst $name]
         set master [[$inst getMaster] getName]
         set next [stronger $master]
@@ -284,13 +317,15 @@ extract_result
 # Legalising the resized cells and routing their nets again can put a neighbour over its limit: in s26 place40420, a
 # buf_1 of the same placement group as three of the five resized buffers, read over its limit only after the reroute.
 # Drivers and register clock pins over their bars after a pass get one more pass with the same legalisation, reroute
-# and extraction, for at most two more passes. A driver without a stronger cell of its kind (an SRAM's output, read
-# over its limit only with the search's 3% in q13) gets no pass, since a pass would change nothing; the check at the
-# end, with sign-off's factors, decides on it.
+# and extraction, for at most two more passes. A cell without a stronger one of its kind gets no pass, since a pass
+# would change nothing; the check at the end, with sign-off's factors, decides on it.
 proc resizable {names} {
     lmap name $names {
-        set master [[$::block findInst $name] getMaster]
-        expr {![$master isBlock] && [stronger [$master getName]] ne {} ? $name : [continue]}
+        if {[string first / $name] >= 0} {
+            set name
+        } else {
+            expr {[stronger [[[$::block findInst $name] getMaster] getName]] ne {} ? $name : [continue]}
+        }
     }
 }
 set driver_passes 0
@@ -346,7 +381,7 @@ foreach corner {slow fast} {
 }
 set left [violating_drivers]
 set clock_left [clock_pins_over_slew $build/size/final.odb $build/size/$top.spef $build/size/clock_pins_after.txt]
-puts $figures "clock_buffers $clock_buffers\nclock_drivers_resized $clock_drivers"
+puts $figures "clock_buffers $clock_buffers\nclock_drivers_resized $clock_drivers\nblock_output_buffers $block_buffers"
 puts $figures "drivers_over_limits_after [llength $left]"
 puts $figures "clock_pins_over_slew_after [llength $clock_left]"
 close $figures
