@@ -5,7 +5,14 @@ The present RTL (the row formats of 38cd45c) had not been laid out. On commit 3b
 signoff`` from a clean checkout stopped in the base's route stage with GRT-0116 (global routing
 finished with congestion) after 1,523 s, so neither revision was signed off. This record gives
 the reproduction (s27, with the revision's chain beside it, q12), the cause, the change of commit
-30b3011, and the layouts on it (s28, q13), which did not reach sign-off.
+30b3011, the layouts on it (s28, q13), the touch-up's stop on s28 and its change (commits da84733,
+c92ad07 and 6003f5d), and the GDS of both. The revision's sign-off run on these results
+(``make signoff VARIANT=qam64 BASE_READY=1 THREADS=7 SIGNOFF_ARGS=--record``) ended with its
+machine before its verdict; of its checks, bench (16 of 16), size, structure, placement,
+antenna, grid, crossings, equiv, parasitics, electrical (19 of 19), slack (39 of 39), corners,
+macros, coverage, constrained, clocks, exceptions, sdc, frozen, lvs (11 of 11, 1,935 s), power,
+routing, ir, gatesim (24 of 24) and mutants (4,919 s) had printed a pass, and drc and rtl had
+not ended. The base's sign-off did not start.
 
 All runs on the machine of the usual kind (15 cores, 47 GiB). Commands are from the project's
 root with ``build/`` a link to a folder outside the checkout.
@@ -153,14 +160,38 @@ inputs equal those of 75d2a11 by checksum).
      - 1,880 s (laps); the stage 5,180 s
      - WNS +0.119 ns (1 endpoint within 0.2 ns), hold +0.081 / +0.035 ns, 0 slew and 3
        capacitance misses, 0 antenna nets, 0 router violations
-   * - touch-up (``flow/size.tcl``)
+   * - touch-up (``flow/size.tcl``) on 75d2a11
      - 1,816 s, stopped with FLW-0099
      - 4 drivers resized, 0 over their limits after it, 22 nets rerouted, 0 antenna nets, 0
        router violations; setup +0.119 ns, hold +0.087 / +0.052 ns, no hold buffer. Of 7,104
-       register clock pins, 3 were over the flow's 0.140 ns at typical; after 2 clock buffers 3
-       still were (``u_rsqrt.stage2_error[6]`` 0.144 ns, ``u_rsqrt.stage1_square[9]`` 0.143 ns,
+       register clock pins, 2 were over the flow's 0.140 ns at typical (``u_rsqrt.out_value[2]``
+       0.206 ns, ``u_rsqrt.stage1_square[2]`` 0.168 ns) and got a clock buffer each; after it 3
+       others were (``u_rsqrt.stage2_error[6]`` 0.144 ns, ``u_rsqrt.stage1_square[9]`` 0.143 ns,
        ``u_sequencer.record_shift[35]`` 0.143 ns), so the stage stopped and wrote no final
-       database. GDS and sign-off did not run.
+       database.
+   * - touch-up on 6003f5d
+     - 3,938 s (two passes; detailed route 1,396 and 1,293 s, extraction 229 and 269 s)
+     - pass 1 as before, with the other cells locked while legalising: 12 nets rerouted; the
+       same three pins then read 0.143 to 0.144 ns. Pass 2: their net's driver,
+       ``clock_balance_28``, sg13g2_buf_4 to sg13g2_buf_8, 2 nets rerouted. After it 0 clock pins
+       over 0.140 ns, 0 drivers over their limits, 0 antenna nets, 0 router violations; setup
+       +0.119 ns (1 endpoint within 0.2 ns), hold +0.087 / +0.052 ns, no hold buffer
+   * - GDS (``flow/final.tcl``)
+     - 64 s
+     - stream check: 62 via layers and masters match the database
+
+Cause of the touch-up's stop. Before the touch-up, the three pins of its stop read 0.135 to
+0.136 ns: they hang on ``clock_balance_28_out``, a sg13g2_buf_4 balance buffer of the tree
+stage with 0.120 pF on its net (the three registers and the tree's dummy load ``clkload60``, an
+inverter about 330 um away), whose own output read 0.134 ns. After pass 1 they read 0.143 to 0.144 ns
+whether the other cells were free to move (75d2a11) or locked (6003f5d); which of the pass's
+changes moved them was not isolated. Their common driver was the weak point, so the touch-up
+now gives a net with two or more pins over the bar the next stronger driver, and repeats the
+search after each pass for up to two more passes, as it already did for drivers over their
+limits (da84733). The bar stays at 0.140 ns, sign-off's 0.150 ns less the flow's margin.
+Commit c92ad07 gives no further pass to a driver with no stronger cell, and 6003f5d buffers an
+SRAM output over its limit (q13 below). ``pictures/s28_routed.png`` is the final database of
+the touch-up on 6003f5d (``save_image`` in ``flow/final.tcl``).
 
 The specification's timing margin (routed WNS of at least +0.10 ns before the ECO) is missed by
 0.102 ns, on one endpoint: the cone of the reciprocal square root's input, which decided the
@@ -205,6 +236,25 @@ s28 from its route stage on.
      - 6,670 s
      - after round 1 WNS -0.036 ns, hold -0.017 / -0.010 ns; after round 2 WNS +0.001 ns, hold
        +0.015 / +0.037 ns, 0 slew and 3 capacitance misses, 0 antenna nets, 0 router violations
-   * - touch-up
-     - running when this record's runs ended
-     - 
+   * - touch-up on 75d2a11
+     - ended unfinished
+     - stopped during its detailed route, with no result
+   * - touch-up on 6003f5d
+     - 2,258 s (one pass; detailed route 1,479 s, extraction 232 s)
+     - 3 drivers sg13g2_buf_1 to sg13g2_buf_2; ``u_inv.u_macro/A_DOUT[20]``, read over its 64 fF
+       with the search's 3% (0.0612 pF of wire to one register 200 um away and an antenna diode),
+       gets ``block_output_1``, a sg13g2_buf_2 beside its pin; 8 nets rerouted. 0 of 7,244
+       register clock pins over 0.140 ns at typical, before and after; 0 drivers over their
+       limits, 0 antenna nets, 0 router violations; setup +0.001 ns (97 endpoints within 0.2 ns),
+       hold +0.018 / +0.038 ns, no hold buffer
+   * - GDS
+     - 77 s
+     - stream check: 62 via layers and masters match the database
+
+Before the touch-up, the read path through that SRAM output held 1.093 ns of setup slack at
+slow and 1.932 ns of hold slack at fast (the ECO's extraction), room for the buffer's delay.
+Both touch-ups were started on da84733 and stopped when the revision's log showed the SRAM
+output among the drivers to resize: with no stronger cell it would have taken two more passes
+with nothing to change (c92ad07). They were started again on c92ad07 and stopped once more when
+the buffer for such an output was written (6003f5d), and the runs of this table are those on
+6003f5d. ``pictures/q13_routed.png`` is its final database.
