@@ -36,12 +36,19 @@ def saturate16(value, flags):
     return clipped
 
 
-def write_back(acc, shift, flags):
-    return saturate16(round_shift(np.asarray(acc, dtype=np.int64), shift), flags)
+def write_back(acc, shift, flags, bits=16):
+    value = round_shift(np.asarray(acc, dtype=np.int64), shift)
+    if bits == 16:
+        return saturate16(value, flags)
+    limit = 1 << (bits - 1)
+    clipped = np.clip(value, -limit, limit - 1)
+    if flags is not None and np.any(clipped != value):
+        flags.saturated = True
+    return clipped
 
 
-def write_back_complex(acc, shift, flags):
-    return (write_back(acc[0], shift, flags), write_back(acc[1], shift, flags))
+def write_back_complex(acc, shift, flags, bits=16):
+    return (write_back(acc[0], shift, flags, bits), write_back(acc[1], shift, flags, bits))
 
 
 # COMPLEX INTEGER HELPERS
@@ -137,6 +144,19 @@ def row_exponent(inverse, pivots):
     return min(inverse, 17 - (smallest.bit_length() - 1))
 
 
+# Formats under study, off in every committed case and in the RTL. ROW_RECIPROCAL_FORMATS gives the pivot
+# reciprocals, X and its inner sums of each factor row their own exponent P_i. INVERSE_GUARD_BITS keeps that many
+# more fraction bits in Dinv, in words of 16 + INVERSE_GUARD_BITS bits.
+ROW_RECIPROCAL_FORMATS = False
+INVERSE_GUARD_BITS = 0
+
+
+def row_pivot_exponent(pivot_scale, pivots):
+    """P_i of one factor row: the finest exponent up to P at which the reciprocal of the smallest pivot fits."""
+    smallest = max(int(np.min(pivots)), 1)
+    return min(pivot_scale, (16 - (smallest.bit_length() - 1)) >> 1)
+
+
 # RECIPROCAL SQUARE ROOT
 
 RSQRT_INDEX_FIRST = 64
@@ -167,9 +187,10 @@ def rsqrt_steps(value, scale):
         result = round_shift(refined, shift)
     else:
         result = refined << -shift
+    unclamped = result
     result = min(result, 32767)
     return dict(normal=normal, pairs=pairs, index=index, seed=seed, square=square,
-                error=error, refined=refined, shift=shift, result=result)
+                error=error, refined=refined, shift=shift, unclamped=unclamped, result=result)
 
 
 def rsqrt(value, scale):
@@ -178,8 +199,9 @@ def rsqrt(value, scale):
 
 # FACTORIZATION
 
-def cholesky(d_matrix, pivot_scale, flags):
-    """Left-looking Cholesky of one block row; D lower triangle, f = -15."""
+def cholesky(d_matrix, pivot_scale, flags, flag_clamp=False):
+    """Left-looking Cholesky of one block row; D lower triangle, f = -15. With flag_clamp a reciprocal at the clamp
+    of the reciprocal square root sets the saturation flag."""
     k_codes = d_matrix[0].shape[0]
     c_re, c_im = zeros((k_codes, k_codes))
     pivots = np.zeros(k_codes, dtype=np.int64)
@@ -192,7 +214,10 @@ def cholesky(d_matrix, pivot_scale, flags):
             pivot = 1
             flags.saturated = True
         pivots[j] = pivot
-        reciprocal = rsqrt(pivot, pivot_scale)
+        steps = rsqrt_steps(pivot, pivot_scale)
+        reciprocal = steps["result"]
+        if flag_clamp and steps["unclamped"] > 32767:
+            flags.saturated = True
         reciprocals[j] = reciprocal
         rows = np.arange(j + 1, k_codes)
         if len(rows):
@@ -226,10 +251,10 @@ def invert_factor(c_matrix, reciprocals, pivot_scale, flags):
     return dict(X=(x_re, x_im), inner=(inner_re, inner_im))
 
 
-def factor_inverse(x_matrix, inverse, pivot_scale, flags):
+def factor_inverse(x_matrix, inverse, pivot_scale, flags, bits=16):
     """Dinv = X^H X, lower triangle, f = F - 15."""
     acc = matmul(hermitian_transpose(x_matrix), x_matrix)
-    return lower(write_back_complex(acc, 15 + inverse - 2 * pivot_scale, flags))
+    return lower(write_back_complex(acc, 15 + inverse - 2 * pivot_scale, flags, bits))
 
 
 def coupling(r1, d_inverse, inverse, coupling_scale, flags):
@@ -267,12 +292,18 @@ def factor(r0_upper, r1, sigma2, flags):
         else:
             d_matrix = schur(base, g_previous, r1, coupling_scale, flags)
         chol = cholesky(d_matrix, pivot_scale, flags)
-        row_inverse = row_exponent(inverse, chol["d"])
-        inv = invert_factor(chol["C"], chol["r"], pivot_scale, flags)
-        d_inverse = factor_inverse(inv["X"], row_inverse, pivot_scale, flags)
+        row_pivot = pivot_scale
+        if ROW_RECIPROCAL_FORMATS:
+            # The row's smallest pivot is known only after its last reciprocal, so the row is factored again in P_i.
+            row_pivot = row_pivot_exponent(pivot_scale, chol["d"])
+            if row_pivot < pivot_scale:
+                chol = cholesky(d_matrix, row_pivot, flags, flag_clamp=True)
+        row_inverse = row_exponent(inverse, chol["d"]) - INVERSE_GUARD_BITS
+        inv = invert_factor(chol["C"], chol["r"], row_pivot, flags)
+        d_inverse = factor_inverse(inv["X"], row_inverse, row_pivot, flags, 16 + INVERSE_GUARD_BITS)
         g_matrix = coupling(r1, d_inverse, row_inverse, coupling_scale, flags)
         rows.append(dict(D=d_matrix, C=chol["C"], t=chol["t"], d=chol["d"], r=chol["r"],
-                         X=inv["X"], inner=inv["inner"], Dinv=d_inverse, G=g_matrix, F=row_inverse))
+                         X=inv["X"], inner=inv["inner"], Dinv=d_inverse, G=g_matrix, F=row_inverse, P=row_pivot))
         g_previous = g_matrix
     return dict(E=exponent, H=half, F=inverse, P=pivot_scale, J=coupling_scale, rows=rows)
 
