@@ -11,6 +11,7 @@ import math
 import multiprocessing
 import os
 import sys
+import time
 
 # One BLAS thread a process, set before NumPy is loaded.
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -122,14 +123,25 @@ def main():
                         help="slot-formats: Dinv of every factor row in the slot's F and G in J = H - 3 from E = 9"
                              " on, the formats before the row formats, to show that the draws fail")
     parser.add_argument("--seeds", type=int, nargs="*", default=list(DRAW_SEEDS))
+    parser.add_argument("--row-reciprocals", action="store_true",
+                        help="pivot reciprocals, X and its inner sums of each factor row in the row's own P_i")
+    parser.add_argument("--inverse-guard", type=int, default=0, metavar="BITS",
+                        help="Dinv with BITS more fraction bits, in words of 16 + BITS bits")
+    parser.add_argument("--modulations", nargs="*", default=[name for name, _, _ in MODULATIONS])
+    parser.add_argument("--codes", type=int, nargs="*", default=[8, 12, 16], help="only slots with these K")
+    parser.add_argument("--snr-from", type=float, default=0.0, metavar="DB", help="only slots at DB or more")
     args = parser.parse_args()
+    model.ROW_RECIPROCAL_FORMATS = args.row_reciprocals
+    model.INVERSE_GUARD_BITS = args.inverse_guard
     if args.fault == "slot-formats":
         model.row_exponent = lambda inverse, pivots: inverse
         row_coupling = model.coupling_exponent
         model.coupling_exponent = lambda exponent: row_coupling(exponent) + (3 if exponent >= model.NARROW_FROM else 0)
 
-    entries = [(seed, case, modulation) for modulation in MODULATIONS for seed in args.seeds
-               for case in random_cases(DRAW_SLOTS, seed)]
+    modulations = [entry for entry in MODULATIONS if entry[0] in args.modulations]
+    entries = [(seed, case, modulation) for modulation in modulations for seed in args.seeds
+               for case in random_cases(DRAW_SLOTS, seed) if case[1] in args.codes and case[3] >= args.snr_from]
+    start = time.time()
     jobs = int(os.environ.get("JD_MODEL_JOBS", "4"))
     with multiprocessing.Pool(jobs) as pool:
         slots = pool.map(judge, entries, chunksize=2)
@@ -148,9 +160,13 @@ def main():
                   " the formats alone meet the limits")
 
     seeds = ", ".join(str(seed) for seed in args.seeds)
+    codes = ", ".join(str(k) for k in args.codes)
     print(f"format draws: {DRAW_SLOTS} slots from each generator seed {seeds}, fault {args.fault}")
-    print("modulation   E  slots  saturated  missed  formats  reuse  both  neither  worst_x_dB  worst_vs_reuse")
-    for name, _, _ in MODULATIONS:
+    print(f"K of {codes} from {args.snr_from:.0f} dB, row reciprocal formats {'on' if args.row_reciprocals else 'off'},"
+          f" Dinv guard bits {args.inverse_guard}, {len(slots)} slots in {time.time() - start:.0f} s with {jobs} jobs")
+    print("modulation   E  slots  saturated  missed  formats  reuse  both  neither  worst_x_dB  worst_vs_reuse"
+          "  worst_x_vs_reuse_dB")
+    for name, _, _ in modulations:
         for exponent in sorted({r["E"] for r in slots}):
             rows = [r for r in slots if r["modulation"] == name and r["E"] == exponent]
             if not rows:
@@ -159,7 +175,8 @@ def main():
             counts = {key: sum(cause(r) == key for r in missed) for key in ("formats", "reuse", "both", "neither")}
             print(f"{name:10s} {exponent:3d} {len(rows):6d} {sum(r['saturated'] for r in rows):10d} {len(missed):7d}"
                   f" {counts['formats']:8d} {counts['reuse']:6d} {counts['both']:5d} {counts['neither']:8d}"
-                  f" {max(r['model_db'] for r in rows):11.1f} {max(r['worst'] for r in rows):15.2f}")
+                  f" {max(r['model_db'] for r in rows):11.1f} {max(r['worst'] for r in rows):15.2f}"
+                  f" {max(r['formats_db'] for r in rows):20.1f}")
     print(f"{len(slots) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
