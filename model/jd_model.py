@@ -151,9 +151,14 @@ ROW_RECIPROCAL_FORMATS = False
 INVERSE_GUARD_BITS = 0
 
 
+# The second pass of a row gives pivots a few LSB away from the first, so P_i is set from the smallest pivot less
+# PIVOT_MARGIN to keep the second pass's reciprocals below the clamp.
+PIVOT_MARGIN = 16
+
+
 def row_pivot_exponent(pivot_scale, pivots):
     """P_i of one factor row: the finest exponent up to P at which the reciprocal of the smallest pivot fits."""
-    smallest = max(int(np.min(pivots)), 1)
+    smallest = max(int(np.min(pivots)) - PIVOT_MARGIN, 1)
     return min(pivot_scale, (16 - (smallest.bit_length() - 1)) >> 1)
 
 
