@@ -449,6 +449,16 @@ thread count and stage times.
      - not run
      - not run
      - n01_row_formats.rst
+   * - n02
+     - 7b11a4c, 472f22d, 27bea2a
+     - opt-in row formats of the pivot reciprocals and X in the model, and Dinv guard bits: format draws and model test only, RTL unchanged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - n02_reciprocal_formats.rst
    * - s27
      - 38cd45c / 3b05c64
      - base at eight threads: placement, clock tree, first global route (stopped: 58 overflow at the matched-filter pin channel's east end)
