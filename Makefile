@@ -52,8 +52,8 @@ ci-parallel: mutants early check-floorplan power-sources
 # What the sign-off command does not measure: scan shift through every chain, a four-state run,
 # utilization by the specification's definition, the pin order of the interface specification,
 # antennas on the SRAM nets with the strict deck, and the clock budget.
-CHECK_DB ?= $(BUILD)/size/final.odb
-PIN_REFERENCE ?= $(if $(filter-out base,$(VARIANT)),build/base/size/final.odb)
+CHECK_DB ?= $(BUILD)/patch/final.odb
+PIN_REFERENCE ?= $(if $(filter-out base,$(VARIANT)),build/base/patch/final.odb)
 
 four-state: $(CHECK_DB)
 	scripts/four_state.sh -o build/checks/$(VARIANT)/four_state $(CHECK_DB)

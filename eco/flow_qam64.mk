@@ -7,8 +7,8 @@
 # most of that region, so the revision is placed, clocked and routed afresh instead.
 QAM64_DESIGN := build/qam64/design.json
 BASE_START := build/base/pdn/jd_top.odb
-CHECK_DB ?= $(BUILD)/size/final.odb
-MACRO_REFERENCE ?= $(if $(filter-out base,$(VARIANT)),build/base/size/final.odb)
+CHECK_DB ?= $(BUILD)/patch/final.odb
+MACRO_REFERENCE ?= $(if $(filter-out base,$(VARIANT)),build/base/patch/final.odb)
 
 .PHONY: check-macros check-utilization-start
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/size/final.odb
+read_db $build/patch/final.odb
 set block [ord::get_db_block]
 file mkdir $build/final
 

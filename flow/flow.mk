@@ -104,12 +104,13 @@ flow-times:
 FORCE:
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts route final eco size
+.PHONY: cts route final eco size patch
 cts: $(BUILD)/cts/jd_top.odb
 route: $(BUILD)/route/final.odb
 final: $(BUILD)/final/jd_top.gds
 eco: $(BUILD)/eco/final.odb
 size: $(BUILD)/size/final.odb
+patch: $(BUILD)/patch/final.odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/jd_top.odb FORCE
 	$(call stamp,$(BUILD)/place/jd_top.odb $(FLOW_COMMON) flow/cts.tcl flow/jd_func.sdc)
@@ -123,8 +124,11 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/final.odb FORCE
 $(BUILD)/size/inputs.sha256: $(BUILD)/eco/final.odb FORCE
 	$(call stamp,$(BUILD)/eco/final.odb $(BUILD)/eco/jd_top.spef $(FLOW_COMMON) flow/size.tcl flow/clock_pin_slew.tcl flow/jd_func.sdc)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/size/final.odb FORCE
-	$(call stamp,$(BUILD)/size/final.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py)
+$(BUILD)/patch/inputs.sha256: $(BUILD)/size/final.odb FORCE
+	$(call stamp,$(BUILD)/size/final.odb $(BUILD)/size/jd_top.spef $(FLOW_COMMON) flow/patch.tcl)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/patch/final.odb FORCE
+	$(call stamp,$(BUILD)/patch/final.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py)
 
 $(BUILD)/cts/jd_top.odb: $(BUILD)/cts/inputs.sha256
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -140,3 +144,7 @@ $(BUILD)/eco/final.odb: $(BUILD)/eco/inputs.sha256
 
 $(BUILD)/size/final.odb: $(BUILD)/size/inputs.sha256
 	$(call run,size,$(OPENROAD) flow/size.tcl)
+
+# Fixes of the last DRC findings on the touched-up database, as a stage of its own.
+$(BUILD)/patch/final.odb: $(BUILD)/patch/inputs.sha256
+	$(call run,patch,$(OPENROAD) flow/patch.tcl)

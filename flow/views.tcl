@@ -7,7 +7,7 @@ file mkdir $build/views
 # One corner a session: with several loaded, the fast model takes the slow clock-to-output.
 set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
 foreach lib $libs { read_liberty $lib }
-read_db $build/size/final.odb
+read_db $build/patch/final.odb
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -25,11 +25,11 @@ rename jd_views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 # The extraction is at nominal capacitance; the corner's copy carries sign-off's factor for it.
-set file [open $build/size/$top.spef]
+set file [open $build/patch/$top.spef]
 set text [read $file]
 close $file
 if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $corner_cap_scale $corner] PF" text]} {
-    utl::error FLW 90 "$build/size/$top.spef has no line '*C_UNIT 1 PF'"
+    utl::error FLW 90 "$build/patch/$top.spef has no line '*C_UNIT 1 PF'"
 }
 set file [open $build/views/${top}_$corner.spef w]
 puts -nonewline $file $text

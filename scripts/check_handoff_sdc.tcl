@@ -30,7 +30,7 @@ if {[info exists ::env(JD_HANDOFF_SESSION)]} {
         # tree as in flow/views_sdc.tcl, and again after them for the port loads. Unlike the clock budget, the session
         # leaves jd_test_pins_free unset, so that the test pins are held as the delivered functional mode holds them.
         set_thread_count 1
-        read_db $build/size/final.odb
+        read_db $build/patch/final.odb
         read_spef $spef
         set ::clock_tree_built 1
         read_sdc [dict get $sources $mode]

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
-set database [expr {[info exists ::env(JD_CHECK_DB)] ? $::env(JD_CHECK_DB) : "$build/size/final.odb"}]
+set database [expr {[info exists ::env(JD_CHECK_DB)] ? $::env(JD_CHECK_DB) : "$build/patch/final.odb"}]
 set other [expr {[info exists ::env(JD_CHECK_OTHER)] ? $::env(JD_CHECK_OTHER) : ""}]
 
 proc stop {text} {

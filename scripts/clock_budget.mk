@@ -1,7 +1,7 @@
 # CLOCK BUDGET
 # The routed database is measured with its own extraction, the tree stage's with placement estimates. The target
 # measures what is built and builds nothing, so that a check never starts a stage.
-CLOCK_STAGE ?= $(if $(wildcard $(BUILD)/size/final.odb),size,$(if $(wildcard $(BUILD)/eco/final.odb),eco,$(if $(wildcard $(BUILD)/route/final.odb),route,cts)))
+CLOCK_STAGE ?= $(if $(wildcard $(BUILD)/patch/final.odb),patch,$(if $(wildcard $(BUILD)/size/final.odb),size,$(if $(wildcard $(BUILD)/eco/final.odb),eco,$(if $(wildcard $(BUILD)/route/final.odb),route,cts))))
 CLOCK_ODB ?= $(if $(filter cts,$(CLOCK_STAGE)),$(BUILD)/cts/jd_top.odb,$(BUILD)/$(CLOCK_STAGE)/final.odb)
 CLOCK_SPEF ?= $(if $(filter cts,$(CLOCK_STAGE)),,$(BUILD)/$(CLOCK_STAGE)/jd_top.spef)
 

@@ -7,7 +7,7 @@ variant = "base"
 
 [files]
 synth = "build/$variant/synth/jd_top.v"
-odb = "build/$variant/size/final.odb"
+odb = "build/$variant/patch/final.odb"
 gds = "build/$variant/final/jd_top.gds"
 
 [[mode]]

@@ -7,7 +7,7 @@ variant = "qam64"
 
 [files]
 synth = "build/qam64/synth/jd_top.v"
-odb = "build/qam64/size/final.odb"
+odb = "build/qam64/patch/final.odb"
 gds = "build/qam64/final/jd_top.gds"
 
 # The revision is placed and routed afresh on the base's grid database (eco/qam64_start.tcl). Macro placement is
