@@ -481,24 +481,44 @@ thread count and stage times.
      - s27_channel.rst
    * - s28
      - 38cd45c / 30b3011, 75d2a11
-     - base with the pin-channel blockage and a third timing reweight: through the ECO; the touch-up stopped (FLW-0099, 3 clock pins at 0.143 to 0.144 ns against 0.140)
-     - +0.049 placed; +0.091 after the tree; -0.489 global route after repair; -0.002 routed; +0.119 after the ECO and in the touch-up
+     - base with the pin-channel blockage and a third timing reweight: through the ECO; the touch-up of 75d2a11 stopped (FLW-0099, 3 clock pins at 0.143 to 0.144 ns against 0.140), that of 6003f5d ended in two passes; GDS; no sign-off (the machine ended)
+     - +0.049 placed; +0.091 after the tree; -0.489 global route after repair; -0.002 routed; +0.119 after the ECO and the touch-up
      - 0; 0; -4.91; -0.002; 0
-     - +0.087 / +0.052 in the touch-up
+     - +0.087 / +0.052 after the touch-up
      - 0
      - 0 router violations, 0 antenna nets after the ECO
      - channel rows 14 to 33%
      - s27_channel.rst
    * - q13
      - 38cd45c / 75d2a11
-     - 64QAM revision on s28's grid database: through the ECO; touch-up running when the runs ended
-     - -0.399 placed; -0.457 after the tree; -0.336 global route after repair; -0.031 routed; +0.001 after the ECO
+     - 64QAM revision on s28's grid database: through the ECO, the touch-up of 6003f5d (one pass, a buffer on an SRAM output) and GDS; its sign-off ended with the machine before drc and rtl
+     - -0.399 placed; -0.457 after the tree; -0.336 global route after repair; -0.031 routed; +0.001 after the ECO and the touch-up
      - -1.14; not read; -4.31; not read; 0
-     - +0.015 / +0.037 after the ECO
+     - +0.018 / +0.038 after the touch-up
      - 0
      - 0 router violations, 0 antenna nets after the ECO
      -
      - s27_channel.rst
+   * - s29
+     - 38cd45c / 6003f5d, patch stage d27ff6c
+     - base from a clean checkout on another machine, seven threads: to GDS, first sign-off FAIL on drc (2 markers), patch stage, SIGNOFF PASS jd-base; own checks fail (clock budget, utilization 50.77%, four-state RTL)
+     - +0.049 placed; +0.091 after the tree; -0.002 routed; +0.119 after the ECO; sign-off +0.119
+     - 0; 0; -0.002; 0; 0
+     - +0.088 / +0.052 sign-off
+     - 0
+     - 0 router violations, 0 antenna nets, sign-off DRC 0
+     - 80,759 cells without buffers and ties, 7,090 registers
+     - s29_rebuild.rst
+   * - q14
+     - 38cd45c / 6003f5d, patch stage d27ff6c
+     - 64QAM revision on s29's grid database, beside s29: to GDS, patch stage, SIGNOFF PASS jd-qam64; own checks fail (clock budget, four-state RTL)
+     - -0.399 placed; -0.457 after the tree; -0.031 routed; +0.001 after the ECO; sign-off +0.001
+     - -1.14; not read; not read; 0; 0
+     - +0.019 / +0.038 sign-off
+     - 0
+     - 0 router violations, 0 antenna nets, sign-off DRC 0
+     - 85,381 cells without buffers and ties, 7,230 registers
+     - s29_rebuild.rst
 
 Release 1.0
 -----------
