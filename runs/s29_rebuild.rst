@@ -8,9 +8,10 @@ folder, on another machine of the usual kind (15 cores, 47 GiB), at the flow's s
 and took them through sign-off, the own checks, the gate-level comparison of the two final
 netlists and the hand-off views.
 
-The later commits up to this record change only the model's formats under study (off by
-default, ``runs/n02_reciprocal_formats.rst``) and documents, so no flow or sign-off input
-differs from 6003f5d.
+While the layouts ran, commits changed only the model's formats under study (off by default,
+``runs/n02_reciprocal_formats.rst``) and documents. Commit d27ff6c then added the patch stage
+below, which ran in the same build folder after the touch-up; every earlier stage kept its
+inputs.
 
 Layout
 ------
@@ -22,11 +23,11 @@ Commands, from the project's root with ``build/`` a link to a folder outside the
     make final VARIANT=qam64 BASE_READY=1 THREADS=7
 
 Every figure that the stages print equals that of s28 and q13 to the last digit: placement, the
-clock tree, global and detailed routing, both ECO rounds and the touch-up. Before the patch stage below, the routed picture
-of each revision was the same file, byte for byte, as ``pictures/s28_routed.png`` and
-``pictures/q13_routed.png``; ``pictures/s29_routed.png`` and ``pictures/q14_routed.png`` are the
-final databases after it. The stages ran in
-about half of s28's time.
+clock tree, global and detailed routing, both ECO rounds and the touch-up. Before the patch
+stage below, the routed picture of each revision was the same file, byte for byte, as
+``pictures/s28_routed.png`` and ``pictures/q13_routed.png``; ``pictures/s29_routed.png`` and
+``pictures/q14_routed.png`` are the final databases after it. The stages ran in about half of
+s28's time.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +73,7 @@ drc with two markers of the kit's deck::
 
     FAIL  drc          3 of 5 items passed, 2641 s
             fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1362.72, 904.09) in jd_top
-            fail rule/pSD.b: 1 of 'Min. pSD space or notch (...) = 0.31' at (735.64, 248.38) in jd_top
+            fail rule/pSD.b: 1 of 'Min. pSD space or notch (pSD regions separated by less than this value will be merged.) = 0.31' at (735.64, 248.38) in jd_top
     SIGNOFF FAIL jd-base (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
 
 The layout of s28 is the same, so it has both markers too; it never reached its DRC.
@@ -81,7 +82,7 @@ The layout of s28 is the same, so it has both markers too; it never reached its 
   pin channels). Each ends at x = 735.36 um, one 0.48 um site short of the core row that
   continues it at 735.84 um, so filler placement leaves that site empty in all 16 rows. Where
   the cells on both sides end their pSD at their edges, the two implant edges stand 0.25 um
-  apart (735.52 to 735.77 um, beside the touch-up's resized buffer ``place54352``).
+  apart (735.52 to 735.77 um, beside the buffer ``place54352``).
 * M2.b. On net ``_106741_`` (``_189892_`` X to ``_189896_`` A2 and ``_191032_`` A), the router
   joined a Metal2 jog and two via enclosures with 5 nm steps, which leave a notch of 0.205 um
   inside the net's own metal. The router counts no violation there.
@@ -100,14 +101,14 @@ Sign-off
 
 After the patch stage and GDS ran again in the same build folder (patch 5 s and 6 s, GDS 34 s
 and 32 s), both sign-off runs were started anew on d27ff6c, the revision's 24 minutes after the
-base's, once the base's strict antenna deck had ended and 33,536 MiB of memory was available (the machine
-then had at most 39,573 MiB in use, by ``free`` once a minute, of its 47 GiB)::
+base's, once the base's strict antenna deck had ended and 33,536 MiB of memory was available
+(the machine then had at most 39,573 MiB in use, by ``free`` once a minute, of its 47 GiB)::
 
     make signoff THREADS=7 SIGNOFF_ARGS=--record
     make signoff VARIANT=qam64 BASE_READY=1 THREADS=7 SIGNOFF_ARGS=--record
 
-The revision's first run, started beside the base's first, was stopped once the base's markers
-were understood. Its deck had found two pSD.b markers in the same empty sites (x 735.43 to 735.68
+The revision's first run, started on its unpatched layout as the base's first ended, was
+stopped once the base's markers were understood. Its deck had found two pSD.b markers in the same empty sites (x 735.43 to 735.68
 um, y 306.0 to 309.8 um) and no Metal2 marker, so its layout needed only the row ends.
 
 .. list-table::
@@ -176,13 +177,15 @@ Gate-level comparison and views
 -------------------------------
 
 ``make release-compare`` (both final netlists, the revision with its 64QAM enable clear, every
-run of the base's bench) ran beside the sign-off runs and passed in 3,657 s::
+run of the base's bench) ran beside the first sign-off runs and passed in 3,657 s::
 
     regression-compare: PASS, 11 of 11 runs, 71418 words compared
 
 It read the final netlists before the patch stage ran; the stage adds only fill cells, which
 the netlist leaves out, and a netlist written from each touch-up database equals the final one
-byte for byte. The hand-off views of each revision followed its sign-off run (``make views`` and ``make
+byte for byte.
+
+The hand-off views of each revision followed its sign-off run (``make views`` and ``make
 check-handoff-sdc``, 595 s and 571 s): GDS, abstract LEF, netlist, and a SPEF, a Liberty model
 and an SDC for each mode and corner. The check read each SDC in a fresh session and passed::
 

@@ -432,7 +432,8 @@ supply), `signoff run --early` on the placed database, `scripts/check_floorplan.
 the release run, 15 min 7 s for a03cb99 at low priority beside a sign-off run and the
 gate-level comparison, 10 min 12 s for 290667b on an otherwise idle machine, 11 min 20 s for e509e80 at the lowest
 priority beside two layout runs, 11 min 20 s for d7ac1bd on an otherwise idle machine, 11 min 8 s for
-03c8052 on an otherwise idle machine, and 11 min 57 s for 01a5cef on an otherwise idle machine.
+03c8052 on an otherwise idle machine, 11 min 57 s for 01a5cef on an otherwise idle machine, 9 min 54 s for 1356d57 beside two layout runs, and 7 min 35 s for
+0024a27 on an otherwise idle machine.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size patch final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
