@@ -530,19 +530,19 @@ seeds 406 and 402 at E = 10 (Q10).
      - 0xFF
      - largest exponent and gain, every LLR at ±15
    * - 5
-     - 6
-     - 10, 10, 10, 00, 01, 10
+     - 16
+     - all 10
      - 1
-     - σ² field 40, pivots 9,000 to 400
-     - 0x10
-     - 64QAM slot at E = 10: the reciprocal of the pivot 400 reaches the clamp, the slot saturates
+     - 26
+     - 0x08
+     - a short channel whose inverse reaches 135
    * - 6
-     - 6
-     - 00, 01, 01, 00, 01, 00, then 10 past K
+     - 16
+     - all 10
      - 1
-     - as slot 5
+     - 26
      - 0x10
-     - enable set and codes 10 only past K: formats of the numerics section, no saturation
+     - steep LLRs
 
 ``python3 model/test_model.py`` adds these checks to its own:
 

@@ -29,9 +29,9 @@ passed and 2 failed and exits with 1.
 RTL and testbench patch
 -----------------------
 
-``qam64_rtl.patch`` changes five units; the other units are those of ``base``. No unit gains a
+``qam64_rtl.patch`` changes three units; the other units are those of ``base``. No unit gains a
 pipeline stage, so the slot schedule and the latency of the demapper (23 cycles) are unchanged,
-and the engine's formats change only in a 64QAM slot at E = 10.
+and the engine takes the formats of the numerics section in every slot.
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +49,6 @@ and the engine's formats change only in a 64QAM slot at E = 10.
    * - ``jd_ring``
      - CONTROL[1] staged and committed, carried in bit 41 of the snapshot word. REVISION reads
        0x0002.
-   * - ``jd_sequencer``
-     - Inputs ``slot_qam64`` and ``slot_wide_codes``. At the slot's start the register ``fine``
-       is set where the enable is set, one of codes 0 to K − 1 is 10 or 11 and E = 10; it selects
-       F = 7, P = 3 and J = 0 for the write-back shifts, the pivots' reciprocal scale and the bias
-       stage's exponent, and a pivot reciprocal of 32767 then sets the saturation flag (Q10).
-   * - ``jd_top``
-     - Passes the committed enable and the odd bits of the modulation field to the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +63,7 @@ and the engine's formats change only in a 64QAM slot at E = 10.
      - reads 0, writes ignored
      - qam64_enable, staged, reset 0, read back from the staged set
 
-The patch leaves ``jd_mac_array`` as it is and adds to ``jd_sequencer`` one register and no
-array, so the packed register arrays of ``base`` (``runs/rtl_names.rst``) stay as they are. Its two new arrays in
+The patch leaves ``jd_mac_array`` and ``jd_sequencer`` as they are, so the packed register arrays of ``base`` (``runs/rtl_names.rst``) stay as they are. Its two new arrays in
 ``jd_demapper`` (``field0_middle``, ``field1_middle``) have two entries each, like the demapper's
 other four. Read alone by read_verilog with ``-mem2reg`` and by read_slang followed by ``memory``,
 the patched demapper has the same 348 register bits under the same names in both, as the ``base``
@@ -110,12 +102,9 @@ With the ``qam64`` run the bench has twelve runs, the most that the sign-off com
   Before the change the same command failed ``workload`` and ``qam64``, which found no
   ``tests/cases/qam64.*`` in the ``base`` checkout.
 
-Every 64QAM slot of the case ``qam64`` is above 20 dB, so it runs at E = 9 or 10, where
-F = E - 2, P = H - 1 and J = H - 3 (numerics section) at E = 9 and F = 7, P = 3 and J = 0 at
-E = 10 (64QAM note, Q10). Slot 5 is a 64QAM slot at E = 10 whose pivot of 400 puts its
-reciprocal at the clamp, so the slot saturates; slot 6 has the same kind of inputs with the
-enable set and codes 10 only past its K, so it keeps the formats of the numerics section and
-does not saturate. The case ``qam64_low`` (in the RTL patch)
+Every 64QAM slot of the case ``qam64`` is above 20 dB, so it runs at E = 9 or 10 in the formats
+of the numerics section, as every slot does. Slots 5 and 6 are channel seeds 406 and 402 at
+E = 10 (64QAM note, Q10). The case ``qam64_low`` (in the RTL patch)
 adds 64QAM slots at E = 8, 6 and 2, where F = E, P = H and J = H - 2, down to J = -1 at E = 2. It is written by
 ``eco/gen_qam64_cases.py`` with the functions of ``model/gen_cases.py``, so it runs in a tree
 with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``).
@@ -123,8 +112,7 @@ with the model patch (``python3 eco/gen_qam64_cases.py`` in ``build/qam64/src``)
 The same script writes the case ``qam64_single``. Its slot n has K = n + 1, and its last code (code
 n) is the only 64QAM code among the K, so the sixteen slots put the single 64QAM code at each
 position once. The other active codes are QPSK or 16QAM, and the codes past K are random. The
-slots run at E = 6, 8, 9 and 10 in turn (at E = 10, slots 0, 4, 8 and 12 take the formats of Q10
-only through their last code), with LLR scales from 0x02 to 0x10 chosen so that fewer
+slots run at E = 6, 8, 9 and 10 in turn, with LLR scales from 0x02 to 0x10 chosen so that fewer
 than 80% of the LLRs clamp. In every 64QAM slot of the cases ``qam64`` and ``qam64_low``, codes
 0 and 1 are both 64QAM, so only this case has a 64QAM code alone at positions 2 to 15. The
 ``qam64`` run checks that each slot of the case has exactly one code 10 or 11 among its K with the enable set,
@@ -203,26 +191,6 @@ copy, in the runs named in the last column. The copies were made from commit 894
 A copy in which ``rst_ring_n`` does not clear the committed enable passed every run. No port can
 show that fault, because the same reset returns every modulation code to QPSK, and a slot then
 reads the enable only after a COMMIT, which copies the staged bit.
-
-Formats of 64QAM slots
-~~~~~~~~~~~~~~~~~~~~~~
-
-On 833d415, whose sequencer takes the formats of the 64QAM note's Q10 in 64QAM slots at E = 10,
-the bench (run in a copy with the same patches, ``-j 8``) passed ``design`` (14 items) and
-``bench`` (16 items, ``bench_slot_cycles`` 62,560) in 58 s. Three copies of that RTL with one
-fault each in ``jd_sequencer`` each failed one run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - fault
-     - run that failed
-   * - the formats taken without the enable (by the codes and E alone)
-     - ``slot_length`` (case ``edge`` slot 11, a base slot at E = 10 with codes 10 and 11)
-   * - the search for a code 10 or 11 over all 16 codes instead of codes 0 to K − 1
-     - ``qam64`` (case ``qam64`` slot 6)
-   * - a pivot reciprocal at its clamp not counted as a saturation
-     - ``qam64`` (the EVENTS read after case ``qam64`` slot 5)
 
 Single 64QAM code
 ~~~~~~~~~~~~~~~~~

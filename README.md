@@ -52,14 +52,11 @@ model, and the locked bench checks the RTL against them. `make release-equiv`, w
 RTL equal to release 1.0's, therefore runs at commit a03cb99 (release 1.1) and not on the
 present RTL.
 
-Commit 833d415 gave 64QAM slots at E = 10 formats of their own in the revision. They saturated
-ordinary 16-code slots with short channels, and QPSK and 16QAM slots with 16 codes at 24 to 28 dB
-still missed the LLR limits through the formats in both revisions. Commits 38cd45c and 8a7a561
-replace them in both revisions: Dinv of each factor row takes its own exponent F_i from the row's
-smallest pivot, S, T and s keep the slot's F, and G keeps three more fraction bits from E = 9 on
-(numerics section, formats and slot exponents). The revision's patches no longer touch
-`jd_sequencer` or `jd_top`. The schedule and every port are unchanged, cycle for cycle (both benches
-at 62,560 cycles), and the LLRs of slots at E >= 5 change, so the committed cases were written anew.
+In both revisions Dinv of each factor row takes its own exponent F_i from the row's smallest
+pivot, S, T and s keep the slot's F, and G keeps three more fraction bits from E = 9 on (numerics
+section, formats and slot exponents). The revision's patches leave `jd_sequencer` and `jd_top`
+alone. The schedule and every port are as in release 1.1, cycle for cycle (both benches at
+62,560 cycles).
 
 **Status.** Both revisions of the present RTL (38cd45c and later) are laid out to GDS in the
 same outline: runs s29 (base) and q14 (64QAM revision), from a clean checkout of 6003f5d with an
@@ -160,9 +157,9 @@ touch-up and later steps on a03cb99 from a copy of the build folder, with the ow
 on the clock budget, the start utilization and the four-state run of the RTL. Between release
 1.1 and the present:
 
-- RTL: the formats F, P and J in both revisions (5ec0761), and in the revision the formats of
-  64QAM slots at E = 10 (9b2e212, 833d415), so that its patch touches the sequencer again. The
-  LLRs change, the schedule and the ports do not.
+- RTL: the formats F, P and J (5ec0761), then the row formats of Dinv and G of J = H - 6 from
+  E = 9 (38cd45c, 8a7a561), in both revisions; the revision's patch does not touch the
+  sequencer. The LLRs change, the schedule and the ports do not.
 - Model and cases: the model follows, its test draws random channels for each case at E >= 8,
   and the committed cases' LLR words were written anew; the revision's model test adds the
   format draws of 400 random 64QAM slots, and case `qam64` two slots at E = 10.
@@ -391,14 +388,6 @@ Open:
   of s29 and q14 are in `runs/s29_rebuild.rst` (ECO 2,472 and 3,207 s, touch-up 1,770 and 985 s,
   about 8,100 and 8,400 s to GDS side by side at seven threads each, on a faster machine than
   s26's); release 1.1 took 9,319 s and 11,076 s.
-- The patched model still misses the numerics limits on random high-SNR 64QAM slots: of the
-  400 slots of the format draws, 36 through the reuse of row 3 alone (review row M8), 3 against
-  the floating-point reuse variant (worst LLR errors 2.56 to 2.68, review row M12) and 4 where
-  neither the formats nor the reuse variant alone misses; of the 16 random slots, 301 and 305
-  (the reuse) and 303 (neither alone). Within 16-bit words and the schedule, the sweep of Q10
-  found no format that removes them; one more bit in G (J = -1) gives fewer misses against the
-  exact solution (104 against 116 of 1,400 slots) and was not taken, since the revision's layout
-  of the chosen formats had started.
 - `python3 model/jd_model.py tests/cases/edge SLOT DIR` fails for slots 1 to 4: `read_case` of
   the base model takes the length word's saturation bits (case `edge`) as part of the count. The
   model test and the case generator do not use it; the patched model reads the count alone. Not
