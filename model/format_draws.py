@@ -7,7 +7,6 @@ the reuse variant misses one against the exact solution, and a saturated slot mi
 through the formats and on a miss of the exact solution's limits where neither the formats nor the reuse miss alone.
 """
 import argparse
-import math
 import multiprocessing
 import os
 import sys
@@ -47,28 +46,6 @@ def random_cases(count, seed):
     return cases
 
 
-def llr_figures(references, values):
-    references = np.array(references)
-    values = np.array(values)
-    errors = np.abs(references - values)
-    decided = np.abs(references) >= 1.0
-    agree = int(np.sum((references[decided] > 0) == (values[decided] > 0)))
-    return dict(mean=float(np.mean(errors)), worst=float(np.max(errors)), sign=agree / max(int(np.sum(decided)), 1))
-
-
-def limit_misses(figures, x_db, saturated):
-    missed = ["saturation"] if saturated else []
-    if x_db > test.X_ERROR_LIMIT_DB:
-        missed.append(f"x {x_db:.1f} dB")
-    if figures["mean"] > test.LLR_MEAN_LIMIT:
-        missed.append(f"mean {figures['mean']:.3f}")
-    if figures["worst"] > test.LLR_MAX_LIMIT:
-        missed.append(f"worst {figures['worst']:.2f}")
-    if figures["sign"] < test.SIGN_LIMIT:
-        missed.append(f"sign {figures['sign']:.4f}")
-    return missed
-
-
 def judge(entry):
     draw, case, (name, field, enable) = entry
     seed, k_codes, taps, snr_db, llr_scale = case
@@ -81,30 +58,11 @@ def judge(entry):
     slot, _ = channel.make_slot(np.random.default_rng(seed), k_codes, taps, snr_db, modulations)
     slot = model.slot_from_words(model.slot_words(slot, seed & 255))
     result = model.run_slot(slot, config)
-    x_exact, s_exact = test.exact_detector(slot)
-    x_reuse, s_reuse = test.reuse_detector(slot)
-    x_fixed = [(f["x"][0] + 1j * f["x"][1]) / 4096.0 for f in result["fields"]]
-    sigma2 = slot["sigma2"] / 32768.0
-    exact_llrs, reuse_llrs, fixed_llrs = [], [], []
-    for f in range(2):
-        for i in range(model.BLOCK_ROWS):
-            for k in range(k_codes):
-                args = (sigma2, modulations[k], llr_scale)
-                exact_llrs += test.float_llr(x_exact[f][i, k], s_exact[i, k], *args)
-                reuse_llrs += test.float_llr(x_reuse[f][i, k], s_reuse[i, k], *args)
-                fixed_llrs += result["llrs"][f][(i, k)]
-    rounded = [max(-15, min(15, math.floor(value + 0.5))) for value in reuse_llrs]
-    stack = np.concatenate
-    model_db = test.error_db(stack(x_fixed), stack(x_exact))
-    formats_db = test.error_db(stack(x_fixed), stack(x_reuse))
-    reuse_db = test.error_db(stack(x_reuse), stack(x_exact))
-    against_reuse = llr_figures(reuse_llrs, fixed_llrs)
+    judged = test.judge_slot(slot, result, modulations, llr_scale)
     return dict(modulation=name, draw=draw, seed=seed, K=k_codes, taps=taps, snr=snr_db, scale=llr_scale,
-                E=result["factors"]["E"], model_db=model_db, formats_db=formats_db, worst=against_reuse["worst"],
-                limits=limit_misses(llr_figures(exact_llrs, fixed_llrs), model_db, result["saturated"]),
-                formats=limit_misses(against_reuse, formats_db, result["saturated"]),
-                reuse=limit_misses(llr_figures(exact_llrs, rounded), reuse_db, False),
-                saturated=bool(result["saturated"]))
+                E=result["factors"]["E"], model_db=judged["model_db"], formats_db=judged["formats_db"],
+                worst=judged["against_reuse"]["worst"], limits=judged["limits"], formats=judged["formats"],
+                reuse=judged["reuse"], saturated=bool(result["saturated"]))
 
 
 def cause(r):

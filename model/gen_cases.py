@@ -70,6 +70,8 @@ def pivot_slot(rng, sigma2_field, pivots, coupling):
 # Inputs that no channel gives: sigma^2 fields outside 32 .. 32767, a ladder of pivots down to the
 # clamp, random matrices, and an LLR gain of zero. The last element holds the overrides, and a slot marked "saturates"
 # must saturate. Seed 1032 gives a random slot in which sigma^2 s rounds to 2 .. 7 for one symbol.
+# Slots 5 and 6 are 16-code channels at E = 10 (channel seeds 402 and 487 of the format draws) whose LLRs miss the
+# accuracy limits against the reuse variant, one in QPSK and one in 16QAM.
 def edge(rng):
     mixed = [0, 1, 2, 0, 3, 1, 0, 0, 1, 3, 2, 0, 1, 0, 2, 1]
     return [(3, 0, 0.0, [1, 2, 1] + [0] * 13, 0x07, dict(random_seed=1032, sigma2_field=100, saturates=True)),
@@ -77,7 +79,9 @@ def edge(rng):
              dict(pivots=[1500, 300, 60, 20, 5, 3000, 12000], coupling=20, sigma2_field=1000, saturates=True)),
             (13, 10, 10.0, mixed, 0xE0, dict(sigma2_field=0xA3C1, saturates=True)),
             (7, 6, 40.0, mixed[::-1], 0x01, dict(sigma2_field=0x0005)),
-            (2, 5, 12.0, [1, 0] + [0] * 14, 0x00)]
+            (2, 5, 12.0, [1, 0] + [0] * 14, 0x00),
+            (16, 7, 26.0, [0] * 16, 0x10, dict(channel_seed=402)),
+            (16, 13, 26.0, [1] * 16, 0x10, dict(channel_seed=487))]
 
 
 CASES = [("workload", 11, workload), ("small", 12, small), ("pair", 13, pair), ("wide", 14, wide),

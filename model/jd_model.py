@@ -623,7 +623,7 @@ def read_case(name, slot_number):
         with open(f"{name}.{kind}.hex") as handle:
             return [line.split()[0] for line in handle if line.strip() and not line.startswith("//")]
     words = [(int(w, 16) >> 48, int(w, 16) & ((1 << 48) - 1)) for w in lines("ce")]
-    lengths = [int(w, 16) >> 16 for w in lines("len")]
+    lengths = [(int(w, 16) >> 16) & 0xFFFF for w in lines("len")]
     start = sum(lengths[:slot_number])
     slot = slot_from_words(words[start:start + lengths[slot_number]])
     cfg = int(lines("cfg")[slot_number], 16)

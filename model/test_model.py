@@ -275,6 +275,109 @@ def run_random_channels(tally, rows, cases=CASES):
     return summaries
 
 
+# COMMITTED CASES AGAINST THE REUSE VARIANT
+
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+COMMITTED_CASES = ["workload", "small", "pair", "wide", "edge"]
+
+# Committed slots that miss a limit against the reuse variant while the reuse variant meets the limits. Each stays
+# listed, and the run prints it as a miss, until the formats meet the limits; a listed slot that meets them fails.
+LISTED_MISSES = {
+    ("edge", 5): "QPSK at E = 10, r and X in the slot's P (numerics section, accuracy)",
+    ("edge", 6): "16QAM at E = 10, r and X in the slot's P (numerics section, accuracy)",
+}
+
+
+def llr_figures(references, values):
+    references = np.array(references)
+    values = np.array(values)
+    errors = np.abs(references - values)
+    decided = np.abs(references) >= 1.0
+    agree = int(np.sum((references[decided] > 0) == (values[decided] > 0)))
+    sign = agree / int(np.sum(decided)) if np.any(decided) else 1.0    # no decided LLR, as at LLR_SCALE 0
+    return dict(mean=float(np.mean(errors)), worst=float(np.max(errors)), sign=sign)
+
+
+def limit_misses(figures, x_db, saturated):
+    missed = ["saturation"] if saturated else []
+    if x_db > X_ERROR_LIMIT_DB:
+        missed.append(f"x {x_db:.1f} dB")
+    if figures["mean"] > LLR_MEAN_LIMIT:
+        missed.append(f"mean {figures['mean']:.3f}")
+    if figures["worst"] > LLR_MAX_LIMIT:
+        missed.append(f"worst {figures['worst']:.2f}")
+    if figures["sign"] < SIGN_LIMIT:
+        missed.append(f"sign {figures['sign']:.4f}")
+    return missed
+
+
+def judge_slot(slot, result, modulations, llr_scale):
+    """Misses of one slot: the model against the exact solution (limits) and against the floating-point reuse
+    variant (formats), and the reuse variant's LLRs, rounded as the block rounds, against the exact solution."""
+    k_codes = slot["K"]
+    x_exact, s_exact = exact_detector(slot)
+    x_reuse, s_reuse = reuse_detector(slot)
+    x_fixed = [(f["x"][0] + 1j * f["x"][1]) / 4096.0 for f in result["fields"]]
+    sigma2 = slot["sigma2"] / 32768.0
+    exact_llrs, reuse_llrs, fixed_llrs = [], [], []
+    for f in range(2):
+        for i in range(model.BLOCK_ROWS):
+            for k in range(k_codes):
+                args = (sigma2, modulations[k], llr_scale)
+                exact_llrs += float_llr(x_exact[f][i, k], s_exact[i, k], *args)
+                reuse_llrs += float_llr(x_reuse[f][i, k], s_reuse[i, k], *args)
+                fixed_llrs += result["llrs"][f][(i, k)]
+    rounded = [max(-15, min(15, math.floor(value + 0.5))) for value in reuse_llrs]
+    stack = np.concatenate
+    model_db = error_db(stack(x_fixed), stack(x_exact))
+    formats_db = error_db(stack(x_fixed), stack(x_reuse))
+    reuse_db = error_db(stack(x_reuse), stack(x_exact))
+    against_reuse = llr_figures(reuse_llrs, fixed_llrs)
+    return dict(model_db=model_db, formats_db=formats_db, reuse_db=reuse_db, against_reuse=against_reuse,
+                limits=limit_misses(llr_figures(exact_llrs, fixed_llrs), model_db, result["saturated"]),
+                formats=limit_misses(against_reuse, formats_db, result["saturated"]),
+                reuse=limit_misses(llr_figures(exact_llrs, rounded), reuse_db, False))
+
+
+def case_modulations(config, k_codes):
+    return [model.modulation_of(config["modulation"], k) for k in range(k_codes)]
+
+
+def judge_committed_cases(tally, names, listed=LISTED_MISSES):
+    """Every committed slot that is not meant to saturate, against the reuse variant where that meets the limits."""
+    print("committed slots against the reuse variant (formats) and of the reuse variant against the exact solution")
+    print("case          slot  K  E  formats_dB  mean   worst  sign    result")
+    misses = 0
+    for name in names:
+        with open(os.path.join(CASE_DIRECTORY, f"{name}.len.hex")) as handle:
+            lengths = [int(line.split()[0], 16) for line in handle if line.strip() and not line.startswith("//")]
+        for number, length in enumerate(lengths):
+            key = (name, number)
+            head = f"{name:12s} {number:5d}"
+            if length >> 32:
+                print(f"{head}  saturates by design, not judged")
+                tally.check(key not in listed, f"{name} slot {number}: listed, but saturates by design")
+                continue
+            slot, config = model.read_case(os.path.join(CASE_DIRECTORY, name), number)
+            result = model.run_slot(slot, config)
+            judged = judge_slot(slot, result, case_modulations(config, slot["K"]), config["llr_scale"])
+            figures = judged["against_reuse"]
+            line = (f"{head} {slot['K']:2d} {result['factors']['E']:2d} {judged['formats_db']:11.1f}"
+                    f" {figures['mean']:5.3f} {figures['worst']:6.2f} {figures['sign']:.4f}")
+            if judged["reuse"]:
+                print(f"{line}  not judged, the reuse variant misses ({', '.join(judged['reuse'])})")
+                tally.check(key not in listed, f"{name} slot {number}: listed, but the reuse variant misses")
+            elif judged["formats"] and key in listed:
+                misses += 1
+                print(f"{line}  MISS (listed: {listed[key]}): {', '.join(judged['formats'])}")
+            else:
+                print(f"{line}  {'pass' if not judged['formats'] else 'FAIL'}")
+                tally.check(not judged["formats"],
+                            f"{name} slot {number}: against the reuse variant {', '.join(judged['formats'])}")
+                tally.check(key not in listed, f"{name} slot {number}: listed as a miss, but meets the limits")
+    return misses
+
+
 def print_random(summaries):
     print(f"random channels, seeds {RANDOM_SEEDS.start} to {RANDOM_SEEDS.stop - 1}, worst of each figure over the case's slots")
     print("case  K taps  SNR scale     E slots missed  reuse_dB  fixed_dB  total_dB  s_fixed  llr_mean  llr_max  sign")
@@ -313,7 +416,8 @@ def main():
     rows = [run_case(case, tally) for case in CASES]
     print_figures(rows)
     print_random(run_random_channels(tally, rows))
-    print(f"{tally.passed} passed, {tally.failed} failed")
+    listed = judge_committed_cases(tally, COMMITTED_CASES)
+    print(f"{tally.passed} passed, {tally.failed} failed, {listed} listed misses")
     sys.exit(1 if tally.failed else 0)
 
 
