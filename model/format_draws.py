@@ -81,8 +81,12 @@ def main():
                         help="slot-formats: Dinv of every factor row in the slot's F and G in J = H - 3 from E = 9"
                              " on, the formats before the row formats, to show that the draws fail")
     parser.add_argument("--seeds", type=int, nargs="*", default=list(DRAW_SEEDS))
-    parser.add_argument("--row-reciprocals", action="store_true",
-                        help="pivot reciprocals, X and its inner sums of each factor row in the row's own P_i")
+    reciprocals = parser.add_mutually_exclusive_group()
+    reciprocals.add_argument("--row-reciprocals", action="store_true",
+                             help="pivot reciprocals, X and its inner sums of each factor row in the row's own P_i")
+    reciprocals.add_argument("--column-reciprocals", action="store_true",
+                             help="each pivot reciprocal and its column of C in the pivot's own e_j, X and its inner"
+                                  " sums in the row's P_i, in one pass")
     parser.add_argument("--inverse-guard", type=int, default=0, metavar="BITS",
                         help="Dinv with BITS more fraction bits, in words of 16 + BITS bits")
     parser.add_argument("--modulations", nargs="*", default=[name for name, _, _ in MODULATIONS])
@@ -90,6 +94,7 @@ def main():
     parser.add_argument("--snr-from", type=float, default=0.0, metavar="DB", help="only slots at DB or more")
     args = parser.parse_args()
     model.ROW_RECIPROCAL_FORMATS = args.row_reciprocals
+    model.COLUMN_RECIPROCAL_FORMATS = args.column_reciprocals
     model.INVERSE_GUARD_BITS = args.inverse_guard
     if args.fault == "slot-formats":
         model.row_exponent = lambda inverse, pivots: inverse
@@ -120,8 +125,10 @@ def main():
     seeds = ", ".join(str(seed) for seed in args.seeds)
     codes = ", ".join(str(k) for k in args.codes)
     print(f"format draws: {DRAW_SLOTS} slots from each generator seed {seeds}, fault {args.fault}")
-    print(f"K of {codes} from {args.snr_from:.0f} dB, row reciprocal formats {'on' if args.row_reciprocals else 'off'},"
-          f" Dinv guard bits {args.inverse_guard}, {len(slots)} slots in {time.time() - start:.0f} s with {jobs} jobs")
+    columns = ", column reciprocal formats on" if args.column_reciprocals else ""
+    print(f"K of {codes} from {args.snr_from:.0f} dB, row reciprocal formats {'on' if args.row_reciprocals else 'off'}"
+          f"{columns}, Dinv guard bits {args.inverse_guard}, {len(slots)} slots in {time.time() - start:.0f} s with"
+          f" {jobs} jobs")
     print("modulation   E  slots  saturated  missed  formats  reuse  both  neither  worst_x_dB  worst_vs_reuse"
           "  worst_x_vs_reuse_dB")
     for name, _, _ in modulations:

@@ -150,6 +150,10 @@ def row_exponent(inverse, pivots):
 ROW_RECIPROCAL_FORMATS = False
 INVERSE_GUARD_BITS = 0
 
+# COLUMN_RECIPROCAL_FORMATS makes each pivot reciprocal in its own exponent e_j as the pivot is written back, and
+# scales column j of C with it, so the row is factored once. X and F3 take the reciprocals rounded to the row's P_i.
+COLUMN_RECIPROCAL_FORMATS = False
+
 
 # The second pass of a row gives pivots a few LSB away from the first, so P_i is set from the smallest pivot less
 # PIVOT_MARGIN to keep the second pass's reciprocals below the clamp.
@@ -160,6 +164,15 @@ def row_pivot_exponent(pivot_scale, pivots):
     """P_i of one factor row: the finest exponent up to P at which the reciprocal of the smallest pivot fits."""
     smallest = max(int(np.min(pivots)) - PIVOT_MARGIN, 1)
     return min(pivot_scale, (16 - (smallest.bit_length() - 1)) >> 1)
+
+
+def aligned_reciprocals(reciprocals, exponents, row_pivot):
+    """Column reciprocals r_j (f = e_j - 15) rounded to the row's P_i."""
+    aligned = np.array(reciprocals, dtype=np.int64)
+    for j, exponent in enumerate(exponents):
+        if row_pivot > exponent:
+            aligned[j] = round_shift(int(aligned[j]), row_pivot - int(exponent))
+    return aligned
 
 
 # RECIPROCAL SQUARE ROOT
@@ -204,13 +217,15 @@ def rsqrt(value, scale):
 
 # FACTORIZATION
 
-def cholesky(d_matrix, pivot_scale, flags, flag_clamp=False):
+def cholesky(d_matrix, pivot_scale, flags, flag_clamp=False, column_formats=False):
     """Left-looking Cholesky of one block row; D lower triangle, f = -15. With flag_clamp a reciprocal at the clamp
-    of the reciprocal square root sets the saturation flag."""
+    of the reciprocal square root sets the saturation flag. With column_formats each reciprocal takes its own
+    exponent e_j up to pivot_scale, and column j of C is scaled by 15 - e_j."""
     k_codes = d_matrix[0].shape[0]
     c_re, c_im = zeros((k_codes, k_codes))
     pivots = np.zeros(k_codes, dtype=np.int64)
     reciprocals = np.zeros(k_codes, dtype=np.int64)
+    exponents = np.full(k_codes, pivot_scale, dtype=np.int64)
     t_re, t_im = zeros((k_codes, k_codes))
     for j in range(k_codes):
         acc = (int(d_matrix[0][j, j]) << 15) - int(np.sum(c_re[j, :j] ** 2 + c_im[j, :j] ** 2))
@@ -219,9 +234,13 @@ def cholesky(d_matrix, pivot_scale, flags, flag_clamp=False):
             pivot = 1
             flags.saturated = True
         pivots[j] = pivot
-        steps = rsqrt_steps(pivot, pivot_scale)
+        column_scale = pivot_scale
+        if column_formats:
+            column_scale = row_pivot_exponent(pivot_scale, [pivot])
+        exponents[j] = column_scale
+        steps = rsqrt_steps(pivot, column_scale)
         reciprocal = steps["result"]
-        if flag_clamp and steps["unclamped"] > 32767:
+        if (flag_clamp or column_formats) and steps["unclamped"] > 32767:
             flags.saturated = True
         reciprocals[j] = reciprocal
         rows = np.arange(j + 1, k_codes)
@@ -230,11 +249,11 @@ def cholesky(d_matrix, pivot_scale, flags, flag_clamp=False):
             acc_im = (d_matrix[1][rows, j] << 15) - (c_im[rows, :j] @ c_re[j, :j] - c_re[rows, :j] @ c_im[j, :j])
             t_re[rows, j] = write_back(acc_re, 15, flags)
             t_im[rows, j] = write_back(acc_im, 15, flags)
-            c_re[rows, j] = write_back(t_re[rows, j] * reciprocal, 15 - pivot_scale, flags)
-            c_im[rows, j] = write_back(t_im[rows, j] * reciprocal, 15 - pivot_scale, flags)
+            c_re[rows, j] = write_back(t_re[rows, j] * reciprocal, 15 - column_scale, flags)
+            c_im[rows, j] = write_back(t_im[rows, j] * reciprocal, 15 - column_scale, flags)
         t_re[j, j] = pivot
-        c_re[j, j] = write_back(pivot * reciprocal, 15 - pivot_scale, flags)
-    return dict(C=(c_re, c_im), t=(t_re, t_im), d=pivots, r=reciprocals)
+        c_re[j, j] = write_back(pivot * reciprocal, 15 - column_scale, flags)
+    return dict(C=(c_re, c_im), t=(t_re, t_im), d=pivots, r=reciprocals, e=exponents)
 
 
 def invert_factor(c_matrix, reciprocals, pivot_scale, flags):
@@ -296,9 +315,13 @@ def factor(r0_upper, r1, sigma2, flags):
             d_matrix = (saturate16(base[0], flags), saturate16(base[1], flags))
         else:
             d_matrix = schur(base, g_previous, r1, coupling_scale, flags)
-        chol = cholesky(d_matrix, pivot_scale, flags)
+        chol = cholesky(d_matrix, pivot_scale, flags, column_formats=COLUMN_RECIPROCAL_FORMATS)
         row_pivot = pivot_scale
-        if ROW_RECIPROCAL_FORMATS:
+        if COLUMN_RECIPROCAL_FORMATS:
+            # The coarsest column exponent is that of the smallest pivot, the same P_i as the row formats give.
+            row_pivot = int(np.max(chol["e"]))
+            chol["r"] = aligned_reciprocals(chol["r"], chol["e"], row_pivot)
+        elif ROW_RECIPROCAL_FORMATS:
             # The row's smallest pivot is known only after its last reciprocal, so the row is factored again in P_i.
             row_pivot = row_pivot_exponent(pivot_scale, chol["d"])
             if row_pivot < pivot_scale:

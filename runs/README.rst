@@ -459,6 +459,16 @@ thread count and stage times.
      - not run
      - not run
      - n02_reciprocal_formats.rst
+   * - n03
+     - model change on 31ff67a
+     - opt-in column formats of the pivot reciprocals in one pass in the model, alone and with 2 Dinv guard bits: format draws subset and model test only, RTL unchanged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - n03_column_formats.rst
    * - s27
      - 38cd45c / 3b05c64
      - base at eight threads: placement, clock tree, first global route (stopped: 58 overflow at the matched-filter pin channel's east end)
