@@ -818,3 +818,58 @@ Every miss through the formats is at E = 10. With the formats before the row for
 slots. The misses through the reuse of row 3 are about 6% of the slots in every modulation. The
 ``base`` cases of the accuracy section do not show this. The draws fail on every miss through the
 formats and on every miss where neither alone misses, and these stay as listed failures.
+
+The model test also judges every committed slot that is not meant to saturate against the
+reuse variant, wherever the reuse variant meets the limits against the exact solution. Five slots
+miss and are listed misses of the test, which prints each one and fails if a listed slot comes to
+meet the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, slot
+     - codes (K = 16, E = 10)
+     - taps, SNR, LLR_SCALE
+     - error of x against the reuse variant (dB)
+     - mean / worst LLR error against the reuse variant
+     - sign agreement
+   * - ``edge``, 5
+     - QPSK
+     - 7, 26 dB, 0x10
+     - -26.3
+     - 0.05 / 3.44
+     - 1.0000
+   * - ``edge``, 6
+     - 16QAM
+     - 13, 26 dB, 0x10
+     - -29.3
+     - 0.28 / 3.59
+     - 0.9996
+   * - ``qam64``, 6 (revision)
+     - 64QAM, enable set
+     - 7, 26 dB, 0x10
+     - -26.2
+     - 0.43 / 3.32
+     - 0.9978
+   * - ``qam64``, 7 (revision)
+     - QPSK, enable set
+     - 5, 26 dB, 0x08
+     - -30.2
+     - 0.07 / 3.28
+     - 1.0000
+   * - ``qam64``, 8 (revision)
+     - 16QAM, enable set
+     - 4, 28 dB, 0x08
+     - -27.5
+     - 0.33 / 3.16
+     - 0.9982
+
+These misses have one cause. The pivot reciprocals r, X and its inner sums take f = P - 15 from
+the slot's bound ``|X[i][j]|^2 <= 1/sigma^2``, and in these slots the smallest pivot of every
+factor row is 19 to 85 times sigma^2, so r and X use less than half of their range and lose one
+to two bits, which F4, F5, S2 and S3 carry into x. A format of each factor row's own (run records
+n02 and n03) is known only after the row's last pivot, when the row's reciprocals have already
+scaled C. Factoring each row again in that format removes 31 of the 35 misses on the 16-code
+draws but adds about 4,200 cycles to a K = 16 slot. Taking each reciprocal in its pivot's own
+format in one pass keeps the schedule but leaves 17. So the formats above stand, and the misses
+stay open.
