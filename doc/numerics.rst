@@ -869,7 +869,7 @@ the slot's bound ``|X[i][j]|^2 <= 1/sigma^2``, and in these slots the smallest p
 factor row is 19 to 85 times sigma^2, so r and X use less than half of their range and lose one
 to two bits, which F4, F5, S2 and S3 carry into x. A format of each factor row's own (run records
 n02 and n03) is known only after the row's last pivot, when the row's reciprocals have already
-scaled C. Factoring each row again in that format removes 31 of the 35 misses on the 16-code
+scaled C. Factoring each row again in that format leaves 4 of the 35 misses on the 16-code
 draws but adds about 4,200 cycles to a K = 16 slot. Taking each reciprocal in its pivot's own
 format in one pass keeps the schedule but leaves 17. So the formats above stand, and the misses
 stay open.

@@ -529,6 +529,26 @@ thread count and stage times.
      - 0 router violations, 0 antenna nets, sign-off DRC 0
      - 85,381 cells without buffers and ties, 7,230 registers
      - s29_rebuild.rst
+   * - s30
+     - 38cd45c / 6003f5d, patch stage d27ff6c; sign-off on 373daa3
+     - base again on another machine, seven threads, beside q15 and other work: to GDS, every stage figure and the routed picture equal to s29; sign-off with the new case slots: SIGNOFF PASS jd-base, own checks fail as in s29
+     - +0.049 placed; +0.091 after the tree; -0.002 routed; +0.119 after the ECO
+     - 0; 0; -0.002; 0
+     - as s29
+     - 0
+     - as s29
+     - as s29
+     - s30_rebuild.rst
+   * - q15
+     - 38cd45c / 6003f5d, patch stage d27ff6c; sign-off on 373daa3
+     - 64QAM revision on s30's grid database: to GDS, every stage figure and the routed picture equal to q14; sign-off with the new case slots: 26 checks passed, then ended before drc, mutants and rtl
+     - -0.399 placed; -0.457 after the tree; -0.031 routed; +0.001 after the ECO
+     - -1.14; not read; not read; 0
+     - as q14
+     - 0
+     - as q14
+     - as q14
+     - s30_rebuild.rst
 
 Release 1.0
 -----------

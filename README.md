@@ -70,6 +70,12 @@ margin stay in `signoff/pending`. The gate-level comparison of the two final net
 64QAM enable clear passes over the base's full regression (11 of 11 runs, 71,418 words), and the
 hand-off views of both are written and their constraints checked (6 files each, within
 0.0005 ns of the flow's own). The figures below come from those runs, on commit d27ff6c.
+Runs s30 and q15 built both layouts again on 31ff67a, whose RTL and flow are those of d27ff6c,
+and every stage figure and both routed pictures equal those of s29 and q14
+(`runs/s30_rebuild.rst`). Their sign-off runs on 373daa3, whose bench holds the case slots that
+miss the accuracy limits, gave `SIGNOFF PASS jd-base` (29 checks, the figures of s29) with the
+same own checks failing; the revision's run was ended before `drc`, `mutants` and
+`rtl` had given a verdict, after 26 checks had passed.
 
 The 64QAM revision (`qam64`) is a patch on the base (`eco/`), which `make qam64-src` applies to a
 copy of the tree. The base stays as it is and builds without it.
@@ -109,7 +115,7 @@ run, after the patch stage and GDS ran again (`runs/s29_rebuild.rst`). The sign-
 | pin order | interface specification | `make check-pins` passes (141 pins, 85 south, 56 west) | s29 |
 | coverage | 90% of lines and branches | 99.79% lines, 99.68% branches | s29 |
 | mutants | 85% of all, 70% in control | 93.3% of all, 80.0% of control; survivors 12, 29, 90, 91, 98 and 110 (`signoff/pending`) | s29 |
-| accuracy (numerics section) | error of x <= -20 dB, mean / worst LLR error <= 0.45 / 2.5, sign agreement >= 0.999 | ten cases and 96 random channels at E >= 8: none missed (`python3 model/test_model.py`, 546 passed); format draws (`make format-draws`, 2,000 slots a modulation at 18 to 28 dB, generator seeds 7001 to 7010): QPSK 5 and 16QAM 17 slots miss against the reuse variant (the formats, all at E = 10), 6 and 17 miss against the exact solution where neither alone misses, 35 and 121 through the reuse of row 3 (miss, review row M13) | model, 8a7a561 |
+| accuracy (numerics section) | error of x <= -20 dB, mean / worst LLR error <= 0.45 / 2.5, sign agreement >= 0.999 | ten cases and 96 random channels at E >= 8: none missed; committed slots against the reuse variant: `edge` slots 5 and 6 (QPSK and 16QAM at E = 10, worst LLR errors 3.44 and 3.59) miss and are listed misses (`python3 model/test_model.py`: 577 passed, 0 failed, 2 listed misses); format draws (`make format-draws`, 2,000 slots a modulation at 18 to 28 dB, generator seeds 7001 to 7010): QPSK 5 and 16QAM 17 slots miss against the reuse variant (the formats, all at E = 10), 6 and 17 miss against the exact solution where neither alone misses, 35 and 121 through the reuse of row 3 (miss, review row M13) | model, 373daa3 |
 
 ### 64QAM revision (run q14)
 
@@ -137,7 +143,7 @@ base's grid database of s29 with the outline, pins and macros frozen. The sign-o
 | scan, four-state | own checks | scan shift through 8 chains (7 of 1,003 or 1,004 flip-flops on clk_jd, 1 of 208 on clk_ring) and the four-state netlist run pass (2,020 cycles, 0 unknown samples); the four-state RTL run does not elaborate (`signoff/pending`) | q14 |
 | clock budget | insertion 2.2 ns, skew 0.25 ns, SRAM advance 0.35 to 0.65 ns | clk_jd insertion 2.270 ns (the matched-filter write and data registers of `u_sequencer` on two leaves of `clk_jd_region_0`), skew 0.510 ns at slow and 0.344 ns at fast, `u_fb1` and `u_piv` 0.662 and 0.678 ns ahead of the register mean (miss); clk_ring insertion 0.807 ns, skew 0.128 and 0.110 ns (`signoff/pending`, clock_skew) | q14 |
 | LLRs with the 64QAM enable clear | bit-identical to `base` over the base's regression | final netlists of s29 and q14: `make release-compare` 11 of 11 runs, 71,418 words equal (3,657 s); RTL of 38a8ce1: `make regression-compare` 11 of 11 runs and `make seq-equiv` PASS in 260 s, 10,690 of 10,690 equivalences with only the MAC lane cut (`runs/n01_row_formats.rst`) | q14 |
-| accuracy, 64QAM slots | the numerics section's limits | `make qam64-format-draws`, the same draws with every code 64QAM and the enable set: no slot saturates; 13 miss against the reuse variant (all at E = 10), 9 against the exact solution where neither alone misses, 124 through the reuse of row 3 (miss, review row M13); 5,933 of 6,000 checks pass. `make qam64-model-test`: 1,203 passed, 2 failed (random slots 301 and 305, worst LLR errors 3.47 and 3.16) | model, 8a7a561 |
+| accuracy, 64QAM slots | the numerics section's limits | `make qam64-format-draws`, the same draws with every code 64QAM and the enable set: no slot saturates; 13 miss against the reuse variant (all at E = 10), 9 against the exact solution where neither alone misses, 124 through the reuse of row 3 (miss, review row M13); 5,933 of 6,000 checks pass. `make qam64-model-test`: 1,290 passed, 2 failed (random slots 301 and 305, worst LLR errors 3.47 and 3.16), 5 listed misses (`edge` slots 5 and 6, `qam64` slots 6, 7 and 8: 64QAM, QPSK and 16QAM with the enable set, worst LLR errors 3.32, 3.28 and 3.16) | model, 373daa3 |
 
 Earlier layouts: the base's RTL of 5ec0761 (formats F, P and J) in runs s26 and q10
 (`runs/s26_release.rst`, SIGNOFF PASS for both), and the revision's RTL of 833d415 (the formats
@@ -329,12 +335,17 @@ Open:
   row M13): of 2,000 slots a modulation, 5 QPSK, 17 16QAM and 13 64QAM miss against the reuse variant, and 6,
   17 and 9 against the exact solution where neither the formats nor the reuse alone misses. About 6% of the
   slots miss through the reuse of row 3 (35, 121 and 124). These stay in `make format-draws` and
-  `make qam64-format-draws` as listed failures. A model study with r, X and the inner sums of
-  each factor row in that row's own exponent (`runs/n02_reciprocal_formats.rst`, off by default)
-  removes 33 of the 35 misses against the reuse variant in 16-bit words, but the exponent is known
-  only after the row's last pivot, so it needs a second factorization pass of about 4,200 cycles a
-  slot, outside the fixed schedule; four slots still miss, and Dinv would need wider words. The
-  mend is not made.
+  `make qam64-format-draws` as listed failures (figures of both on 373daa3, the same as on
+  8a7a561). The model test judges every committed slot against the reuse variant in the same
+  way, and five miss: `edge` slots 5 and 6 in both revisions and `qam64` slots 6, 7 and 8 in the
+  revision. They are listed misses of the test, which fails once any of them meets the limits.
+  The cause is that r, X and its inner sums keep the slot's P (numerics section, accuracy). A
+  format of each factor row's own (`runs/n02_reciprocal_formats.rst`, off by default) leaves 4
+  misses on the 16-code draws in 16-bit words, against 35, but the exponent is known only after the
+  row's last pivot, so it needs a second factorization pass of about 4,200 cycles a slot, outside
+  the fixed schedule. Each reciprocal in its own pivot's exponent in one pass
+  (`runs/n03_column_formats.rst`) keeps the schedule but leaves 17 of the 35. No mend within the
+  slot times was found, so the RTL and both layouts stay as they are.
 - The timing margin of the specification is missed by both revisions of the present RTL
   (`signoff/pending`, timing_margin): s29 routed at -0.002 ns and q14 at -0.031 ns, and they
   signed off at +0.119 and +0.001 ns after an ECO with setup repair. Earlier, s26 routed at -0.086 ns and q11 at +0.050 ns and signed
@@ -421,8 +432,9 @@ supply), `signoff run --early` on the placed database, `scripts/check_floorplan.
 the release run, 15 min 7 s for a03cb99 at low priority beside a sign-off run and the
 gate-level comparison, 10 min 12 s for 290667b on an otherwise idle machine, 11 min 20 s for e509e80 at the lowest
 priority beside two layout runs, 11 min 20 s for d7ac1bd on an otherwise idle machine, 11 min 8 s for
-03c8052 on an otherwise idle machine, 11 min 57 s for 01a5cef on an otherwise idle machine, 9 min 54 s for 1356d57 beside two layout runs, and 7 min 35 s for
-0024a27 on an otherwise idle machine.
+03c8052 on an otherwise idle machine, 11 min 57 s for 01a5cef on an otherwise idle machine, 9 min 54 s for 1356d57 beside two layout runs, 7 min 35 s for
+0024a27 on an otherwise idle machine, 15 min 39 s for 7da4727 beside two layout runs, and 12 min 33 s
+for 373daa3 at low priority beside two sign-off runs.
 
 Other targets: `make synth floorplan pdn place trial-route cts route eco size patch final`, `make views`,
 `make own-checks`, `make power-sources`, `make mutant-proofs`, `make unit-cells`,
